@@ -1,0 +1,395 @@
+Fluorite-FWC plan
+=================
+
+The flash window controller sits between the host's four-lane serial link and
+the chip's flash back end. It keeps up to 16 open 4 KiB pages, merges 64-byte
+stores into them with byte enables, answers line reads from them, fetches a
+page from flash when a read needs bytes that were never written, and drains
+pages back to flash to make room. It is built in ASAP7 for a 1.35 GHz core
+clock at the slow corner (SS, 0.63 V, 100 C). The port-level behaviour is
+given in the interface specification (Fluorite-FWC interface). This document
+gives the structure that implements it.
+
+Levels and units
+----------------
+
+The block has two levels. The merge bank, fwc_bank, is hardened once and
+placed four times. Each bank holds four open pages, eight page-buffer macros
+and two mask macros. The top, fwc_top, holds the link, the directory, the
+response tracker, the flash port and the four banks. OPEN_PAGES is a
+parameter of fwc_top (4, 8, 12 or 16, default 16) and sets the number of
+banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Lane receive
+     - fwc_lane_rx (4)
+     - rx_clkN, core_clk
+     - Captures each word into a 16-entry elastic buffer. Storage and write
+       pointer sit beside the lane's pins in rx_clkN, the read pointer in
+       core_clk
+   * - Deskew
+     - fwc_deskew
+     - core_clk
+     - Aligns the four lanes on markers and frames flits by beat count
+   * - Flit receive
+     - fwc_flit_rx
+     - core_clk
+     - CRC-32, sequence and type checks, 12 flit buffers, acknowledge and
+       limit, restart state
+   * - Request decode
+     - fwc_decode
+     - core_clk
+     - Splits accepted flits into request beats in slot order
+   * - Directory
+     - fwc_directory
+     - core_clk
+     - Page lookup at dispatch, slot allocation, fetch and drain starts, LRU
+       victims, flush, dispatch to the banks and the registers
+   * - Merge bank
+     - fwc_bank (4)
+     - core_clk
+     - Read-merge-write pipeline, parked-read table, fill overlay, drain
+   * - Flash port
+     - fwc_flash_port
+     - core_clk
+     - Command queue, fill steering, drain arbitration in command order
+   * - Response tracker
+     - fwc_resp_tracker
+     - core_clk
+     - Response RAM by ID, release to the packer, reads in flight
+   * - Transmit packer
+     - fwc_tx_packer
+     - core_clk
+     - Builds response, CONTROL and RESTART flits with CRC, keeps the
+       descriptors of unacknowledged DATA flits and replays them
+   * - Lane transmit
+     - fwc_lane_tx
+     - tx_clk, core_clk
+     - Four lane FIFOs (write side in core_clk) and one controller that reads
+       them together, with IDLE and MARKER insertion
+   * - Registers
+     - fwc_regs
+     - core_clk
+     - Configuration and status
+
+SRAMs, clock gates, synchronizers and reset synchronizers stand behind
+wrappers: fwc_page_ram, fwc_mask_ram, fwc_resp_ram, fwc_clock_gate, fwc_sync
+and fwc_reset_sync. Each Gray pointer crosses through its own fwc_sync
+instances (two stages).
+
+Unit interfaces
+---------------
+
+These are the internal signals between units. All are synchronous to
+core_clk, active high, and registered at their source unless noted.
+
+Request beats
+~~~~~~~~~~~~~
+
+fwc_decode gives requests to fwc_directory as beats, in slot order. A store
+is two beats (half 0 carries bytes 0 to 31 of the line, half 1 bytes 32 to 63),
+every other request one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - dec_valid / dec_ready
+     - 1
+     - Handshake (ready from the directory)
+   * - dec_op
+     - 3
+     - 1 read, 2 store, 3 configuration read, 4 configuration write
+   * - dec_id
+     - 6
+     - Request ID (reads and configuration reads)
+   * - dec_page
+     - 28
+     - Page number
+   * - dec_line
+     - 6
+     - Line in the page
+   * - dec_half
+     - 1
+     - Beat of a store
+   * - dec_last
+     - 1
+     - Last beat of the request
+   * - dec_byte_enable
+     - 32
+     - Byte enables of this half
+   * - dec_data
+     - 256
+     - Store data of this half, or configuration write data in bits 63:0
+   * - dec_register
+     - 8
+     - Register number
+   * - dec_buffer_last
+     - 1
+     - Last beat of the last request of its flit buffer. The buffer is freed
+       when this beat is taken
+
+Bank ports
+~~~~~~~~~~
+
+The bank's ports are registered on both sides of its boundary, so every
+return path uses credits. The sender starts with the credit count in the
+table, spends one for each beat, and gets one back for each pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - core_clk
+     - in
+     - 1
+     - Clock
+   * - rst
+     - in
+     - 1
+     - Synchronous reset from the top's reset pipeline
+   * - req_valid
+     - in
+     - 1
+     - One request beat
+   * - req_op
+     - in
+     - 3
+     - 1 read, 2 store, 5 drain
+   * - req_id
+     - in
+     - 6
+     - Read ID
+   * - req_slot
+     - in
+     - 2
+     - Page slot in the bank
+   * - req_line, req_half, req_byte_enable, req_data
+     - in
+     - 6, 1, 32, 256
+     - As for the request beats
+   * - stat_req_free
+     - out
+     - 1
+     - Request queue credit return (8 credits)
+   * - rsp_valid
+     - out
+     - 1
+     - One response beat (a read response is two beats, half 0 first)
+   * - rsp_id, rsp_half, rsp_data
+     - out
+     - 6, 1, 256
+     - Response ID, beat and data
+   * - rsp_from_fill
+     - out
+     - 1
+     - The read was parked and is answered from a fill
+   * - rsp_credit
+     - in
+     - 1
+     - Response credit return (4 credits)
+   * - stat_parked_read
+     - out
+     - 1
+     - Pulse: a read has been parked
+   * - stat_miss_slot
+     - out
+     - 2
+     - Slot of that read, for the fetch request
+   * - stat_parked
+     - out
+     - 4
+     - Slot has parked reads
+   * - stat_park_full
+     - out
+     - 1
+     - Parked-read table full
+   * - stat_retire, stat_retire_slot
+     - out
+     - 1, 2
+     - Pulse: a read or store has left the pipeline (for in-flight counts)
+   * - stat_clear_done
+     - out
+     - 1
+     - Level: the masks have been cleared since the last reset
+   * - fill_valid, fill_slot, fill_line, fill_half, fill_data
+     - in
+     - 1, 2, 6, 1, 256
+     - One fetched beat
+   * - fill_credit
+     - out
+     - 1
+     - Fill credit return (4 credits)
+   * - drain_valid, drain_data, drain_last
+     - out
+     - 1, 256, 1
+     - One drain beat, in the order of the interface specification
+   * - drain_credit
+     - in
+     - 1
+     - Drain credit return (4 credits)
+   * - scan_en, scan_mode, scan_in, scan_out
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - Test
+
+A drain is started by a request beat with req_op = 5 and the slot. The
+directory sends it only for a page with no request queued, in flight or
+parked.
+
+Directory, flash port and tracker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - cmd_valid, cmd_ready, cmd_drain, cmd_page, cmd_slot
+     - directory, flash port
+     - Flash command, queued in order
+   * - fetch_done, fetch_done_slot
+     - flash port, directory
+     - Pulse: the last beat of a fetch was passed to its bank
+   * - drain_accepted, drain_accepted_slot
+     - flash port, directory
+     - Pulse: the back end accepted a drain's last beat
+   * - read_dispatched
+     - directory, tracker
+     - Pulse: a read was sent to a bank
+   * - cfg_valid, cfg_write, cfg_id, cfg_register, cfg_data
+     - directory, registers
+     - A configuration access in request order
+   * - cfg_rsp_valid, cfg_rsp_id, cfg_rsp_register, cfg_rsp_status, cfg_rsp_data
+     - registers, tracker
+     - A configuration read response
+   * - bank response beats
+     - banks, tracker
+     - Per bank, with credits
+
+Bank pipeline
+-------------
+
+The page buffers are single-port, so every operation reads at an even cycle t
+and writes at t+3, an odd cycle, and a bank starts one operation every two
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - t
+     - Line address to both macros of the page and to the mask macro's read
+       port
+   * - t+1
+     - 512-bit line and 64-bit mask registered
+   * - t+2
+     - Merge registered (store bytes or fill overlay). The next operation's
+       read is issued
+   * - t+3
+     - Merged line written to both macros, new mask bits through the write
+       mask
+
+The next operation reads at t+2, before this one's write at t+3. When it
+addresses the same line it takes the merged line and mask from the merge
+register. Reads use the read slot alone. Fill lines take priority over queued
+requests when both beats of the line have arrived. A drain reads the victim's
+two page macros on its own path, reads its mask words in the odd cycles and
+clears them in the even cycles.
+
+Read-hit latency
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core cycle
+     - Step
+   * - 0
+     - The flit's last beat leaves deskew
+   * - 1
+     - CRC and sequence number checked, flit accepted
+   * - 2
+     - Directory lookup and dispatch register
+   * - 3
+     - Bank input register
+   * - 4 to 5
+     - Read slot (one cycle of wait at most)
+   * - 6
+     - Line registered, full-valid check
+   * - 7
+     - Bank output register
+   * - 8
+     - Tracker selects the response, bypassing the response RAM
+   * - 9
+     - Packer builds the first beat
+   * - 10
+     - First beat written into the four lane FIFOs
+
+One cycle is left for a repeater register between the bank band and the
+packer.
+
+Sizes and margins
+-----------------
+
+Flit buffers
+~~~~~~~~~~~~
+
+A buffer is busy from its flit's first beat until its last request has been
+dispatched, and its credit then has to reach the host and come back as a new
+flit. With the link at full rate (one flit every 8 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ns
+   * - Flit arrives (eight beats) and is checked
+     - 9
+   * - Three stores dispatched
+     - 3
+   * - Credit waits for a CONTROL flit (16 core cycles) or rides a response
+     - 12
+   * - Flit built, crosses the transmit FIFO and is sent (eight beats)
+     - 12
+   * - Host turnaround (interface specification)
+     - 20
+   * - New flit arrives
+     - 8
+   * - Loop
+     - 64
+
+64 ns is eight flit times, and a CONTROL flit already on the wire can delay a
+credit by one more. Twelve buffers leave three flit times of margin.
+
+FIFO depths
+~~~~~~~~~~~
+
+The elastic buffers hold 16 words. Four words of skew, two-stage pointer
+synchronizers in both directions (about three cycles each) and the hold of a
+marker during search need at most 12.
+
+Each lane FIFO holds 32 words (four flits), so the transmit controller sees a
+whole flit while the packer writes the next.
+
+Reset length
+~~~~~~~~~~~~
+
+A reset reaches at most three clock domains (core_rst_n: core_clk, each
+rx_clkN and tx_clk). Each has a two-stage synchronizer and a reset pipeline
+of at most four stages, six cycles of the slowest clock (1.0 GHz) or 6 ns,
+plus one cycle of the pointer synchronizers that must flush, 9 ns in all. The
+specification asks for 24 ns, which leaves more than twice that.

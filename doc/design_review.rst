@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and again when the link protocol changed. Each row gives a case that fails
+on the plan as it stood, its severity, the fix now in the design, and the
+test or run that covers it. Test names are testbench runs (``+test=NAME``),
+model names are the protocol models (``make model``), and the rest are flow
+or sign-off runs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A page is fetched (mask all ones), drained, and its slot reused for
+       another page. A short store and a read of the same line then hit on
+       the stale mask. Masks also start random after reset.
+     - high
+     - A drain clears each mask word after reading it. After a core reset the
+       banks clear every mask word before the first RESTART flit.
+     - drains (slot reuse, short store, read), resets (read right after
+       reset), four-state reset simulation
+   * - R2
+     - A store merges into a page whose drain has already sent that line, and
+       is lost when the slot is reused.
+     - high
+     - The page leaves the lookup when its drain starts. A later request opens
+       a new slot, whose fetch command follows the drain command.
+     - drains (store to a victim during its drain), fwc_messages model
+   * - R3
+     - A read and a store to one missing line in one flit. The store merges
+       before the read's miss is known, so the read returns the later store.
+     - high
+     - Parked-read table in the bank, checked by the store at the queue head,
+       with a read still in the pipeline forwarded.
+     - fwc_bank_pipeline model, reads (read then store to one missing line)
+   * - R4
+     - A credit-only flit started after a read's dispatch holds the packer
+       and delays the read's response past 11 cycles.
+     - high
+     - CONTROL flits wait 16 cycles and never start while a read is in
+       flight (see S6).
+     - latency, read-hit latency assertion in the RTL
+   * - R5
+     - A drain takes its bank's pipeline for 128 cycles and stores fall below
+       the link rate.
+     - medium
+     - The drain reads the idle victim macros on its own path and uses the
+       mask ports in the free cycles.
+     - workload (link utilization figure), bank rate assertion in the RTL
+   * - R6
+     - A store and a read to a new page in one flit both miss in an early
+       lookup and take two slots.
+     - high
+     - Lookup at dispatch with the allocation of the request just ahead
+       forwarded.
+     - reads (store and read to a new page in one flit), fwc_messages model
+   * - R7
+     - Transmit lanes start flits independently and the host sees a skew
+       step.
+     - high
+     - One tx_clk controller reads all four lane FIFOs together and starts a
+       flit only when every lane holds all of it.
+     - every run (the host checks that all lanes start each flit together)
+   * - R8
+     - Credits lost with a dropped trailer deadlock the link, and stores in a
+       dropped request flit are lost.
+     - high
+     - Sequence numbers with go-back-N replay, the credit sent as a limit,
+       and a restart handshake after a core reset.
+     - crc_errors, resets, fwc_messages model
+   * - R9
+     - A core reset during a fetch or drain corrupts a reused slot or hangs
+       the back end.
+     - high
+     - The back end is reset with core_rst_n. Handshake outputs are gated by
+       the asynchronously asserted reset.
+     - resets (core reset in mid-fetch and mid-drain, access in the first
+       cycle after)
+   * - R10
+     - The core_clk insertion budget left out the port driver, the fan-out
+       levels and OCV, and came to 400 ps.
+     - high
+     - Double-width bank spine, H-tree, south logic within 100 um of the
+       middle, SLVT clock cells allowed.
+     - clock-tree trial at the top, own skew and insertion script
+   * - R11
+     - The bank channel needs M7 for its vertical buses.
+     - medium
+     - The bank routes on M2 to M7. The top crosses the bank band only in the
+       corridor and the die margins.
+     - bank global route overflow
+   * - R12
+     - 62% utilization could not be measured at either level.
+     - medium
+     - 62% is the flat figure (cells of both levels and all macros over the
+       top's core), computed by the project's script.
+     - floorplan check in CI
+   * - R13
+     - The top's cell ceiling admits more than sign-off fits on one machine.
+     - medium
+     - No change to the limit. The top's own count is reported from the first
+       synthesis.
+     - run table (first synthesis)
+   * - R14
+     - Capture registers on the first branch of the rx tree sit outside the
+       port-register window of sign-off's clock check.
+     - medium
+     - The rx trees are balanced with the capture registers included, and
+       hold on rx_data is made up with delay cells.
+     - sign-off clocks check at the top
+
+Second review
+-------------
+
+These cases were found by reading the plan, after the first review. All six
+held against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Store data equal to the alignment marker on one lane makes deskew hold
+       that lane inside a flit. The flit fails its CRC every time it is sent
+       again, so the link never passes the store.
+     - high
+     - Beats are classified only at flit boundaries, found by beat count. A
+       first byte of 8'hFE or 8'hFF cannot start a flit, so boundary beats are
+       unambiguous. Alignment is found only with all four markers.
+     - crc_errors (stores whose data equals MARKER and IDLE on each lane)
+   * - S2
+     - A response flit is lost and the host re-issues two reads, one of them
+       still parked. Both copies are answered, and the late one arrives after
+       its ID has been reused.
+     - high
+     - Response flits are numbered, kept until acknowledged and replayed. The
+       host never re-issues a read.
+     - replay (lost response flits, ID reuse)
+   * - S3
+     - After a core reset the link realigns before the host has seen the
+       restart flit, old flits are accepted, and the host's new flits are
+       then dropped as out of sequence.
+     - high
+     - Restart handshake: RESTART flits repeat with a restart number until a
+       RESTART_ACK echoes the latest one, and every other flit is dropped
+       until then.
+     - resets, replay (corrupted RESTART), fwc_messages model
+   * - S4
+     - Flits lost before framing during a lane reset never free a buffer, so
+       their credits are lost for good and the link hangs.
+     - high
+     - The credit is a limit on the sequence number, so a flit sent again
+       needs no new credit. CONTROL flits repeat the acknowledge and limit
+       while the transmit side is idle.
+     - resets (rx lane reset in mid-traffic), fwc_messages model
+   * - S5
+     - A reset of one domain reaches a running domain without
+       synchronization, and its pointer bits clear in different cycles.
+     - high
+     - Where a reset reaches a domain whose own reset is not asserted, its
+       assertion is synchronized there too. The minimum reset length covers
+       that delay.
+     - reset_min (each reset alone, swept over a crossing's cycles), sign-off
+       crossings check
+   * - S6
+     - A CONTROL flit allowed once the read has passed its hit check still
+       starts before the read's response reaches the packer, and delays it
+       to 16 cycles.
+     - high
+     - A read blocks CONTROL flits from its dispatch until its response
+       reaches the packer or it is parked.
+     - latency (credit pending when the read arrives)

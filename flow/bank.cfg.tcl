@@ -1,0 +1,45 @@
+# Merge bank settings
+
+set design fwc_bank
+set sdc_file $::env(SDC_FILE)
+set block_lefs {}
+set block_libs {}
+
+# Synthesis
+set synth_reset_inputs {rst}
+set synth_blackboxes {}
+
+# Floorplan
+set die_width 92.016
+set die_height 200.07
+set core_margin 1.08
+set channel_width 22.0
+set page_row_gap 1.08
+set macro_halo 1.0
+
+# Page buffers by instance name: page number, then low or high half
+set page_macro_regexp {g_page\[(\d+)\]\.u_page\.u_(lo|hi)}
+set mask_macro_regexp {u_mask(\d+)\.}
+
+# Pins
+set clock_port core_clk
+set north_ports {fill_* drain_*}
+set south_ports {rst req_* rsp_* stat_* scan_*}
+set pin_layer_ns M5
+set pin_layer_ew M4
+
+# Power grid
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+set supply_pin_layer M7
+set v6_cut_pitch {0.08 0.08}
+
+# Scan
+set scan_chains {core_clk {0 1 2 3}}
+set scan_exclude_patterns {*u_reset_sync*}
+set sync_first_patterns {*u_sync*.s1*}
+
+# Placement
+set place_density 0.62
+set setup_margin 0

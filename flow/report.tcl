@@ -1,0 +1,21 @@
+# Timing report of a stage
+
+proc write_timing_report {prefix} {
+    report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $prefix.timing.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 1 >> $prefix.timing.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $prefix.timing.rpt
+
+    set summary [open $prefix.summary w]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set paths [find_timing_paths -path_delay max -group_path_count 1 -to [get_clocks $name]]
+        set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+        puts $summary [format "wns_%s %s" $name $slack]
+    }
+    puts $summary [format "wns %.1f" [sta::worst_slack -max]]
+    puts $summary [format "tns %.1f" [sta::total_negative_slack -max]]
+    puts $summary [format "hold_wns %.1f" [sta::worst_slack -min]]
+    puts $summary [format "utilization %.3f" [rsz::utilization]]
+    close $summary
+    puts [exec cat $prefix.summary]
+}

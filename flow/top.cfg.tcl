@@ -1,0 +1,63 @@
+# Top settings
+
+set design fwc_top
+set sdc_file $::env(SDC_FILE)
+set bank_views [file join $::env(BUILD_DIR) .. bank abstract]
+set block_lefs [list $bank_views/fwc_bank.lef]
+set block_libs [list $bank_views/fwc_bank_ss.lib]
+
+# Synthesis
+set synth_blackboxes {fwc_bank}
+set synth_reset_inputs {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3 tx_rst_n}
+
+# Floorplan
+set die_width 389.988
+set die_height 299.97
+set core_margin 1.08
+set south_band 70.0
+set bank_pair_gap 2.0
+set bank_corridor 6.0
+set response_ram_channel 20.0
+set response_ram_gap 2.16
+set macro_halo 1.0
+
+# Banks west to east by instance name
+set bank_regexp {g_bank\[(\d+)\]\.u_bank}
+set response_ram_regexp {u_resp_ram(\d+)\.}
+
+# Pins
+set clock_port core_clk
+set pin_layer_ns M5
+set pin_layer_ew M4
+set north_ports {fb_*}
+set west_ports {scan_* }
+set lane_count 4
+set tx_clock_ports {tx_clk tx_rst_n}
+set corner_ports {core_rst_n core_clk}
+
+# Power grid
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m8 {width 1.6 spacing 0.8 pitch 20.0 offset 5.0}
+set strap_m9 {width 1.6 spacing 0.8 pitch 20.0 offset 5.0}
+set supply_pin_layer M9
+set v6_cut_pitch {0.08 0.08}
+set v8_cut_pitch {0.114 0.114}
+
+# Scan: chains of each clock on these scan port indexes
+set scan_chains {
+    core_clk {16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31 32 33 34 35 36 37 38 39 40 41 42}
+    rx_clk0 43 rx_clk1 44 rx_clk2 45 rx_clk3 46
+    tx_clk 47
+}
+set scan_exclude_patterns {*reset_sync*}
+set sync_first_patterns {*u_sync*.s1*}
+
+# Placement
+set place_density 0.6
+set setup_margin 0
+
+# Clock-tree trial
+set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_wire_layer M5

@@ -2,7 +2,8 @@
 #
 # make synth-bank      synthesize the merge bank, with its cell count
 # make place-bank      floorplan, power grid, scan and placement of the bank
-# make abstract-bank   bank LEF and SS timing model for the top
+# make cts-trial-bank  first clock-tree trial of the bank
+# make abstract-bank   bank LEF and SS timing model for the top, with that tree
 # make synth-top       synthesize the top, with the bank as a block
 # make place-top       floorplan, power grid, scan and placement of the top
 # make flow            both levels through placement, bank first
@@ -31,11 +32,12 @@ TOP := $(FLOW_DIR)/top
 BANK_VIEWS := $(BANK)/abstract/fwc_bank.lef $(BANK)/abstract/fwc_bank_ss.lib
 LAYOUT_SCRIPTS := flow/kit.tcl flow/setup.tcl flow/scan.tcl flow/report.tcl
 
-.PHONY: flow synth-bank place-bank abstract-bank synth-top place-top cts-trial-top pictures clean-flow FORCE
+.PHONY: flow synth-bank place-bank cts-trial-bank abstract-bank synth-top place-top cts-trial-top pictures clean-flow FORCE
 
 flow: place-bank place-top
 synth-bank: $(BANK)/synth.v
 place-bank: $(BANK)/place.odb
+cts-trial-bank: $(BANK)/cts_trial.odb
 abstract-bank: $(BANK_VIEWS)
 synth-top: $(TOP)/synth.v
 place-top: $(TOP)/place.odb
@@ -83,7 +85,8 @@ $(eval $(call stage_rules,bank,floorplan,$(BANK)/synth.v,floorplan.odb,$(BANK_SD
 $(eval $(call stage_rules,bank,pdn,$(BANK)/floorplan.odb,pdn.odb,$(BANK_SDC),))
 $(eval $(call stage_rules,bank,scan,$(BANK)/pdn.odb,scan.odb,$(BANK_SDC),))
 $(eval $(call stage_rules,bank,place,$(BANK)/scan.odb,place.odb,$(BANK_SDC),))
-$(eval $(call stage_rules,bank,abstract,$(BANK)/place.odb,abstract/fwc_bank.lef,$(BANK_SDC),))
+$(eval $(call stage_rules,bank,cts_trial,$(BANK)/place.odb,cts_trial.odb,$(BANK_SDC),))
+$(eval $(call stage_rules,bank,abstract,$(BANK)/cts_trial.odb,abstract/fwc_bank.lef,$(BANK_SDC),))
 $(BANK)/abstract/fwc_bank_ss.lib: $(BANK)/abstract/fwc_bank.lef
 
 # Top, with the bank's views

@@ -43,3 +43,8 @@ set sync_first_patterns {*u_sync*.s1*}
 # Placement
 set place_density 0.62
 set setup_margin 0
+
+# Clock-tree trial
+set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_wire_layer M5

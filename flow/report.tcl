@@ -16,6 +16,20 @@ proc write_timing_report {prefix} {
     puts $summary [format "tns %.1f" [sta::total_negative_slack -max]]
     puts $summary [format "hold_wns %.1f" [sta::worst_slack -min]]
     puts $summary [format "utilization %.3f" [rsz::utilization]]
+
+    # Count the logic cells by flavour, taps aside
+    set counts {LVT 0 RVT 0 SLVT 0}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> suffix] && ![string match TAPCELL* $master]} {
+            dict incr counts [dict get {L LVT R RVT SL SLVT} $suffix]
+        }
+    }
+    set cells [tcl::mathop::+ {*}[dict values $counts]]
+    puts $summary "cells $cells"
+    dict for {flavour count} $counts {
+        puts $summary [format "%s %d %.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+    }
     close $summary
     puts [exec cat $prefix.summary]
 }

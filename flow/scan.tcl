@@ -34,6 +34,22 @@ proc swap_scan_flops {exclude_patterns scan_enable} {
     foreach name $kept {
         puts "  not scanned: $name"
     }
+
+    # Give every clock gate scan_en as its test enable
+    set gates 0
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        incr gates
+        set enable [$inst findITerm SE]
+        if {[$enable getNet] ne $enable_net} {
+            $enable connect $enable_net
+            incr moved
+        }
+    }
+    puts "Clock gates: $gates, test enable moved to $scan_enable on $moved"
 }
 
 proc matches_any {name patterns} {

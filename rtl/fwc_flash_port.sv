@@ -1,0 +1,423 @@
+// Flash back-end port
+
+module fwc_flash_port #(
+    parameter SLOTS = 16
+) (
+    input  wire                   core_clk,
+    input  wire                   rst,
+    input  wire                   port_reset,
+
+    // directory
+    input  wire                   cmd_valid,
+    output reg                    cmd_ready,
+    input  wire                   cmd_drain,
+    input  wire [27:0]            cmd_page,
+    input  wire [3:0]             cmd_slot,
+    output reg                    fetch_done,
+    output reg  [3:0]             fetch_done_slot,
+    output reg                    drain_accepted,
+    output reg  [3:0]             drain_accepted_slot,
+
+    // back end
+    output wire                   fb_cmd_valid,
+    input  wire                   fb_cmd_ready,
+    output reg                    fb_cmd_drain,
+    output reg  [27:0]            fb_cmd_page,
+    output reg  [3:0]             fb_cmd_slot,
+    output wire                   fb_wr_valid,
+    input  wire                   fb_wr_ready,
+    output reg  [255:0]           fb_wr_data,
+    output reg                    fb_wr_last,
+    input  wire                   fb_rd_valid,
+    output wire                   fb_rd_ready,
+    input  wire [255:0]           fb_rd_data,
+    input  wire [3:0]             fb_rd_slot,
+    input  wire                   fb_rd_last,
+
+    // fill beats, broadcast to the banks
+    output reg  [SLOTS/4-1:0]     fill_valid,
+    output reg  [1:0]             fill_slot,
+    output reg  [5:0]             fill_line,
+    output reg                    fill_half,
+    output reg  [255:0]           fill_data,
+    input  wire [SLOTS/4-1:0]     fill_credit,
+
+    // drain beats from the banks
+    input  wire [SLOTS/4-1:0]     drain_valid,
+    input  wire [SLOTS*64-1:0]    drain_data,
+    input  wire [SLOTS/4-1:0]     drain_last,
+    output reg  [SLOTS/4-1:0]     drain_credit
+);
+
+    localparam BANKS = SLOTS / 4;
+
+    genvar b;
+    genvar s;
+    integer k;
+
+    // Handshakes are held off while the core reset is asserted, which
+    // reaches this port before the reset pipeline clears its registers.
+    reg command_valid;
+    reg drain_out_valid;
+    reg drain_sent;
+    reg read_ready;
+    assign fb_cmd_valid = command_valid & ~port_reset;
+    assign fb_wr_valid = drain_out_valid & drain_sent & ~port_reset;
+    assign fb_rd_ready = read_ready & ~port_reset;
+
+    // command queue: the port register and one spare entry
+    reg        spare_valid;
+    reg        spare_drain;
+    reg [27:0] spare_page;
+    reg [3:0]  spare_slot;
+
+    wire command_take = cmd_valid & cmd_ready;
+    wire command_free = ~command_valid | (fb_cmd_valid & fb_cmd_ready);
+    wire spare_load = command_take & ~(command_free & ~spare_valid);
+
+    always @(posedge core_clk) begin
+        if (rst) begin
+            command_valid <= 1'b0;
+            spare_valid <= 1'b0;
+            cmd_ready <= 1'b0;
+        end else begin
+            if (command_free)
+                command_valid <= spare_valid | command_take;
+            if (spare_load)
+                spare_valid <= 1'b1;
+            else if (command_free)
+                spare_valid <= 1'b0;
+            cmd_ready <= ~(spare_load | (spare_valid & ~command_free));
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (command_free) begin
+            fb_cmd_drain <= spare_valid ? spare_drain : cmd_drain;
+            fb_cmd_page <= spare_valid ? spare_page : cmd_page;
+            fb_cmd_slot <= spare_valid ? spare_slot : cmd_slot;
+        end
+        if (spare_load) begin
+            spare_drain <= cmd_drain;
+            spare_page <= cmd_page;
+            spare_slot <= cmd_slot;
+        end
+    end
+
+    // fetched beats: two-entry input buffer behind the registered ready
+    reg         head_valid;
+    reg [255:0] head_data;
+    reg [3:0]   head_slot;
+    reg         head_last;
+    reg         second_valid;
+    reg [255:0] second_data;
+    reg [3:0]   second_slot;
+    reg         second_last;
+
+    reg [2:0]       fill_credits [0:BANKS-1];
+    reg [BANKS-1:0] fill_credit_ok;
+    reg [BANKS-1:0] fill_credit_seen;
+
+    wire read_take = fb_rd_valid & fb_rd_ready;
+    reg head_credit;
+    always @(*) begin
+        head_credit = 1'b0;
+        for (k = 0; k < BANKS; k = k + 1) begin
+            if (head_slot[3:2] == k[1:0])
+                head_credit = fill_credit_ok[k];
+        end
+    end
+
+    wire fill_send = head_valid & head_credit;
+    wire head_from_second = fill_send & second_valid;
+    wire head_from_port = read_take & (fill_send ? ~second_valid : ~head_valid);
+    wire second_from_port = read_take & ~head_from_port;
+    wire head_valid_next = head_from_second | head_from_port | (head_valid & ~fill_send);
+    wire second_valid_next = second_from_port | (second_valid & ~fill_send);
+
+    always @(posedge core_clk) begin
+        if (rst) begin
+            head_valid <= 1'b0;
+            second_valid <= 1'b0;
+            read_ready <= 1'b0;
+        end else begin
+            head_valid <= head_valid_next;
+            second_valid <= second_valid_next;
+            read_ready <= ~(head_valid_next & second_valid_next);
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (head_from_second) begin
+            head_data <= second_data;
+            head_slot <= second_slot;
+            head_last <= second_last;
+        end else if (head_from_port) begin
+            head_data <= fb_rd_data;
+            head_slot <= fb_rd_slot;
+            head_last <= fb_rd_last;
+        end
+        if (second_from_port) begin
+            second_data <= fb_rd_data;
+            second_slot <= fb_rd_slot;
+            second_last <= fb_rd_last;
+        end
+    end
+
+    // line and half of each slot's next beat
+    reg [6:0] beat_count [0:SLOTS-1];
+    reg [6:0] head_beat;
+    always @(*) begin
+        head_beat = 7'd0;
+        for (k = 0; k < SLOTS; k = k + 1) begin
+            if (head_slot == k[3:0])
+                head_beat = beat_count[k];
+        end
+    end
+
+    // fill register and credits per bank
+    generate
+        for (b = 0; b < BANKS; b = b + 1) begin : fill_bank
+            wire send_here = fill_send & (head_slot[3:2] == b);
+
+            always @(posedge core_clk) begin
+                if (rst) begin
+                    fill_valid[b] <= 1'b0;
+                    fill_credit_seen[b] <= 1'b0;
+                    fill_credits[b] <= 3'd4;
+                    fill_credit_ok[b] <= 1'b1;
+                end else begin
+                    fill_valid[b] <= send_here;
+                    fill_credit_seen[b] <= fill_credit[b];
+                    fill_credits[b] <= fill_credits[b] - {2'd0, send_here} + {2'd0, fill_credit_seen[b]};
+                    fill_credit_ok[b] <= fill_credit_seen[b] | (fill_credits[b] > 3'd1) | ((fill_credits[b] != 3'd0) & ~send_here);
+                end
+            end
+        end
+    endgenerate
+
+    always @(posedge core_clk) begin
+        if (head_valid) begin
+            fill_slot <= head_slot[1:0];
+            fill_line <= head_beat[6:1];
+            fill_half <= head_beat[0];
+            fill_data <= head_data;
+        end
+    end
+
+    // A fetch is done once its last beat is sent and its bank has returned
+    // every fill credit, so that no line of it is left to write when the
+    // directory may start the page's drain.
+    reg [SLOTS-1:0] last_sent;
+    wire [SLOTS-1:0] fetch_finished;
+    generate
+        for (s = 0; s < SLOTS; s = s + 1) begin : fetch_slot
+            localparam NUMBER = s;
+            wire send_here = fill_send & (head_slot == NUMBER[3:0]);
+
+            assign fetch_finished[s] = last_sent[s] & (fill_credits[s / 4] == 3'd4);
+
+            always @(posedge core_clk) begin
+                if (rst)
+                    beat_count[s] <= 7'd0;
+                else if (send_here)
+                    beat_count[s] <= beat_count[s] + 7'd1;
+            end
+        end
+    endgenerate
+
+    reg [SLOTS-1:0] finished_pick;
+    reg [3:0] finished_index;
+    always @(*) begin
+        finished_pick = {SLOTS{1'b0}};
+        finished_index = 4'd0;
+        for (k = SLOTS - 1; k >= 0; k = k - 1) begin
+            if (fetch_finished[k]) begin
+                finished_pick = {{(SLOTS-1){1'b0}}, 1'b1} << k;
+                finished_index = k[3:0];
+            end
+        end
+    end
+
+    wire [SLOTS-1:0] last_send = {{(SLOTS-1){1'b0}}, fill_send & head_last} << head_slot;
+
+    always @(posedge core_clk) begin
+        if (rst) begin
+            last_sent <= {SLOTS{1'b0}};
+            fetch_done <= 1'b0;
+        end else begin
+            last_sent <= (last_sent & ~finished_pick) | last_send;
+            fetch_done <= |fetch_finished;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        fetch_done_slot <= finished_index;
+    end
+
+    // Drain beats: the west pair (banks 0 and 1) and the east pair (banks 2
+    // and 3) are registered at their middles, and the final mux sits at the
+    // middle of the block. Drains run one at a time, so a pair takes the beat
+    // of whichever bank is sending.
+    wire         west_valid;
+    wire [255:0] west_data;
+    wire         west_last;
+    wire         east_valid;
+    wire [255:0] east_data;
+    wire         east_last;
+
+    fwc_drain_pair #(
+        .BANKS(BANKS > 1 ? 2 : 1)
+    ) west (
+        .core_clk(core_clk),
+        .rst(rst),
+        .drain_valid(drain_valid[(BANKS > 1 ? 2 : 1)-1:0]),
+        .drain_data(drain_data[(BANKS > 1 ? 2 : 1)*256-1:0]),
+        .drain_last(drain_last[(BANKS > 1 ? 2 : 1)-1:0]),
+        .pair_valid(west_valid),
+        .pair_data(west_data),
+        .pair_last(west_last)
+    );
+
+    generate
+        if (BANKS > 2) begin : east_pair
+            fwc_drain_pair #(
+                .BANKS(BANKS - 2)
+            ) east (
+                .core_clk(core_clk),
+                .rst(rst),
+                .drain_valid(drain_valid[BANKS-1:2]),
+                .drain_data(drain_data[BANKS*256-1:512]),
+                .drain_last(drain_last[BANKS-1:2]),
+                .pair_valid(east_valid),
+                .pair_data(east_data),
+                .pair_last(east_last)
+            );
+        end else begin : east_none
+            assign east_valid = 1'b0;
+            assign east_data = 256'd0;
+            assign east_last = 1'b0;
+        end
+    endgenerate
+
+    // final mux
+    wire         arriving_valid = west_valid | east_valid;
+    wire [255:0] arriving_data = west_valid ? west_data : east_data;
+    wire         arriving_last = west_valid ? west_last : east_last;
+
+    // Drain buffer: the port register and three entries, which with the four
+    // credits of the draining bank can never overflow.
+    reg [255:0] buffer_data [0:2];
+    reg [2:0]   buffer_last;
+    reg [1:0]   buffer_read;
+    reg [1:0]   buffer_write;
+    reg [1:0]   buffer_count;
+
+    wire [255:0] buffer_head_data = (buffer_read == 2'd0) ? buffer_data[0] : (buffer_read == 2'd1) ? buffer_data[1] : buffer_data[2];
+    wire buffer_head_last = (buffer_read == 2'd0) ? buffer_last[0] : (buffer_read == 2'd1) ? buffer_last[1] : buffer_last[2];
+
+    wire drain_leaves = fb_wr_valid & fb_wr_ready;
+    wire drain_out_free = ~drain_out_valid | drain_leaves;
+    wire buffer_pop = drain_out_free & (buffer_count != 2'd0);
+    wire out_from_arrival = drain_out_free & (buffer_count == 2'd0) & arriving_valid;
+    wire buffer_push = arriving_valid & ~out_from_arrival;
+
+    always @(posedge core_clk) begin
+        if (rst) begin
+            drain_out_valid <= 1'b0;
+            buffer_read <= 2'd0;
+            buffer_write <= 2'd0;
+            buffer_count <= 2'd0;
+        end else begin
+            if (drain_out_free)
+                drain_out_valid <= buffer_pop | out_from_arrival;
+            if (buffer_pop)
+                buffer_read <= (buffer_read == 2'd2) ? 2'd0 : buffer_read + 2'd1;
+            if (buffer_push)
+                buffer_write <= (buffer_write == 2'd2) ? 2'd0 : buffer_write + 2'd1;
+            if (buffer_push && !buffer_pop)
+                buffer_count <= buffer_count + 2'd1;
+            else if (buffer_pop && !buffer_push)
+                buffer_count <= buffer_count - 2'd1;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (buffer_push) begin
+            buffer_data[buffer_write] <= arriving_data;
+            buffer_last[buffer_write] <= arriving_last;
+        end
+        if (buffer_pop) begin
+            fb_wr_data <= buffer_head_data;
+            fb_wr_last <= buffer_head_last;
+        end else if (out_from_arrival) begin
+            fb_wr_data <= arriving_data;
+            fb_wr_last <= arriving_last;
+        end
+    end
+
+    // The drain's beats wait in the buffer until its command has gone out,
+    // so the back end never sees data ahead of the command.
+    reg       drain_pending;
+    reg [3:0] drain_slot;
+
+    wire drain_command_leaves = fb_cmd_valid & fb_cmd_ready & fb_cmd_drain;
+    wire drain_ends = drain_leaves & fb_wr_last;
+
+    always @(posedge core_clk) begin
+        if (rst) begin
+            drain_pending <= 1'b0;
+            drain_sent <= 1'b0;
+        end else begin
+            if (command_take && cmd_drain)
+                drain_pending <= 1'b1;
+            else if (drain_ends)
+                drain_pending <= 1'b0;
+            if (drain_command_leaves)
+                drain_sent <= 1'b1;
+            else if (drain_ends)
+                drain_sent <= 1'b0;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (command_take && cmd_drain)
+            drain_slot <= cmd_slot;
+    end
+
+    // return a credit for each beat that leaves
+    generate
+        for (b = 0; b < BANKS; b = b + 1) begin : credit_return
+            always @(posedge core_clk) begin
+                if (rst)
+                    drain_credit[b] <= 1'b0;
+                else
+                    drain_credit[b] <= drain_leaves & (drain_slot[3:2] == b);
+            end
+        end
+    endgenerate
+
+    always @(posedge core_clk) begin
+        if (rst)
+            drain_accepted <= 1'b0;
+        else
+            drain_accepted <= drain_ends;
+    end
+
+    always @(posedge core_clk) begin
+        drain_accepted_slot <= drain_slot;
+    end
+
+    // one drain at a time, from one bank, within its credits
+    assert property (@(posedge core_clk) disable iff (rst) $onehot0(drain_valid));
+    assert property (@(posedge core_clk) disable iff (rst) command_take && cmd_drain |-> !drain_pending);
+    assert property (@(posedge core_clk) disable iff (rst) buffer_push |-> buffer_count != 2'd3 || buffer_pop);
+
+    // every fetch is 128 beats with the last marked
+    assert property (@(posedge core_clk) disable iff (rst) fill_send |-> head_last == (head_beat == 7'd127));
+
+    // valid holds its beat until the back end takes it
+    assert property (@(posedge core_clk) disable iff (rst || port_reset) fb_cmd_valid && !fb_cmd_ready |=> fb_cmd_valid && $stable({fb_cmd_drain, fb_cmd_page, fb_cmd_slot}));
+    assert property (@(posedge core_clk) disable iff (rst || port_reset) fb_wr_valid && !fb_wr_ready |=> fb_wr_valid && $stable({fb_wr_data, fb_wr_last}));
+
+endmodule

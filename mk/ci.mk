@@ -1,0 +1,87 @@
+# Continuous integration
+#
+# make ci                    every step below, with a count of those passed
+# make ci-bench-bank         bench of the bank as it stands in the top
+# make ci-bench-top          bench of the top
+# make ci-flow               both levels through placement
+# make ci-early-bank         constraints and taps of the placed bank
+# make ci-early-top          constraints and taps of the placed top
+# make ci-floorplan-bank     floorplan and scan targets of the placed bank
+# make ci-floorplan-top      floorplan and scan targets of the placed top
+# make ci-floorplan-fails    the floorplan check on a faulty bank, which must fail
+
+CI_DIR := build/ci
+CI_THREADS := 8
+CI_STEPS := bench-bank bench-top flow early-bank early-top floorplan-bank floorplan-top floorplan-fails
+
+SIGNOFF_RUN = signoff run -j $(CI_THREADS)
+CHECK_RUN = openroad -threads 4 -no_init -no_splash -exit
+PLACED_BANK := build/flow/bank/place.def
+PLACED_TOP := build/flow/top/place.def
+BANK_VIEWS_PLACED := build/flow/bank/abstract
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+# Run every step, so that one failure does not hide the others
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ci-$$step; then \
+	        passed=$$((passed + 1)); echo "=== $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Bench at both levels, each run with its own folder
+ci-bench-bank:
+	$(SIGNOFF_RUN) signoff/fwc_bank.toml --only lock,design,bench --out $(CI_DIR)/bank_bench
+
+ci-bench-top:
+	$(SIGNOFF_RUN) signoff/fwc_top.toml --only lock,design,bench --out $(CI_DIR)/top_bench
+
+# Flow at full size through placement
+ci-flow:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow
+
+# Constraints and taps on each placed level. An unconstrained endpoint or a
+# constraint that matches nothing fails here.
+ci-early-bank:
+	$(SIGNOFF_RUN) signoff/fwc_bank.toml --early $(PLACED_BANK) --out $(CI_DIR)/bank_early
+
+ci-early-top:
+	$(SIGNOFF_RUN) signoff/fwc_top.toml --early $(PLACED_TOP) -D bank_views=$(BANK_VIEWS_PLACED) \
+	    --out $(CI_DIR)/top_early
+
+# Floorplan and scan targets. An illegal macro or an unconnected supply fails here.
+floorplan_check = LEVEL=$(1) PLACED_DEF=$(2) FIGURES_FILE=$(CI_DIR)/floorplan_$(1).figures \
+    BANK_FIGURES_FILE=$(CI_DIR)/floorplan_bank.figures BUILD_DIR=build/flow/$(1) \
+    SDC_FILE=constraints/fwc_$(1).func.sdc $(3) $(CHECK_RUN) scripts/check_floorplan.tcl
+
+ci-floorplan-bank:
+	@mkdir -p $(CI_DIR)
+	$(call floorplan_check,bank,$(PLACED_BANK),PENDING_FILE=signoff/pending)
+
+ci-floorplan-top:
+	$(call floorplan_check,top,$(PLACED_TOP),PENDING_FILE=signoff/pending)
+
+# The faults in tests/cases/floorplan_bad.tcl must each fail their item
+FLOORPLAN_FAULTS := page_buffer_orientation clock_pin keep_outs supplies chains_traced flops_chained
+
+ci-floorplan-fails:
+	@mkdir -p $(CI_DIR)
+	@echo "Checking a bank floorplan with the faults of tests/cases/floorplan_bad.tcl"
+	@if $(call floorplan_check,bank,$(PLACED_BANK),FIGURES_FILE=$(CI_DIR)/floorplan_bad.figures \
+	    FLOORPLAN_EDITS=tests/cases/floorplan_bad.tcl) \
+	    > $(CI_DIR)/floorplan_bad.log 2>&1; then \
+	    echo "The check passed a faulty floorplan"; exit 1; \
+	fi
+	@grep -E '^(FAIL|pass) ' $(CI_DIR)/floorplan_bad.log
+	@for item in $(FLOORPLAN_FAULTS); do \
+	    grep -q "^FAIL  $$item " $(CI_DIR)/floorplan_bad.log || { echo "No failure of $$item"; exit 1; }; \
+	done
+	@echo "The check failed each of the $(words $(FLOORPLAN_FAULTS)) faults"

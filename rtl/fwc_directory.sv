@@ -67,10 +67,6 @@ module fwc_directory #(
     localparam BANKS = SLOTS / 4;
     localparam SLOT_COUNT = SLOTS;
 
-    // Fetches running per bank are limited to two so that every fetch has a
-    // line of the bank's fill buffer, whatever the back end's interleaving.
-    localparam FETCHES_PER_BANK = 2;
-
     genvar s;
     genvar t;
     genvar b;
@@ -189,20 +185,7 @@ module fwc_directory #(
     wire [SLOTS-1:0] use_slot = {SLOTS{dispatch}} & (hit ? match : free_pick);
 
     // fetch start, one command a cycle after any drain command
-    wire [BANKS-1:0] fetch_room;
-    wire [SLOTS-1:0] slot_fetch_room;
-    generate
-        for (b = 0; b < BANKS; b = b + 1) begin : fetch_limit
-            wire [2:0] running = {2'd0, fetch_running[4*b]} + {2'd0, fetch_running[4*b+1]} + {2'd0, fetch_running[4*b+2]} + {2'd0, fetch_running[4*b+3]};
-            assign fetch_room[b] = running < FETCHES_PER_BANK;
-        end
-        for (s = 0; s < SLOTS; s = s + 1) begin : fetch_room_slot
-            assign slot_fetch_room[s] = fetch_room[s / 4];
-        end
-    endgenerate
-
-    wire [SLOTS-1:0] fetch_ready = fetch_wanted & slot_fetch_room;
-    wire fetch_issue = (|fetch_ready) & cmd_free & ~drain_start;
+    wire fetch_issue = (|fetch_wanted) & cmd_free & ~drain_start;
 
     reg [SLOTS-1:0] fetch_pick;
     reg [3:0] fetch_index;
@@ -210,7 +193,7 @@ module fwc_directory #(
         fetch_pick = {SLOTS{1'b0}};
         fetch_index = 4'd0;
         for (k = SLOTS - 1; k >= 0; k = k - 1) begin
-            if (fetch_ready[k]) begin
+            if (fetch_wanted[k]) begin
                 fetch_pick = {{(SLOTS-1){1'b0}}, 1'b1} << k;
                 fetch_index = k[3:0];
             end
@@ -257,13 +240,16 @@ module fwc_directory #(
                     req_valid[b] <= load;
             end
 
-            // return and spend request credits
+            // return and spend request credits, the late load only selecting
+            wire [3:0] credit_spent = req_free_seen[b] ? credit[b] : credit[b] - 4'd1;
+            wire [3:0] credit_kept = req_free_seen[b] ? credit[b] + 4'd1 : credit[b];
+
             always @(posedge core_clk) begin
                 if (rst) begin
                     credit[b] <= 4'd8;
                     credit_ok[b] <= 1'b1;
                 end else begin
-                    credit[b] <= credit[b] - {3'd0, load} + {3'd0, req_free_seen[b]};
+                    credit[b] <= load ? credit_spent : credit_kept;
                     credit_ok[b] <= req_free_seen[b] | (credit[b] > 4'd1) | ((credit[b] != 4'd0) & ~load);
                 end
             end
@@ -367,14 +353,16 @@ module fwc_directory #(
                 end
             end
 
-            // requests queued or in flight
+            // Count requests queued or in flight. Both sums are formed ahead
+            // of the late dispatch, which only selects.
+            wire [6:0] count_up = retire_here ? in_flight[s] : in_flight[s] + 7'd1;
+            wire [6:0] count_same = retire_here ? in_flight[s] - 7'd1 : in_flight[s];
+
             always @(posedge core_clk) begin
                 if (rst)
                     in_flight[s] <= 7'd0;
-                else if (count_here && !retire_here)
-                    in_flight[s] <= in_flight[s] + 7'd1;
-                else if (retire_here && !count_here)
-                    in_flight[s] <= in_flight[s] - 7'd1;
+                else
+                    in_flight[s] <= count_here ? count_up : count_same;
             end
 
             // pages to drain for a flush

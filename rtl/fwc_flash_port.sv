@@ -205,17 +205,11 @@ module fwc_flash_port #(
         end
     end
 
-    // A fetch is done once its last beat is sent and its bank has returned
-    // every fill credit, so that no line of it is left to write when the
-    // directory may start the page's drain.
-    reg [SLOTS-1:0] last_sent;
-    wire [SLOTS-1:0] fetch_finished;
+    // beat counts per slot
     generate
         for (s = 0; s < SLOTS; s = s + 1) begin : fetch_slot
             localparam NUMBER = s;
             wire send_here = fill_send & (head_slot == NUMBER[3:0]);
-
-            assign fetch_finished[s] = last_sent[s] & (fill_credits[s / 4] == 3'd4);
 
             always @(posedge core_clk) begin
                 if (rst)
@@ -226,33 +220,15 @@ module fwc_flash_port #(
         end
     endgenerate
 
-    reg [SLOTS-1:0] finished_pick;
-    reg [3:0] finished_index;
-    always @(*) begin
-        finished_pick = {SLOTS{1'b0}};
-        finished_index = 4'd0;
-        for (k = SLOTS - 1; k >= 0; k = k - 1) begin
-            if (fetch_finished[k]) begin
-                finished_pick = {{(SLOTS-1){1'b0}}, 1'b1} << k;
-                finished_index = k[3:0];
-            end
-        end
-    end
-
-    wire [SLOTS-1:0] last_send = {{(SLOTS-1){1'b0}}, fill_send & head_last} << head_slot;
-
     always @(posedge core_clk) begin
-        if (rst) begin
-            last_sent <= {SLOTS{1'b0}};
+        if (rst)
             fetch_done <= 1'b0;
-        end else begin
-            last_sent <= (last_sent & ~finished_pick) | last_send;
-            fetch_done <= |fetch_finished;
-        end
+        else
+            fetch_done <= fill_send & head_last;
     end
 
     always @(posedge core_clk) begin
-        fetch_done_slot <= finished_index;
+        fetch_done_slot <= head_slot;
     end
 
     // Drain beats: the west pair (banks 0 and 1) and the east pair (banks 2

@@ -1,0 +1,220 @@
+// Request decode
+
+module fwc_decode (
+    input  wire          core_clk,
+    input  wire          rst,
+
+    // Flit buffers
+    input  wire          flit_accept,
+    output wire [3:0]    read_buffer,
+    input  wire [1919:0] read_flit,
+    input  wire [179:0]  buffer_stops,
+    input  wire [179:0]  buffer_stores,
+    input  wire [179:0]  buffer_malformed,
+    input  wire [14:0]   receive_stops,
+    input  wire [14:0]   receive_stores,
+    input  wire [14:0]   receive_malformed,
+    input  wire [14:0]   receive_first,
+    output wire          buffer_free,
+
+    // Request beats to the directory
+    output reg           dec_valid,
+    input  wire          dec_ready,
+    output reg  [2:0]    dec_op,
+    output reg  [5:0]    dec_id,
+    output reg  [27:0]   dec_page,
+    output reg  [5:0]    dec_line,
+    output reg           dec_half,
+    output reg           dec_last,
+    output reg  [31:0]   dec_byte_enable,
+    output reg  [255:0]  dec_data,
+    output reg  [7:0]    dec_register,
+    output reg           dec_buffer_last,
+
+    output reg           count_malformed
+);
+
+    localparam [3:0] BUFFERS = 4'd12;
+
+    // Walk state: the flit being split and the slots still to visit
+    reg  [3:0]   walk_buffer;
+    reg  [3:0]   walk_count;
+    reg  [14:0]  remaining;
+    reg  [14:0]  pick_held;
+    reg          store_second;
+    reg  [14:0]  store_slot;
+    reg          free_on_take;
+
+    wire [3:0]   walk_next;
+    wire         idle;
+    wire         has_flit;
+    wire [14:0]  stops;
+    wire [14:0]  pick;
+    reg  [14:0]  walk_stores;
+    reg  [14:0]  walk_malformed;
+    reg  [14:0]  next_stops;
+    wire         pick_store;
+    wire         pick_malformed;
+    wire [14:0]  pick_malformed_mask;
+    wire [14:0]  rest;
+    wire         rest_empty;
+    wire         output_free;
+    wire         last_pending;
+    wire         do_second;
+    wire         do_empty;
+    wire         do_malformed;
+    wire         do_request;
+    wire         finish;
+
+    wire [14:0]  command_select;
+    wire [13:0]  window_select;
+    reg  [127:0] command;
+    reg  [255:0] window;
+    integer      slot_index;
+    integer      buffer_index;
+
+    function [14:0] lowest;
+        input [14:0] bits;
+        integer position;
+        reg found;
+        begin
+            lowest = 15'd0;
+            found = 1'b0;
+            for (position = 0; position < 15; position = position + 1) begin
+                if (bits[position] & ~found) begin
+                    lowest[position] = 1'b1;
+                    found = 1'b1;
+                end
+            end
+        end
+    endfunction
+
+    // Slot classes of the walked flit and of the one after it
+    // With no flit waiting, the walk points at the flit being received.
+    assign walk_next = (walk_buffer == BUFFERS - 4'd1) ? 4'd0 : walk_buffer + 4'd1;
+    assign idle = walk_count == 4'd0;
+    assign has_flit = ~idle | flit_accept;
+
+    always @* begin
+        walk_stores = 15'd0;
+        walk_malformed = 15'd0;
+        next_stops = 15'd0;
+        for (buffer_index = 0; buffer_index < 12; buffer_index = buffer_index + 1) begin
+            if (walk_buffer == buffer_index[3:0]) begin
+                walk_stores = buffer_stores[15*buffer_index +: 15];
+                walk_malformed = buffer_malformed[15*buffer_index +: 15];
+            end
+            if (walk_next == buffer_index[3:0]) begin
+                next_stops = buffer_stops[15*buffer_index +: 15];
+            end
+        end
+    end
+
+    assign stops = idle ? receive_stops : remaining;
+    assign pick = idle ? receive_first : pick_held;
+    assign pick_store = |(pick & (idle ? receive_stores : walk_stores));
+    assign pick_malformed_mask = idle ? receive_malformed : walk_malformed;
+    assign pick_malformed = |(pick & pick_malformed_mask);
+    assign rest = stops & ~pick;
+    assign rest_empty = rest == 15'd0;
+
+    // Choose this cycle's step
+    // Frees must stay in flit order, so a walk that frees its own buffer waits
+    // while the output still holds the beat that frees the flit before.
+    assign output_free = ~dec_valid | dec_ready;
+    assign last_pending = dec_valid & free_on_take;
+    assign do_second = has_flit & store_second & output_free;
+    assign do_empty = has_flit & ~store_second & (pick == 15'd0) & ~last_pending;
+    assign do_malformed = has_flit & ~store_second & pick_malformed & ~last_pending;
+    assign do_request = has_flit & ~store_second & (pick != 15'd0) & ~pick_malformed & output_free;
+    assign finish = (do_second & (remaining == 15'd0)) | do_empty | (do_malformed & rest_empty) | (do_request & ~pick_store & rest_empty);
+
+    assign buffer_free = (dec_valid & dec_ready & free_on_take) | do_empty | (do_malformed & rest_empty);
+    assign read_buffer = walk_buffer;
+
+    always @(posedge core_clk) begin
+        if (rst) begin
+            walk_buffer <= 4'd0;
+            walk_count <= 4'd0;
+            remaining <= 15'd0;
+            pick_held <= 15'd0;
+            store_second <= 1'b0;
+            store_slot <= 15'd0;
+            count_malformed <= 1'b0;
+        end else begin
+            count_malformed <= do_malformed;
+            walk_count <= walk_count + {3'd0, flit_accept} - {3'd0, finish};
+            if (finish) begin
+                walk_buffer <= walk_next;
+                remaining <= next_stops;
+                pick_held <= lowest(next_stops);
+            end else if (do_malformed | do_request) begin
+                remaining <= rest;
+                pick_held <= lowest(rest);
+            end else if (idle) begin
+                remaining <= receive_stops;
+                pick_held <= receive_first;
+            end
+            if (do_second) begin
+                store_second <= 1'b0;
+            end else if (do_request & pick_store) begin
+                store_second <= 1'b1;
+                store_slot <= pick;
+            end
+        end
+    end
+
+    // Select the command slot and the two data slots of this beat
+    assign command_select = store_second ? store_slot : pick;
+    assign window_select = store_second ? {store_slot[10:0], 3'b000} : {pick[12:0], 1'b0};
+
+    always @* begin
+        command = 128'd0;
+        window = 256'd0;
+        for (slot_index = 0; slot_index < 15; slot_index = slot_index + 1) begin
+            if (command_select[slot_index]) begin
+                command = command | read_flit[128*slot_index +: 128];
+            end
+        end
+        for (slot_index = 1; slot_index < 14; slot_index = slot_index + 1) begin
+            if (window_select[slot_index]) begin
+                window = window | read_flit[128*slot_index +: 256];
+            end
+        end
+    end
+
+    // Register the request beat
+    // The last request of a flit may be followed by malformed slots, which
+    // decode counts before it frees the buffer.
+    always @(posedge core_clk) begin
+        if (rst) begin
+            dec_valid <= 1'b0;
+            dec_buffer_last <= 1'b0;
+            free_on_take <= 1'b0;
+        end else if (do_second | do_request) begin
+            dec_valid <= 1'b1;
+            dec_buffer_last <= do_second ? ((remaining & ~walk_malformed) == 15'd0) : (~pick_store & ((rest & ~pick_malformed_mask) == 15'd0));
+            free_on_take <= do_second ? (remaining == 15'd0) : (~pick_store & rest_empty);
+        end else if (dec_ready) begin
+            dec_valid <= 1'b0;
+            dec_buffer_last <= 1'b0;
+            free_on_take <= 1'b0;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (do_second | do_request) begin
+            dec_op <= command[2:0];
+            dec_id <= command[13:8];
+            dec_page <= command[55:28];
+            dec_line <= command[27:22];
+            dec_register <= command[23:16];
+            dec_half <= do_second;
+            dec_last <= do_second | ~pick_store;
+            dec_byte_enable <= do_second ? command[127:96] : command[95:64];
+            dec_data[255:64] <= window[255:64];
+            dec_data[63:0] <= (command[2:0] == 3'd4) ? command[127:64] : window[63:0];
+        end
+    end
+
+endmodule

@@ -1,0 +1,962 @@
+// Host link model
+
+`timescale 1ns/1ps
+
+module fwc_tb_host
+  import fwc_tb_pkg::*;
+(
+  input  logic        rx_clk0,
+  input  logic        rx_clk1,
+  input  logic        rx_clk2,
+  input  logic        rx_clk3,
+  output logic [63:0] rx_data0,
+  output logic [63:0] rx_data1,
+  output logic [63:0] rx_data2,
+  output logic [63:0] rx_data3,
+  input  logic        tx_clk,
+  input  logic [63:0] tx_data0,
+  input  logic [63:0] tx_data1,
+  input  logic [63:0] tx_data2,
+  input  logic [63:0] tx_data3,
+  input  logic        core_rst_n,
+  input  logic        tx_rst_n
+);
+
+  typedef struct {
+    int kind;
+    logic [39:0] address;
+    logic [63:0] enables;
+    logic [511:0] data;
+    int register_number;
+    logic [63:0] value;
+    logic [63:0] mask;
+    bit model;
+    int tag;
+    int slot;
+  } request_t;
+
+  // Settings, written by the test before and during a run
+  int skew [4];
+  real rx_period;
+  real tx_period;
+  real core_period;
+  real turnaround_ns;
+  real replay_wait_ns;
+  real ack_bound_ns;
+  bit check_ack_latency;
+  bit hold_new_data;
+  bit send_markers;
+  bit freeze_ack;
+  logic [7:0] frozen_ack;
+  bit ack_resend;
+  int id_limit;
+  logic [63:0] random_state;
+
+  // Error injection
+  int corrupt_host_count;
+  int corrupt_host_types;
+  int drop_block_count;
+  int drop_block_types;
+  bit drop_block_with_response;
+
+  // Requests waiting for a flit
+  request_t requests [$];
+
+  // One live request per ID
+  bit id_live [64];
+  int id_kind [64];
+  logic [511:0] id_data [64];
+  int id_register [64];
+  logic [7:0] id_status [64];
+  logic [63:0] id_mask [64];
+  int id_tag [64];
+  real id_sent [64];
+  int id_snapshot [64][3];
+  int id_pointer;
+  int live_count;
+
+  // Results of tagged requests
+  logic [63:0] tag_value [int];
+  real tag_latency [int];
+  int tag_snapshot [int][3];
+
+  // Transmit side
+  logic [7:0] next_seq;
+  logic [7:0] oldest_seq;
+  logic [7:0] replay_seq;
+  bit replaying;
+  logic [1919:0] sent_body [256];
+  int sent_malformed [256];
+  real sent_end [256];
+  logic [7:0] limit_now;
+  logic [7:0] limit_value [$];
+  real limit_time [$];
+  logic [7:0] ack_sent;
+  real last_ack_move;
+  bit link_up;
+  bit restart_ack_pending;
+  logic [7:0] restart_ack_number;
+
+  // Beat stream shared by the four lanes
+  logic [255:0] beat_ring [64];
+  longint beats_made;
+  longint lane_count [4];
+  logic [2047:0] current_flit;
+  int current_beat;
+  int idle_beats;
+  int marker_due;
+  int force_marker_beats;
+  int max_skew;
+
+  // Traffic counts
+  longint data_flit_beats [$];
+  int data_flits_sent;
+  int new_flits_sent;
+  int control_flits_sent;
+  int host_replays;
+
+  // The block's counters as the host predicts them
+  logic [7:0] model_expected;
+  int model_crc;
+  int model_seq;
+  int model_malformed;
+  int crc_run;
+
+  // Receive side
+  logic [2047:0] receive_flit;
+  int receive_beat;
+  real receive_start;
+  logic [7:0] expected_seq;
+  bit lost_pending;
+  logic [1919:0] received_body [256];
+  bit received_valid [256];
+  logic [7:0] last_limit;
+  logic [7:0] last_ack;
+  int rx_idle_run;
+  int marker_run;
+  int best_marker_run;
+  bit after_reset;
+  bit core_reset_seen;
+  int restart_expected;
+  real last_restart_time;
+  real last_block_flit;
+  bit last_was_restart;
+  real last_values_change;
+  int block_flits;
+  int block_data_flits;
+  int block_control_flits;
+  int block_restarts;
+  int block_dropped;
+  int go_back_count;
+  logic [7:0] last_data_seq;
+  bit last_data_valid;
+  int responses_checked;
+  int config_checked;
+  bit check_enable;
+  real max_ack_latency;
+  real pending_ack_time [256];
+  bit pending_ack [256];
+  int control_interval_cycles;
+  bit check_control_interval;
+  real last_interval_control;
+  real max_read_latency;
+  real ack_change_time;
+  real replay_start [$];
+  int replay_timeout_cycles;
+  bit tx_reset_seen;
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL host: %s at %0.3f ns", message, $realtime);
+    $fatal(1, message);
+  endfunction
+
+  function automatic logic [63:0] random64();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return mix64(random_state);
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random64() % 64'(limit));
+  endfunction
+
+  initial begin
+    for (int k = 0; k < 4; k++) begin
+      skew[k] = 0;
+      lane_count[k] = 0;
+    end
+    rx_period = 1.0;
+    tx_period = 1.0;
+    core_period = 0.7407;
+    turnaround_ns = 20.0;
+    replay_wait_ns = 500.0;
+    ack_bound_ns = 150.0;
+    check_ack_latency = 1;
+    hold_new_data = 0;
+    send_markers = 0;
+    freeze_ack = 0;
+    frozen_ack = 8'd0;
+    ack_resend = 0;
+    id_limit = 64;
+    random_state = 64'h0DDC_0FFE_E0DD_F00D;
+    corrupt_host_count = 0;
+    corrupt_host_types = 0;
+    drop_block_count = 0;
+    drop_block_types = 0;
+    drop_block_with_response = 0;
+    beats_made = 0;
+    current_beat = 0;
+    idle_beats = 0;
+    marker_due = 4;
+    force_marker_beats = 4;
+    receive_beat = 0;
+    check_enable = 0;
+    core_reset_seen = 1;
+    restart_expected = 0;
+    control_interval_cycles = 1024;
+    replay_timeout_cycles = 2048;
+    ack_change_time = 0.0;
+    tx_reset_seen = 0;
+    check_control_interval = 1;
+    max_ack_latency = 0.0;
+    max_read_latency = 0.0;
+    id_pointer = 0;
+    reset_link_state();
+    link_up = 0;
+    rx_data0 = IDLE_WORD;
+    rx_data1 = IDLE_WORD;
+    rx_data2 = IDLE_WORD;
+    rx_data3 = IDLE_WORD;
+  end
+
+  // Abandon everything the link carried, as a RESTART asks
+  function automatic void reset_link_state();
+    for (int i = 0; i < 64; i++) begin
+      id_live[i] = 0;
+    end
+    for (int i = 0; i < 256; i++) begin
+      received_valid[i] = 0;
+      pending_ack[i] = 0;
+    end
+    live_count = 0;
+    next_seq = 8'd0;
+    oldest_seq = 8'd0;
+    replay_seq = 8'd0;
+    replaying = 0;
+    limit_now = 8'd12;
+    limit_value.delete();
+    limit_time.delete();
+    ack_sent = 8'd0;
+    expected_seq = 8'd0;
+    lost_pending = 0;
+    last_limit = 8'd12;
+    last_ack = 8'd0;
+    last_ack_move = $realtime;
+    model_expected = 8'd0;
+    crc_run = 0;
+    last_data_valid = 0;
+  endfunction
+
+  // Requests from the test
+
+  function automatic void push_request(input request_t request);
+    requests.push_back(request);
+  endfunction
+
+  function automatic request_t blank_request(input int kind);
+    request_t request;
+    request.kind = kind;
+    request.address = '0;
+    request.enables = '0;
+    request.data = '0;
+    request.register_number = 0;
+    request.value = '0;
+    request.mask = '0;
+    request.model = 1;
+    request.tag = -1;
+    request.slot = 0;
+    return request;
+  endfunction
+
+  function automatic void store(input logic [39:0] address, input logic [63:0] enables, input logic [511:0] data);
+    request_t request;
+    request = blank_request(REQUEST_STORE);
+    request.address = address;
+    request.enables = enables;
+    request.data = data;
+    push_request(request);
+  endfunction
+
+  function automatic void read(input logic [39:0] address, input int tag);
+    request_t request;
+    request = blank_request(REQUEST_READ);
+    request.address = address;
+    request.tag = tag;
+    push_request(request);
+  endfunction
+
+  function automatic void config_read(input int number, input int tag);
+    request_t request;
+    request = blank_request(REQUEST_CONFIG_READ);
+    request.register_number = number;
+    request.tag = tag;
+    push_request(request);
+  endfunction
+
+  function automatic void config_read_expect(input int number, input int tag, input logic [63:0] value,
+                                             input logic [63:0] mask);
+    request_t request;
+    request = blank_request(REQUEST_CONFIG_READ);
+    request.register_number = number;
+    request.tag = tag;
+    request.model = 0;
+    request.value = value;
+    request.mask = mask;
+    push_request(request);
+  endfunction
+
+  function automatic void config_write(input int number, input logic [63:0] value);
+    request_t request;
+    request = blank_request(REQUEST_CONFIG_WRITE);
+    request.register_number = number;
+    request.value = value;
+    push_request(request);
+  endfunction
+
+  function automatic void flit_break();
+    push_request(blank_request(REQUEST_BREAK));
+  endfunction
+
+  function automatic void unknown_slot(input logic [7:0] slot_type);
+    request_t request;
+    request = blank_request(REQUEST_UNKNOWN);
+    request.value = {56'h0, slot_type};
+    push_request(request);
+  endfunction
+
+  function automatic void late_store(input int slot);
+    request_t request;
+    request = blank_request(REQUEST_LATE_STORE);
+    request.slot = slot;
+    request.address = random64();
+    request.enables = random64();
+    request.data = {8{random64()}};
+    push_request(request);
+  endfunction
+
+  // Flit building
+
+  function automatic int free_id();
+    int id;
+    for (int i = 0; i < id_limit; i++) begin
+      id = (id_pointer + i) % id_limit;
+      if (!id_live[id]) begin
+        id_pointer = (id + 1) % id_limit;
+        return id;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void fill_junk(inout logic [1919:0] body, input int first_byte, input int last_byte);
+    logic [63:0] junk;
+    for (int i = first_byte; i <= last_byte; i++) begin
+      if ((i - first_byte) % 8 == 0) junk = random64();
+      body[8*i +: 8] = junk[8*((i - first_byte) % 8) +: 8];
+    end
+  endfunction
+
+  function automatic void fill_empty(inout logic [1919:0] body, input int slot);
+    fill_junk(body, 16*slot, 16*slot + 15);
+    body[128*slot +: 8] = SLOT_EMPTY;
+  endfunction
+
+  // Take requests in order while they fit one flit
+  function automatic int build_flit(output logic [1919:0] body, output int malformed);
+    int slot;
+    int id;
+    request_t request;
+    logic [63:0] value;
+    logic [7:0] status;
+    logic [63:0] mask;
+    slot = 0;
+    malformed = 0;
+    body = '0;
+    while (requests.size() > 0) begin
+      request = requests[0];
+      if (request.kind == REQUEST_BREAK) begin
+        void'(requests.pop_front());
+        if (slot > 0) break;
+        continue;
+      end
+      if (request.kind == REQUEST_STORE) begin
+        if (slot > 10) break;
+        fill_junk(body, 16*slot, 16*slot + 15);
+        body[128*slot +: 8] = SLOT_STORE;
+        body[128*slot + 16 +: 40] = {request.address[39:6], 6'(random64())};
+        body[128*slot + 64 +: 64] = request.enables;
+        body[128*(slot+1) +: 512] = request.data;
+        fwc_tb.reference.store(request.address[39:6], request.enables, request.data);
+        slot += 5;
+      end else if (request.kind == REQUEST_READ || request.kind == REQUEST_CONFIG_READ) begin
+        if (slot > 14) break;
+        id = free_id();
+        if (id < 0) break;
+        fill_junk(body, 16*slot, 16*slot + 15);
+        body[128*slot + 8 +: 8] = (8'(random64()) & 8'hC0) | 8'(id);
+        id_live[id] = 1;
+        live_count++;
+        id_kind[id] = request.kind;
+        id_tag[id] = request.tag;
+        id_sent[id] = -1.0;
+        id_snapshot[id][0] = model_crc;
+        id_snapshot[id][1] = model_seq;
+        id_snapshot[id][2] = model_malformed;
+        if (request.kind == REQUEST_READ) begin
+          body[128*slot +: 8] = SLOT_READ;
+          body[128*slot + 16 +: 40] = {request.address[39:6], 6'(random64())};
+          id_data[id] = fwc_tb.reference.read_line(request.address[39:6]);
+        end else begin
+          body[128*slot +: 8] = SLOT_CONFIG_READ;
+          body[128*slot + 16 +: 8] = 8'(request.register_number);
+          fwc_tb.reference.expect_register(request.register_number, value, status, mask);
+          if (!request.model) begin
+            value = request.value;
+            mask = request.mask;
+          end
+          id_register[id] = request.register_number;
+          id_status[id] = status;
+          id_data[id] = {448'h0, value};
+          id_mask[id] = mask;
+        end
+        slot += 1;
+      end else if (request.kind == REQUEST_CONFIG_WRITE) begin
+        if (slot > 14) break;
+        fill_junk(body, 16*slot, 16*slot + 15);
+        body[128*slot +: 8] = SLOT_CONFIG_WRITE;
+        body[128*slot + 16 +: 8] = 8'(request.register_number);
+        body[128*slot + 64 +: 64] = request.value;
+        fwc_tb.reference.write_register(request.register_number, request.value);
+        if (request.register_number == REGISTER_CONTROL_INTERVAL) begin
+          control_interval_cycles = int'(request.value[15:0]);
+        end
+        if (request.register_number == REGISTER_REPLAY_TIMEOUT) begin
+          replay_timeout_cycles = int'(request.value[15:0]);
+        end
+        slot += 1;
+      end else if (request.kind == REQUEST_UNKNOWN) begin
+        if (slot > 14) break;
+        fill_junk(body, 16*slot, 16*slot + 15);
+        body[128*slot +: 8] = request.value[7:0];
+        malformed += 1;
+        slot += 1;
+      end else if (request.kind == REQUEST_LATE_STORE) begin
+        if (slot > request.slot) break;
+        while (slot < request.slot) begin
+          fill_empty(body, slot);
+          slot++;
+        end
+        // The slots behind an ignored store look like reads and must stay ignored
+        fill_junk(body, 16*slot, 16*15 - 1);
+        body[128*slot +: 8] = SLOT_STORE;
+        body[128*slot + 16 +: 40] = request.address;
+        for (int s = slot + 1; s < 15; s++) begin
+          body[128*s +: 8] = SLOT_READ;
+        end
+        malformed += 15 - slot;
+        slot = 15;
+      end
+      void'(requests.pop_front());
+    end
+    for (int s = slot; s < 15; s++) begin
+      fill_empty(body, s);
+    end
+    return slot;
+  endfunction
+
+  // Trailer, CRC and injected corruption
+  function automatic bit start_flit(input logic [7:0] kind, input logic [7:0] seq, input logic [1919:0] body,
+                                    input logic [7:0] number, input int malformed);
+    logic [2047:0] flit;
+    bit corrupt;
+    int bit_index;
+    flit = '0;
+    flit[1919:0] = body;
+    flit[8*240 +: 8] = kind;
+    flit[8*241 +: 8] = (kind == HOST_DATA) ? seq : 8'h00;
+    flit[8*242 +: 8] = ack_value();
+    flit[8*244 +: 8] = number;
+    flit[8*252 +: 32] = flit_crc(flit);
+    if (ack_value() != ack_sent) ack_change_time = $realtime + (7 + max_skew) * rx_period;
+    ack_sent = ack_value();
+    ack_resend = 0;
+    corrupt = 0;
+    if (corrupt_host_count > 0 && corrupt_host_types[kind[1:0]]) begin
+      corrupt = 1;
+      corrupt_host_count--;
+      bit_index = 64 + random_below(2048 - 64);
+      flit[bit_index] = ~flit[bit_index];
+    end
+
+    // Predict the block's view in link order
+    if (corrupt) begin
+      model_crc++;
+      crc_run++;
+    end else begin
+      crc_run = 0;
+      if (kind == HOST_DATA) begin
+        if (seq == model_expected) begin
+          model_expected++;
+          model_malformed += malformed;
+        end else begin
+          model_seq++;
+        end
+      end else if (kind == HOST_RESTART_ACK) begin
+        model_expected = 8'd0;
+      end
+    end
+    current_flit = flit;
+    current_beat = 0;
+    idle_beats = 0;
+    return corrupt;
+  endfunction
+
+  function automatic logic [7:0] ack_value();
+    return freeze_ack ? frozen_ack : expected_seq;
+  endfunction
+
+  // Deadline for the block's acknowledge of a DATA flit
+  function automatic void expect_ack(input logic [7:0] seq, input bit corrupt, input real now);
+    pending_ack[seq] = !corrupt;
+    pending_ack_time[seq] = now + (7 + max_skew) * rx_period + rx_period / 2.0;
+  endfunction
+
+  function automatic void set_skew(input int lane0, input int lane1, input int lane2, input int lane3);
+    skew[0] = lane0;
+    skew[1] = lane1;
+    skew[2] = lane2;
+    skew[3] = lane3;
+    max_skew = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (skew[k] > max_skew) max_skew = skew[k];
+    end
+  endfunction
+
+  // Choose the next beat of the link
+  function automatic logic [255:0] next_beat();
+    logic [255:0] beat;
+    logic [1919:0] body;
+    int malformed;
+    real now;
+    now = $realtime;
+    if (current_beat > 0) begin
+      beat = current_flit[256*current_beat +: 256];
+      current_beat = (current_beat + 1) % 8;
+      return beat;
+    end
+
+    // Limits that reached the host a turnaround ago
+    while (limit_time.size() > 0 && limit_time[0] <= now) begin
+      limit_now = limit_value[0];
+      void'(limit_time.pop_front());
+      void'(limit_value.pop_front());
+    end
+
+    // Go back to the acknowledge when it has not moved
+    if (link_up && next_seq != oldest_seq && !replaying && now - last_ack_move > replay_wait_ns) begin
+      replaying = 1;
+      replay_seq = oldest_seq;
+      last_ack_move = now;
+      host_replays++;
+    end
+
+    if (force_marker_beats > 0 || send_markers) begin
+      if (force_marker_beats > 0) force_marker_beats--;
+      idle_beats = 0;
+      return {4{MARKER_WORD}};
+    end
+    if (restart_ack_pending) begin
+      restart_ack_pending = 0;
+      link_up = 1;
+      body = '0;
+      void'(start_flit(HOST_RESTART_ACK, 8'h00, body, restart_ack_number, 0));
+    end else if (link_up && replaying && seq_before(replay_seq, limit_now)) begin
+      expect_ack(replay_seq, start_flit(HOST_DATA, replay_seq, sent_body[replay_seq], 8'h00,
+                                        sent_malformed[replay_seq]), now);
+      data_flit_beats.push_back(beats_made);
+      data_flits_sent++;
+      replay_seq++;
+      if (replay_seq == next_seq) replaying = 0;
+    end else if (link_up && !replaying && !hold_new_data && seq_before(next_seq, limit_now) &&
+                 8'(next_seq - oldest_seq) < 8'd127 && requests.size() > 0 &&
+                 build_flit(body, malformed) > 0) begin
+      sent_body[next_seq] = body;
+      sent_malformed[next_seq] = malformed;
+      sent_end[next_seq] = now + (7 + max_skew) * rx_period + rx_period / 2.0;
+      for (int i = 0; i < 64; i++) begin
+        if (id_live[i] && id_sent[i] < 0.0) id_sent[i] = sent_end[next_seq];
+      end
+      expect_ack(next_seq, start_flit(HOST_DATA, next_seq, body, 8'h00, malformed), now);
+      data_flit_beats.push_back(beats_made);
+      data_flits_sent++;
+      new_flits_sent++;
+      next_seq++;
+    end else if (link_up && (ack_value() != ack_sent || ack_resend)) begin
+      body = '0;
+      void'(start_flit(HOST_CONTROL, 8'h00, body, 8'h00, 0));
+      control_flits_sent++;
+    end else begin
+      idle_beats++;
+      if (idle_beats >= marker_due) begin
+        idle_beats = 0;
+        marker_due = 1 + random_below(31);
+        return {4{MARKER_WORD}};
+      end
+      return {4{IDLE_WORD}};
+    end
+    current_beat = 1;
+    return current_flit[255:0];
+  endfunction
+
+  function automatic void make_beats(input longint index);
+    while (beats_made <= index) begin
+      beat_ring[beats_made % 64] = next_beat();
+      beats_made++;
+    end
+  endfunction
+
+  function automatic logic [63:0] lane_word(input int lane);
+    longint index;
+    index = lane_count[lane] - longint'(skew[lane]);
+    lane_count[lane]++;
+    if (index < 0) return IDLE_WORD;
+    make_beats(index);
+    return beat_ring[index % 64][64*lane +: 64];
+  endfunction
+
+  // Drive each lane half a period ahead of its capture edge
+  always @(negedge rx_clk0) rx_data0 <= lane_word(0);
+  always @(negedge rx_clk1) rx_data1 <= lane_word(1);
+  always @(negedge rx_clk2) rx_data2 <= lane_word(2);
+  always @(negedge rx_clk3) rx_data3 <= lane_word(3);
+
+  // Receive side
+
+  function automatic logic [7:0] flit_byte(input logic [2047:0] flit, input int index);
+    return flit[8*index +: 8];
+  endfunction
+
+  function automatic void check_zero(input logic [2047:0] flit, input int first_byte, input int last_byte,
+                                     input string what);
+    for (int i = first_byte; i <= last_byte; i++) begin
+      if (flit[8*i +: 8] !== 8'h00) begin
+        fail($sformatf("%s: byte %0d is %02h, not zero", what, i, flit[8*i +: 8]));
+      end
+    end
+  endfunction
+
+  // Acknowledge and limit of every good block flit
+  function automatic void take_trailer(input logic [7:0] ack, input logic [7:0] limit, input real now);
+    logic [7:0] span;
+    span = next_seq - oldest_seq;
+    if (8'(ack - oldest_seq) > span) begin
+      fail($sformatf("acknowledge %0d outside the flits sent (%0d to %0d)", ack, oldest_seq, next_seq));
+    end
+    if (8'(limit - ack) > 8'(FLIT_BUFFERS)) begin
+      fail($sformatf("limit %0d more than %0d ahead of acknowledge %0d", limit, FLIT_BUFFERS, ack));
+    end
+    if (seq_before(limit, last_limit)) begin
+      fail($sformatf("limit moved back from %0d to %0d", last_limit, limit));
+    end
+    if (ack != last_ack || limit != last_limit) begin
+      last_values_change = now;
+    end
+    for (logic [7:0] s = oldest_seq; s != ack; s++) begin
+      if (pending_ack[s]) begin
+        pending_ack[s] = 0;
+        if (now - pending_ack_time[s] > max_ack_latency) max_ack_latency = now - pending_ack_time[s];
+      end
+    end
+    if (ack != oldest_seq) begin
+      oldest_seq = ack;
+      last_ack_move = now;
+      if (replaying && seq_before(replay_seq, ack)) replay_seq = ack;
+      if (replaying && replay_seq == next_seq) replaying = 0;
+    end
+    if (limit != last_limit) begin
+      limit_value.push_back(limit);
+      limit_time.push_back(now + turnaround_ns - rx_period);
+    end
+    last_ack = ack;
+    last_limit = limit;
+  endfunction
+
+  function automatic void take_responses(input logic [2047:0] flit, input real start);
+    int slot;
+    int id;
+    logic [7:0] kind;
+    logic [511:0] data;
+    slot = 0;
+    while (slot < 15) begin
+      kind = flit_byte(flit, 16*slot);
+      if (kind == SLOT_EMPTY) begin
+        check_zero(flit, 16*slot + 1, 16*slot + 15, "empty response slot");
+        slot += 1;
+      end else if (kind == SLOT_READ_RESPONSE) begin
+        if (slot > 10) fail($sformatf("read response in slot %0d", slot));
+        id = int'(flit_byte(flit, 16*slot + 1));
+        if (id > 63) fail($sformatf("read response ID byte %02h", id));
+        if (flit_byte(flit, 16*slot + 2) != 8'h00) fail("read response status not 0");
+        check_zero(flit, 16*slot + 3, 16*slot + 15, "read response slot");
+        if (!id_live[id] || id_kind[id] != REQUEST_READ) fail($sformatf("read response for ID %0d, which has no live read", id));
+        data = flit[128*(slot+1) +: 512];
+        if (data !== id_data[id]) begin
+          fail($sformatf("read ID %0d returned %h, expected %h", id, data, id_data[id]));
+        end
+        if (id_tag[id] >= 0) begin
+          tag_value[id_tag[id]] = data[63:0];
+          tag_latency[id_tag[id]] = start - id_sent[id];
+        end
+        if (start - id_sent[id] > max_read_latency) max_read_latency = start - id_sent[id];
+        id_live[id] = 0;
+        live_count--;
+        responses_checked++;
+        slot += 5;
+      end else if (kind == SLOT_CONFIG_RESPONSE) begin
+        id = int'(flit_byte(flit, 16*slot + 1));
+        if (id > 63) fail($sformatf("configuration response ID byte %02h", id));
+        check_zero(flit, 16*slot + 4, 16*slot + 7, "configuration response slot");
+        if (!id_live[id] || id_kind[id] != REQUEST_CONFIG_READ) begin
+          fail($sformatf("configuration response for ID %0d, which has no live configuration read", id));
+        end
+        if (int'(flit_byte(flit, 16*slot + 2)) != id_register[id]) begin
+          fail($sformatf("configuration response ID %0d names register %0d, not %0d", id,
+                         flit_byte(flit, 16*slot + 2), id_register[id]));
+        end
+        if (flit_byte(flit, 16*slot + 3) != id_status[id]) begin
+          fail($sformatf("register %0d status %0d, expected %0d", id_register[id], flit_byte(flit, 16*slot + 3),
+                         id_status[id]));
+        end
+        data[63:0] = flit[128*slot + 64 +: 64];
+        if (((data[63:0] ^ id_data[id][63:0]) & id_mask[id]) != 64'h0) begin
+          fail($sformatf("register %0d read %h, expected %h under mask %h", id_register[id], data[63:0],
+                         id_data[id][63:0], id_mask[id]));
+        end
+        if (id_tag[id] >= 0) begin
+          tag_value[id_tag[id]] = data[63:0];
+          tag_latency[id_tag[id]] = start - id_sent[id];
+          for (int i = 0; i < 3; i++) tag_snapshot[id_tag[id]][i] = id_snapshot[id][i];
+        end
+        id_live[id] = 0;
+        live_count--;
+        config_checked++;
+        slot += 1;
+      end else begin
+        fail($sformatf("response slot %0d has type %02h", slot, kind));
+      end
+    end
+  endfunction
+
+  // Answer a RESTART and start over from the flash content
+  function automatic void take_restart(input logic [2047:0] flit, input real now);
+    logic [7:0] number;
+    number = flit_byte(flit, 244);
+    check_zero(flit, 0, 239, "RESTART slots");
+    if (flit_byte(flit, 242) != 8'd0) fail("RESTART acknowledge not 0");
+    if (flit_byte(flit, 243) != 8'(FLIT_BUFFERS)) fail($sformatf("RESTART limit %0d", flit_byte(flit, 243)));
+    if (int'(number) != restart_expected % 256) begin
+      fail($sformatf("RESTART number %0d, expected %0d", number, restart_expected));
+    end
+    if (last_was_restart) begin
+      if (now - last_restart_time < RESTART_INTERVAL * core_period - 40.0 ||
+          now - last_restart_time > RESTART_INTERVAL * core_period + 60.0) begin
+        fail($sformatf("RESTART repeated after %0.1f ns", now - last_restart_time));
+      end
+    end
+    restart_expected++;
+    last_restart_time = now;
+    last_was_restart = 1;
+    replay_timeout_cycles = 2048;
+    core_reset_seen = 0;
+    reset_link_state();
+    fwc_tb.reference.lines = fwc_tb.flash.memory;
+    fwc_tb.reference.reset_registers();
+    control_interval_cycles = 1024;
+    restart_ack_pending = 1;
+    restart_ack_number = number;
+    link_up = 0;
+    block_restarts++;
+  endfunction
+
+  function automatic void take_data(input logic [2047:0] flit, input real start);
+    logic [7:0] seq;
+    seq = flit_byte(flit, 241);
+    if (seq == expected_seq) begin
+      take_responses(flit, start);
+      received_body[seq] = flit[1919:0];
+      received_valid[seq] = 1;
+      received_valid[8'(seq + 128)] = 0;
+      expected_seq++;
+      lost_pending = 0;
+    end else if (seq_before(seq, expected_seq)) begin
+      if (8'(expected_seq - seq) > 8'(REPLAY_FLITS)) begin
+        fail($sformatf("DATA flit %0d sent again, more than %0d behind %0d", seq, REPLAY_FLITS, expected_seq));
+      end
+      if (received_valid[seq] && received_body[seq] != flit[1919:0]) begin
+        fail($sformatf("DATA flit %0d sent again with other responses", seq));
+      end
+      ack_resend = 1;
+    end else if (!lost_pending) begin
+      fail($sformatf("DATA flit %0d skips expected %0d", seq, expected_seq));
+    end
+  endfunction
+
+  function automatic void take_flit(input logic [2047:0] flit, input real start, input real finish);
+    logic [7:0] kind;
+    int bit_index;
+    bit dropped;
+    real previous_flit;
+    previous_flit = last_block_flit;
+    kind = flit_byte(flit, 240);
+    dropped = 0;
+    last_block_flit = start;
+    if (kind == BLOCK_DATA && link_up && !core_reset_seen) begin
+      if (last_data_valid && !seq_before(last_data_seq, flit_byte(flit, 241))) begin
+        go_back_count++;
+        replay_start.push_back(start);
+        if (!tx_reset_seen && start < ack_change_time + replay_timeout_cycles * core_period - 20.0) begin
+          fail($sformatf("replay %0.1f ns after the host's acknowledge last moved, before %0d cycles",
+                         start - ack_change_time, replay_timeout_cycles));
+        end
+      end
+      tx_reset_seen = 0;
+      last_data_seq = flit_byte(flit, 241);
+      last_data_valid = 1;
+    end
+    if (drop_block_count > 0 && kind[7] && kind[1:0] != 2'b00 && drop_block_types[kind[1:0]] &&
+        (!drop_block_with_response || flit_byte(flit, 0) != SLOT_EMPTY)) begin
+      drop_block_count--;
+      dropped = 1;
+      if (kind == BLOCK_DATA && flit_byte(flit, 241) == expected_seq) lost_pending = 1;
+      if (kind == BLOCK_RESTART) begin
+        restart_expected++;
+        last_restart_time = start;
+        last_was_restart = 1;
+      end
+      bit_index = 64 + random_below(2048 - 64);
+      flit[bit_index] = ~flit[bit_index];
+    end
+    if (flit_crc(flit) != flit[8*252 +: 32]) begin
+      if (!dropped) fail($sformatf("block flit with bad CRC (type %02h)", kind));
+      block_dropped++;
+      return;
+    end
+    if (dropped) fail("corrupted block flit passed its CRC");
+    block_flits++;
+    check_zero(flit, 245, 251, "trailer");
+
+    // Idle CONTROL spacing
+    if (kind == BLOCK_CONTROL && link_up && check_control_interval && !core_reset_seen &&
+        flit_byte(flit, 242) == last_ack && flit_byte(flit, 243) == last_limit) begin
+      if (start - previous_flit < control_interval_cycles * core_period - 20.0) begin
+        fail($sformatf("CONTROL flit %0.1f ns after the last flit, before the interval of %0d cycles",
+                       start - previous_flit, control_interval_cycles));
+      end
+    end
+    if (kind == BLOCK_RESTART) begin
+      take_restart(flit, start);
+      return;
+    end
+    last_was_restart = 0;
+    if (core_reset_seen) fail($sformatf("flit of type %02h after a core reset and before a RESTART", kind));
+    if (!link_up) return;
+    take_trailer(flit_byte(flit, 242), flit_byte(flit, 243), finish);
+    if (kind == BLOCK_CONTROL) begin
+      check_zero(flit, 0, 239, "CONTROL slots");
+        block_control_flits++;
+    end else if (kind == BLOCK_DATA) begin
+      block_data_flits++;
+      take_data(flit, start);
+    end else begin
+      fail($sformatf("block flit type %02h", kind));
+    end
+  endfunction
+
+  // Frame the four transmit lanes
+  always @(posedge tx_clk) begin
+    logic [255:0] beat;
+    bit idle_beat;
+    bit marker_beat;
+    real now;
+    now = $realtime - tx_period;
+    beat = {tx_data3, tx_data2, tx_data1, tx_data0};
+    idle_beat = (beat == {4{IDLE_WORD}});
+    marker_beat = (beat == {4{MARKER_WORD}});
+    if (core_rst_n !== 1'b1 || tx_rst_n !== 1'b1) begin
+      if (check_enable && !idle_beat) begin
+        fail($sformatf("transmit lanes not IDLE in reset: %h", beat));
+      end
+      if (tx_rst_n !== 1'b1) tx_reset_seen = 1;
+      if (core_rst_n !== 1'b1) begin
+        core_reset_seen = 1;
+        restart_expected = 0;
+        last_was_restart = 0;
+      end
+      last_block_flit = $realtime;
+      receive_beat = 0;
+      after_reset = 1;
+      marker_run = 0;
+      best_marker_run = 0;
+      rx_idle_run = 0;
+    end else if (check_enable) begin
+      if ($isunknown(beat)) fail($sformatf("unknown value on the transmit lanes: %h", beat));
+      if (receive_beat > 0) begin
+        receive_flit[256*receive_beat +: 256] = beat;
+        receive_beat = (receive_beat + 1) % 8;
+        if (receive_beat == 0) take_flit(receive_flit, receive_start, $realtime);
+      end else if (idle_beat || marker_beat) begin
+        rx_idle_run = marker_beat ? 0 : rx_idle_run + 1;
+        if (rx_idle_run > 31) fail("32 beats without a flit or a MARKER");
+        marker_run = marker_beat ? marker_run + 1 : 0;
+        if (marker_run > best_marker_run) best_marker_run = marker_run;
+      end else if (beat[7:0] == 8'hFE || beat[7:0] == 8'hFF) begin
+        fail($sformatf("beat at a flit boundary is neither IDLE, MARKER nor a flit: %h", beat));
+      end else begin
+        if (after_reset && best_marker_run < 4) begin
+          fail($sformatf("flit after a reset behind %0d MARKER beats, not 4", best_marker_run));
+        end
+        after_reset = 0;
+        rx_idle_run = 0;
+        marker_run = 0;
+        receive_flit[255:0] = beat;
+        receive_beat = 1;
+        receive_start = now;
+      end
+    end
+  end
+
+  // Acknowledge and interval deadlines of the block
+  always @(posedge tx_clk) begin
+    real now;
+    now = $realtime;
+    if (check_enable && link_up && !core_reset_seen && core_rst_n === 1'b1 && tx_rst_n === 1'b1) begin
+      if (check_control_interval && now - last_block_flit > control_interval_cycles * core_period + 80.0) begin
+        fail($sformatf("no flit from the block for %0.1f ns with an interval of %0d cycles", now - last_block_flit,
+                       control_interval_cycles));
+      end
+      if (check_ack_latency && oldest_seq != next_seq && pending_ack[oldest_seq] &&
+          now - pending_ack_time[oldest_seq] > ack_bound_ns) begin
+        fail($sformatf("DATA flit %0d not acknowledged %0.1f ns after it was sent", oldest_seq,
+                       now - pending_ack_time[oldest_seq]));
+      end
+    end
+  end
+
+  // Quiet: nothing queued, live or unacknowledged
+  function automatic bit quiet();
+    return link_up && !restart_ack_pending && requests.size() == 0 && live_count == 0 && next_seq == oldest_seq &&
+           current_beat == 0 && !replaying;
+  endfunction
+
+endmodule

@@ -1,0 +1,1081 @@
+// Testbench runs
+
+`timescale 1ns/1ps
+
+module fwc_tb_runs;
+  import fwc_tb_pkg::*;
+
+  logic [63:0] random_state;
+  int next_tag;
+  logic [27:0] page_base;
+  int next_page;
+  real read_latency_bound;
+
+  // Background traffic
+  bit traffic_on;
+  int traffic_pages;
+  logic [27:0] traffic_base;
+  int traffic_store_percent;
+  int traffic_config_percent;
+  int traffic_queue;
+
+  function automatic void fail(input string message);
+    fwc_tb.fail(message);
+  endfunction
+
+  function automatic void seed_streams(input int seed, input string name);
+    random_state = mix64(64'(seed) ^ 64'hF1A5_4000_0000_0000);
+    foreach (name[i]) random_state = mix64(random_state ^ 64'(name[i]));
+    fwc_tb.host.random_state = mix64(random_state ^ 64'h1);
+    fwc_tb.flash.random_state = mix64(random_state ^ 64'h2);
+    page_base = 28'(random_state) & 28'h0FF_F000;
+    next_page = 0;
+    next_tag = 0;
+  endfunction
+
+  function automatic logic [63:0] random64();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return mix64(random_state);
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random64() % 64'(limit));
+  endfunction
+
+  function automatic logic [511:0] random_line();
+    return {random64(), random64(), random64(), random64(), random64(), random64(), random64(), random64()};
+  endfunction
+
+  function automatic logic [39:0] address_of(input logic [27:0] page, input int line);
+    return {page, 6'(line), 6'h0};
+  endfunction
+
+  function automatic logic [27:0] new_page();
+    next_page++;
+    return page_base + 28'(next_page * 37);
+  endfunction
+
+  function automatic int new_tag();
+    next_tag++;
+    return next_tag;
+  endfunction
+
+  // Line of link words that a receiver must not take for IDLE or MARKER inside a flit
+  function automatic logic [511:0] link_word_line(input int pattern);
+    logic [511:0] line;
+    for (int w = 0; w < 8; w++) begin
+      case (pattern % 4)
+        0: line[64*w +: 64] = MARKER_WORD;
+        1: line[64*w +: 64] = IDLE_WORD;
+        2: line[64*w +: 64] = (w % 2 == 0) ? MARKER_WORD : IDLE_WORD;
+        default: line[64*w +: 64] = (w == pattern % 8) ? MARKER_WORD : random64();
+      endcase
+    end
+    return line;
+  endfunction
+
+  // Waiting
+
+  task automatic wait_until_quiet(input real limit_ns);
+    real start;
+    start = $realtime;
+    while (!fwc_tb.host.quiet()) begin
+      #10.0;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("link not quiet after %0.0f ns: %0d queued, %0d live, flits %0d to %0d unacknowledged",
+                       limit_ns, fwc_tb.host.requests.size(), fwc_tb.host.live_count, fwc_tb.host.oldest_seq,
+                       fwc_tb.host.next_seq));
+      end
+    end
+  endtask
+
+  task automatic wait_quiet();
+    wait_until_quiet(30000.0);
+  endtask
+
+  task automatic wait_tag(input int tag);
+    real start;
+    start = $realtime;
+    while (!fwc_tb.host.tag_value.exists(tag)) begin
+      #5.0;
+      if ($realtime - start > 30000.0) fail($sformatf("no response for tag %0d", tag));
+    end
+  endtask
+
+  task automatic read_register(input int number, output logic [63:0] value);
+    int tag;
+    tag = new_tag();
+    fwc_tb.host.config_read(number, tag);
+    wait_tag(tag);
+    value = fwc_tb.host.tag_value[tag];
+  endtask
+
+  task automatic expect_register(input int number, input logic [63:0] value, input logic [63:0] mask);
+    int tag;
+    tag = new_tag();
+    fwc_tb.host.config_read_expect(number, tag, value, mask);
+    wait_tag(tag);
+  endtask
+
+  task automatic wait_link_up(input real limit_ns);
+    real start;
+    start = $realtime;
+    while (!fwc_tb.host.link_up || fwc_tb.host.restart_ack_pending) begin
+      #10.0;
+      if ($realtime - start > limit_ns) fail("no RESTART from the block");
+    end
+  endtask
+
+  task automatic wait_ns(input real length_ns);
+    #(length_ns);
+  endtask
+
+  // Flash against the reference, line by line
+  task automatic compare_flash(input string label);
+    int lines_compared;
+    logic [511:0] expected;
+    lines_compared = 0;
+    foreach (fwc_tb.reference.lines[line]) begin
+      expected = fwc_tb.reference.lines[line];
+      if (fwc_tb.flash.line_value(line) !== expected) begin
+        fail($sformatf("%s: flash line %h holds %h, expected %h", label, line, fwc_tb.flash.line_value(line),
+                       expected));
+      end
+      lines_compared++;
+    end
+    foreach (fwc_tb.flash.memory[line]) begin
+      if (!fwc_tb.reference.lines.exists(line) && fwc_tb.flash.memory[line] !== flash_initial_line(line)) begin
+        fail($sformatf("%s: flash line %h written with data that no store made", label, line));
+      end
+    end
+    $display("  flash matches the reference on %0d lines (%s)", lines_compared, label);
+  endtask
+
+  // Drain every page, then the flash must hold the window
+  task automatic flush_and_compare(input string label);
+    logic [63:0] value;
+    wait_quiet();
+    fwc_tb.host.config_write(REGISTER_FLUSH, 64'h1);
+    do begin
+      read_register(REGISTER_FLUSH, value);
+    end while (value[0]);
+    wait_quiet();
+    expect_register(REGISTER_STATUS, {41'h0, 7'd0, 3'h0, 5'd16, 3'h0, 5'd0}, 64'hFFFF_FFFF_FFFF_FFFF);
+    compare_flash(label);
+  endtask
+
+  // Random requests over more pages than the block keeps open
+  task automatic add_random_request();
+    logic [27:0] page;
+    int line;
+    int choice;
+    logic [63:0] enables;
+    page = traffic_base + 28'(random_below(traffic_pages) * 5);
+    line = random_below(64);
+    choice = random_below(100);
+    if (choice < traffic_config_percent) begin
+      if (random_below(2) == 0) begin
+        fwc_tb.host.config_write(REGISTER_SCRATCH, random64());
+      end else begin
+        fwc_tb.host.config_read(random_below(2) == 0 ? REGISTER_SCRATCH : REGISTER_ID, -1);
+      end
+    end else if (choice < traffic_config_percent + traffic_store_percent) begin
+      case (random_below(5))
+        0: enables = 64'hFFFF_FFFF_FFFF_FFFF;
+        1: enables = 64'hFF << (8 * random_below(8));
+        2: enables = random64();
+        default: enables = random64() | random64();
+      endcase
+      fwc_tb.host.store(address_of(page, line), enables,
+                        random_below(8) == 0 ? link_word_line(random_below(8)) : random_line());
+    end else begin
+      fwc_tb.host.read(address_of(page, line), -1);
+    end
+    if (random_below(16) == 0) fwc_tb.host.flit_break();
+  endtask
+
+  initial begin
+    traffic_on = 0;
+    forever begin
+      if (traffic_on && fwc_tb.host.requests.size() < traffic_queue) begin
+        add_random_request();
+      end else begin
+        #2.0;
+      end
+    end
+  end
+
+  task automatic traffic(input int pages, input int store_percent, input int config_percent);
+    traffic_base = new_page();
+    next_page += pages * 5;
+    traffic_pages = pages;
+    traffic_store_percent = store_percent;
+    traffic_config_percent = config_percent;
+    traffic_queue = 24;
+    traffic_on = 1;
+  endtask
+
+  task automatic traffic_stop();
+    traffic_on = 0;
+  endtask
+
+  // Resets
+
+  task automatic pulse_resets(input bit core, input bit tx, input logic [3:0] lanes, input real length_ns);
+    fwc_tb.drive_resets(!core, !tx, ~lanes);
+    #(length_ns);
+    fwc_tb.drive_resets(1'b1, 1'b1, 4'hF);
+  endtask
+
+  task automatic wait_mid_host_flit();
+    while (fwc_tb.host.current_beat < 2 || fwc_tb.host.current_beat > 5) #0.25;
+  endtask
+
+  task automatic wait_mid_block_flit(input real limit_ns);
+    real start;
+    start = $realtime;
+    while (fwc_tb.host.receive_beat < 2 || fwc_tb.host.receive_beat > 5) begin
+      #0.25;
+      if ($realtime - start > limit_ns) fail("no block flit to cut");
+    end
+  endtask
+
+  // Run set-up ahead of the first reset release
+  task automatic configure();
+    read_latency_bound = 24 * fwc_tb.core_period + fwc_tb.rx_period + 5 * fwc_tb.tx_period;
+    case (fwc_tb.test_name)
+      "link": begin
+        if (fwc_tb.ppm > 0.0) fwc_tb.host.set_skew(4, 0, 2, 1);
+        else fwc_tb.host.set_skew(1, 3, 0, 4);
+      end
+      "workload": begin
+        fwc_tb.host.set_skew(1, 0, 2, 1);
+        fwc_tb.flash.cmd_ready_percent = 90;
+        fwc_tb.flash.wr_ready_percent = 95;
+        fwc_tb.flash.rd_valid_percent = 95;
+      end
+      default: fwc_tb.host.set_skew(random_below(5), random_below(5), random_below(5), random_below(5));
+    endcase
+  endtask
+
+  // Release resets and wait for the restart handshake
+  task automatic bring_up();
+    configure();
+    #1.0;
+    fwc_tb.checks_on = 1;
+    fwc_tb.flash.check_enable = 1;
+    fwc_tb.host.check_enable = 1;
+    #(30.0 + random_below(10));
+    fwc_tb.drive_resets(1'b0, 1'b0, 4'hF);
+    #(random_below(3));
+    fwc_tb.drive_resets(1'b0, 1'b1, 4'hF);
+    #(random_below(3));
+    fwc_tb.drive_resets(1'b1, 1'b1, 4'hF);
+    wait_link_up(5000.0);
+    wait_quiet();
+    $display("link up at %0.1f ns", $realtime);
+  endtask
+
+  task automatic run_test();
+    case (fwc_tb.test_name)
+      "workload": run_workload();
+      "reads": run_reads();
+      "latency": run_latency();
+      "drains": run_drains();
+      "config": run_config();
+      "crc_errors": run_crc_errors();
+      "link": run_link();
+      "resets": run_resets();
+      "reset_min": run_reset_min();
+      "replay": run_replay();
+      default: fail($sformatf("unknown test %s", fwc_tb.test_name));
+    endcase
+  endtask
+
+  // Sustained workload
+
+  bit workload_on;
+
+  // Three full-line stores a flit, and every eighth flit two stores and five reads of lines just written
+  task automatic workload_source();
+    logic [27:0] page;
+    int line;
+    int flit;
+    page = new_page();
+    line = 0;
+    flit = 0;
+    while (workload_on) begin
+      if (fwc_tb.host.requests.size() > 45) begin
+        #2.0;
+        continue;
+      end
+      for (int i = 0; i < ((flit % 8 == 7) ? 2 : 3); i++) begin
+        fwc_tb.host.store(address_of(page, line), 64'hFFFF_FFFF_FFFF_FFFF, random_line());
+        line++;
+        if (line == 64) begin
+          page = new_page();
+          line = 0;
+        end
+      end
+      if (flit % 8 == 7) begin
+        for (int i = 0; i < 5; i++) begin
+          if (line > i) fwc_tb.host.read(address_of(page, line - 1 - i), -1);
+        end
+      end
+      flit++;
+    end
+  endtask
+
+  task automatic run_workload();
+    longint window_start;
+    longint window_end;
+    int window_flits;
+    int flits;
+    int pages_before;
+    int utilization;
+    window_flits = 1000;
+    $display("workload: full-line stores at the link rate over new pages, with reads of lines just written");
+    pages_before = fwc_tb.flash.drains_done;
+    workload_on = 1;
+    fork
+      workload_source();
+    join_none
+
+    // Measure from a flit start after the slots have turned over
+    while (fwc_tb.host.beats_made < 4000) #10.0;
+    window_start = fwc_tb.host.data_flit_beats[$];
+    window_end = window_start + 8 * window_flits;
+    $display("workload: window from beat %0d to %0d", window_start, window_end);
+    while (fwc_tb.host.beats_made < window_end) #10.0;
+    flits = 0;
+    foreach (fwc_tb.host.data_flit_beats[i]) begin
+      if (fwc_tb.host.data_flit_beats[i] >= window_start && fwc_tb.host.data_flit_beats[i] < window_end) flits++;
+    end
+    workload_on = 0;
+    utilization = (100 * flits) / window_flits;
+    $display("workload: %0d DATA flits in %0d flit slots, %0d pages drained", flits, window_flits,
+             fwc_tb.flash.drains_done - pages_before);
+    $display("FIGURE link_utilization_pct %0d", utilization);
+    wait_quiet();
+    flush_and_compare("workload");
+    if (utilization < 100) fail($sformatf("link utilization %0d%%, the block must take flits at the full link rate",
+                                          utilization));
+    $display("check R5 ok: full link rate with pages opened and drained in the background");
+  endtask
+
+  // Reads
+
+  task automatic run_latency();
+    int tag;
+    real latency;
+    real worst;
+    logic [27:0] page;
+    page = new_page();
+    worst = 0.0;
+    $display("latency: uncontended read hits, alone and behind flits that leave credit pending");
+    fwc_tb.host.store(address_of(page, 1), 64'hFFFF_FFFF_FFFF_FFFF, random_line());
+    for (int i = 0; i < 4; i++) begin
+      fwc_tb.host.store(address_of(page, 2 + i), 64'hFFFF_FFFF_FFFF_FFFF, random_line());
+    end
+    for (int variant = 0; variant < 4; variant++) begin
+      wait_quiet();
+      #300.0;
+      tag = new_tag();
+      fwc_tb.host.flit_break();
+      case (variant)
+        0: ;
+        1: begin
+          fwc_tb.host.store(address_of(page, 2), 64'hFFFF_FFFF_FFFF_FFFF, random_line());
+          fwc_tb.host.flit_break();
+        end
+        2: begin
+          fwc_tb.host.config_write(REGISTER_SCRATCH, random64());
+          fwc_tb.host.flit_break();
+          fwc_tb.host.store(address_of(page, 3), 64'hFFFF_FFFF_FFFF_FFFF, random_line());
+          fwc_tb.host.flit_break();
+        end
+        default: begin
+          fwc_tb.host.read(address_of(page, 4), -1);
+          fwc_tb.host.flit_break();
+        end
+      endcase
+      fwc_tb.host.read(address_of(page, 1), tag);
+      fwc_tb.host.flit_break();
+      wait_tag(tag);
+      latency = fwc_tb.host.tag_latency[tag];
+      $display("  read hit %0d: %0.2f ns from the last word of its flit to the first beat of the response", variant,
+               latency);
+      if (latency > worst) worst = latency;
+      if (latency > read_latency_bound) begin
+        fail($sformatf("read hit took %0.2f ns at the ports, more than %0.2f ns", latency, read_latency_bound));
+      end
+    end
+    $display("read hit latency at the ports: %0.2f ns worst, bound %0.2f ns", worst, read_latency_bound);
+    $display("check R4 ok: an uncontended read hit is not held behind a CONTROL flit");
+    $display("check S6 ok: a credit pending when the read arrived did not delay its response");
+    flush_and_compare("latency");
+  endtask
+
+  task automatic run_reads();
+    logic [27:0] pages [12];
+    int fetches;
+    int lines [4];
+    for (int i = 0; i < 12; i++) pages[i] = new_page();
+    lines = '{0, 17, 40, 63};
+
+    $display("reads: misses on three new pages");
+    for (int p = 0; p < 3; p++) begin
+      foreach (lines[i]) fwc_tb.host.read(address_of(pages[p], lines[i]), -1);
+    end
+    wait_quiet();
+
+    $display("reads: hits on lines stored whole");
+    for (int l = 0; l < 8; l++) fwc_tb.host.store(address_of(pages[3], l), 64'hFFFF_FFFF_FFFF_FFFF, random_line());
+    for (int l = 0; l < 8; l++) fwc_tb.host.read(address_of(pages[3], l), -1);
+    wait_quiet();
+
+    $display("reads: partial stores overlaid on fetched data");
+    for (int l = 0; l < 8; l++) fwc_tb.host.store(address_of(pages[4], l), random64(), random_line());
+    for (int l = 0; l < 12; l++) fwc_tb.host.read(address_of(pages[4], l), -1);
+    wait_quiet();
+
+    $display("reads: read then store to one missing line in one flit");
+    fwc_tb.host.flit_break();
+    fwc_tb.host.read(address_of(pages[5], 3), -1);
+    fwc_tb.host.store(address_of(pages[5], 3), random64(), random_line());
+    fwc_tb.host.read(address_of(pages[5], 3), -1);
+    fwc_tb.host.store(address_of(pages[5], 3), random64(), random_line());
+    fwc_tb.host.flit_break();
+    fwc_tb.host.store(address_of(pages[6], 9), 64'h0000_0000_FFFF_0000, random_line());
+    fwc_tb.host.flit_break();
+    fwc_tb.host.read(address_of(pages[6], 9), -1);
+    fwc_tb.host.store(address_of(pages[6], 9), 64'h00FF_FF00_0000_00FF, random_line());
+    fwc_tb.host.read(address_of(pages[6], 10), -1);
+    fwc_tb.host.store(address_of(pages[6], 10), random64(), random_line());
+    fwc_tb.host.flit_break();
+    wait_quiet();
+    $display("check R3 ok: reads ahead of stores to a missing line returned data without them");
+
+    $display("reads: store and read to a new page in one flit");
+    fwc_tb.host.flit_break();
+    fwc_tb.host.store(address_of(pages[7], 5), random64(), random_line());
+    fwc_tb.host.read(address_of(pages[7], 5), -1);
+    fwc_tb.host.read(address_of(pages[7], 6), -1);
+    fwc_tb.host.store(address_of(pages[7], 6), 64'hFFFF_FFFF_FFFF_FFFF, random_line());
+    fwc_tb.host.read(address_of(pages[7], 6), -1);
+    fwc_tb.host.flit_break();
+    wait_quiet();
+    fetches = fwc_tb.flash.fetch_count(pages[7]);
+    if (fetches != 1) fail($sformatf("store and read to one new page gave %0d fetches, not 1", fetches));
+    $display("check R6 ok: a store and a read to a new page in one flit shared one slot and one fetch");
+
+    $display("reads: parked-read table filled behind slow fetches");
+    fwc_tb.flash.rd_valid_percent = 20;
+    for (int l = 0; l < 60; l++) fwc_tb.host.read(address_of(pages[8], l), -1);
+    for (int l = 0; l < 10; l++) fwc_tb.host.store(address_of(pages[8], 6 * l), random64(), random_line());
+    for (int l = 0; l < 10; l++) fwc_tb.host.read(address_of(pages[8], 6 * l), -1);
+    for (int l = 0; l < 20; l++) begin
+      fwc_tb.host.read(address_of(pages[9 + l % 2], 3 * l), -1);
+      fwc_tb.host.store(address_of(pages[9 + l % 2], 3 * l), random64(), random_line());
+    end
+    wait_quiet();
+    fwc_tb.flash.rd_valid_percent = 80;
+    flush_and_compare("reads");
+  endtask
+
+  // Drains
+
+  task automatic run_drains();
+    logic [27:0] pages [16];
+    logic [27:0] victim;
+    int drains_before;
+    real start;
+
+    $display("drains: sixteen fetched pages drained by FLUSH");
+    for (int p = 0; p < 16; p++) begin
+      pages[p] = new_page();
+      fwc_tb.host.read(address_of(pages[p], random_below(64)), -1);
+    end
+    wait_quiet();
+    flush_and_compare("fetched pages");
+
+    $display("drains: every slot reused for a few stored bytes and a read");
+    for (int p = 0; p < 16; p++) begin
+      pages[p] = new_page();
+      fwc_tb.host.store(address_of(pages[p], 0), 64'hFF << (8 * random_below(8)), random_line());
+      fwc_tb.host.read(address_of(pages[p], 0), -1);
+    end
+    wait_quiet();
+    $display("check R1 ok: reused slots held no byte-valid bits of their last page");
+    flush_and_compare("reused slots");
+
+    $display("drains: stores to victim pages while they drain");
+    fwc_tb.flash.wr_ready_percent = 15;
+    for (int p = 0; p < 16; p++) begin
+      pages[p] = new_page();
+      for (int l = 0; l < 4; l++) fwc_tb.host.store(address_of(pages[p], 4 * l), random64(), random_line());
+    end
+    for (int victims = 0; victims < 3; victims++) begin
+      drains_before = fwc_tb.flash.drain_commands;
+      start = $realtime;
+      while (fwc_tb.flash.drain_commands == drains_before) begin
+        #1.0;
+        if ($realtime - start > 20000.0) fail("no background drain started");
+      end
+      victim = fwc_tb.flash.last_drain_page;
+      for (int l = 0; l < 4; l++) begin
+        fwc_tb.host.store(address_of(victim, 4 * l + random_below(2)), random64(), random_line());
+        fwc_tb.host.read(address_of(victim, 4 * l), -1);
+      end
+      fwc_tb.host.store(address_of(new_page(), 0), random64(), random_line());
+    end
+    wait_quiet();
+    fwc_tb.flash.wr_ready_percent = 85;
+    flush_and_compare("victim stores");
+    $display("check R2 ok: stores to a page during its drain were kept and read back");
+
+    $display("drains: FLUSH with stores to new pages behind it");
+    for (int p = 0; p < 6; p++) fwc_tb.host.store(address_of(new_page(), random_below(64)), random64(), random_line());
+    fwc_tb.host.config_write(REGISTER_FLUSH, 64'h1);
+    for (int p = 0; p < 4; p++) fwc_tb.host.store(address_of(new_page(), random_below(64)), random64(), random_line());
+    begin
+      logic [63:0] value;
+      do begin
+        read_register(REGISTER_FLUSH, value);
+      end while (value[0]);
+    end
+    expect_register(REGISTER_STATUS, 64'd4, 64'h1F);
+    flush_and_compare("flush then stores");
+  endtask
+
+  // Configuration
+
+  task automatic run_config();
+    logic [63:0] value;
+    int flits_before;
+    int tag;
+    real data_arrival;
+    real replay_arrival;
+    int go_back_before;
+    int missing [8];
+    int live;
+
+    $display("config: reset value of every register");
+    for (int r = 0; r <= REGISTER_SCRATCH; r++) begin
+      case (r)
+        REGISTER_STATUS: fwc_tb.host.config_read_expect(r, -1, {41'h0, 7'd0, 3'h0, 5'd16, 3'h0, 5'd0},
+                                                        64'hFFFF_FFFF_FFFF_FFFF);
+        REGISTER_RX_ERRORS, REGISTER_TX_REPLAYS, REGISTER_FLUSH:
+          fwc_tb.host.config_read_expect(r, -1, 64'h0, 64'hFFFF_FFFF_FFFF_FFFF);
+        default: fwc_tb.host.config_read(r, -1);
+      endcase
+    end
+    wait_quiet();
+
+    $display("config: missing registers");
+    missing = '{9, 10, 15, 16, 64, 128, 200, 255};
+    foreach (missing[i]) fwc_tb.host.config_read(missing[i], -1);
+    wait_quiet();
+
+    $display("config: writes, read-only and missing registers");
+    fwc_tb.host.config_write(REGISTER_SCRATCH, random64());
+    fwc_tb.host.config_read(REGISTER_SCRATCH, -1);
+    fwc_tb.host.config_write(REGISTER_SCRATCH, random64());
+    fwc_tb.host.config_read(REGISTER_SCRATCH, -1);
+    fwc_tb.host.config_write(REGISTER_CONTROL, 64'hFFFF_FFFF_FFFF_FFF3);
+    fwc_tb.host.config_write(REGISTER_REPLAY_TIMEOUT, 64'hABCD_0000_0000_1234);
+    fwc_tb.host.config_write(REGISTER_CONTROL_INTERVAL, 64'h0000_0001_0000_0800);
+    for (int r = 0; r <= REGISTER_SCRATCH; r++) fwc_tb.host.config_read(r, -1);
+    fwc_tb.host.config_write(REGISTER_ID, random64());
+    fwc_tb.host.config_write(REGISTER_STATUS, random64());
+    fwc_tb.host.config_write(REGISTER_RX_ERRORS, random64());
+    fwc_tb.host.config_write(REGISTER_TX_REPLAYS, random64());
+    fwc_tb.host.config_write(REGISTER_FLUSH, 64'hFFFF_FFFF_FFFF_FFFE);
+    foreach (missing[i]) fwc_tb.host.config_write(missing[i], random64());
+    fwc_tb.host.config_read_expect(REGISTER_RX_ERRORS, -1, 64'h0, 64'hFFFF_FFFF_FFFF_FFFF);
+    fwc_tb.host.config_read_expect(REGISTER_TX_REPLAYS, -1, 64'h0, 64'hFFFF_FFFF_FFFF_FFFF);
+    fwc_tb.host.config_read_expect(REGISTER_FLUSH, -1, 64'h0, 64'hFFFF_FFFF_FFFF_FFFF);
+    for (int r = 0; r <= REGISTER_SCRATCH; r++) fwc_tb.host.config_read(r, -1);
+    foreach (missing[i]) fwc_tb.host.config_read(missing[i], -1);
+    fwc_tb.host.flit_break();
+    fwc_tb.host.config_read(REGISTER_SCRATCH, -1);
+    fwc_tb.host.config_write(REGISTER_SCRATCH, random64());
+    fwc_tb.host.config_read(REGISTER_SCRATCH, -1);
+    fwc_tb.host.store(address_of(new_page(), 0), random64(), random_line());
+    fwc_tb.host.config_write(REGISTER_SCRATCH, random64());
+    fwc_tb.host.config_read(REGISTER_SCRATCH, -1);
+    fwc_tb.host.config_write(REGISTER_CONTROL, 64'h1);
+    fwc_tb.host.config_write(REGISTER_REPLAY_TIMEOUT, 64'd2048);
+    fwc_tb.host.config_write(REGISTER_CONTROL_INTERVAL, 64'd1024);
+    wait_quiet();
+
+    $display("config: STATUS counts of open and free slots");
+    fwc_tb.host.config_write(REGISTER_CONTROL, 64'h0);
+    flush_and_compare("status start");
+    for (int p = 0; p < 3; p++) fwc_tb.host.store(address_of(new_page(), p), random64(), random_line());
+    wait_quiet();
+    expect_register(REGISTER_STATUS, {41'h0, 7'd0, 3'h0, 5'd13, 3'h0, 5'd3}, 64'hFFFF_FFFF_FFFF_FFFF);
+    fwc_tb.host.config_write(REGISTER_CONTROL, 64'h2);
+    for (int p = 0; p < 12; p++) fwc_tb.host.store(address_of(new_page(), p), random64(), random_line());
+    wait_quiet();
+    #2000.0;
+    expect_register(REGISTER_STATUS, {41'h0, 7'd0, 3'h0, 5'd2, 3'h0, 5'd14}, 64'hFFFF_FFFF_FFFF_FFFF);
+    fwc_tb.host.config_write(REGISTER_CONTROL, 64'h1);
+    flush_and_compare("status end");
+
+    $display("config: CONTROL_INTERVAL sets the spacing of idle CONTROL flits");
+    fwc_tb.host.config_write(REGISTER_CONTROL_INTERVAL, 64'd150);
+    wait_quiet();
+    flits_before = fwc_tb.host.block_control_flits;
+    #1500.0;
+    if (fwc_tb.host.block_control_flits - flits_before < 8) begin
+      fail($sformatf("%0d CONTROL flits in 1500 ns with an interval of 150 cycles",
+                     fwc_tb.host.block_control_flits - flits_before));
+    end
+    fwc_tb.host.config_write(REGISTER_CONTROL_INTERVAL, 64'd1024);
+    wait_quiet();
+
+    $display("config: unacknowledged DATA flits, at most eight");
+    fwc_tb.host.config_write(REGISTER_REPLAY_TIMEOUT, 64'd6000);
+    wait_quiet();
+    fwc_tb.host.frozen_ack = fwc_tb.host.expected_seq;
+    fwc_tb.host.freeze_ack = 1;
+    flits_before = fwc_tb.host.block_data_flits;
+    for (int i = 0; i < 3; i++) begin
+      tag = new_tag();
+      fwc_tb.host.config_read(REGISTER_SCRATCH, tag);
+      fwc_tb.host.flit_break();
+      wait_tag(tag);
+    end
+    expect_register(REGISTER_STATUS, {41'h0, 7'd3, 16'h0}, {41'h0, 7'h7F, 16'h0});
+    for (int i = 0; i < 6; i++) begin
+      fwc_tb.host.config_read(REGISTER_ID, -1);
+      fwc_tb.host.flit_break();
+    end
+    #800.0;
+    live = fwc_tb.host.live_count;
+    if (fwc_tb.host.block_data_flits - flits_before > REPLAY_FLITS ||
+        (live > 0 && fwc_tb.host.block_data_flits - flits_before != REPLAY_FLITS)) begin
+      fail($sformatf("%0d DATA flits sent without acknowledge and %0d responses held back",
+                     fwc_tb.host.block_data_flits - flits_before, live));
+    end
+    $display("  %0d DATA flits unacknowledged, %0d responses waiting", fwc_tb.host.block_data_flits - flits_before, live);
+    fwc_tb.host.freeze_ack = 0;
+    wait_quiet();
+
+    $display("config: REPLAY_TIMEOUT sets when unacknowledged flits are sent again");
+    fwc_tb.host.config_write(REGISTER_REPLAY_TIMEOUT, 64'd300);
+    wait_quiet();
+    #200.0;
+    go_back_before = fwc_tb.host.go_back_count;
+    fwc_tb.host.frozen_ack = fwc_tb.host.expected_seq;
+    fwc_tb.host.freeze_ack = 1;
+    tag = new_tag();
+    fwc_tb.host.config_read(REGISTER_SCRATCH, tag);
+    wait_tag(tag);
+    data_arrival = fwc_tb.host.last_block_flit;
+    while (fwc_tb.host.go_back_count == go_back_before) begin
+      #1.0;
+      if ($realtime - data_arrival > 2000.0) fail("no replay with the acknowledge held");
+    end
+    replay_arrival = fwc_tb.host.replay_start[$];
+    $display("  replay %0.1f ns after the first copy, timeout %0.1f ns", replay_arrival - data_arrival,
+             300 * fwc_tb.core_period);
+    if (replay_arrival - data_arrival < 300 * fwc_tb.core_period - 15.0 ||
+        replay_arrival - data_arrival > 300 * fwc_tb.core_period + 80.0) begin
+      fail("replay outside its timeout window");
+    end
+    fwc_tb.host.freeze_ack = 0;
+    wait_quiet();
+    #100.0;
+    expect_register(REGISTER_TX_REPLAYS, 64'(fwc_tb.host.go_back_count), 64'hFFFF_FFFF_FFFF_FFFF);
+    fwc_tb.host.config_write(REGISTER_REPLAY_TIMEOUT, 64'd2048);
+    flush_and_compare("config");
+  endtask
+
+  // Link errors
+
+  task automatic wait_injected(input real limit_ns);
+    real start;
+    start = $realtime;
+    while (fwc_tb.host.corrupt_host_count > 0 || fwc_tb.host.drop_block_count > 0) begin
+      #5.0;
+      if ($realtime - start > limit_ns) fail("injected error never used");
+    end
+  endtask
+
+  task automatic marker_stores(input logic [27:0] page, input int count);
+    for (int i = 0; i < count; i++) begin
+      fwc_tb.host.store(address_of(page, i), random_below(2) == 0 ? 64'hFFFF_FFFF_FFFF_FFFF : random64(),
+                        link_word_line(i));
+    end
+    for (int i = 0; i < count; i++) fwc_tb.host.read(address_of(page, i), -1);
+  endtask
+
+  task automatic check_rx_errors(input int base_tag, input bit sequence_exact, input int alignment_losses);
+    int tag;
+    logic [63:0] base;
+    logic [63:0] value;
+    int crc_model;
+    int seq_model;
+    tag = new_tag();
+    fwc_tb.host.config_read(REGISTER_RX_ERRORS, tag);
+    wait_tag(tag);
+    base = fwc_tb.host.tag_value[base_tag];
+    value = fwc_tb.host.tag_value[tag];
+    crc_model = fwc_tb.host.tag_snapshot[tag][0] - fwc_tb.host.tag_snapshot[base_tag][0];
+    seq_model = fwc_tb.host.tag_snapshot[tag][1] - fwc_tb.host.tag_snapshot[base_tag][1];
+    $display("  RX_ERRORS %h: %0d CRC errors (%0d sent), %0d sequence errors (%0d predicted)", value,
+             value[15:0] - base[15:0], crc_model, value[31:16] - base[31:16], seq_model);
+    if (int'(value[15:0] - base[15:0]) != crc_model) fail("CRC error count");
+    if (sequence_exact && int'(value[31:16] - base[31:16]) != seq_model) fail("sequence error count");
+    if (int'(value[47:32] - base[47:32]) != alignment_losses) fail("alignment loss count");
+    if (value[63:48] != 16'h0) fail("flits dropped for want of a buffer");
+  endtask
+
+  task automatic run_crc_errors();
+    logic [27:0] page;
+    int rx_base;
+    int tx_base;
+    int go_back_base;
+    logic [63:0] value;
+    fwc_tb.host.check_ack_latency = 0;
+    fwc_tb.host.config_write(REGISTER_REPLAY_TIMEOUT, 64'd400);
+    wait_quiet();
+    rx_base = new_tag();
+    fwc_tb.host.config_read(REGISTER_RX_ERRORS, rx_base);
+    tx_base = new_tag();
+    fwc_tb.host.config_read(REGISTER_TX_REPLAYS, tx_base);
+    wait_tag(tx_base);
+    wait_quiet();
+    go_back_base = fwc_tb.host.go_back_count;
+
+    $display("crc_errors: host flits corrupted, with store data equal to link words");
+    page = new_page();
+    fwc_tb.host.corrupt_host_types = 1 << 1;
+    fwc_tb.host.corrupt_host_count = 1;
+    marker_stores(page, 12);
+    wait_injected(5000.0);
+    wait_quiet();
+    fwc_tb.host.corrupt_host_count = 2;
+    marker_stores(new_page(), 16);
+    wait_injected(5000.0);
+    wait_quiet();
+    fwc_tb.host.corrupt_host_types = 1 << 2;
+    fwc_tb.host.corrupt_host_count = 1;
+    fwc_tb.host.read(address_of(page, 0), -1);
+    wait_injected(5000.0);
+    wait_quiet();
+    fwc_tb.host.corrupt_host_types = (1 << 1) | (1 << 2);
+    fwc_tb.host.corrupt_host_count = 3;
+    traffic(8, 50, 5);
+    wait_injected(10000.0);
+    traffic_stop();
+    wait_quiet();
+    check_rx_errors(rx_base, 1, 0);
+    $display("check R8 ok: host flits with CRC errors were dropped, counted and replayed");
+    $display("check S1 ok: store data equal to MARKER and IDLE on each lane passed, also after a CRC error");
+
+    $display("crc_errors: malformed slots");
+    fwc_tb.host.unknown_slot(8'h05);
+    fwc_tb.host.read(address_of(page, 1), -1);
+    fwc_tb.host.unknown_slot(8'h7F);
+    fwc_tb.host.late_store(11);
+    fwc_tb.host.store(address_of(page, 2), random64(), random_line());
+    fwc_tb.host.unknown_slot(8'h81);
+    fwc_tb.host.late_store(14);
+    fwc_tb.host.flit_break();
+    fwc_tb.host.late_store(12);
+    fwc_tb.host.read(address_of(page, 2), -1);
+    wait_quiet();
+    begin
+      int tag;
+      int predicted;
+      tag = new_tag();
+      fwc_tb.host.config_read(REGISTER_TX_REPLAYS, tag);
+      wait_tag(tag);
+      predicted = fwc_tb.host.tag_snapshot[tag][2] - fwc_tb.host.tag_snapshot[tx_base][2];
+      value = fwc_tb.host.tag_value[tag] - fwc_tb.host.tag_value[tx_base];
+      $display("  %0d malformed slots counted, %0d sent", value[31:16], predicted);
+      if (int'(value[31:16]) != predicted) fail("malformed slot count");
+      if (value[15:0] != 16'h0) fail("replays counted with no flit lost");
+    end
+
+    $display("crc_errors: block flits corrupted on the way to the host");
+    fwc_tb.host.drop_block_types = 1 << 1;
+    fwc_tb.host.drop_block_with_response = 1;
+    fwc_tb.host.drop_block_count = 1;
+    for (int i = 0; i < 4; i++) fwc_tb.host.read(address_of(page, i), -1);
+    wait_injected(5000.0);
+    wait_quiet();
+    fwc_tb.host.drop_block_count = 2;
+    for (int i = 0; i < 6; i++) begin
+      fwc_tb.host.read(address_of(page, i), -1);
+      fwc_tb.host.flit_break();
+    end
+    wait_injected(5000.0);
+    wait_quiet();
+    fwc_tb.host.drop_block_types = 1 << 2;
+    fwc_tb.host.drop_block_with_response = 0;
+    fwc_tb.host.drop_block_count = 1;
+    fwc_tb.host.store(address_of(page, 5), random64(), random_line());
+    wait_injected(5000.0);
+    wait_quiet();
+    #700.0;
+    begin
+      int tag;
+      tag = new_tag();
+      fwc_tb.host.config_read(REGISTER_TX_REPLAYS, tag);
+      wait_tag(tag);
+      value = fwc_tb.host.tag_value[tag] - fwc_tb.host.tag_value[tx_base];
+      $display("  %0d replays counted, %0d seen", value[15:0], fwc_tb.host.go_back_count - go_back_base);
+      if (int'(value[15:0]) != fwc_tb.host.go_back_count - go_back_base) fail("replay count");
+    end
+    $display("check R8 ok: block flits lost on the way were sent again");
+
+    $display("crc_errors: four CRC failures in a row lose alignment");
+    fwc_tb.host.corrupt_host_types = 1 << 1;
+    fwc_tb.host.corrupt_host_count = 4;
+    for (int i = 0; i < 8; i++) begin
+      fwc_tb.host.store(address_of(page, 8 + i), random64(), random_line());
+      fwc_tb.host.flit_break();
+    end
+    wait_injected(5000.0);
+    wait_quiet();
+    check_rx_errors(rx_base, 0, 1);
+
+    traffic(6, 60, 5);
+    #2000.0;
+    traffic_stop();
+    flush_and_compare("crc_errors");
+  endtask
+
+  // Link at a ppm limit with full skew
+
+  task automatic run_link();
+    $display("link: %0.0f ppm, lane skew %0d %0d %0d %0d words", fwc_tb.ppm, fwc_tb.host.skew[0],
+             fwc_tb.host.skew[1], fwc_tb.host.skew[2], fwc_tb.host.skew[3]);
+    traffic(24, 50, 5);
+    for (int i = 0; i < 6; i++) begin
+      #2000.0;
+      $display("  %0.0f ns: %0d flits sent, %0d responses checked", $realtime, fwc_tb.host.data_flits_sent,
+               fwc_tb.host.responses_checked);
+    end
+    traffic_stop();
+    flush_and_compare("link");
+    $display("check link ok: traffic at %0.0f ppm with four words of lane skew", fwc_tb.ppm);
+  endtask
+
+  // Resets alone in mid-traffic
+
+  task automatic lane_reset(input int lane, input real length_ns);
+    wait_mid_host_flit();
+    fwc_tb.drive_resets(1'b1, 1'b1, ~(4'h1 << lane));
+    fwc_tb.host.send_markers = 1;
+    #(length_ns);
+    fwc_tb.drive_resets(1'b1, 1'b1, 4'hF);
+    #20.0;
+    fwc_tb.host.send_markers = 0;
+  endtask
+
+  task automatic run_resets();
+    logic [27:0] page;
+    logic [27:0] pages [16];
+    real start;
+    fwc_tb.host.check_ack_latency = 0;
+    fwc_tb.host.replay_wait_ns = 300.0;
+    traffic(20, 50, 2);
+    for (int lane = 0; lane < 4; lane++) begin
+      #(200.0 + random_below(300));
+      $display("resets: rx_rst_n%0d in mid-flit", lane);
+      lane_reset(lane, 24.0 + random_below(16));
+    end
+    for (int i = 0; i < 4; i++) begin
+      #(200.0 + random_below(300));
+      $display("resets: tx_rst_n in mid-flit");
+      wait_mid_block_flit(5000.0);
+      pulse_resets(1'b0, 1'b1, 4'h0, 24.0 + random_below(16));
+    end
+    traffic_stop();
+    wait_quiet();
+    $display("check S4 ok: lane and transmit resets alone in mid-traffic, traffic recovered by replay");
+
+    $display("resets: core reset in mid-fetch");
+    fwc_tb.host.config_write(REGISTER_SCRATCH, random64());
+    fwc_tb.host.config_write(REGISTER_CONTROL, 64'h3);
+    page = new_page();
+    fwc_tb.flash.rd_valid_percent = 25;
+    for (int l = 0; l < 4; l++) fwc_tb.host.read(address_of(page, 16 * l), -1);
+    start = $realtime;
+    while (!(fwc_tb.flash.stream_active[0] && fwc_tb.flash.stream_beat[0] >= 60)) begin
+      #0.5;
+      if ($realtime - start > 10000.0) fail("fetch never reached beat 60");
+    end
+    pulse_resets(1'b1, 1'b0, 4'h0, 24.0 + random_below(16));
+    fwc_tb.flash.rd_valid_percent = 80;
+    wait_link_up(5000.0);
+    wait_quiet();
+    for (int r = 0; r <= REGISTER_SCRATCH; r++) fwc_tb.host.config_read(r, -1);
+    for (int p = 0; p < 8; p++) begin
+      pages[p] = new_page();
+      fwc_tb.host.store(address_of(pages[p], 0), 64'hFF << (8 * random_below(8)), random_line());
+      fwc_tb.host.read(address_of(pages[p], 0), -1);
+    end
+    for (int l = 0; l < 4; l++) fwc_tb.host.read(address_of(page, 16 * l), -1);
+    wait_quiet();
+    $display("check R1 ok: reads right after a core reset saw no stale byte-valid bits");
+    $display("check R9 ok: core reset in mid-fetch, the back end abandoned it");
+
+    $display("resets: core reset in mid-drain");
+    for (int p = 0; p < 16; p++) begin
+      pages[p] = new_page();
+      for (int l = 0; l < 4; l++) fwc_tb.host.store(address_of(pages[p], 8 * l), random64(), random_line());
+    end
+    wait_quiet();
+    fwc_tb.flash.wr_ready_percent = 30;
+    fwc_tb.host.config_write(REGISTER_FLUSH, 64'h1);
+    start = $realtime;
+    while (fwc_tb.flash.drain_beat_count < 70) begin
+      #0.5;
+      if ($realtime - start > 10000.0) fail("drain never reached beat 70");
+    end
+    pulse_resets(1'b1, 1'b0, 4'h0, 24.0 + random_below(16));
+    fwc_tb.flash.wr_ready_percent = 85;
+    wait_link_up(5000.0);
+    wait_quiet();
+    for (int p = 0; p < 16; p++) begin
+      for (int l = 0; l < 4; l++) fwc_tb.host.read(address_of(pages[p], 8 * l), -1);
+    end
+    wait_quiet();
+    $display("check R9 ok: core reset in mid-drain, pages read back as the flash holds them");
+    $display("check R8 ok: a core reset alone restarted the link");
+    traffic(8, 60, 5);
+    #2000.0;
+    traffic_stop();
+    flush_and_compare("resets");
+  endtask
+
+  // Minimum-length resets from random states, and swept across crossings
+
+  task automatic sweep_point(input int kind, input int offset);
+    logic [27:0] page;
+    int seq;
+    real finish;
+    page = new_page();
+    fwc_tb.host.store(address_of(page, 0), 64'hFFFF_FFFF_FFFF_FFFF, random_line());
+    wait_quiet();
+    seq = fwc_tb.host.new_flits_sent;
+    fwc_tb.host.read(address_of(page, 0), -1);
+    fwc_tb.host.store(address_of(page, 1), random64(), random_line());
+    while (fwc_tb.host.new_flits_sent == seq) #0.25;
+    finish = fwc_tb.host.sent_end[8'(fwc_tb.host.next_seq - 1)];
+    case (kind)
+      0: begin
+        #(finish + offset * fwc_tb.rx_period - $realtime);
+        pulse_resets(1'b0, 1'b0, 4'h1 << (offset % 4), 24.0);
+      end
+      1: begin
+        #(finish + (8 + offset) * fwc_tb.core_period - $realtime);
+        pulse_resets(1'b0, 1'b1, 4'h0, 24.0);
+      end
+      default: begin
+        #(finish + offset * fwc_tb.core_period - $realtime);
+        pulse_resets(1'b1, 1'b0, 4'h0, 24.0);
+        wait_link_up(5000.0);
+      end
+    endcase
+    wait_quiet();
+  endtask
+
+  task automatic run_reset_min();
+    int combination;
+    bit core;
+    bit tx;
+    logic [3:0] lanes;
+    fwc_tb.host.check_ack_latency = 0;
+    fwc_tb.host.replay_wait_ns = 250.0;
+
+    for (int i = 0; i < 8; i++) begin
+      traffic(12, 50, 5);
+      #(100.0 + random_below(600));
+      combination = i % 8;
+      core = (combination == 0 || combination == 3 || combination == 4 || combination == 7);
+      tx = (combination == 1 || combination == 3 || combination == 4 || combination == 6);
+      lanes = 4'h0;
+      if (combination == 2 || combination == 6) lanes = 4'h1 << random_below(4);
+      if (combination == 3 || combination == 5) lanes = 4'hF;
+      $display("reset_min: 24 ns reset of%s%s lanes %b from a random state", core ? " core" : "",
+               tx ? " tx" : "", lanes);
+      pulse_resets(core, tx, lanes, 24.0);
+      if (core) wait_link_up(5000.0);
+      #(200.0 + random_below(300));
+      traffic_stop();
+      wait_quiet();
+    end
+
+    for (int offset = 0; offset < 12; offset++) begin
+      $display("reset_min: rx_rst_n%0d %0d words after a flit", offset % 4, offset);
+      sweep_point(0, offset);
+    end
+    for (int offset = 0; offset < 16; offset++) begin
+      $display("reset_min: tx_rst_n %0d core cycles into a read response", offset);
+      sweep_point(1, offset);
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      $display("reset_min: core_rst_n %0d core cycles after a flit", 2 * offset);
+      sweep_point(2, 2 * offset);
+    end
+    flush_and_compare("reset_min");
+    $display("check S5 ok: minimum-length resets alone, together and swept across crossings");
+  endtask
+
+  // Responses lost on the way to the host
+
+  task automatic run_replay();
+    int restarts;
+    fwc_tb.host.check_ack_latency = 0;
+    fwc_tb.host.replay_wait_ns = 300.0;
+    fwc_tb.host.config_write(REGISTER_REPLAY_TIMEOUT, 64'd400);
+    wait_quiet();
+    fwc_tb.host.id_limit = 6;
+    fwc_tb.host.drop_block_types = 1 << 1;
+    fwc_tb.host.drop_block_with_response = 1;
+    traffic(16, 40, 4);
+    for (int i = 0; i < 12; i++) begin
+      #(300.0 + random_below(400));
+      if (i % 3 == 2) begin
+        $display("replay: rx_rst_n%0d drops a flit", (i / 3) % 4);
+        lane_reset((i / 3) % 4, 24.0 + random_below(8));
+      end else begin
+        $display("replay: %0d response flits lost", 1 + i % 2);
+        fwc_tb.host.drop_block_count = 1 + i % 2;
+        wait_injected(5000.0);
+      end
+    end
+    traffic_stop();
+    wait_quiet();
+    fwc_tb.host.id_limit = 64;
+    $display("  %0d responses checked with six IDs", fwc_tb.host.responses_checked);
+    $display("check S2 ok: lost response flits replayed, one live request per ID");
+
+    $display("replay: corrupted RESTART and RESTART_ACK flits");
+    fwc_tb.host.check_control_interval = 0;
+    restarts = fwc_tb.host.block_restarts;
+    fwc_tb.host.drop_block_types = 1 << 3;
+    fwc_tb.host.drop_block_count = 1;
+    fwc_tb.host.corrupt_host_types = 1 << 3;
+    fwc_tb.host.corrupt_host_count = 1;
+    pulse_resets(1'b1, 1'b0, 4'h0, 30.0);
+    while (fwc_tb.host.block_restarts < restarts + 2) begin
+      #20.0;
+    end
+    wait_link_up(5000.0);
+    wait_quiet();
+    fwc_tb.host.check_control_interval = 1;
+    $display("check S3 ok: the link restarted after a lost RESTART and a lost RESTART_ACK");
+    flush_and_compare("replay");
+  endtask
+
+endmodule

@@ -217,4 +217,8 @@ module fwc_decode (
         end
     end
 
+    // Check that a beat waits unchanged for the directory
+    beat_held: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+        (dec_valid & ~dec_ready) |=> (dec_valid & $stable(dec_op) & $stable(dec_id) & $stable(dec_half) & $stable(dec_data)));
+
 endmodule

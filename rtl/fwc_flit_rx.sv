@@ -360,4 +360,8 @@ module fwc_flit_rx (
         end
     end
 
+    // Check the buffer count
+    twelve_buffers: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+        held <= BUFFERS);
+
 endmodule

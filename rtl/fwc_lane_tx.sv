@@ -35,7 +35,7 @@ module fwc_lane_tx (
     wire [255:0] read_words;
     wire [3:0]   lane_room;
     wire [3:0]   lane_ready;
-    wire         flit_ready;
+    reg          flit_ready;
     wire         pop;
 
     reg          in_flit;
@@ -93,7 +93,7 @@ module fwc_lane_tx (
             );
 
             assign lane_room[lane] = write_count[5*lane +: 5] <= 5'd21;
-            assign lane_ready[lane] = read_count[5*lane +: 5] >= 5'd8;
+            assign lane_ready[lane] = (read_count[5*lane +: 5] - {4'd0, pop}) >= 5'd8;
         end
     endgenerate
 
@@ -106,9 +106,16 @@ module fwc_lane_tx (
         end
     end
 
-    // Send a flit only when every lane holds all of it
-    assign flit_ready = &lane_ready;
+    // Send a flit only when every lane holds all of it, judged a cycle ahead
     assign pop = ~read_reset & (start_markers == 3'd0) & (in_flit | flit_ready);
+
+    always @(posedge tx_clk) begin
+        if (read_reset) begin
+            flit_ready <= 1'b0;
+        end else begin
+            flit_ready <= &lane_ready;
+        end
+    end
 
     always @(posedge tx_clk) begin
         if (read_reset) begin

@@ -93,7 +93,7 @@ module fwc_resp_tracker (
     reg           prefetch_arrives;
     reg  [5:0]    prefetch_id;
 
-    // Next ready ID, searched round robin from the last one taken
+    // Next ready ID to prefetch
     reg  [5:0]    pick_id;
     reg           pick_valid;
     reg  [5:0]    last_pick;
@@ -324,12 +324,14 @@ module fwc_resp_tracker (
         end
     end
 
-    // Search the next ready ID for the following cycle
+    // Search the next ready ID, round robin from the last one taken
+    // A prefetch never follows another in the next cycle, so a pick made
+    // from the ready bits before that prefetch cleared its own is never used.
     always @* begin
         ready_upper = 64'd0;
         for (id_index = 0; id_index < 64; id_index = id_index + 1) begin
             if (id_index[5:0] > last_pick) begin
-                ready_upper[id_index] = ready_next[id_index];
+                ready_upper[id_index] = ready[id_index];
             end
         end
         upper_id = 6'd0;
@@ -341,7 +343,7 @@ module fwc_resp_tracker (
                 upper_id = id_index[5:0];
                 upper_found = 1'b1;
             end
-            if (ready_next[id_index]) begin
+            if (ready[id_index]) begin
                 lower_id = id_index[5:0];
                 lower_found = 1'b1;
             end
@@ -498,5 +500,13 @@ module fwc_resp_tracker (
             read_pending <= reads_next != 7'd0;
         end
     end
+
+    // Check the bypass and the queues
+    bypass_next_cycle: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+        bypass |=> (offer_valid & (offer_id == $past(bypass_id))));
+    output_queue_room: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+        incoming |-> ~(out0_valid & ~out0_free & out1_valid));
+    bank_credits_kept: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+        (queue_count[0] <= 3'd4) & (queue_count[1] <= 3'd4) & (queue_count[2] <= 3'd4) & (queue_count[3] <= 3'd4));
 
 endmodule

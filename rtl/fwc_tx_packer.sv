@@ -481,4 +481,14 @@ module fwc_tx_packer (
     assign write_valid = out_valid & ~tx_reset;
     assign write_data = (out_index == 3'd7) ? {~crc_tail, out_beat[223:0]} : out_beat;
 
+    // Check the flit rules
+    control_waits_for_reads: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+        (commit & (start_kind == KIND_CONTROL)) |-> ~read_pending);
+    eight_unacknowledged: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+        unacked <= 4'd8);
+    first_beat_next_cycle: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+        (commit & (start_kind == KIND_DATA)) |=> (out_valid & (out_index == 3'd0)));
+    read_fits: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+        (emit & header_a & ~header_config) |-> (slot_a <= 4'd10));
+
 endmodule

@@ -1,0 +1,27 @@
+// Behavioural model of fakeram7_64x256
+
+module fakeram7_64x256 (
+    input  wire         clk,
+    input  wire         ce_in,
+    input  wire         we_in,
+    input  wire [5:0]   addr_in,
+    input  wire [255:0] wd_in,
+    output reg  [255:0] rd_out
+);
+
+    reg [255:0] memory [0:63];
+
+    // Write, or read to rd_out, at the rising edge
+    // The output is unknown after a write, so that nothing can rely on it.
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                memory[addr_in] <= wd_in;
+                rd_out <= {256{1'bx}};
+            end else begin
+                rd_out <= memory[addr_in];
+            end
+        end
+    end
+
+endmodule

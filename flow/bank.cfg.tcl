@@ -18,8 +18,8 @@ set page_row_gap 1.08
 set macro_halo 1.0
 
 # Page buffers by instance name: page number, then low or high half
-set page_macro_regexp {g_page\[(\d+)\]\.u_page\.u_(lo|hi)}
-set mask_macro_regexp {u_mask(\d+)\.}
+set page_macro_regexp {page\[(\d+)\]\.(low|high)_ram\.macro}
+set mask_macro_regexp {mask\[(\d+)\]\.ram\.macro}
 
 # Pins
 set clock_port core_clk
@@ -37,8 +37,8 @@ set v6_cut_pitch {0.08 0.08}
 
 # Scan
 set scan_chains {core_clk {0 1 2 3}}
-set scan_exclude_patterns {*u_reset_sync*}
-set sync_first_patterns {*u_sync*.s1*}
+set scan_exclude_patterns {}
+set sync_first_patterns {*first_stage*}
 
 # Placement
 set place_density 0.62

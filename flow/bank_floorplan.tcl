@@ -45,7 +45,7 @@ foreach inst $page_macros {
     }
     set y [expr {$south_y + $page * $row_pitch}]
     # Face the pins into the channel: low halves west and mirrored
-    if {$half eq "lo"} {
+    if {$half eq "low"} {
         place_macro -macro_name $name -location [list $west_x $y] -orientation MY
     } else {
         place_macro -macro_name $name -location [list $east_x $y] -orientation R0

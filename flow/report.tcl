@@ -8,9 +8,9 @@ proc write_timing_report {prefix} {
     set summary [open $prefix.summary w]
     foreach clock [all_clocks] {
         set name [get_name $clock]
-        set paths [find_timing_paths -path_delay max -group_path_count 1 -to [get_clocks $name]]
-        set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-        puts $summary [format "wns_%s %s" $name $slack]
+        set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -to [get_clocks $name]]
+        set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+        puts $summary "wns_$name $slack"
     }
     puts $summary [format "wns %.1f" [sta::worst_slack -max]]
     puts $summary [format "tns %.1f" [sta::total_negative_slack -max]]

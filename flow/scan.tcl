@@ -35,7 +35,7 @@ proc swap_scan_flops {exclude_patterns scan_enable} {
         puts "  not scanned: $name"
     }
 
-    # Give every clock gate scan_en as its test enable
+    # Give scan_en to every clock gate whose test enable is open or tied
     set gates 0
     set moved 0
     foreach inst [$block getInsts] {
@@ -44,12 +44,22 @@ proc swap_scan_flops {exclude_patterns scan_enable} {
         }
         incr gates
         set enable [$inst findITerm SE]
-        if {[$enable getNet] ne $enable_net} {
+        set net [$enable getNet]
+        if {$net eq "NULL" || [is_tied $net]} {
             $enable connect $enable_net
             incr moved
         }
     }
     puts "Clock gates: $gates, test enable moved to $scan_enable on $moved"
+}
+
+proc is_tied {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc matches_any {name patterns} {
@@ -93,20 +103,62 @@ proc clock_port_of {inst} {
     return ""
 }
 
-# Order flops along rows of the die, alternating direction
-proc serpentine_order {insts band} {
+# Centre of a port's pin, and the die edge that it lies on
+proc pin_place {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set die [[ord::get_db_block] getDieArea]
+    set distances [list \
+        [list west [expr {$x - [$die xMin]}]] [list east [expr {[$die xMax] - $x}]] \
+        [list south [expr {$y - [$die yMin]}]] [list north [expr {[$die yMax] - $y}]]]
+    set edge [lindex [lsort -integer -index 1 $distances] 0 0]
+    return [list $x $y $edge]
+}
+
+# Place of a flop along an edge, and its distance from that edge
+proc edge_coordinates {inst edge} {
+    lassign [$inst getLocation] x y
+    set die [[ord::get_db_block] getDieArea]
+    switch $edge {
+        west { return [list $y [expr {$x - [$die xMin]}]] }
+        east { return [list $y [expr {[$die xMax] - $x}]] }
+        south { return [list $x [expr {$y - [$die yMin]}]] }
+        north { return [list $x [expr {[$die yMax] - $y}]] }
+    }
+}
+
+# Share the flops of one clock out to its chains by their place along the
+# edge of the scan pins. Each chain runs away from the edge through one half
+# of its share and back through the other, so that it starts and ends near
+# its pins. Returns a dict of chain index to ordered flops.
+proc order_chains {insts indexes scan_out} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach index $indexes {
+        lappend pins [list $index {*}[pin_place [$block findBTerm "$scan_out\[$index\]"]]]
+    }
+    set edge [lindex $pins 0 3]
+    set along [expr {$edge in {west east} ? 2 : 1}]
+    set pins [lsort -integer -index $along $pins]
+
     set keyed {}
     foreach inst $insts {
-        lassign [$inst getLocation] x y
-        set row [expr {int($y / $band)}]
-        set key [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $key $inst]
+        lappend keyed [list {*}[edge_coordinates $inst $edge] $inst]
     }
-    set order {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend order [lindex $item 2]
+    set keyed [lsort -integer -index 0 $keyed]
+
+    set count [llength $pins]
+    set total [llength $keyed]
+    set chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set share [lrange $keyed [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+        set middle [expr {[llength $share] / 2}]
+        set out [lsort -integer -index 1 [lrange $share 0 [expr {$middle - 1}]]]
+        set back [lsort -integer -decreasing -index 1 [lrange $share $middle end]]
+        dict set chains [lindex $pins $chain 0] [lmap item [concat $out $back] {lindex $item 2}]
     }
-    return $order
+    return $chains
 }
 
 # Stitch chains by location: chains is a dict of clock port to scan port
@@ -126,22 +178,14 @@ proc stitch_scan_chains {chains scan_in scan_out sync_first_patterns list_file} 
         }
     }
 
-    set band [ord::microns_to_dbu 10.0]
     set list [open $list_file w]
     puts $list "# chain clock length first last"
     dict for {clock indexes} $chains {
         if {![dict exists $by_clock $clock]} {
             error "no scan flops on clock $clock"
         }
-        set order [serpentine_order [dict get $by_clock $clock] $band]
-        set count [llength $indexes]
-        set total [llength $order]
-        for {set chain 0} {$chain < $count} {incr chain} {
-            set first [expr {$chain * $total / $count}]
-            set last [expr {($chain + 1) * $total / $count - 1}]
-            set flops [lrange $order $first $last]
+        dict for {index flops} [order_chains [dict get $by_clock $clock] $indexes $scan_out] {
             set flops [move_sync_off_end $flops $sync_first_patterns]
-            set index [lindex $indexes $chain]
             connect_chain $flops "$scan_in\[$index\]" "$scan_out\[$index\]"
             puts [format "Chain %2d on %-9s %5d flops" $index $clock [llength $flops]]
             puts $list [list $index $clock [llength $flops] \

@@ -15,6 +15,9 @@ foreach lib [concat [kit_cell_libs SS] $macro_libs $block_libs] {
 }
 set_dont_use $dont_use_cells
 
+# Time recovery and removal too, as sign-off does
+set sta_recovery_removal_checks_enabled 1
+
 # Snap a length in um down to a grid
 proc snap {value grid} {
     return [expr {floor($value / $grid + 1e-6) * $grid}]

@@ -23,14 +23,14 @@ set macro_halo 1.0
 
 # Banks west to east by instance name
 set bank_regexp {g_bank\[(\d+)\]\.u_bank}
-set response_ram_regexp {u_resp_ram(\d+)\.}
+set response_ram_regexp {u_tracker\.ram\.(low|high)_half}
 
 # Pins
 set clock_port core_clk
 set pin_layer_ns M5
 set pin_layer_ew M4
 set north_ports {fb_*}
-set west_ports {scan_* }
+set west_ports {scan_*}
 set lane_count 4
 set tx_clock_ports {tx_clk tx_rst_n}
 set corner_ports {core_rst_n core_clk}
@@ -45,16 +45,20 @@ set v6_cut_pitch {0.08 0.08}
 set v8_cut_pitch {0.114 0.114}
 
 # Scan: chains of each clock on these scan port indexes
+# The banks' own chains come out on 0 to 15.
 set scan_chains {
     core_clk {16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31 32 33 34 35 36 37 38 39 40 41 42}
     rx_clk0 43 rx_clk1 44 rx_clk2 45 rx_clk3 46
     tx_clk 47
 }
-set scan_exclude_patterns {*reset_sync*}
-set sync_first_patterns {*u_sync*.s1*}
+set scan_exclude_patterns {*reset_sync.*}
+set sync_first_patterns {*first_stage*}
 
 # Placement
 set place_density 0.6
+# Keep repairs off SLVT, which took a third of the cells at the first
+# placement, so that the share stays under the specification's 28%
+lappend dont_use_cells *_ASAP7_75t_SL
 set setup_margin 0
 
 # Clock-tree trial

@@ -30,7 +30,7 @@ puts "Found [llength $banks] banks and [llength $response_rams] response RAMs"
 
 proc index_of {inst pattern} {
     if {![regexp $pattern [string map {\\ {}} [$inst getName]] -> index]} {
-        error "no index in the name [$inst getName]"
+        error "[$inst getName] does not match $pattern"
     }
     return $index
 }
@@ -58,7 +58,7 @@ set ram_height [ord::dbu_to_microns [$ram_master getHeight]]
 set middle [expr {$die_width / 2}]
 set ram_y [expr {$core_lly + [snap [expr {$bank_y - $response_ram_gap - $ram_height - $core_lly}] $row_height]}]
 foreach inst $response_rams {
-    if {[index_of $inst $response_ram_regexp] == 0} {
+    if {[index_of $inst $response_ram_regexp] eq "low"} {
         set ram_x [snap [expr {$middle - $response_ram_channel / 2 - $ram_width}] $site_width]
         place_macro -macro_name [$inst getName] -location [list $ram_x $ram_y] -orientation MY
     } else {

@@ -43,6 +43,7 @@ module fwc_lane_rx (
     wire [4:0]  write_gray_core;
     reg  [4:0]  write_binary_core;
     reg  [4:0]  read_binary;
+    reg  [15:0] read_select;
     reg  [4:0]  read_gray;
     wire [4:0]  read_binary_next;
     wire [4:0]  available;
@@ -155,21 +156,24 @@ module fwc_lane_rx (
     always @* begin
         stored_word = 64'd0;
         for (row_index = 0; row_index < 16; row_index = row_index + 1) begin
-            if (read_binary[3:0] == row_index[3:0]) begin
-                stored_word = storage[64*row_index +: 64];
+            if (read_select[row_index]) begin
+                stored_word = stored_word | storage[64*row_index +: 64];
             end
         end
     end
 
+    // Keep the read pointer also as one bit per row
     always @(posedge core_clk) begin
         if (read_reset) begin
             read_binary <= 5'd0;
+            read_select <= 16'd1;
             read_gray <= 5'd0;
             head_valid <= 1'b0;
             head_marker <= 1'b0;
             head_idle <= 1'b0;
         end else if (load) begin
             read_binary <= read_binary_next;
+            read_select <= {read_select[14:0], read_select[15]};
             read_gray <= read_binary_next ^ (read_binary_next >> 1);
             head_valid <= 1'b1;
             head_marker <= (stored_word == MARKER_WORD);

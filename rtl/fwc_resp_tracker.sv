@@ -92,6 +92,7 @@ module fwc_resp_tracker (
     wire [255:0]  high_read_data;
     reg           prefetch_arrives;
     reg  [5:0]    prefetch_id;
+    reg           replay_stored;
 
     // Next ready ID to prefetch
     reg  [5:0]    pick_id;
@@ -129,6 +130,7 @@ module fwc_resp_tracker (
     wire          incoming_high_valid;
 
     reg  [6:0]    reads_in_flight;
+    reg  [3:0]    parked_held;
     reg  [6:0]    reads_next;
     reg  [2:0]    parked_count;
     integer       bank;
@@ -181,8 +183,10 @@ module fwc_resp_tracker (
     endgenerate
 
     // Arbitrate the two RAMs: configuration writes, then reads, then bank beats
+    // A replay read is granted a cycle after its request, once the entry is
+    // known to be stored, to keep the ID lookup out of the arbitration.
     assign config_write = cfg_rsp_valid;
-    assign replay_grant = replay_read & stored[replay_id] & ~config_write;
+    assign replay_grant = replay_read & replay_stored & ~config_write;
     assign prefetch_read = pick_valid & ~config_write & ~replay_grant & ~out1_valid & ~prefetch_arrives;
     assign any_read = replay_grant | prefetch_read;
     assign read_address = replay_grant ? replay_id : pick_id;
@@ -358,6 +362,7 @@ module fwc_resp_tracker (
             prefetch_arrives <= 1'b0;
             prefetch_id <= 6'd0;
             replay_data_valid <= 1'b0;
+            replay_stored <= 1'b0;
         end else begin
             pick_id <= upper_found ? upper_id : lower_id;
             pick_valid <= lower_found;
@@ -367,6 +372,7 @@ module fwc_resp_tracker (
             prefetch_arrives <= prefetch_read;
             prefetch_id <= pick_id;
             replay_data_valid <= replay_grant;
+            replay_stored <= replay_read & ~replay_grant & stored[replay_id];
         end
     end
 
@@ -486,8 +492,10 @@ module fwc_resp_tracker (
     assign offer_high_valid = out0_high_valid;
 
     // Count reads between dispatch and the packer or their parking
+    // Parking pulses come from the bank band and are registered first; the
+    // count then stays above zero one cycle longer, which only delays CONTROL.
     always @* begin
-        parked_count = {2'd0, stat_parked_read[0]} + {2'd0, stat_parked_read[1]} + {2'd0, stat_parked_read[2]} + {2'd0, stat_parked_read[3]};
+        parked_count = {2'd0, parked_held[0]} + {2'd0, parked_held[1]} + {2'd0, parked_held[2]} + {2'd0, parked_held[3]};
         reads_next = reads_in_flight + {6'd0, read_dispatched} - {4'd0, parked_count} - {6'd0, offer_take & ~out0_config & ~out0_from_fill};
     end
 
@@ -495,7 +503,9 @@ module fwc_resp_tracker (
         if (rst) begin
             reads_in_flight <= 7'd0;
             read_pending <= 1'b0;
+            parked_held <= 4'd0;
         end else begin
+            parked_held <= stat_parked_read;
             reads_in_flight <= reads_next;
             read_pending <= reads_next != 7'd0;
         end

@@ -27,6 +27,7 @@ module fwc_tx_fifo (
     wire [2047:0] storage;
 
     reg  [4:0]    read_binary;
+    reg  [31:0]   read_select;
     reg  [4:0]    read_gray;
     wire [4:0]    read_binary_next;
     wire [4:0]    write_gray_tx;
@@ -103,12 +104,15 @@ module fwc_tx_fifo (
     assign read_binary_next = read_binary + 5'd1;
     assign read_count = write_binary_tx - read_binary;
 
+    // Keep the read pointer also as one bit per row, to select the word directly
     always @(posedge tx_clk) begin
         if (read_reset) begin
             read_binary <= 5'd0;
+            read_select <= 32'd1;
             read_gray <= 5'd0;
         end else if (read_pop) begin
             read_binary <= read_binary_next;
+            read_select <= {read_select[30:0], read_select[31]};
             read_gray <= read_binary_next ^ (read_binary_next >> 1);
         end
     end
@@ -117,8 +121,8 @@ module fwc_tx_fifo (
     always @* begin
         read_word = 64'd0;
         for (row_index = 0; row_index < 32; row_index = row_index + 1) begin
-            if (read_binary == row_index[4:0]) begin
-                read_word = storage[64*row_index +: 64];
+            if (read_select[row_index]) begin
+                read_word = read_word | storage[64*row_index +: 64];
             end
         end
     end

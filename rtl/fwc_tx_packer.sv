@@ -81,7 +81,12 @@ module fwc_tx_packer (
     reg          out_valid;
     reg  [2:0]   out_index;
     reg  [255:0] out_beat;
+    reg          last_pending;
     reg  [31:0]  crc_state;
+    reg  [31:0]  crc_final;
+    wire [31:0]  crc_start;
+    wire [31:0]  crc_full;
+    wire [31:0]  crc_tail;
 
     wire         restart_due;
     wire         replay_due;
@@ -140,7 +145,7 @@ module fwc_tx_packer (
     assign replay_due = ~link_restart & (replay_remaining != 4'd0);
     assign data_due = ~link_restart & offer_valid & (unacked < 4'd8);
     assign control_due = ~link_restart & ((stale & (stale_timer == 5'd16)) | (idle_timer >= cfg_control_interval)) & ~read_pending & ~offer_valid;
-    assign commit = ~active & write_room & ~tx_reset & (restart_due | replay_due | data_due | control_due);
+    assign commit = ~active & ~(out_valid & (out_index == 3'd7)) & write_room & ~tx_reset & (restart_due | replay_due | data_due | control_due);
 
     always @* begin
         if (restart_due) begin
@@ -437,14 +442,18 @@ module fwc_tx_packer (
         end
     end
 
-    // Register the beat, then write it with the CRC in its last four bytes
+    // Register the beat and write it; the last beat waits a cycle for its CRC
+    // The CRC of the last beat is registered before it reaches the FIFO rows,
+    // so the next flit starts one cycle later to leave that beat in place.
     always @(posedge core_clk) begin
         if (rst) begin
             out_valid <= 1'b0;
             out_index <= 3'd0;
+            last_pending <= 1'b0;
         end else begin
             out_valid <= emit;
             out_index <= beat_now;
+            last_pending <= out_valid & (out_index == 3'd7) & ~tx_reset;
         end
     end
 
@@ -453,10 +462,6 @@ module fwc_tx_packer (
             out_beat <= {slot_b_bits, slot_a_bits};
         end
     end
-
-    wire [31:0] crc_start;
-    wire [31:0] crc_full;
-    wire [31:0] crc_tail;
 
     assign crc_start = (out_index == 3'd0) ? 32'hFFFFFFFF : crc_state;
 
@@ -476,10 +481,13 @@ module fwc_tx_packer (
         if (out_valid) begin
             crc_state <= crc_full;
         end
+        if (out_valid & (out_index == 3'd7)) begin
+            crc_final <= ~crc_tail;
+        end
     end
 
-    assign write_valid = out_valid & ~tx_reset;
-    assign write_data = (out_index == 3'd7) ? {~crc_tail, out_beat[223:0]} : out_beat;
+    assign write_valid = ((out_valid & (out_index != 3'd7)) | last_pending) & ~tx_reset;
+    assign write_data = last_pending ? {crc_final, out_beat[223:0]} : out_beat;
 
     // Check the flit rules
     control_waits_for_reads: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)

@@ -163,11 +163,14 @@ module fwc_directory #(
         end
     end
 
-    // drain start, which takes the cycle from the request beat
-    wire [SLOTS-1:0] eligible;
+    // Drain start, which takes the cycle from the request beat. Victims are
+    // drawn from pages that were idle in the previous cycle and not used in
+    // it, which is exact but for a page that has only just become idle.
+    wire [SLOTS-1:0] idle_now;
+    reg  [SLOTS-1:0] eligible;
     generate
-        for (s = 0; s < SLOTS; s = s + 1) begin : eligibility
-            assign eligible[s] = slot_open[s] & ~parked_seen[s] & ~fetch_running[s] & ~fetch_wanted[s] & (in_flight[s] == 7'd0);
+        for (s = 0; s < SLOTS; s = s + 1) begin : idleness
+            assign idle_now[s] = slot_open[s] & ~parked_seen[s] & ~fetch_running[s] & ~fetch_wanted[s] & (in_flight[s] == 7'd0);
         end
     endgenerate
 
@@ -422,10 +425,13 @@ module fwc_directory #(
     endgenerate
 
     always @(posedge core_clk) begin
-        if (rst)
+        if (rst) begin
+            eligible <= {SLOTS{1'b0}};
             victim <= {SLOTS{1'b0}};
-        else
+        end else begin
+            eligible <= idle_now & ~use_slot & ~({SLOTS{drain_start}} & victim);
             victim <= least_recent;
+        end
     end
 
     // choose the next free slot, both ways, before the allocation is known

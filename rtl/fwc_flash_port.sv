@@ -118,7 +118,6 @@ module fwc_flash_port #(
     reg [BANKS-1:0] fill_credit_ok;
     reg [BANKS-1:0] fill_credit_seen;
 
-    wire read_take = fb_rd_valid & fb_rd_ready;
     reg head_credit;
     always @(*) begin
         head_credit = 1'b0;
@@ -128,36 +127,35 @@ module fwc_flash_port #(
         end
     end
 
+    // The beat registers load whenever they may take a new beat, so that
+    // fb_rd_valid, which arrives late in the cycle, only reaches the flags.
+    wire read_take = fb_rd_valid & fb_rd_ready;
     wire fill_send = head_valid & head_credit;
-    wire head_from_second = fill_send & second_valid;
-    wire head_from_port = read_take & (fill_send ? ~second_valid : ~head_valid);
-    wire second_from_port = read_take & ~head_from_port;
-    wire head_valid_next = head_from_second | head_from_port | (head_valid & ~fill_send);
-    wire second_valid_next = second_from_port | (second_valid & ~fill_send);
+    wire head_free = ~head_valid | fill_send;
+    wire second_keep = ~head_free & second_valid;
 
     always @(posedge core_clk) begin
         if (rst) begin
             head_valid <= 1'b0;
             second_valid <= 1'b0;
             read_ready <= 1'b0;
+        end else if (head_free) begin
+            head_valid <= second_valid | read_take;
+            second_valid <= second_valid & read_take;
+            read_ready <= ~(second_valid & read_take);
         end else begin
-            head_valid <= head_valid_next;
-            second_valid <= second_valid_next;
-            read_ready <= ~(head_valid_next & second_valid_next);
+            second_valid <= second_valid | read_take;
+            read_ready <= ~(second_valid | read_take);
         end
     end
 
     always @(posedge core_clk) begin
-        if (head_from_second) begin
-            head_data <= second_data;
-            head_slot <= second_slot;
-            head_last <= second_last;
-        end else if (head_from_port) begin
-            head_data <= fb_rd_data;
-            head_slot <= fb_rd_slot;
-            head_last <= fb_rd_last;
+        if (head_free) begin
+            head_data <= second_valid ? second_data : fb_rd_data;
+            head_slot <= second_valid ? second_slot : fb_rd_slot;
+            head_last <= second_valid ? second_last : fb_rd_last;
         end
-        if (second_from_port) begin
+        if (!second_keep) begin
             second_data <= fb_rd_data;
             second_slot <= fb_rd_slot;
             second_last <= fb_rd_last;
@@ -292,11 +290,15 @@ module fwc_flash_port #(
     wire [255:0] buffer_head_data = (buffer_read == 2'd0) ? buffer_data[0] : (buffer_read == 2'd1) ? buffer_data[1] : buffer_data[2];
     wire buffer_head_last = (buffer_read == 2'd0) ? buffer_last[0] : (buffer_read == 2'd1) ? buffer_last[1] : buffer_last[2];
 
+    // The port register takes the buffer's head, or else the arriving beat,
+    // whenever it is free, so that fb_wr_ready only enables the load.
     wire drain_leaves = fb_wr_valid & fb_wr_ready;
     wire drain_out_free = ~drain_out_valid | drain_leaves;
-    wire buffer_pop = drain_out_free & (buffer_count != 2'd0);
-    wire out_from_arrival = drain_out_free & (buffer_count == 2'd0) & arriving_valid;
-    wire buffer_push = arriving_valid & ~out_from_arrival;
+    wire buffer_empty = buffer_count == 2'd0;
+    wire [255:0] drain_next_data = buffer_empty ? arriving_data : buffer_head_data;
+    wire drain_next_last = buffer_empty ? arriving_last : buffer_head_last;
+    wire buffer_pop = drain_out_free & ~buffer_empty;
+    wire buffer_push = arriving_valid & ~(drain_out_free & buffer_empty);
 
     always @(posedge core_clk) begin
         if (rst) begin
@@ -306,7 +308,7 @@ module fwc_flash_port #(
             buffer_count <= 2'd0;
         end else begin
             if (drain_out_free)
-                drain_out_valid <= buffer_pop | out_from_arrival;
+                drain_out_valid <= ~buffer_empty | arriving_valid;
             if (buffer_pop)
                 buffer_read <= (buffer_read == 2'd2) ? 2'd0 : buffer_read + 2'd1;
             if (buffer_push)
@@ -323,12 +325,9 @@ module fwc_flash_port #(
             buffer_data[buffer_write] <= arriving_data;
             buffer_last[buffer_write] <= arriving_last;
         end
-        if (buffer_pop) begin
-            fb_wr_data <= buffer_head_data;
-            fb_wr_last <= buffer_head_last;
-        end else if (out_from_arrival) begin
-            fb_wr_data <= arriving_data;
-            fb_wr_last <= arriving_last;
+        if (drain_out_free) begin
+            fb_wr_data <= drain_next_data;
+            fb_wr_last <= drain_next_last;
         end
     end
 

@@ -49,7 +49,7 @@ module fwc_regs #(
     localparam [7:0] REG_TX_REPLAYS       = 8'd7;
     localparam [7:0] REG_SCRATCH          = 8'd8;
 
-    localparam [7:0] PAGE_COUNT = OPEN_PAGES;
+    localparam PAGE_COUNT = OPEN_PAGES;
     localparam [31:0] BLOCK_CODE = 32'h4657_4331;
 
     reg [3:0]  control;
@@ -121,7 +121,7 @@ module fwc_regs #(
         read_value = 64'd0;
         read_missing = 1'b0;
         case (cfg_register)
-            REG_ID:               read_value = {BLOCK_CODE, 24'd0, PAGE_COUNT};
+            REG_ID:               read_value = {BLOCK_CODE, 24'd0, PAGE_COUNT[7:0]};
             REG_CONTROL:          read_value = {60'd0, control};
             REG_REPLAY_TIMEOUT:   read_value = {48'd0, replay_timeout};
             REG_CONTROL_INTERVAL: read_value = {48'd0, control_interval};

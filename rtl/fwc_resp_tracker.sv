@@ -97,7 +97,7 @@ module fwc_resp_tracker (
     // Next ready ID to prefetch
     reg  [5:0]    pick_id;
     reg           pick_valid;
-    reg  [5:0]    last_pick;
+    reg  [63:0]   upper_ids;
     reg  [63:0]   ready_next;
     reg  [63:0]   ready_upper;
     reg  [5:0]    upper_id;
@@ -332,12 +332,7 @@ module fwc_resp_tracker (
     // A prefetch never follows another in the next cycle, so a pick made
     // from the ready bits before that prefetch cleared its own is never used.
     always @* begin
-        ready_upper = 64'd0;
-        for (id_index = 0; id_index < 64; id_index = id_index + 1) begin
-            if (id_index[5:0] > last_pick) begin
-                ready_upper[id_index] = ready[id_index];
-            end
-        end
+        ready_upper = ready & upper_ids;
         upper_id = 6'd0;
         upper_found = 1'b0;
         lower_id = 6'd0;
@@ -358,7 +353,7 @@ module fwc_resp_tracker (
         if (rst) begin
             pick_id <= 6'd0;
             pick_valid <= 1'b0;
-            last_pick <= 6'd63;
+            upper_ids <= 64'd0;
             prefetch_arrives <= 1'b0;
             prefetch_id <= 6'd0;
             replay_data_valid <= 1'b0;
@@ -367,7 +362,9 @@ module fwc_resp_tracker (
             pick_id <= upper_found ? upper_id : lower_id;
             pick_valid <= lower_found;
             if (prefetch_read) begin
-                last_pick <= pick_id;
+                for (id_index = 0; id_index < 64; id_index = id_index + 1) begin
+                    upper_ids[id_index] <= id_index[5:0] > pick_id;
+                end
             end
             prefetch_arrives <= prefetch_read;
             prefetch_id <= pick_id;

@@ -130,7 +130,8 @@ module fwc_tx_packer (
     wire [7:0]   type_field;
 
     wire [7:0]   ack_delta;
-    wire         ack_progress;
+    reg  [7:0]   ack_step;
+    reg          ack_progress;
     wire [3:0]   unacked_after_ack;
     wire         replay_timeout;
     wire         stale;
@@ -284,9 +285,10 @@ module fwc_tx_packer (
     assign offer_take = emit & (kind == KIND_DATA) & header_any;
 
     // Acknowledge and replay bookkeeping
+    // An acknowledge is checked in one cycle and applied in the next; they
+    // arrive at most once per received flit, so base cannot move in between.
     assign ack_delta = host_ack - base;
-    assign ack_progress = host_ack_valid & (ack_delta != 8'd0) & (ack_delta <= {4'd0, unacked});
-    assign unacked_after_ack = ack_progress ? unacked - ack_delta[3:0] : unacked;
+    assign unacked_after_ack = ack_progress ? unacked - ack_step[3:0] : unacked;
     assign replay_timeout = (unacked != 4'd0) & ~ack_progress & (replay_timer >= cfg_replay_timeout);
     assign tx_reset_done = tx_reset_seen & ~tx_reset;
     assign stale = ~last_valid | (last_ack != rx_expected) | (last_limit != rx_limit);
@@ -306,6 +308,8 @@ module fwc_tx_packer (
             replay_wait <= 1'b0;
             base <= 8'd0;
             unacked <= 4'd0;
+            ack_progress <= 1'b0;
+            ack_step <= 8'd0;
             replay_remaining <= 4'd0;
             replay_timer <= 16'd0;
             stale_timer <= 5'd0;
@@ -382,8 +386,10 @@ module fwc_tx_packer (
             end
 
             // Free acknowledged flits and count new ones
+            ack_progress <= host_ack_valid & (ack_delta != 8'd0) & (ack_delta <= {4'd0, unacked});
+            ack_step <= ack_delta;
             if (ack_progress) begin
-                base <= host_ack;
+                base <= base + ack_step;
             end
             unacked <= unacked_after_ack + {3'd0, commit & (start_kind == KIND_DATA)};
 

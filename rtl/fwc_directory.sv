@@ -87,7 +87,7 @@ module fwc_directory #(
     reg [3:0]       credit [0:BANKS-1];
     reg [BANKS-1:0] credit_ok;
     reg             drain_active;
-    reg             drain_need;
+    reg             flush_pending;
     reg             store_open;
     reg             slot_blocked;
 
@@ -176,6 +176,10 @@ module fwc_directory #(
 
     wire cmd_free = ~cmd_valid | cmd_ready;
     wire victim_ready = |(victim & eligible & slot_credit_ok);
+    // The free count is taken as it stands, because a drain accepted in the
+    // last cycle has only just raised it.
+    wire [3:0] free_goal = (free_target != 4'd0) ? free_target : {3'd0, slot_blocked};
+    wire drain_need = (free_count < {1'b0, free_goal}) | flush_pending;
     wire drain_start = drain_need & victim_ready & ~drain_active & ~store_open & cmd_free;
 
     // request dispatch
@@ -458,12 +462,11 @@ module fwc_directory #(
     end
 
     // drain demand and slot counts
-    wire [3:0] free_goal = (free_target != 4'd0) ? free_target : {3'd0, slot_blocked};
 
     always @(posedge core_clk) begin
         if (rst) begin
             drain_active <= 1'b0;
-            drain_need <= 1'b0;
+            flush_pending <= 1'b0;
             store_open <= 1'b0;
             slot_blocked <= 1'b0;
             flush_busy <= 1'b0;
@@ -474,7 +477,7 @@ module fwc_directory #(
                 drain_active <= 1'b1;
             else if (drain_accepted_seen)
                 drain_active <= 1'b0;
-            drain_need <= (free_count < {1'b0, free_goal}) | (|(flush_mark & slot_open));
+            flush_pending <= |(flush_mark & slot_open);
             if (dispatch && is_store)
                 store_open <= ~dec_last;
             slot_blocked <= dec_valid & ~is_config & ~hit & ~(|free_pick);

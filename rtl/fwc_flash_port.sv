@@ -229,52 +229,35 @@ module fwc_flash_port #(
         fetch_done_slot <= head_slot;
     end
 
-    // Drain beats: the west pair (banks 0 and 1) and the east pair (banks 2
-    // and 3) are registered at their middles, and the final mux sits at the
-    // middle of the block. Drains run one at a time, so a pair takes the beat
-    // of whichever bank is sending.
-    wire         west_valid;
-    wire [255:0] west_data;
-    wire         west_last;
-    wire         east_valid;
-    wire [255:0] east_data;
-    wire         east_last;
-
-    fwc_drain_pair #(
-        .BANKS(BANKS > 1 ? 2 : 1)
-    ) west (
-        .core_clk(core_clk),
-        .rst(rst),
-        .drain_valid(drain_valid[(BANKS > 1 ? 2 : 1)-1:0]),
-        .drain_data(drain_data[(BANKS > 1 ? 2 : 1)*256-1:0]),
-        .drain_last(drain_last[(BANKS > 1 ? 2 : 1)-1:0]),
-        .pair_valid(west_valid),
-        .pair_data(west_data),
-        .pair_last(west_last)
-    );
+    // Drain beats come from one bank at a time and go straight into the
+    // buffer registers, which keeps the credit loop to four cycles. The west
+    // pair (banks 0 and 1) and the east pair (banks 2 and 3) are muxed at
+    // their middles, and the final mux sits at the middle of the block.
+    wire [3:0]    bank_valid;
+    wire [1023:0] bank_data;
+    wire [3:0]    bank_last;
 
     generate
-        if (BANKS > 2) begin : east_pair
-            fwc_drain_pair #(
-                .BANKS(BANKS - 2)
-            ) east (
-                .core_clk(core_clk),
-                .rst(rst),
-                .drain_valid(drain_valid[BANKS-1:2]),
-                .drain_data(drain_data[BANKS*256-1:512]),
-                .drain_last(drain_last[BANKS-1:2]),
-                .pair_valid(east_valid),
-                .pair_data(east_data),
-                .pair_last(east_last)
-            );
-        end else begin : east_none
-            assign east_valid = 1'b0;
-            assign east_data = 256'd0;
-            assign east_last = 1'b0;
+        for (b = 0; b < 4; b = b + 1) begin : drain_source
+            if (b < BANKS) begin : present
+                assign bank_valid[b] = drain_valid[b];
+                assign bank_data[256*b +: 256] = drain_data[256*b +: 256];
+                assign bank_last[b] = drain_last[b];
+            end else begin : absent
+                assign bank_valid[b] = 1'b0;
+                assign bank_data[256*b +: 256] = 256'd0;
+                assign bank_last[b] = 1'b0;
+            end
         end
     endgenerate
 
-    // final mux
+    wire         west_valid = bank_valid[0] | bank_valid[1];
+    wire [255:0] west_data = bank_valid[1] ? bank_data[511:256] : bank_data[255:0];
+    wire         west_last = bank_valid[1] ? bank_last[1] : bank_last[0];
+    wire         east_valid = bank_valid[2] | bank_valid[3];
+    wire [255:0] east_data = bank_valid[3] ? bank_data[1023:768] : bank_data[767:512];
+    wire         east_last = bank_valid[3] ? bank_last[3] : bank_last[2];
+
     wire         arriving_valid = west_valid | east_valid;
     wire [255:0] arriving_data = west_valid ? west_data : east_data;
     wire         arriving_last = west_valid ? west_last : east_last;

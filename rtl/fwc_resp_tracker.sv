@@ -131,6 +131,8 @@ module fwc_resp_tracker (
 
     reg  [6:0]    reads_in_flight;
     reg  [3:0]    parked_held;
+    reg           taken_held;
+    reg           dispatched_held;
     reg  [6:0]    reads_next;
     reg  [2:0]    parked_count;
     integer       bank;
@@ -489,11 +491,11 @@ module fwc_resp_tracker (
     assign offer_high_valid = out0_high_valid;
 
     // Count reads between dispatch and the packer or their parking
-    // Parking pulses come from the bank band and are registered first; the
-    // count then stays above zero one cycle longer, which only delays CONTROL.
+    // Every pulse is registered before it is counted. A dispatch still sets
+    // read_pending at once; a late decrement only delays a CONTROL flit.
     always @* begin
         parked_count = {2'd0, parked_held[0]} + {2'd0, parked_held[1]} + {2'd0, parked_held[2]} + {2'd0, parked_held[3]};
-        reads_next = reads_in_flight + {6'd0, read_dispatched} - {4'd0, parked_count} - {6'd0, offer_take & ~out0_config & ~out0_from_fill};
+        reads_next = reads_in_flight + {6'd0, dispatched_held} - {4'd0, parked_count} - {6'd0, taken_held};
     end
 
     always @(posedge core_clk) begin
@@ -501,10 +503,14 @@ module fwc_resp_tracker (
             reads_in_flight <= 7'd0;
             read_pending <= 1'b0;
             parked_held <= 4'd0;
+            taken_held <= 1'b0;
+            dispatched_held <= 1'b0;
         end else begin
+            dispatched_held <= read_dispatched;
             parked_held <= stat_parked_read;
+            taken_held <= offer_take & ~out0_config & ~out0_from_fill;
             reads_in_flight <= reads_next;
-            read_pending <= reads_next != 7'd0;
+            read_pending <= (reads_next != 7'd0) | read_dispatched;
         end
     end
 

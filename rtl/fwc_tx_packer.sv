@@ -88,6 +88,8 @@ module fwc_tx_packer (
     wire [31:0]  crc_full;
     wire [31:0]  crc_tail;
 
+    reg          restart_timed;
+    reg          control_timed;
     wire         restart_due;
     wire         replay_due;
     wire         data_due;
@@ -142,10 +144,10 @@ module fwc_tx_packer (
     // Choose the next flit: RESTART, replay, DATA, then CONTROL
     assign next_sequence = base + {4'd0, unacked};
     assign replay_sequence = base + {4'd0, unacked} - {4'd0, replay_remaining};
-    assign restart_due = link_restart & masks_cleared & (~restart_sent | (restart_timer == 11'd2047));
+    assign restart_due = link_restart & masks_cleared & (~restart_sent | restart_timed);
     assign replay_due = ~link_restart & (replay_remaining != 4'd0);
     assign data_due = ~link_restart & offer_valid & (unacked < 4'd8);
-    assign control_due = ~link_restart & ((stale & (stale_timer == 5'd16)) | (idle_timer >= cfg_control_interval)) & ~read_pending & ~offer_valid;
+    assign control_due = ~link_restart & control_timed & ~read_pending & ~offer_valid;
     assign commit = ~active & ~(out_valid & (out_index == 3'd7)) & write_room & ~tx_reset & (restart_due | replay_due | data_due | control_due);
 
     always @* begin
@@ -322,6 +324,8 @@ module fwc_tx_packer (
             last_valid <= 1'b0;
             tx_reset_seen <= 1'b0;
             count_replay <= 1'b0;
+            restart_timed <= 1'b0;
+            control_timed <= 1'b0;
         end else begin
             tx_reset_seen <= tx_reset;
 
@@ -411,6 +415,10 @@ module fwc_tx_packer (
                     replay_timer <= replay_timer + 16'd1;
                 end
             end
+
+            // Compare the timers a cycle ahead; a flit lasts longer than that
+            restart_timed <= restart_timer >= 11'd2046;
+            control_timed <= (stale & (stale_timer == 5'd16)) | (idle_timer >= cfg_control_interval);
 
             // Age the trailer values last sent
             if (~stale) begin

@@ -23,7 +23,52 @@
     "active": "high",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "fwc_tb",
+    "files": [
+      "rtl/fwc_crc32.sv",
+      "rtl/fwc_decode.sv",
+      "rtl/fwc_deskew.sv",
+      "rtl/fwc_directory.sv",
+      "rtl/fwc_drain_pair.sv",
+      "rtl/fwc_flash_port.sv",
+      "rtl/fwc_flit_rx.sv",
+      "rtl/fwc_lane_rx.sv",
+      "rtl/fwc_lane_tx.sv",
+      "rtl/fwc_regs.sv",
+      "rtl/fwc_reset_sync.sv",
+      "rtl/fwc_resp_ram.sv",
+      "rtl/fwc_resp_tracker.sv",
+      "rtl/fwc_sync.sv",
+      "rtl/fwc_top.sv",
+      "rtl/fwc_tx_fifo.sv",
+      "rtl/fwc_tx_packer.sv",
+      "tb/fwc_tb_pkg.sv",
+      "tb/fwc_ref_model.sv",
+      "tb/fwc_tb_flash.sv",
+      "tb/fwc_tb_host.sv",
+      "tb/fwc_tb_runs.sv",
+      "tb/fwc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.g_bank[0].u_bank",
+    "plusargs": [
+      "+test=workload",
+      "+test=reads",
+      "+test=latency",
+      "+test=drains",
+      "+test=config",
+      "+test=crc_errors",
+      "+test=replay",
+      "+test=resets",
+      "+test=reset_min",
+      "+test=link +ppm=300",
+      "+test=link +ppm=-300"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/interface.rst",
   "model": "tb/fwc_ref_model.sv",
   "macros": [

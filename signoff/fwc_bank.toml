@@ -58,6 +58,16 @@ input_ns = [0.0, 0.37]
 output_ns = [-0.025, 0.29]
 
 [[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.37]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.37]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]

@@ -1,0 +1,81 @@
+# Fluorite-FWC top sign-off
+include = "signoff/fwc_top.limits.toml"
+design = "designs/fwc_top.json"
+
+# The bank's views, one Liberty file for each corner
+[vars]
+bank_views = "build/flow/bank/abstract"
+bank_slow = "ss"
+bank_typical = "tt"
+bank_fast = "ff"
+
+[files]
+synth = "build/flow/top/synth.v"
+def = "build/flow/top/final.def"
+gds = "build/flow/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fwc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fwc_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fwc_bank"
+lef = "$bank_views/fwc_bank.lef"
+gds = "build/flow/bank/final.gds"
+lib = { slow = "$bank_views/fwc_bank_$bank_slow.lib", typical = "$bank_views/fwc_bank_$bank_typical.lib", fast = "$bank_views/fwc_bank_$bank_fast.lib" }
+
+# Scan ports in functional mode, at half of their chain's period
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.37]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.37]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane*.u_lane_rx.write_gray*", "g_lane*.u_lane_rx.read_gray*",
+        "u_lane_tx.lanes*.fifo.write_gray*", "u_lane_tx.lanes*.fifo.read_gray*"]
+reason = "Gray pointers of the elastic buffers and the lane FIFOs, each bus into its own two-stage fwc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane*.u_lane_rx.rows*.word*", "u_lane_tx.lanes*.fifo.rows*.word*"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n*", "tx_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through fwc_reset_sync in each domain that they reach"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n*", "tx_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds every reset synchronizer released in scan shift"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and the RTL ties the top's own scan_out bits low"
+
+[power]
+macro_mw.fakeram7_64x256 = 2.5
+macro_mw.fakeregfile_128x64 = 1.5

@@ -395,7 +395,17 @@ report supply_layers [expr {[llength $bad] == 0}] \
 
 # Scan chains
 proc is_flop {inst} {
-    return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL" && [[$inst getMaster] findMTerm GCLK] eq "NULL"}]
+    set name [[$inst getMaster] getName]
+    return [expr {[string match *DFF* $name] || [string match SDF* $name]}]
+}
+
+proc has_async_pin {inst} {
+    foreach pin {RESET SET RESETN SETN} {
+        if {[[$inst getMaster] findMTerm $pin] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc is_scan_flop {inst} {
@@ -440,26 +450,30 @@ proc driver_of {net} {
     return ""
 }
 
-# Clock port of a flop, back through buffers, inverters and clock gates
+# Clock port of a flop, searched back through the clock network. A latch or
+# flop on the way is followed only through its clock pin.
 proc clock_of {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
+    set nets [list [[$inst findITerm CLK] getNet]]
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach bterm [$net getBTerms] {
+                return [$bterm getName]
+            }
+            set driver [driver_of $net]
+            if {$driver eq ""} {
+                continue
+            }
+            set cell [$driver getInst]
+            foreach iterm [$cell getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
+                    ($pin eq "CLK" || [$cell findITerm CLK] eq "NULL")} {
+                    lappend next [$iterm getNet]
+                }
+            }
         }
-        set driver [driver_of $net]
-        if {$driver eq ""} {
-            return ""
-        }
-        set cell [$driver getInst]
-        set input [$cell findITerm CLK]
-        if {$input eq "NULL"} {
-            set input [single_input $cell]
-        }
-        if {$input eq ""} {
-            return ""
-        }
-        set net [$input getNet]
+        set nets $next
     }
     return ""
 }
@@ -467,8 +481,9 @@ proc clock_of {inst} {
 # Where a net leads through buffers and inverters: SI pins, ports and block pins
 proc chain_sinks {net} {
     set found {}
+    set seen [dict create $net 1]
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    while {[llength $nets]} {
         set next {}
         foreach net $nets {
             foreach bterm [$net getBTerms] {
@@ -487,11 +502,15 @@ proc chain_sinks {net} {
                 } elseif {$pin eq "SI" && [is_scan_flop $inst]} {
                     lappend found [list flop $inst]
                 } elseif {[single_input $inst] ne ""} {
-                    lappend next [[output_of $inst] getNet]
+                    set out [[output_of $inst] getNet]
+                    if {$out ne "NULL" && ![dict exists $seen $out]} {
+                        dict set seen $out 1
+                        lappend next $out
+                    }
                 }
             }
         }
-        set nets [lsearch -all -inline -not $next NULL]
+        set nets $next
     }
     return $found
 }
@@ -553,7 +572,8 @@ for {set index 0} {$index < $port_count} {incr index} {
         set ports [lsearch -all -inline -glob -index 1 [lsearch -all -inline -index 0 $sinks port] scan_out*]
         set pins [lsearch -all -inline -glob -index 2 [lsearch -all -inline -index 0 $sinks block] scan_in*]
         if {[llength $next] + [llength $ports] + [llength $pins] != 1} {
-            set end "broken after [llength $flops] flops"
+            set found [lmap sink $sinks {expr {[lindex $sink 0] eq "port" ? [lindex $sink 1] : [name_of [lindex $sink 1]]}}]
+            set end "broken after [llength $flops] flops, at [name_of $net] to [llength $found] ends ([join [lrange $found 0 2] {, }])"
             break
         }
         if {[llength $ports]} {
@@ -602,21 +622,26 @@ report chains_by_domain [expr {[llength $bad_domain] == 0}] \
 report chain_ends [expr {[llength $bad_end] == 0}] \
     [expr {[llength $bad_end] ? [join $bad_end "; "] : "no chain ends on a synchronizer's first stage"}]
 
-# Chain lengths: one chain for each lane clock and tx_clk, core_clk chains of 1,000 flops at most
+# Chain counts: four in the bank; at the top one for each lane clock and
+# tx_clk, and core_clk chains of 1,000 flops at most
 set bad {}
 dict for {clock counts} $lengths {
+    puts "  $clock chains: $counts"
+    if {$level eq "bank"} {
+        if {[llength $counts] != 4} {
+            lappend bad "$clock has [llength $counts] chains"
+        }
+        continue
+    }
     if {$clock ne "core_clk" && [llength $counts] != 1} {
         lappend bad "$clock has [llength $counts] chains"
     }
-    foreach count $counts {
-        if {$count > 1000} {
-            lappend bad "a $clock chain of $count flops"
-        }
+    if {$clock eq "core_clk" && [tcl::mathfunc::max {*}$counts] > 1000} {
+        lappend bad "core_clk chains of up to [tcl::mathfunc::max {*}$counts] flops"
     }
-    puts "  $clock chains: $counts"
 }
 report chain_lengths [expr {[llength $bad] == 0}] \
-    [expr {[llength $bad] ? [join $bad "; "] : "at most 1000 flops a chain"}]
+    [expr {[llength $bad] ? [join $bad "; "] : "chains by domain as planned"}]
 
 # Every scan flop on a chain, and only reset synchronizers left out
 set loose {}
@@ -629,7 +654,7 @@ foreach inst [$block getInsts] {
         if {![dict exists $chained $inst]} {
             lappend loose [name_of $inst]
         }
-    } elseif {[[$inst getMaster] findMTerm RESET] eq "NULL" && [[$inst getMaster] findMTerm SET] eq "NULL"} {
+    } elseif {![has_async_pin $inst]} {
         lappend unscanned [name_of $inst]
     }
 }

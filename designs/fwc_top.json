@@ -11,7 +11,6 @@
     "rtl/fwc_decode.sv",
     "rtl/fwc_deskew.sv",
     "rtl/fwc_directory.sv",
-    "rtl/fwc_drain_pair.sv",
     "rtl/fwc_flash_port.sv",
     "rtl/fwc_flit_rx.sv",
     "rtl/fwc_lane_rx.sv",

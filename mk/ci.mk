@@ -53,9 +53,11 @@ ci-flow:
 ci-early-bank:
 	$(SIGNOFF_RUN) signoff/fwc_bank.toml --early $(PLACED_BANK) --out $(CI_DIR)/bank_early
 
+# The placed bank has an SS view only. The early run judges no slack, so that
+# view stands in at every corner.
 ci-early-top:
 	$(SIGNOFF_RUN) signoff/fwc_top.toml --early $(PLACED_TOP) -D bank_views=$(BANK_VIEWS_PLACED) \
-	    --out $(CI_DIR)/top_early
+	    -D bank_typical=ss -D bank_fast=ss --out $(CI_DIR)/top_early
 
 # Floorplan and scan targets. An illegal macro or an unconnected supply fails here.
 floorplan_check = LEVEL=$(1) PLACED_DEF=$(2) FIGURES_FILE=$(CI_DIR)/floorplan_$(1).figures \

@@ -9,25 +9,28 @@ module fwc_ref_model;
   logic [511:0] lines [logic [33:0]];
 
   // Register values at the point of the last request built
-  logic [3:0] free_target;
-  logic [15:0] replay_timeout;
-  logic [15:0] control_interval;
-  logic [63:0] scratch;
+  logic [3:0] free_target = '0;
+  logic [15:0] replay_timeout = '0;
+  logic [15:0] control_interval = '0;
+  logic [63:0] scratch = '0;
 
-  int stores_applied;
-  int reads_expected;
+  int stores_applied = 0;
+  int reads_expected = 0;
 
   function automatic logic [511:0] read_line(input logic [33:0] line);
+    logic [511:0] value;
     reads_expected++;
-    if (lines.exists(line)) begin
-      return lines[line];
-    end
-    return flash_initial_line(line);
+    value = flash_initial_line(line);
+    if (lines.exists(line)) value = lines[line];
+    return value;
   endfunction
 
   function automatic void store(input logic [33:0] line, input logic [63:0] enables, input logic [511:0] data);
     logic [511:0] old_line;
-    old_line = lines.exists(line) ? lines[line] : flash_initial_line(line);
+
+    // Keep the lookup apart from exists() so that no empty entry is made
+    old_line = flash_initial_line(line);
+    if (lines.exists(line)) old_line = lines[line];
     lines[line] = merge_line(old_line, data, enables);
     stores_applied++;
   endfunction

@@ -43,9 +43,9 @@ module fwc_tb;
   logic fb_rd_last;
 
   // Test ports held in functional mode
-  logic scan_mode;
-  logic scan_en;
-  logic [47:0] scan_in;
+  logic scan_mode = '0;
+  logic scan_en = '0;
+  logic [47:0] scan_in = '0;
   logic [47:0] scan_out;
 
   fwc_top dut (
@@ -130,15 +130,15 @@ module fwc_tb;
 
   // Run settings
   string test_name;
-  int seed;
-  real core_period;
-  real rx_period;
-  real tx_period;
-  real ppm;
+  int seed = 0;
+  real core_period = 0.0;
+  real rx_period = 0.0;
+  real tx_period = 0.0;
+  real ppm = 0.0;
   real rx_phase [4];
-  real tx_phase;
-  real time_limit_us;
-  bit checks_on;
+  real tx_phase = 0.0;
+  real time_limit_us = 0.0;
+  bit checks_on = 0;
 
   fwc_tb_runs runs ();
 
@@ -149,7 +149,7 @@ module fwc_tb;
 
   // Clocks
 
-  logic [5:0] clock_lines;
+  logic [5:0] clock_lines = '0;
   assign core_clk = clock_lines[0];
   assign rx_clk0 = clock_lines[1];
   assign rx_clk1 = clock_lines[2];
@@ -173,8 +173,8 @@ module fwc_tb;
 
   // Port rules
 
-  real last_core_edge;
-  real last_core_reset_edge;
+  real last_core_edge = 0.0;
+  real last_core_reset_edge = 0.0;
 
   always @(posedge core_clk) last_core_edge = $realtime;
   always @(core_rst_n) last_core_reset_edge = $realtime;
@@ -217,6 +217,8 @@ module fwc_tb;
     if (!$value$plusargs("ppm=%f", ppm)) ppm = 300.0;
     if (!$value$plusargs("tx_period_ns=%f", tx_period)) tx_period = 1.0;
     if (!$value$plusargs("time_limit_us=%f", time_limit_us)) time_limit_us = 200.0;
+    host.trace = $test$plusargs("trace");
+    flash.trace = $test$plusargs("trace");
     rx_period = 1.0 - ppm * 1.0e-6;
     runs.seed_streams(seed, test_name);
     checks_on = 0;

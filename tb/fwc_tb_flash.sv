@@ -43,8 +43,8 @@ module fwc_tb_flash
   logic [27:0] drain_page [$];
   logic [3:0] drain_slot [$];
   logic [255:0] drain_beats [144];
-  int drain_beat_count;
-  int drains_ready;
+  int drain_beat_count = 0;
+  int drains_ready = 0;
 
   // Fetch streams being returned
   bit stream_active [2];
@@ -52,28 +52,32 @@ module fwc_tb_flash
   logic [27:0] stream_page [2];
   int stream_beat [2];
   logic [511:0] stream_lines [2][64];
-  int stream_current;
-  bit fetch_taken;
-  bit reset_seen;
+  int stream_current = 0;
+  bit fetch_taken = 0;
+  bit reset_seen = 0;
 
   // Progress seen by the tests
-  int fetches_started;
-  int fetch_beats_sent;
-  int drains_done;
-  int drain_beats_taken;
-  int commands_taken;
-  int drain_commands;
-  logic [27:0] last_drain_page;
+  int fetches_started = 0;
+  int fetch_beats_sent = 0;
+  int drains_done = 0;
+  int drain_beats_taken = 0;
+  int commands_taken = 0;
+  int drain_commands = 0;
+  logic [27:0] last_drain_page = '0;
   int fetches_of_page [logic [27:0]];
-  bit check_enable;
+  bit check_enable = 0;
+  bit trace = 0;
+  longint drain_beat_cycles = 0;
+  longint drain_wait_cycles = 0;
+  longint drain_idle_cycles = 0;
 
   // Previous cycle of each output for the handshake rules
-  logic last_cmd_valid;
-  logic last_cmd_ready;
-  logic [32:0] last_cmd_fields;
-  logic last_wr_valid;
-  logic last_wr_ready;
-  logic [256:0] last_wr_fields;
+  logic last_cmd_valid = '0;
+  logic last_cmd_ready = '0;
+  logic [32:0] last_cmd_fields = '0;
+  logic last_wr_valid = '0;
+  logic last_wr_ready = '0;
+  logic [256:0] last_wr_fields = '0;
 
   function automatic logic [63:0] random64();
     random_state = random_state ^ (random_state << 13);
@@ -87,10 +91,10 @@ module fwc_tb_flash
   endfunction
 
   function automatic logic [511:0] line_value(input logic [33:0] line);
-    if (memory.exists(line)) begin
-      return memory[line];
-    end
-    return flash_initial_line(line);
+    logic [511:0] value;
+    value = flash_initial_line(line);
+    if (memory.exists(line)) value = memory[line];
+    return value;
   endfunction
 
   function automatic void fail(input string message);
@@ -99,7 +103,10 @@ module fwc_tb_flash
   endfunction
 
   function automatic int fetch_count(input logic [27:0] page);
-    return fetches_of_page.exists(page) ? fetches_of_page[page] : 0;
+    int count;
+    count = 0;
+    if (fetches_of_page.exists(page)) count = fetches_of_page[page];
+    return count;
   endfunction
 
   function automatic bit slot_fetch_outstanding(input logic [3:0] slot);
@@ -112,9 +119,10 @@ module fwc_tb_flash
     return 0;
   endfunction
 
+  // A drain whose last beat was taken has freed its slot, even before it runs
   function automatic bit slot_drain_outstanding(input logic [3:0] slot);
     foreach (drain_slot[i]) begin
-      if (drain_slot[i] == slot) return 1;
+      if (drain_slot[i] == slot && !(i == 0 && drains_ready != 0)) return 1;
     end
     return 0;
   endfunction
@@ -241,6 +249,10 @@ module fwc_tb_flash
           if (fetches_of_page.exists(fb_cmd_page)) fetches_of_page[fb_cmd_page]++;
           else fetches_of_page[fb_cmd_page] = 1;
         end
+        if (trace) begin
+          $display("%0.3f flash takes %s page %h slot %0d", $realtime, fb_cmd_drain ? "drain" : "fetch", fb_cmd_page,
+                   fb_cmd_slot);
+        end
         command_drain.push_back(fb_cmd_drain);
         command_page.push_back(fb_cmd_page);
         command_slot.push_back(fb_cmd_slot);
@@ -248,6 +260,11 @@ module fwc_tb_flash
       end
 
       // Drain beat
+      if (drain_page.size() > 0 && drains_ready == 0) begin
+        if (fb_wr_valid && fb_wr_ready) drain_beat_cycles++;
+        else if (fb_wr_valid) drain_wait_cycles++;
+        else drain_idle_cycles++;
+      end
       if (fb_wr_valid && fb_wr_ready) begin
         if (fb_wr_last !== (drain_beat_count == 143)) begin
           fail($sformatf("fb_wr_last %b on drain beat %0d", fb_wr_last, drain_beat_count));
@@ -255,7 +272,10 @@ module fwc_tb_flash
         drain_beats[drain_beat_count] = fb_wr_data;
         drain_beat_count++;
         drain_beats_taken++;
-        if (drain_beat_count == 144) drains_ready = 1;
+        if (drain_beat_count == 144) begin
+          drains_ready = 1;
+          if (trace) $display("%0.3f flash has the last drain beat", $realtime);
+        end
       end
 
       // Fetch beat

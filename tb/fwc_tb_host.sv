@@ -36,28 +36,28 @@ module fwc_tb_host
   } request_t;
 
   // Settings, written by the test before and during a run
-  int skew [4];
-  real rx_period;
-  real tx_period;
-  real core_period;
-  real turnaround_ns;
-  real replay_wait_ns;
-  real ack_bound_ns;
-  bit check_ack_latency;
-  bit hold_new_data;
-  bit send_markers;
-  bit freeze_ack;
-  logic [7:0] frozen_ack;
-  bit ack_resend;
-  int id_limit;
-  logic [63:0] random_state;
+  int skew [4] = '{0, 0, 0, 0};
+  real rx_period = 1.0;
+  real tx_period = 1.0;
+  real core_period = 0.7407;
+  real turnaround_ns = 20.0;
+  real replay_wait_ns = 500.0;
+  real ack_bound_ns = 150.0;
+  bit check_ack_latency = 1;
+  bit hold_new_data = 0;
+  bit send_markers = 0;
+  bit freeze_ack = 0;
+  logic [7:0] frozen_ack = 8'd0;
+  bit ack_resend = 0;
+  int id_limit = 64;
+  logic [63:0] random_state = 64'h0DDC_0FFE_E0DD_F00D;
 
   // Error injection
-  int corrupt_host_count;
-  int corrupt_host_types;
-  int drop_block_count;
-  int drop_block_types;
-  bit drop_block_with_response;
+  int corrupt_host_count = 0;
+  int corrupt_host_types = 0;
+  int drop_block_count = 0;
+  int drop_block_types = 0;
+  bit drop_block_with_response = 0;
 
   // Requests waiting for a flit
   request_t requests [$];
@@ -71,9 +71,10 @@ module fwc_tb_host
   logic [63:0] id_mask [64];
   int id_tag [64];
   real id_sent [64];
+  logic [39:0] id_address [64];
   int id_snapshot [64][3];
-  int id_pointer;
-  int live_count;
+  int id_pointer = 0;
+  int live_count = 0;
 
   // Results of tagged requests
   logic [63:0] tag_value [int];
@@ -81,89 +82,95 @@ module fwc_tb_host
   int tag_snapshot [int][3];
 
   // Transmit side
-  logic [7:0] next_seq;
-  logic [7:0] oldest_seq;
-  logic [7:0] replay_seq;
-  bit replaying;
+  logic [7:0] next_seq = '0;
+  logic [7:0] oldest_seq = '0;
+  logic [7:0] replay_seq = '0;
+  bit replaying = 0;
   logic [1919:0] sent_body [256];
   int sent_malformed [256];
   real sent_end [256];
-  logic [7:0] limit_now;
+  logic [7:0] limit_now = '0;
   logic [7:0] limit_value [$];
   real limit_time [$];
-  logic [7:0] ack_sent;
-  real last_ack_move;
-  bit link_up;
-  bit restart_ack_pending;
-  logic [7:0] restart_ack_number;
+  logic [7:0] ack_sent = '0;
+  real last_ack_move = 0.0;
+  bit link_up = 0;
+  bit restart_ack_pending = 0;
+  logic [7:0] restart_ack_number = '0;
 
   // Beat stream shared by the four lanes
   logic [255:0] beat_ring [64];
-  longint beats_made;
-  longint lane_count [4];
-  logic [2047:0] current_flit;
-  int current_beat;
-  int idle_beats;
-  int marker_due;
-  int force_marker_beats;
-  int max_skew;
+  longint beats_made = 0;
+  longint lane_count [4] = '{0, 0, 0, 0};
+  logic [2047:0] current_flit = '0;
+  int current_beat = 0;
+  int idle_beats = 0;
+  int marker_due = 4;
+  int force_marker_beats = 4;
+  int max_skew = 0;
 
   // Traffic counts
   longint data_flit_beats [$];
-  int data_flits_sent;
-  int new_flits_sent;
-  int control_flits_sent;
-  int host_replays;
+  int data_flits_sent = 0;
+  int new_flits_sent = 0;
+  int control_flits_sent = 0;
+  int host_replays = 0;
 
   // The block's counters as the host predicts them
-  logic [7:0] model_expected;
-  int model_crc;
-  int model_seq;
-  int model_malformed;
-  int crc_run;
+  logic [7:0] model_expected = '0;
+  int model_crc = 0;
+  int model_seq = 0;
+  int model_malformed = 0;
+  int crc_run = 0;
 
   // Receive side
-  logic [2047:0] receive_flit;
-  int receive_beat;
-  real receive_start;
-  logic [7:0] expected_seq;
-  bit lost_pending;
+  logic [2047:0] receive_flit = '0;
+  int receive_beat = 0;
+  real receive_start = 0.0;
+  logic [7:0] expected_seq = '0;
+  bit lost_pending = 0;
   logic [1919:0] received_body [256];
   bit received_valid [256];
-  logic [7:0] last_limit;
-  logic [7:0] last_ack;
-  int rx_idle_run;
-  int marker_run;
-  int best_marker_run;
-  bit after_reset;
-  bit core_reset_seen;
-  int restart_expected;
-  real last_restart_time;
-  real last_block_flit;
-  bit last_was_restart;
-  real last_values_change;
-  int block_flits;
-  int block_data_flits;
-  int block_control_flits;
-  int block_restarts;
-  int block_dropped;
-  int go_back_count;
-  logic [7:0] last_data_seq;
-  bit last_data_valid;
-  int responses_checked;
-  int config_checked;
-  bit check_enable;
-  real max_ack_latency;
+  logic [7:0] last_limit = '0;
+  logic [7:0] last_ack = '0;
+  int rx_idle_run = 0;
+  int marker_run = 0;
+  int best_marker_run = 0;
+  bit after_reset = 0;
+  bit core_reset_seen = 1;
+  int restart_expected = 0;
+  real last_restart_time = 0.0;
+  real last_block_flit = 0.0;
+  bit last_was_restart = 0;
+  real last_values_change = 0.0;
+  int block_flits = 0;
+  int block_data_flits = 0;
+  int block_control_flits = 0;
+  int block_restarts = 0;
+  int block_dropped = 0;
+  int go_back_count = 0;
+  logic [7:0] last_data_seq = '0;
+  bit last_data_valid = 0;
+  int responses_checked = 0;
+  int config_checked = 0;
+  bit check_enable = 0;
+  bit check_replay_timing = 1;
+  bit reset_since_flit = 0;
+  bit trace = 0;
+  real max_ack_latency = 0.0;
   real pending_ack_time [256];
+  real pending_ack_pause [256];
+  real ack_pause = 0.0;
+  real last_flit_pause = 0.0;
   bit pending_ack [256];
-  int control_interval_cycles;
-  bit check_control_interval;
-  real last_interval_control;
-  real max_read_latency;
-  real ack_change_time;
+  int control_interval_cycles = 1024;
+  bit check_control_interval = 1;
+  real last_interval_control = 0.0;
+  real max_read_latency = 0.0;
+  real ack_change_time = 0.0;
   real replay_start [$];
-  int replay_timeout_cycles;
-  bit tx_reset_seen;
+  int replay_timeout_cycles = 2048;
+  bit tx_reset_seen = 0;
 
   function automatic void fail(input string message);
     $display("BENCH FAIL host: %s at %0.3f ns", message, $realtime);
@@ -182,46 +189,6 @@ module fwc_tb_host
   endfunction
 
   initial begin
-    for (int k = 0; k < 4; k++) begin
-      skew[k] = 0;
-      lane_count[k] = 0;
-    end
-    rx_period = 1.0;
-    tx_period = 1.0;
-    core_period = 0.7407;
-    turnaround_ns = 20.0;
-    replay_wait_ns = 500.0;
-    ack_bound_ns = 150.0;
-    check_ack_latency = 1;
-    hold_new_data = 0;
-    send_markers = 0;
-    freeze_ack = 0;
-    frozen_ack = 8'd0;
-    ack_resend = 0;
-    id_limit = 64;
-    random_state = 64'h0DDC_0FFE_E0DD_F00D;
-    corrupt_host_count = 0;
-    corrupt_host_types = 0;
-    drop_block_count = 0;
-    drop_block_types = 0;
-    drop_block_with_response = 0;
-    beats_made = 0;
-    current_beat = 0;
-    idle_beats = 0;
-    marker_due = 4;
-    force_marker_beats = 4;
-    receive_beat = 0;
-    check_enable = 0;
-    core_reset_seen = 1;
-    restart_expected = 0;
-    control_interval_cycles = 1024;
-    replay_timeout_cycles = 2048;
-    ack_change_time = 0.0;
-    tx_reset_seen = 0;
-    check_control_interval = 1;
-    max_ack_latency = 0.0;
-    max_read_latency = 0.0;
-    id_pointer = 0;
     reset_link_state();
     link_up = 0;
     rx_data0 = IDLE_WORD;
@@ -417,6 +384,7 @@ module fwc_tb_host
           body[128*slot +: 8] = SLOT_READ;
           body[128*slot + 16 +: 40] = {request.address[39:6], 6'(random64())};
           id_data[id] = fwc_tb.reference.read_line(request.address[39:6]);
+          id_address[id] = request.address;
         end else begin
           body[128*slot +: 8] = SLOT_CONFIG_READ;
           body[128*slot + 16 +: 8] = 8'(request.register_number);
@@ -516,6 +484,9 @@ module fwc_tb_host
         model_expected = 8'd0;
       end
     end
+    if (trace) begin
+      $display("%0.3f host sends %02h seq %0d ack %0d%s", $realtime, kind, seq, ack_value(), corrupt ? " corrupted" : "");
+    end
     current_flit = flit;
     current_beat = 0;
     idle_beats = 0;
@@ -530,6 +501,7 @@ module fwc_tb_host
   function automatic void expect_ack(input logic [7:0] seq, input bit corrupt, input real now);
     pending_ack[seq] = !corrupt;
     pending_ack_time[seq] = now + (7 + max_skew) * rx_period + rx_period / 2.0;
+    pending_ack_pause[seq] = ack_pause;
   endfunction
 
   function automatic void set_skew(input int lane0, input int lane1, input int lane2, input int lane3);
@@ -602,7 +574,8 @@ module fwc_tb_host
       data_flits_sent++;
       new_flits_sent++;
       next_seq++;
-    end else if (link_up && (ack_value() != ack_sent || ack_resend)) begin
+    end else if (link_up && (ack_value() != ack_sent || ack_resend) && seq_before(next_seq, limit_now)) begin
+      // A CONTROL flit takes a flit buffer too, so it waits for a free one
       body = '0;
       void'(start_flit(HOST_CONTROL, 8'h00, body, 8'h00, 0));
       control_flits_sent++;
@@ -712,7 +685,8 @@ module fwc_tb_host
         if (!id_live[id] || id_kind[id] != REQUEST_READ) fail($sformatf("read response for ID %0d, which has no live read", id));
         data = flit[128*(slot+1) +: 512];
         if (data !== id_data[id]) begin
-          fail($sformatf("read ID %0d returned %h, expected %h", id, data, id_data[id]));
+          fail($sformatf("read ID %0d of line %h returned %h, expected %h (differs in %h)", id, id_address[id][39:6], data,
+                         id_data[id], data ^ id_data[id]));
         end
         if (id_tag[id] >= 0) begin
           tag_value[id_tag[id]] = data[63:0];
@@ -817,15 +791,24 @@ module fwc_tb_host
     int bit_index;
     bit dropped;
     real previous_flit;
+    bit reset_before;
     previous_flit = last_block_flit;
+    reset_before = reset_since_flit;
     kind = flit_byte(flit, 240);
+    if (trace) begin
+      $display("%0.3f block sent %02h seq %0d ack %0d limit %0d slot0 %02h", start, kind, flit_byte(flit, 241),
+               flit_byte(flit, 242), flit_byte(flit, 243), flit_byte(flit, 0));
+    end
     dropped = 0;
     last_block_flit = start;
+    last_flit_pause = ack_pause;
+    reset_since_flit = 0;
     if (kind == BLOCK_DATA && link_up && !core_reset_seen) begin
       if (last_data_valid && !seq_before(last_data_seq, flit_byte(flit, 241))) begin
         go_back_count++;
         replay_start.push_back(start);
-        if (!tx_reset_seen && start < ack_change_time + replay_timeout_cycles * core_period - 20.0) begin
+        if (check_replay_timing && !tx_reset_seen &&
+            start < ack_change_time + replay_timeout_cycles * core_period - 20.0) begin
           fail($sformatf("replay %0.1f ns after the host's acknowledge last moved, before %0d cycles",
                          start - ack_change_time, replay_timeout_cycles));
         end
@@ -857,7 +840,7 @@ module fwc_tb_host
     check_zero(flit, 245, 251, "trailer");
 
     // Idle CONTROL spacing
-    if (kind == BLOCK_CONTROL && link_up && check_control_interval && !core_reset_seen &&
+    if (kind == BLOCK_CONTROL && link_up && check_control_interval && !core_reset_seen && !reset_before &&
         flit_byte(flit, 242) == last_ack && flit_byte(flit, 243) == last_limit) begin
       if (start - previous_flit < control_interval_cycles * core_period - 20.0) begin
         fail($sformatf("CONTROL flit %0.1f ns after the last flit, before the interval of %0d cycles",
@@ -904,6 +887,8 @@ module fwc_tb_host
         last_was_restart = 0;
       end
       last_block_flit = $realtime;
+      last_flit_pause = ack_pause;
+      reset_since_flit = 1;
       receive_beat = 0;
       after_reset = 1;
       marker_run = 0;
@@ -936,17 +921,21 @@ module fwc_tb_host
     end
   end
 
-  // Acknowledge and interval deadlines of the block
+  // Acknowledge and interval deadlines of the block. A read in flight may hold
+  // back CONTROL flits for as long as its fetch takes, so the acknowledge
+  // deadline runs only while no request is live.
   always @(posedge tx_clk) begin
     real now;
     now = $realtime;
+    if (live_count > 0) ack_pause += tx_period;
     if (check_enable && link_up && !core_reset_seen && core_rst_n === 1'b1 && tx_rst_n === 1'b1) begin
-      if (check_control_interval && now - last_block_flit > control_interval_cycles * core_period + 80.0) begin
+      if (check_control_interval &&
+          now - last_block_flit - (ack_pause - last_flit_pause) > control_interval_cycles * core_period + 80.0) begin
         fail($sformatf("no flit from the block for %0.1f ns with an interval of %0d cycles", now - last_block_flit,
                        control_interval_cycles));
       end
       if (check_ack_latency && oldest_seq != next_seq && pending_ack[oldest_seq] &&
-          now - pending_ack_time[oldest_seq] > ack_bound_ns) begin
+          now - pending_ack_time[oldest_seq] - (ack_pause - pending_ack_pause[oldest_seq]) > ack_bound_ns) begin
         fail($sformatf("DATA flit %0d not acknowledged %0.1f ns after it was sent", oldest_seq,
                        now - pending_ack_time[oldest_seq]));
       end

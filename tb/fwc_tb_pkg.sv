@@ -54,6 +54,7 @@ package fwc_tb_pkg;
 
   // CRC-32 of bytes 0 to 251, as zlib computes it
   function automatic logic [31:0] flit_crc(input logic [2047:0] flit);
+    /* verilator no_inline_task */
     logic [31:0] crc;
     crc = 32'hFFFF_FFFF;
     for (int i = 0; i < 252; i++) begin
@@ -83,6 +84,7 @@ package fwc_tb_pkg;
 
   // Flash content before any drain
   function automatic logic [511:0] flash_initial_line(input logic [33:0] line);
+    /* verilator no_inline_task */
     logic [511:0] result;
     for (int w = 0; w < 8; w++) begin
       result[64*w +: 64] = mix64({27'h0, line, w[2:0]} ^ 64'h5A5A_0000_0000_0000);
@@ -93,6 +95,7 @@ package fwc_tb_pkg;
   // Merge bytes whose enable bit is set
   function automatic logic [511:0] merge_line(input logic [511:0] old_line, input logic [511:0] new_line,
                                               input logic [63:0] enables);
+    /* verilator no_inline_task */
     logic [511:0] result;
     for (int i = 0; i < 64; i++) begin
       result[8*i +: 8] = enables[i] ? new_line[8*i +: 8] : old_line[8*i +: 8];

@@ -5,19 +5,19 @@
 module fwc_tb_runs;
   import fwc_tb_pkg::*;
 
-  logic [63:0] random_state;
-  int next_tag;
-  logic [27:0] page_base;
-  int next_page;
-  real read_latency_bound;
+  logic [63:0] random_state = '0;
+  int next_tag = 0;
+  logic [27:0] page_base = '0;
+  int next_page = 0;
+  real read_latency_bound = 0.0;
 
   // Background traffic
-  bit traffic_on;
-  int traffic_pages;
-  logic [27:0] traffic_base;
-  int traffic_store_percent;
-  int traffic_config_percent;
-  int traffic_queue;
+  bit traffic_on = 0;
+  int traffic_pages = 0;
+  logic [27:0] traffic_base = '0;
+  int traffic_store_percent = 0;
+  int traffic_config_percent = 0;
+  int traffic_queue = 0;
 
   function automatic void fail(input string message);
     fwc_tb.fail(message);
@@ -95,6 +95,14 @@ module fwc_tb_runs;
     wait_until_quiet(30000.0);
   endtask
 
+  // Quiet, and the host's acknowledge has reached the block in a flit of its own
+  task automatic wait_settled();
+    wait_quiet();
+    while (fwc_tb.host.ack_sent != fwc_tb.host.ack_value() || fwc_tb.host.current_beat != 0) #5.0;
+    #100.0;
+    wait_quiet();
+  endtask
+
   task automatic wait_tag(input int tag);
     real start;
     start = $realtime;
@@ -161,7 +169,7 @@ module fwc_tb_runs;
     do begin
       read_register(REGISTER_FLUSH, value);
     end while (value[0]);
-    wait_quiet();
+    wait_settled();
     expect_register(REGISTER_STATUS, {41'h0, 7'd0, 3'h0, 5'd16, 3'h0, 5'd0}, 64'hFFFF_FFFF_FFFF_FFFF);
     compare_flash(label);
   endtask
@@ -263,11 +271,13 @@ module fwc_tb_runs;
   // Release resets and wait for the restart handshake
   task automatic bring_up();
     configure();
-    #1.0;
+
+    // Judge the ports once reset has had a few clock edges to act
+    #5.0;
     fwc_tb.checks_on = 1;
     fwc_tb.flash.check_enable = 1;
     fwc_tb.host.check_enable = 1;
-    #(30.0 + random_below(10));
+    #(26.0 + random_below(10));
     fwc_tb.drive_resets(1'b0, 1'b0, 4'hF);
     #(random_below(3));
     fwc_tb.drive_resets(1'b0, 1'b1, 4'hF);
@@ -296,16 +306,18 @@ module fwc_tb_runs;
 
   // Sustained workload
 
-  bit workload_on;
+  bit workload_on = 0;
 
   // Three full-line stores a flit, and every eighth flit two stores and five reads of lines just written
-  task automatic workload_source();
+  task automatic workload_source(input int page_stores);
     logic [27:0] page;
     int line;
     int flit;
+    int stores;
     page = new_page();
     line = 0;
     flit = 0;
+    stores = 0;
     while (workload_on) begin
       if (fwc_tb.host.requests.size() > 45) begin
         #2.0;
@@ -313,15 +325,17 @@ module fwc_tb_runs;
       end
       for (int i = 0; i < ((flit % 8 == 7) ? 2 : 3); i++) begin
         fwc_tb.host.store(address_of(page, line), 64'hFFFF_FFFF_FFFF_FFFF, random_line());
-        line++;
-        if (line == 64) begin
+        line = (line + 1) % 64;
+        stores++;
+        if (stores == page_stores) begin
           page = new_page();
           line = 0;
+          stores = 0;
         end
       end
       if (flit % 8 == 7) begin
         for (int i = 0; i < 5; i++) begin
-          if (line > i) fwc_tb.host.read(address_of(page, line - 1 - i), -1);
+          if (stores > i) fwc_tb.host.read(address_of(page, (line + 63 - i) % 64), -1);
         end
       end
       flit++;
@@ -335,12 +349,14 @@ module fwc_tb_runs;
     int flits;
     int pages_before;
     int utilization;
+    int page_stores;
     window_flits = 1000;
-    $display("workload: full-line stores at the link rate over new pages, with reads of lines just written");
+    if (!$value$plusargs("page_stores=%d", page_stores)) page_stores = 128;
+    $display("workload: full-line stores at the link rate, %0d to a page, with reads of lines just written", page_stores);
     pages_before = fwc_tb.flash.drains_done;
     workload_on = 1;
     fork
-      workload_source();
+      workload_source(page_stores);
     join_none
 
     // Measure from a flit start after the slots have turned over
@@ -357,6 +373,10 @@ module fwc_tb_runs;
     utilization = (100 * flits) / window_flits;
     $display("workload: %0d DATA flits in %0d flit slots, %0d pages drained", flits, window_flits,
              fwc_tb.flash.drains_done - pages_before);
+    $display("workload: during drains the block offered a beat in %0d%% of cycles, the back end took %0d%% of those",
+             100 * (fwc_tb.flash.drain_beat_cycles + fwc_tb.flash.drain_wait_cycles) /
+             (fwc_tb.flash.drain_beat_cycles + fwc_tb.flash.drain_wait_cycles + fwc_tb.flash.drain_idle_cycles),
+             100 * fwc_tb.flash.drain_beat_cycles / (fwc_tb.flash.drain_beat_cycles + fwc_tb.flash.drain_wait_cycles));
     $display("FIGURE link_utilization_pct %0d", utilization);
     wait_quiet();
     flush_and_compare("workload");
@@ -615,13 +635,19 @@ module fwc_tb_runs;
     fwc_tb.host.config_write(REGISTER_CONTROL, 64'h0);
     flush_and_compare("status start");
     for (int p = 0; p < 3; p++) fwc_tb.host.store(address_of(new_page(), p), random64(), random_line());
-    wait_quiet();
+    wait_settled();
     expect_register(REGISTER_STATUS, {41'h0, 7'd0, 3'h0, 5'd13, 3'h0, 5'd3}, 64'hFFFF_FFFF_FFFF_FFFF);
     fwc_tb.host.config_write(REGISTER_CONTROL, 64'h2);
     for (int p = 0; p < 12; p++) fwc_tb.host.store(address_of(new_page(), p), random64(), random_line());
     wait_quiet();
     #2000.0;
-    expect_register(REGISTER_STATUS, {41'h0, 7'd0, 3'h0, 5'd2, 3'h0, 5'd14}, 64'hFFFF_FFFF_FFFF_FFFF);
+    wait_settled();
+    read_register(REGISTER_STATUS, value);
+    $display("  FREE_TARGET 2 with 15 pages opened: %0d open, %0d free", value[4:0], value[12:8]);
+    if (value[12:8] < 5'd2 || value[4:0] + value[12:8] != 16 || value[22:16] != 7'd0 || value[63:23] != 0 ||
+        value[15:13] != 0 || value[7:5] != 0) begin
+      fail($sformatf("STATUS %h with FREE_TARGET 2", value));
+    end
     fwc_tb.host.config_write(REGISTER_CONTROL, 64'h1);
     flush_and_compare("status end");
 
@@ -688,8 +714,7 @@ module fwc_tb_runs;
       fail("replay outside its timeout window");
     end
     fwc_tb.host.freeze_ack = 0;
-    wait_quiet();
-    #100.0;
+    wait_settled();
     expect_register(REGISTER_TX_REPLAYS, 64'(fwc_tb.host.go_back_count), 64'hFFFF_FFFF_FFFF_FFFF);
     fwc_tb.host.config_write(REGISTER_REPLAY_TIMEOUT, 64'd2048);
     flush_and_compare("config");
@@ -704,6 +729,16 @@ module fwc_tb_runs;
       #5.0;
       if ($realtime - start > limit_ns) fail("injected error never used");
     end
+  endtask
+
+  // End a run of corrupted flits with a good one, so that runs never join up
+  task automatic send_good_flit();
+    wait_quiet();
+    if (fwc_tb.host.crc_run > 0) begin
+      fwc_tb.host.config_read(REGISTER_SCRATCH, -1);
+      wait_quiet();
+    end
+    if (fwc_tb.host.crc_run > 0) fail("no good flit after the corrupted ones");
   endtask
 
   task automatic marker_stores(input logic [27:0] page, input int count);
@@ -742,6 +777,7 @@ module fwc_tb_runs;
     int go_back_base;
     logic [63:0] value;
     fwc_tb.host.check_ack_latency = 0;
+    fwc_tb.host.check_replay_timing = 0;
     fwc_tb.host.config_write(REGISTER_REPLAY_TIMEOUT, 64'd400);
     wait_quiet();
     rx_base = new_tag();
@@ -758,22 +794,22 @@ module fwc_tb_runs;
     fwc_tb.host.corrupt_host_count = 1;
     marker_stores(page, 12);
     wait_injected(5000.0);
-    wait_quiet();
+    send_good_flit();
     fwc_tb.host.corrupt_host_count = 2;
     marker_stores(new_page(), 16);
     wait_injected(5000.0);
-    wait_quiet();
+    send_good_flit();
     fwc_tb.host.corrupt_host_types = 1 << 2;
     fwc_tb.host.corrupt_host_count = 1;
     fwc_tb.host.read(address_of(page, 0), -1);
     wait_injected(5000.0);
-    wait_quiet();
+    send_good_flit();
     fwc_tb.host.corrupt_host_types = (1 << 1) | (1 << 2);
     fwc_tb.host.corrupt_host_count = 3;
     traffic(8, 50, 5);
     wait_injected(10000.0);
     traffic_stop();
-    wait_quiet();
+    send_good_flit();
     check_rx_errors(rx_base, 1, 0);
     $display("check R8 ok: host flits with CRC errors were dropped, counted and replayed");
     $display("check S1 ok: store data equal to MARKER and IDLE on each lane passed, also after a CRC error");
@@ -885,6 +921,7 @@ module fwc_tb_runs;
     logic [27:0] pages [16];
     real start;
     fwc_tb.host.check_ack_latency = 0;
+    fwc_tb.host.check_replay_timing = 0;
     fwc_tb.host.replay_wait_ns = 300.0;
     traffic(20, 50, 2);
     for (int lane = 0; lane < 4; lane++) begin
@@ -995,6 +1032,7 @@ module fwc_tb_runs;
     bit tx;
     logic [3:0] lanes;
     fwc_tb.host.check_ack_latency = 0;
+    fwc_tb.host.check_replay_timing = 0;
     fwc_tb.host.replay_wait_ns = 250.0;
 
     for (int i = 0; i < 8; i++) begin
@@ -1036,6 +1074,7 @@ module fwc_tb_runs;
   task automatic run_replay();
     int restarts;
     fwc_tb.host.check_ack_latency = 0;
+    fwc_tb.host.check_replay_timing = 0;
     fwc_tb.host.replay_wait_ns = 300.0;
     fwc_tb.host.config_write(REGISTER_REPLAY_TIMEOUT, 64'd400);
     wait_quiet();

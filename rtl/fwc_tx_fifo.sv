@@ -34,7 +34,7 @@ module fwc_tx_fifo (
     reg  [4:0]    write_binary_tx;
     integer       row_index;
 
-    // Write side: the packer never lets the count pass 31, so five bits are enough
+    // Write side: the room check keeps the count below 32, so five bits are enough
     assign write = write_valid & ~write_reset;
     assign write_binary_next = write_binary + 5'd1;
 

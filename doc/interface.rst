@@ -438,21 +438,22 @@ is closed, so a later request to it opens a new slot, and the drain command is
 sent before that slot's fetch command.
 
 A drain sends a command with fb_cmd_drain = 1, the page and the slot, then
-144 beats on fb_wr: 128 page beats and 16 mask beats, fb_wr_last on the last.
-Drain beats are sent in the order of the drain commands, one drain after the
-other.
+144 beats on fb_wr, fb_wr_last on the last. The beats come in 16 groups, one
+for each run of four lines: group g holds the eight page beats of lines 4g to
+4g+3 and then their mask beat. Drain beats are sent in the order of the drain
+commands, one drain after the other.
 
 .. list-table::
    :header-rows: 1
 
-   * - Beat
+   * - Beat 9g+k
      - Contents
-   * - 0 to 127
-     - Page beat k: bytes 32(k mod 2) to 32(k mod 2)+31 of line k/2 (rounded
+   * - k = 0 to 7
+     - Page beat: bytes 32(k mod 2) to 32(k mod 2)+31 of line 4g+k/2 (rounded
        down), byte i in bits 8i+7 to 8i
-   * - 128 to 143
-     - Mask beat m: the byte-valid masks of lines 4m to 4m+3, line 4m+j in
-       bits 64j+63 to 64j, bit i for byte i of the line
+   * - k = 8
+     - Mask beat: the byte-valid masks of lines 4g to 4g+3, line 4g+j in bits
+       64j+63 to 64j, bit i for byte i of the line
 
 The back end writes each byte whose mask bit is 1 and leaves the others as
 they are in flash. The slot is free once the back end has accepted the last
@@ -462,8 +463,9 @@ Fetches
 ~~~~~~~
 
 A fetch sends a command with fb_cmd_drain = 0, the page and the slot. The back
-end returns the page as 128 beats in the page beat order above, each with
-fb_rd_slot, and fb_rd_last on the last. Beats of fetches to different slots
+end returns the page as 128 beats, beat k holding bytes 32(k mod 2) to
+32(k mod 2)+31 of line k/2 (rounded down), each with fb_rd_slot, and
+fb_rd_last on the last. Beats of fetches to different slots
 may interleave. The block overlays each line as it arrives: bytes whose mask
 bit is set keep their value, the others take the fetched value, and the line's
 mask becomes all ones. Waiting reads of a line are answered when its fill has

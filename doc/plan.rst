@@ -308,7 +308,9 @@ addresses the same line it takes the merged line and mask from the merge
 register. Reads use the read slot alone. Fill lines take priority over queued
 requests when both beats of the line have arrived. A drain reads the victim's
 two page macros on its own path, reads its mask words in the odd cycles and
-clears them in the even cycles.
+clears them in the even cycles. It sends each run of four lines as eight page
+beats and then their mask beat, and reads the four mask words while it reads
+the lines, so a drain takes one cycle a beat when the back end keeps up.
 
 Read-hit latency
 ----------------

@@ -437,6 +437,7 @@ module fwc_bank (
     wire       drain_page_read;
     wire       drain_mask_read;
     wire [5:0] drain_read_line;
+    wire [5:0] drain_word_line;
     wire       drain_mask_clear;
     wire [5:0] drain_clear_line;
     reg  [3:0] pipeline_slot_busy;
@@ -477,6 +478,7 @@ module fwc_bank (
         .page_read    (drain_page_read),
         .mask_read    (drain_mask_read),
         .read_line    (drain_read_line),
+        .word_line    (drain_word_line),
         .mask_clear   (drain_mask_clear),
         .clear_line   (drain_clear_line),
         .drain_credit (drain_credit),
@@ -527,7 +529,7 @@ module fwc_bank (
         for (pair = 0; pair < 2; pair = pair + 1) begin : mask
             wire       drain_here = drain_slot[1] == pair;
             wire       read_enable = (issue && issue_slot[1] == pair) || (drain_mask_read && drain_here);
-            wire [6:0] read_address = drain_mask_read ? {drain_slot[0], drain_read_line} : {issue_slot[0], issue_line};
+            wire [6:0] read_address = drain_mask_read ? {drain_slot[0], drain_word_line} : {issue_slot[0], issue_line};
             wire       write_enable = clearing || (write_valid && write_slot[1] == pair) || (drain_mask_clear && drain_here);
             wire [6:0] write_address = clearing ? clear_address : drain_mask_clear ? {drain_slot[0], drain_clear_line} : {write_slot[0], write_line};
 

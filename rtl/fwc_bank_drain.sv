@@ -21,6 +21,7 @@ module fwc_bank_drain (
     output wire          page_read,
     output wire          mask_read,
     output wire [5:0]    read_line,
+    output wire [5:0]    word_line,
     output wire          mask_clear,
     output reg  [5:0]    clear_line,
 
@@ -69,37 +70,45 @@ module fwc_bank_drain (
         end
     end
 
-    // Page lines, then mask words, counted in position
-    reg        mask_stage;
-    reg [6:0]  position;
-    reg [2:0]  credits;
+    // Each group of four lines goes out as its eight page beats and then its
+    // mask beat. The group's four mask words are read in the odd cycles while
+    // its lines are read, so a drain needs no more cycles than its beats.
+    reg  [5:0] line_position;
+    reg  [5:0] word_position;
+    reg        lines_full;
+    reg        words_full;
+    reg  [2:0] words_landed;
+    reg  [2:0] credits;
     reg        low_due;
     reg        high_due;
     reg        word_due;
+    reg  [255:0] mask_gather;
 
-    wire reads_done = position[6];
-    wire credit_for_line = credits >= 3'd2;
-    wire credit_for_word = position[1:0] != 2'd0 || credits != 3'd0;
+    wire group_last = line_position == 6'd0 && lines_full;
 
     // Read a line every other cycle, since each read gives two beats
-    assign page_read = active && !mask_stage && !reads_done && !low_due && credit_for_line;
+    assign page_read = active && !lines_full && !low_due && credits >= 3'd2;
 
     // Read mask words in odd cycles, when the pipeline leaves the read port free
-    assign mask_read = active && mask_stage && phase && !reads_done && credit_for_word;
+    assign mask_read = active && !words_full && phase;
 
-    assign read_line = position[5:0];
+    assign read_line = line_position;
+    assign word_line = word_position;
     assign mask_clear = word_due;
 
-    wire page_finished = !mask_stage && reads_done && high_due;
-    wire word_last = word_due && clear_line == 6'd63;
+    wire mask_emit = active && lines_full && words_full && words_landed == 3'd4 && !low_due && !high_due && credits != 3'd0;
+    wire drain_done = mask_emit && group_last;
 
-    wire [2:0] credits_used = page_read ? 3'd2 : (mask_read && position[1:0] == 2'd0) ? 3'd1 : 3'd0;
+    wire [2:0] credits_used = page_read ? 3'd2 : mask_emit ? 3'd1 : 3'd0;
 
     always @(posedge core_clk) begin
         if (rst) begin
             active <= 1'b0;
-            mask_stage <= 1'b0;
-            position <= 7'd0;
+            line_position <= 6'd0;
+            word_position <= 6'd0;
+            lines_full <= 1'b0;
+            words_full <= 1'b0;
+            words_landed <= 3'd0;
             credits <= 3'd4;
             low_due <= 1'b0;
             high_due <= 1'b0;
@@ -109,23 +118,39 @@ module fwc_bank_drain (
         end else begin
             if (start) begin
                 active <= 1'b1;
-                mask_stage <= 1'b0;
-                position <= 7'd0;
-            end else if (page_finished) begin
-                mask_stage <= 1'b1;
-                position <= 7'd0;
-            end else if (page_read | mask_read) begin
-                position <= position + 7'd1;
-            end
-            if (word_last) begin
+            end else if (drain_done) begin
                 active <= 1'b0;
             end
+
+            // advance the group's lines and words
+            if (page_read) begin
+                line_position <= line_position + 6'd1;
+            end
+            if (page_read && line_position[1:0] == 2'd3) begin
+                lines_full <= 1'b1;
+            end else if (mask_emit) begin
+                lines_full <= 1'b0;
+            end
+            if (mask_read) begin
+                word_position <= word_position + 6'd1;
+            end
+            if (mask_read && word_position[1:0] == 2'd3) begin
+                words_full <= 1'b1;
+            end else if (mask_emit) begin
+                words_full <= 1'b0;
+            end
+            if (mask_emit) begin
+                words_landed <= 3'd0;
+            end else if (word_due) begin
+                words_landed <= words_landed + 3'd1;
+            end
+
             credits <= credits - credits_used + {2'd0, drain_credit};
             low_due <= page_read;
             high_due <= low_due;
             word_due <= mask_read;
-            drain_valid <= low_due || high_due || (word_due && clear_line[1:0] == 2'd3);
-            drain_last <= word_last;
+            drain_valid <= low_due || high_due || mask_emit;
+            drain_last <= drain_done;
         end
     end
 
@@ -134,42 +159,44 @@ module fwc_bank_drain (
             slot <= next_slot;
         end
         if (mask_read) begin
-            clear_line <= position[5:0];
+            clear_line <= word_position;
         end
     end
 
-    // Beat data, in four lanes so that mask words can be gathered in place
+    // Gather the group's mask words in their lanes
+    wire [63:0] mask_word = slot[1] ? mask_data[127:64] : mask_data[63:0];
+
+    always @(posedge core_clk) begin
+        if (word_due) begin
+            mask_gather[64 * clear_line[1:0] +: 64] <= mask_word;
+        end
+    end
+
+    // Beat data
     wire [255:0] page_low = page_data[512 * slot +: 256];
     wire [255:0] page_high = page_data[512 * slot + 256 +: 256];
-    wire [63:0]  mask_word = slot[1] ? mask_data[127:64] : mask_data[63:0];
+    wire         beat_load = low_due || high_due || mask_emit;
+    wire         beat_clock;
+    reg  [255:0] beat_data;
 
-    genvar lane;
-    generate
-        for (lane = 0; lane < 4; lane = lane + 1) begin : beat_lane
-            wire lane_load = low_due || high_due || (word_due && clear_line[1:0] == lane);
-            wire lane_clock;
-            reg [63:0] data;
+    fwc_clock_gate gate (
+        .clk         (core_clk),
+        .enable      (beat_load),
+        .test_enable (gate_test),
+        .gated_clk   (beat_clock)
+    );
 
-            fwc_clock_gate gate (
-                .clk         (core_clk),
-                .enable      (lane_load),
-                .test_enable (gate_test),
-                .gated_clk   (lane_clock)
-            );
-
-            always @(posedge lane_clock) begin
-                if (word_due) begin
-                    data <= mask_word;
-                end else if (high_due) begin
-                    data <= page_high[64 * lane +: 64];
-                end else begin
-                    data <= page_low[64 * lane +: 64];
-                end
-            end
-
-            assign drain_data[64 * lane +: 64] = data;
+    always @(posedge beat_clock) begin
+        if (mask_emit) begin
+            beat_data <= mask_gather;
+        end else if (high_due) begin
+            beat_data <= page_high;
+        end else begin
+            beat_data <= page_low;
         end
-    endgenerate
+    end
+
+    assign drain_data = beat_data;
 
     // Drain limits
     drain_credit_range: assert property (@(posedge core_clk) disable iff (rst)
@@ -178,5 +205,7 @@ module fwc_bank_drain (
         push |-> accept);
     drain_clear_even: assert property (@(posedge core_clk) disable iff (rst)
         mask_clear |-> !phase);
+    drain_mask_in_group: assert property (@(posedge core_clk) disable iff (rst)
+        mask_read |-> word_position[5:2] == line_position[5:2] - {3'd0, lines_full});
 
 endmodule

@@ -27,6 +27,7 @@ set north_ports {fill_* drain_*}
 set south_ports {rst req_* rsp_* stat_* scan_*}
 set pin_layer_ns M5
 set pin_layer_ew M4
+set pin_corner_avoidance 5.0
 
 # Power grid
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}

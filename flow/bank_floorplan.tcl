@@ -84,6 +84,6 @@ place_pin -pin_name $clock_port -layer $pin_layer_ns \
     -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
 set_io_pin_constraint -pin_names [get_ports $north_ports] -region top:*
 set_io_pin_constraint -pin_names [get_ports $south_ports] -region bottom:*
-place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns
+place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -corner_avoidance $pin_corner_avoidance
 
 write_db $build_dir/floorplan.odb

@@ -29,6 +29,7 @@ set response_ram_regexp {u_tracker\.ram\.(low|high)_half}
 set clock_port core_clk
 set pin_layer_ns M5
 set pin_layer_ew M4
+set pin_corner_avoidance 5.0
 set north_ports {fb_*}
 set west_ports {scan_*}
 set lane_count 4

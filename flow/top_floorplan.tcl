@@ -106,6 +106,6 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 # Place the flash port on the north edge and test pins on the west edge
 set_io_pin_constraint -pin_names [get_ports $north_ports] -region top:0-[expr {$die_width - 10.0}]
 set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:*
-place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns
+place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -corner_avoidance $pin_corner_avoidance
 
 write_db $build_dir/floorplan.odb

@@ -132,9 +132,10 @@ module fwc_tb_flash
     logic [511:0] data;
     logic [63:0] mask;
     logic [33:0] line;
+    // Group g carries the page beats of lines 4g to 4g+3, then their mask beat
     for (int l = 0; l < 64; l++) begin
-      data = {drain_beats[2*l+1], drain_beats[2*l]};
-      mask = drain_beats[128 + l/4][64*(l%4) +: 64];
+      data = {drain_beats[9*(l/4) + 2*(l%4) + 1], drain_beats[9*(l/4) + 2*(l%4)]};
+      mask = drain_beats[9*(l/4) + 8][64*(l%4) +: 64];
       line = {page, l[5:0]};
       if (mask != 64'h0) begin
         memory[line] = merge_line(line_value(line), data, mask);

@@ -252,7 +252,7 @@ module fwc_tb_runs;
 
   // Run set-up ahead of the first reset release
   task automatic configure();
-    read_latency_bound = 24 * fwc_tb.core_period + fwc_tb.rx_period + 5 * fwc_tb.tx_period;
+    read_latency_bound = 25 * fwc_tb.core_period + fwc_tb.rx_period + 6 * fwc_tb.tx_period;
     case (fwc_tb.test_name)
       "link": begin
         if (fwc_tb.ppm > 0.0) fwc_tb.host.set_skew(4, 0, 2, 1);

@@ -74,7 +74,7 @@ for entry in "${runs[@]}"; do
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
-  last=$(tail -n 1 "$log")
+  last=$(grep -v "^- " "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     result=pass
   else

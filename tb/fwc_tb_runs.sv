@@ -351,7 +351,7 @@ module fwc_tb_runs;
     int utilization;
     int page_stores;
     window_flits = 1000;
-    if (!$value$plusargs("page_stores=%d", page_stores)) page_stores = 128;
+    if (!$value$plusargs("page_stores=%d", page_stores)) page_stores = 64;
     $display("workload: full-line stores at the link rate, %0d to a page, with reads of lines just written", page_stores);
     pages_before = fwc_tb.flash.drains_done;
     workload_on = 1;

@@ -297,7 +297,7 @@ Sequence numbers are 8 bits and wrap. Number a lies before number b when
 Receiving flits
 ~~~~~~~~~~~~~~~
 
-The block holds received flits in 12 flit buffers. A flit takes a free buffer
+The block holds received flits in 8 flit buffers. A flit takes a free buffer
 when its first beat arrives, and is dropped (and counted) when there is none.
 When its last beat has arrived, the block checks it:
 
@@ -350,7 +350,7 @@ Restart
 ~~~~~~~
 
 After a core reset the block clears its byte-valid masks, then sends a
-RESTART flit with restart number 0, acknowledge 0 and limit 12. It sends
+RESTART flit with restart number 0, acknowledge 0 and limit 8. It sends
 another, with the next restart number, every 2048 core cycles until it
 receives a RESTART_ACK that carries the number of the last RESTART sent.
 Until then it drops every other flit and changes neither its sequence numbers
@@ -370,7 +370,7 @@ Host timing
 ~~~~~~~~~~~
 
 The flit buffer count is sized for a host that starts a DATA flit using new
-limit within 20 ns after the last beat of the trailer that raised it reaches
+limit within 8 ns after the last beat of the trailer that raised it reaches
 the host's pins. The derivation is in the plan.
 
 Requests
@@ -424,8 +424,8 @@ that hit, with pages opened and drained in the background.
 Open pages and the flash port
 -----------------------------
 
-The block keeps up to 16 open pages in slots 0 to 15 (slot 4b to 4b+3 in
-merge bank b). Which free slot a new page takes is free. When no slot is free,
+The block keeps OPEN_PAGES open pages (4 in this build, at most 16) in slots
+0 to OPEN_PAGES-1 (slot 4b to 4b+3 in merge bank b). Which free slot a new page takes is free. When no slot is free,
 a request to a new page waits until a drain has finished.
 
 Drains
@@ -497,7 +497,7 @@ saturate at all ones.
    * - 0
      - ID
      - RO
-     - 64'h4657_4331_0000_0010
+     - 64'h4657_4331_0000_0004
      - Bits 7:0 open-page count, bits 63:32 the block code
    * - 1
      - CONTROL

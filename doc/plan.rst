@@ -17,8 +17,8 @@ The block has two levels. The merge bank, fwc_bank, is hardened once and
 placed four times. Each bank holds four open pages, eight page-buffer macros
 and two mask macros. The top, fwc_top, holds the link, the directory, the
 response tracker, the flash port and the four banks. OPEN_PAGES is a
-parameter of fwc_top (4, 8, 12 or 16, default 16) and sets the number of
-banks.
+parameter of fwc_top (4, 8, 12 or 16) and sets the number of banks. It is
+set to 4 (see Size), so this build has one bank and 12 macros.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ banks.
    * - Flit receive
      - fwc_flit_rx
      - core_clk
-     - CRC-32, sequence and type checks, 12 flit buffers, acknowledge and
+     - CRC-32, sequence and type checks, 8 flit buffers, acknowledge and
        limit, restart state
    * - Request decode
      - fwc_decode
@@ -368,14 +368,18 @@ flit. With the link at full rate (one flit every 8 ns):
    * - Flit built, crosses the transmit FIFO and is sent (eight beats)
      - 12
    * - Host turnaround (interface specification)
-     - 20
-   * - New flit arrives
      - 8
+   * - Lane crossing and deskew of the new flit's first beat
+     - 4
    * - Loop
-     - 64
+     - 48
 
-64 ns is eight flit times, and a CONTROL flit already on the wire can delay a
-credit by one more. Twelve buffers leave three flit times of margin.
+48 ns is six flit times, and a CONTROL flit already on the wire can delay a
+credit by one more, so 8 buffers are the smallest count that keeps the link
+at full rate. Each buffer costs 2,048 flip-flops, which is most of the top's
+area, so the host turnaround is specified at 8 ns rather than the count
+raised. The sustained workload (``+test=workload``) measured 100% with 8
+buffers and an 8 ns host, and 89% with 8 buffers and a 20 ns host.
 
 FIFO depths
 ~~~~~~~~~~~

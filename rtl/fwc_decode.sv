@@ -34,7 +34,7 @@ module fwc_decode (
     output reg           count_malformed
 );
 
-    localparam [3:0] BUFFERS = 4'd12;
+    localparam [3:0] BUFFERS = 4'd8;
 
     // Walk state: the flit being split and the slots still to visit
     reg  [3:0]   walk_buffer;
@@ -99,7 +99,7 @@ module fwc_decode (
         walk_stores = 15'd0;
         walk_malformed = 15'd0;
         next_stops = 15'd0;
-        for (buffer_index = 0; buffer_index < 12; buffer_index = buffer_index + 1) begin
+        for (buffer_index = 0; buffer_index < BUFFERS; buffer_index = buffer_index + 1) begin
             if (walk_buffer == buffer_index[3:0]) begin
                 walk_stores = buffer_stores[15*buffer_index +: 15];
                 walk_malformed = buffer_malformed[15*buffer_index +: 15];

@@ -42,7 +42,7 @@ module fwc_flit_rx (
 );
 
     localparam [31:0] CRC_RESIDUE = 32'hDEBB20E3;
-    localparam [3:0]  BUFFERS = 4'd12;
+    localparam [3:0]  BUFFERS = 4'd8;
 
     // Ring of buffers: head is the oldest accepted flit, tail takes the next one
     reg  [3:0]   head;
@@ -311,7 +311,7 @@ module fwc_flit_rx (
 
     // Keep the slot classes of each buffer
     always @(posedge core_clk) begin
-        for (array_index = 0; array_index < 12; array_index = array_index + 1) begin
+        for (array_index = 0; array_index < BUFFERS; array_index = array_index + 1) begin
             if (beat_valid & beat_last & has_buffer & (tail == array_index[3:0])) begin
                 stops_array[15*array_index +: 15] <= stops_next;
                 stores_array[15*array_index +: 15] <= stores_next;
@@ -328,7 +328,7 @@ module fwc_flit_rx (
     genvar buffer;
     genvar row;
     generate
-        for (buffer = 0; buffer < 12; buffer = buffer + 1) begin : buffers
+        for (buffer = 0; buffer < BUFFERS; buffer = buffer + 1) begin : buffers
             for (row = 0; row < 8; row = row + 1) begin : rows
                 localparam WIDTH = (row == 7) ? 128 : 256;
                 wire             row_clock;
@@ -353,7 +353,7 @@ module fwc_flit_rx (
     // Read the buffer that decode walks
     always @* begin
         read_flit = 1920'd0;
-        for (read_index = 0; read_index < 12; read_index = read_index + 1) begin
+        for (read_index = 0; read_index < BUFFERS; read_index = read_index + 1) begin
             if (read_buffer == read_index[3:0]) begin
                 read_flit = read_flit | storage[1920*read_index +: 1920];
             end

@@ -1,7 +1,7 @@
 // Flash window controller
 
 module fwc_top #(
-    parameter OPEN_PAGES = 16
+    parameter OPEN_PAGES = 4
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,

@@ -40,7 +40,7 @@ module fwc_tb_host
   real rx_period = 1.0;
   real tx_period = 1.0;
   real core_period = 0.7407;
-  real turnaround_ns = 20.0;
+  real turnaround_ns = 8.0;
   real replay_wait_ns = 500.0;
   real ack_bound_ns = 150.0;
   bit check_ack_latency = 1;
@@ -211,13 +211,13 @@ module fwc_tb_host
     oldest_seq = 8'd0;
     replay_seq = 8'd0;
     replaying = 0;
-    limit_now = 8'd12;
+    limit_now = 8'(FLIT_BUFFERS);
     limit_value.delete();
     limit_time.delete();
     ack_sent = 8'd0;
     expected_seq = 8'd0;
     lost_pending = 0;
-    last_limit = 8'd12;
+    last_limit = 8'(FLIT_BUFFERS);
     last_ack = 8'd0;
     last_ack_move = $realtime;
     model_expected = 8'd0;

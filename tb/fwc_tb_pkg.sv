@@ -44,11 +44,13 @@ package fwc_tb_pkg;
   localparam int REGISTER_RX_ERRORS = 6;
   localparam int REGISTER_TX_REPLAYS = 7;
   localparam int REGISTER_SCRATCH = 8;
-  localparam logic [63:0] ID_VALUE = 64'h4657_4331_0000_0010;
+  localparam logic [63:0] ID_VALUE = 64'h4657_4331_0000_0004;
 
   // Block sizes
-  localparam int FLIT_BUFFERS = 12;
-  localparam int OPEN_PAGES = 16;
+  localparam int FLIT_BUFFERS = 8;
+  localparam int OPEN_PAGES = 4;
+  // pages opened after a FLUSH, leaving the one free slot that background drains keep
+  localparam int AFTER_FLUSH_PAGES = (OPEN_PAGES > 4) ? 4 : OPEN_PAGES - 1;
   localparam int REPLAY_FLITS = 8;
   localparam int RESTART_INTERVAL = 2048;
 

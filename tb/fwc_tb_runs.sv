@@ -170,7 +170,7 @@ module fwc_tb_runs;
       read_register(REGISTER_FLUSH, value);
     end while (value[0]);
     wait_settled();
-    expect_register(REGISTER_STATUS, {41'h0, 7'd0, 3'h0, 5'd16, 3'h0, 5'd0}, 64'hFFFF_FFFF_FFFF_FFFF);
+    expect_register(REGISTER_STATUS, {41'h0, 7'd0, 3'h0, 5'(OPEN_PAGES), 3'h0, 5'd0}, 64'hFFFF_FFFF_FFFF_FFFF);
     compare_flash(label);
   endtask
 
@@ -559,14 +559,14 @@ module fwc_tb_runs;
     $display("drains: FLUSH with stores to new pages behind it");
     for (int p = 0; p < 6; p++) fwc_tb.host.store(address_of(new_page(), random_below(64)), random64(), random_line());
     fwc_tb.host.config_write(REGISTER_FLUSH, 64'h1);
-    for (int p = 0; p < 4; p++) fwc_tb.host.store(address_of(new_page(), random_below(64)), random64(), random_line());
+    for (int p = 0; p < AFTER_FLUSH_PAGES; p++) fwc_tb.host.store(address_of(new_page(), random_below(64)), random64(), random_line());
     begin
       logic [63:0] value;
       do begin
         read_register(REGISTER_FLUSH, value);
       end while (value[0]);
     end
-    expect_register(REGISTER_STATUS, 64'd4, 64'h1F);
+    expect_register(REGISTER_STATUS, 64'(AFTER_FLUSH_PAGES), 64'h1F);
     flush_and_compare("flush then stores");
   endtask
 
@@ -585,7 +585,7 @@ module fwc_tb_runs;
     $display("config: reset value of every register");
     for (int r = 0; r <= REGISTER_SCRATCH; r++) begin
       case (r)
-        REGISTER_STATUS: fwc_tb.host.config_read_expect(r, -1, {41'h0, 7'd0, 3'h0, 5'd16, 3'h0, 5'd0},
+        REGISTER_STATUS: fwc_tb.host.config_read_expect(r, -1, {41'h0, 7'd0, 3'h0, 5'(OPEN_PAGES), 3'h0, 5'd0},
                                                         64'hFFFF_FFFF_FFFF_FFFF);
         REGISTER_RX_ERRORS, REGISTER_TX_REPLAYS, REGISTER_FLUSH:
           fwc_tb.host.config_read_expect(r, -1, 64'h0, 64'hFFFF_FFFF_FFFF_FFFF);
@@ -636,7 +636,7 @@ module fwc_tb_runs;
     flush_and_compare("status start");
     for (int p = 0; p < 3; p++) fwc_tb.host.store(address_of(new_page(), p), random64(), random_line());
     wait_settled();
-    expect_register(REGISTER_STATUS, {41'h0, 7'd0, 3'h0, 5'd13, 3'h0, 5'd3}, 64'hFFFF_FFFF_FFFF_FFFF);
+    expect_register(REGISTER_STATUS, {41'h0, 7'd0, 3'h0, 5'(OPEN_PAGES - 3), 3'h0, 5'd3}, 64'hFFFF_FFFF_FFFF_FFFF);
     fwc_tb.host.config_write(REGISTER_CONTROL, 64'h2);
     for (int p = 0; p < 12; p++) fwc_tb.host.store(address_of(new_page(), p), random64(), random_line());
     wait_quiet();
@@ -644,7 +644,7 @@ module fwc_tb_runs;
     wait_settled();
     read_register(REGISTER_STATUS, value);
     $display("  FREE_TARGET 2 with 15 pages opened: %0d open, %0d free", value[4:0], value[12:8]);
-    if (value[12:8] < 5'd2 || value[4:0] + value[12:8] != 16 || value[22:16] != 7'd0 || value[63:23] != 0 ||
+    if (value[12:8] < 5'd2 || value[4:0] + value[12:8] != OPEN_PAGES || value[22:16] != 7'd0 || value[63:23] != 0 ||
         value[15:13] != 0 || value[7:5] != 0) begin
       fail($sformatf("STATUS %h with FREE_TARGET 2", value));
     end

@@ -199,13 +199,13 @@ module fwc_bank_drain (
     assign drain_data = beat_data;
 
     // Drain limits
-    drain_credit_range: assert property (@(posedge core_clk) disable iff (rst)
+    drain_credit_range: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
         credits <= 3'd4);
-    drain_push_room: assert property (@(posedge core_clk) disable iff (rst)
+    drain_push_room: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
         push |-> accept);
-    drain_clear_even: assert property (@(posedge core_clk) disable iff (rst)
+    drain_clear_even: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
         mask_clear |-> !phase);
-    drain_mask_in_group: assert property (@(posedge core_clk) disable iff (rst)
+    drain_mask_in_group: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
         mask_read |-> word_position[5:2] == line_position[5:2] - {3'd0, lines_full});
 
 endmodule

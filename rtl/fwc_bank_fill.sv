@@ -184,9 +184,9 @@ module fwc_bank_fill (
     end
 
     // Buffer limits
-    fill_no_overflow: assert property (@(posedge core_clk) disable iff (rst)
+    fill_no_overflow: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
         fill_valid |-> full != 4'hf);
-    fill_release_issued: assert property (@(posedge core_clk) disable iff (rst)
+    fill_release_issued: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
         release_beats |-> (release_mask & ~issued) == 4'd0 && release_mask != 4'd0);
 
 endmodule

@@ -143,9 +143,9 @@ module fwc_bank_park (
     end
 
     // Table limits
-    park_no_overflow: assert property (@(posedge core_clk) disable iff (rst)
+    park_no_overflow: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
         park |-> valid != 8'hff);
-    park_release_valid: assert property (@(posedge core_clk) disable iff (rst)
+    park_release_valid: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
         release_entry |-> valid[release_index]);
 
 endmodule

@@ -222,13 +222,13 @@ module fwc_bank_queue (
     end
 
     // Queue limits
-    queue_no_overflow: assert property (@(posedge core_clk) disable iff (rst)
+    queue_no_overflow: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
         new_entry |-> (count != 4'd8) || head_pop);
-    queue_store_halves: assert property (@(posedge core_clk) disable iff (rst)
+    queue_store_halves: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
         finish_entry |-> (count != 4'd0) && !entry_complete[last_pointer] && entry_store[last_pointer]);
-    queue_pop_valid: assert property (@(posedge core_clk) disable iff (rst)
+    queue_pop_valid: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
         head_pop |-> head_valid);
-    queue_head_matches: assert property (@(posedge core_clk) disable iff (rst)
+    queue_head_matches: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
         head_valid |-> head_store == entry_store[read_pointer] && head_drain == entry_drain[read_pointer]
                        && head_complete == entry_complete[read_pointer] && head_slot == entry_slot[read_pointer]
                        && head_line == entry_line[read_pointer] && head_id == entry_id[read_pointer]);

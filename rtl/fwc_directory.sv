@@ -494,21 +494,21 @@ module fwc_directory #(
     end
 
     // at most one open slot holds a page
-    assert property (@(posedge core_clk) disable iff (rst) dec_valid |-> $onehot0(match));
+    assert property (@(posedge core_clk) disable iff (rst !== 1'b0) dec_valid |-> $onehot0(match));
 
     // credits stay within the bank's queue
     generate
         for (b = 0; b < BANKS; b = b + 1) begin : credit_check
-            assert property (@(posedge core_clk) disable iff (rst) credit[b] <= 4'd8);
+            assert property (@(posedge core_clk) disable iff (rst !== 1'b0) credit[b] <= 4'd8);
         end
         for (s = 0; s < SLOTS; s = s + 1) begin : count_check
-            assert property (@(posedge core_clk) disable iff (rst) slot[s].retire_here |-> in_flight[s] != 7'd0);
-            assert property (@(posedge core_clk) disable iff (rst) slot[s].fetch_done_here |-> fetch_running[s]);
-            assert property (@(posedge core_clk) disable iff (rst) released[s] |-> slot_draining[s]);
+            assert property (@(posedge core_clk) disable iff (rst !== 1'b0) slot[s].retire_here |-> in_flight[s] != 7'd0);
+            assert property (@(posedge core_clk) disable iff (rst !== 1'b0) slot[s].fetch_done_here |-> fetch_running[s]);
+            assert property (@(posedge core_clk) disable iff (rst !== 1'b0) released[s] |-> slot_draining[s]);
         end
     endgenerate
 
     // a drain and a request beat never share a cycle, nor split a store
-    assert property (@(posedge core_clk) disable iff (rst) drain_start |-> !take && !store_open);
+    assert property (@(posedge core_clk) disable iff (rst !== 1'b0) drain_start |-> !take && !store_open);
 
 endmodule

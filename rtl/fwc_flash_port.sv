@@ -367,15 +367,15 @@ module fwc_flash_port #(
     end
 
     // one drain at a time, from one bank, within its credits
-    assert property (@(posedge core_clk) disable iff (rst) $onehot0(drain_valid));
-    assert property (@(posedge core_clk) disable iff (rst) command_take && cmd_drain |-> !drain_pending);
-    assert property (@(posedge core_clk) disable iff (rst) buffer_push |-> buffer_count != 2'd3 || buffer_pop);
+    assert property (@(posedge core_clk) disable iff (rst !== 1'b0) $onehot0(drain_valid));
+    assert property (@(posedge core_clk) disable iff (rst !== 1'b0) command_take && cmd_drain |-> !drain_pending);
+    assert property (@(posedge core_clk) disable iff (rst !== 1'b0) buffer_push |-> buffer_count != 2'd3 || buffer_pop);
 
     // every fetch is 128 beats with the last marked
-    assert property (@(posedge core_clk) disable iff (rst) fill_send |-> head_last == (head_beat == 7'd127));
+    assert property (@(posedge core_clk) disable iff (rst !== 1'b0) fill_send |-> head_last == (head_beat == 7'd127));
 
     // valid holds its beat until the back end takes it
-    assert property (@(posedge core_clk) disable iff (rst || port_reset) fb_cmd_valid && !fb_cmd_ready |=> fb_cmd_valid && $stable({fb_cmd_drain, fb_cmd_page, fb_cmd_slot}));
-    assert property (@(posedge core_clk) disable iff (rst || port_reset) fb_wr_valid && !fb_wr_ready |=> fb_wr_valid && $stable({fb_wr_data, fb_wr_last}));
+    assert property (@(posedge core_clk) disable iff (rst !== 1'b0 || port_reset !== 1'b0) fb_cmd_valid && !fb_cmd_ready |=> fb_cmd_valid && $stable({fb_cmd_drain, fb_cmd_page, fb_cmd_slot}));
+    assert property (@(posedge core_clk) disable iff (rst !== 1'b0 || port_reset !== 1'b0) fb_wr_valid && !fb_wr_ready |=> fb_wr_valid && $stable({fb_wr_data, fb_wr_last}));
 
 endmodule

@@ -297,8 +297,10 @@ Sequence numbers are 8 bits and wrap. Number a lies before number b when
 Receiving flits
 ~~~~~~~~~~~~~~~
 
-The block holds received flits in 8 flit buffers. A flit takes a free buffer
-when its first beat arrives, and is dropped (and counted) when there is none.
+The block holds received flits in 8 flit buffers. Every flit, CONTROL and
+RESTART_ACK flits too, takes a free buffer when its first beat arrives, and is
+dropped (and counted) when there is none. A host therefore sends a CONTROL
+flit only while its limit leaves a buffer free.
 When its last beat has arrived, the block checks it:
 
 - A flit with a bad CRC is dropped and counted. It changes nothing else.
@@ -307,8 +309,9 @@ When its last beat has arrived, the block checks it:
 - A DATA flit whose sequence number is not the expected one is dropped and
   counted, but its acknowledge field is used.
 - A DATA flit with the expected sequence number is accepted, and the expected
-  number advances by one. Its requests are executed in slot order, after the
-  requests of every flit accepted before it.
+  number advances by one. Its acknowledge field takes effect at once, and its
+  requests are executed in slot order, after the requests of every flit
+  accepted before it.
 - A CONTROL flit carries only its acknowledge field.
 
 A buffer is freed at once when its flit is dropped, and when the last request
@@ -418,8 +421,12 @@ Throughput
 ~~~~~~~~~~
 
 The block accepts flits at the full link rate (one flit every eight beats)
-when the host keeps to the host timing above, for any mix of stores and reads
-that hit, with pages opened and drained in the background.
+when the host keeps to the host timing above, for stores (three to a flit)
+with reads that hit mixed in, while pages are opened no faster than one every
+170 ns. That is the time a drain takes when the back end accepts a beat in most
+cycles, because drains go out one at a time. Two limits lie outside the block's
+merge path: a flit of fifteen reads takes fifteen core cycles to decode, and
+the transmit link carries at most three read responses a flit.
 
 Open pages and the flash port
 -----------------------------
@@ -431,7 +438,10 @@ a request to a new page waits until a drain has finished.
 Drains
 ~~~~~~
 
-To keep FREE_TARGET slots free, and for a flush, the block drains pages. It
+To keep FREE_TARGET slots free, and for a flush, the block drains pages, one
+at a time. A background drain starts while fewer than FREE_TARGET slots are
+free (a slot being drained is not free). With FREE_TARGET 0 a drain starts only
+when a request to a new page finds no free slot. It
 picks the least recently used page among those with no waiting read, no fetch
 running and no request queued or in flight. At the start of a drain the page
 is closed, so a later request to it opens a new slot, and the drain command is
@@ -482,7 +492,7 @@ Registers
 ---------
 
 Registers are 64 bits wide and are reached by configuration reads and writes.
-Reads have no side effects. Writes to read-only or missing registers are
+Reads have no side effects, and bits that no field names read 0. Writes to read-only or missing registers are
 ignored, and reads of missing registers return status 1 and data 0. Counters
 saturate at all ones.
 

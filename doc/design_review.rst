@@ -185,3 +185,53 @@ held against it.
      - A read blocks CONTROL flits from its dispatch until its response
        reaches the packer or it is parked.
      - latency (credit pending when the read arrives)
+
+Findings during implementation
+------------------------------
+
+These cases came up while the RTL and the first layouts were built. Each
+changed the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A drain sent its 128 page beats and then read the 64 mask words one
+       every other cycle, so it took about 330 cycles. The sustained workload
+       opens a page every 171 ns (231 cycles), slots ran out, and the link
+       reached 71%.
+     - high
+     - Each run of four lines goes out as eight page beats and its mask beat,
+       with the mask words read while the lines are read. A drain now takes
+       one cycle a beat.
+     - workload (100%), drains
+   * - D2
+     - With fill beats of four slots interleaved, four first halves can fill
+       the bank's four-beat fill buffer, and no second half can arrive.
+     - high
+     - A second half whose first half has been written goes in alone, and a
+       first half is written alone when the buffer holds four first halves.
+     - bank unit simulation with four interleaved fetches, reads
+   * - D3
+     - The top's own logic came to 109,000 cells at first synthesis, against
+       45,000 planned, because twelve flit buffers and the lane FIFOs are
+       flip-flops. With four banks the block would have been 165,000 cells,
+       beyond what sign-off fits in one level on this machine.
+     - high
+     - Eight flit buffers with an 8 ns host turnaround, and OPEN_PAGES = 4,
+       the open-page count nearest the planned size.
+     - workload (100% with 8 buffers), run table (first synthesis)
+   * - D4
+     - A CONTROL flit could still start in the cycle between a flit's
+       acceptance and its read's dispatch, before the read counts as in
+       flight.
+     - medium
+     - Open. The packer is to wait on a read held in decode or in the
+       dispatch register as well.
+     - latency covers only the uncontended case, so nothing shows this yet

@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each flow run that decided something. Timing is at SS with the
+func constraints, 5% OCV and uncertainty, from the flow's own reports (ideal
+clocks before the clock tree). Area is the placed standard-cell area with the
+macros left out. Overflow and DRC are empty until a run reaches global and
+detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - r01
+     - 6fe2167
+     - fwc_bank
+     - placement, tree trial
+     - 0.0
+     - 0.0
+     - -4.9
+     -
+     -
+     - 17,088
+     - 91.6%
+   * - r01
+     - 6fe2167
+     - fwc_top (16 pages)
+     - placement, tree trial
+     - -580.7
+     - -178.8
+     - -10.4
+     -
+     -
+     - 137,439
+     - 90.8%
+
+Records
+-------
+
+.. toctree::
+
+   r01_first_synthesis

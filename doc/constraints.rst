@@ -76,10 +76,12 @@ top's wire to the bank pin, and into a register inside the bank, or the
 other way round. The bank's budgets give the top's share of that path, and
 the bank closes the rest.
 
-The longest wire between a top register and a bank pin is about 200 um.
-Bank 0 and bank 3 reach the middle of the south band (the directory and the
-response tracker) over about 180 um, and the north band's flash port reaches
-their fill and drain pins over less. The wire is repeated every 50 um. The
+The budgets are derived for the floorplan with four banks (16 open pages),
+which has the longest wires, so they hold for every value of OPEN_PAGES.
+There the longest wire between a top register and a bank pin is about
+200 um. Bank 0 and bank 3 reach the middle of the south band (the directory
+and the response tracker) over about 180 um, and the north band's flash
+port reaches their fill and drain pins over less. The wire is repeated every 50 um. The
 delays below were taken from the SS Liberty files of the LVT cells, with
 8.7 fF of wire on each 50 um segment and Elmore's estimate of the wire's own
 delay.

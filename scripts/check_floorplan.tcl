@@ -327,7 +327,7 @@ if {$level eq "bank"} {
         }
     }
     set indexes [lmap item [lsort -integer -index 0 $order] {lindex $item 1}]
-    report bank_order [expr {$indexes eq [lsort -integer $indexes] && [llength $indexes] == 4}] \
+    report bank_order [expr {$indexes eq [lsort -integer $indexes] && [llength $indexes] > 0}] \
         "banks west to east: $indexes"
 }
 
@@ -560,8 +560,15 @@ set bad_domain {}
 set bad_end {}
 set broken {}
 set lengths {}
+set unused {}
 for {set index 0} {$index < $port_count} {incr index} {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+
+    # Skip a port of an absent bank, which nothing reads
+    if {![dict exists $expected $index] && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
+        lappend unused $index
+        continue
+    }
     set flops {}
     set clocks {}
     set through ""
@@ -616,7 +623,8 @@ for {set index 0} {$index < $port_count} {incr index} {
     dict lappend lengths $want [llength $flops]
 }
 report chains_traced [expr {[llength $broken] == 0}] \
-    [expr {[llength $broken] ? [join [lrange $broken 0 4] "; "] : "$port_count chains from scan_in to scan_out"}]
+    [expr {[llength $broken] ? [join [lrange $broken 0 4] "; "] :
+        "[expr {$port_count - [llength $unused]}] chains from scan_in to scan_out, [llength $unused] ports unused"}]
 report chains_by_domain [expr {[llength $bad_domain] == 0}] \
     [expr {[llength $bad_domain] ? [join [lrange $bad_domain 0 4] "; "] : [join [lmap {clock counts} $lengths {format "%s %d" $clock [llength $counts]}] ", "]}]
 report chain_ends [expr {[llength $bad_end] == 0}] \

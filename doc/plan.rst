@@ -246,7 +246,10 @@ table, spends one for each beat, and gets one back for each pulse.
 
 A drain is started by a request beat with req_op = 5 and the slot. The
 directory sends it only for a page with no request queued, in flight or
-parked.
+parked, so the bank passes it straight to its drain unit beside the request
+queue. Queued behind a store that waits for a fetch, it would hold the drain
+that the back end must finish before that fetch, and deadlock (the message
+model's first counterexample).
 
 Directory, flash port and tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -94,7 +94,8 @@ module fwc_bank (
     // Request queue
     wire         head_valid;
     wire         head_store;
-    wire         head_drain;
+    wire         drain_arrival;
+    wire [1:0]   drain_arrival_slot;
     wire         head_complete;
     wire [5:0]   head_id;
     wire [1:0]   head_slot;
@@ -121,7 +122,8 @@ module fwc_bank (
         .stat_req_free     (stat_req_free),
         .head_valid        (head_valid),
         .head_store        (head_store),
-        .head_drain        (head_drain),
+        .drain_arrival     (drain_arrival),
+        .drain_arrival_slot (drain_arrival_slot),
         .head_complete     (head_complete),
         .head_id           (head_id),
         .head_slot         (head_slot),
@@ -241,7 +243,7 @@ module fwc_bank (
     wire issue_allowed = even & stat_clear_done;
     wire answer_ready = park_pick_valid & response_room;
     wire fill_ready = ~answer_ready & fill_pick_valid;
-    wire head_free = ~answer_ready & ~fill_ready & head_valid & ~head_drain;
+    wire head_free = ~answer_ready & ~fill_ready & head_valid;
     wire read_ready = head_free & ~head_store & response_room & park_room;
     wire store_ready = head_free & head_store & head_complete & ~store_blocked;
 
@@ -251,11 +253,7 @@ module fwc_bank (
     wire take_store = issue_allowed & store_ready;
     wire issue = take_answer | take_fill | take_read | take_store;
 
-    // Drain requests leave the queue at once and wait in the drain unit
-    wire drain_accept;
-    wire drain_push = issue_allowed & head_valid & head_drain & drain_accept;
-
-    assign head_pop = take_read | take_store | drain_push;
+    assign head_pop = take_read | take_store;
 
     wire [1:0] issue_slot = take_answer ? park_pick_slot : take_fill ? fill_pick_slot : head_slot;
     wire [5:0] issue_line = take_answer ? park_pick_line : take_fill ? fill_pick_line : head_line;
@@ -468,9 +466,9 @@ module fwc_bank (
         .rst          (rst),
         .gate_test    (gate_test),
         .phase        (phase),
-        .push         (drain_push),
-        .push_slot    (head_slot),
-        .accept       (drain_accept),
+        .push         (drain_arrival),
+        .push_slot    (drain_arrival_slot),
+        .accept       (),
         .slot_busy    (pipeline_slot_busy),
         .page_data    (page_read_data),
         .mask_data    (mask_read_data),

@@ -19,7 +19,8 @@ module fwc_bank_queue (
     // Head of the queue
     output reg          head_valid,
     output reg          head_store,
-    output reg          head_drain,
+    output reg          drain_arrival,
+    output reg  [1:0]   drain_arrival_slot,
     output reg          head_complete,
     output reg  [5:0]   head_id,
     output reg  [1:0]   head_slot,
@@ -39,8 +40,9 @@ module fwc_bank_queue (
 
     // Beat decode
     wire beat_store = req_op == OP_STORE;
+    wire beat_drain = req_op == OP_DRAIN;
     wire beat_second_half = beat_store & req_half;
-    wire new_entry = req_valid & ~beat_second_half;
+    wire new_entry = req_valid & ~beat_second_half & ~beat_drain;
     wire finish_entry = req_valid & beat_second_half;
 
     reg [2:0] write_pointer;
@@ -79,7 +81,6 @@ module fwc_bank_queue (
 
     // Operation entries, one per request
     reg       entry_store [0:7];
-    reg       entry_drain [0:7];
     reg       entry_complete [0:7];
     reg [5:0] entry_id [0:7];
     reg [1:0] entry_slot [0:7];
@@ -90,7 +91,6 @@ module fwc_bank_queue (
     always @(posedge core_clk) begin
         if (new_entry) begin
             entry_store[write_pointer] <= beat_store;
-            entry_drain[write_pointer] <= req_op == OP_DRAIN;
             entry_complete[write_pointer] <= ~beat_store;
             entry_id[write_pointer] <= req_id;
             entry_slot[write_pointer] <= req_slot;
@@ -99,6 +99,20 @@ module fwc_bank_queue (
         if (finish_entry) begin
             entry_complete[last_pointer] <= 1'b1;
         end
+    end
+
+    // Drain starts skip the queue
+    // The directory drains only a slot with nothing queued or in flight, so a
+    // drain start may pass the requests ahead of it. Queued behind a store that
+    // waits for a fetch, it would hold the drain that the back end executes
+    // ahead of that fetch, and deadlock.
+    always @(posedge core_clk) begin
+        if (rst) begin
+            drain_arrival <= 1'b0;
+        end else begin
+            drain_arrival <= req_valid & beat_drain;
+        end
+        drain_arrival_slot <= req_slot;
     end
 
     // Head register, loaded with the entry that is at the head in the next cycle
@@ -111,7 +125,6 @@ module fwc_bank_queue (
     wire       head_finished = finish_entry && last_pointer == head_pointer;
 
     wire       stay_store = head_pop ? entry_store[next_pointer] : head_store;
-    wire       stay_drain = head_pop ? entry_drain[next_pointer] : head_drain;
     wire       stay_complete = head_pop ? entry_complete[next_pointer] : head_complete;
     wire [5:0] stay_id = head_pop ? entry_id[next_pointer] : head_id;
     wire [1:0] stay_slot = head_pop ? entry_slot[next_pointer] : head_slot;
@@ -125,14 +138,12 @@ module fwc_bank_queue (
         end
         if (head_written) begin
             head_store <= beat_store;
-            head_drain <= req_op == OP_DRAIN;
             head_complete <= ~beat_store;
             head_id <= req_id;
             head_slot <= req_slot;
             head_line <= req_line;
         end else begin
             head_store <= stay_store;
-            head_drain <= stay_drain;
             head_complete <= stay_complete | head_finished;
             head_id <= stay_id;
             head_slot <= stay_slot;
@@ -200,7 +211,7 @@ module fwc_bank_queue (
     // there. Other requests give back theirs a cycle after they leave the queue.
     reg       single_popped;
     reg [3:0] free_pending;
-    wire [3:0] freed_beats = {2'd0, store_release, single_popped};
+    wire [3:0] freed_beats = {2'd0, store_release, single_popped} + {3'd0, drain_arrival};
 
     always @(posedge core_clk) begin
         if (rst) begin
@@ -229,7 +240,7 @@ module fwc_bank_queue (
     queue_pop_valid: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
         head_pop |-> head_valid);
     queue_head_matches: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
-        head_valid |-> head_store == entry_store[read_pointer] && head_drain == entry_drain[read_pointer]
+        head_valid |-> head_store == entry_store[read_pointer]
                        && head_complete == entry_complete[read_pointer] && head_slot == entry_slot[read_pointer]
                        && head_line == entry_line[read_pointer] && head_id == entry_id[read_pointer]);
 

@@ -78,7 +78,7 @@ module fwc_bank_drain (
     reg        lines_full;
     reg        words_full;
     reg  [2:0] words_landed;
-    reg  [2:0] credits;
+    reg  [3:0] credits;
     reg        low_due;
     reg        high_due;
     reg        word_due;
@@ -87,7 +87,7 @@ module fwc_bank_drain (
     wire group_last = line_position == 6'd0 && lines_full;
 
     // Read a line every other cycle, since each read gives two beats
-    assign page_read = active && !lines_full && !low_due && credits >= 3'd2;
+    assign page_read = active && !lines_full && !low_due && credits >= 4'd2;
 
     // Read mask words in odd cycles, when the pipeline leaves the read port free
     assign mask_read = active && !words_full && phase;
@@ -96,10 +96,10 @@ module fwc_bank_drain (
     assign word_line = word_position;
     assign mask_clear = word_due;
 
-    wire mask_emit = active && lines_full && words_full && words_landed == 3'd4 && !low_due && !high_due && credits != 3'd0;
+    wire mask_emit = active && lines_full && words_full && words_landed == 3'd4 && !low_due && !high_due && credits != 4'd0;
     wire drain_done = mask_emit && group_last;
 
-    wire [2:0] credits_used = page_read ? 3'd2 : mask_emit ? 3'd1 : 3'd0;
+    wire [3:0] credits_used = page_read ? 4'd2 : mask_emit ? 4'd1 : 4'd0;
 
     always @(posedge core_clk) begin
         if (rst) begin
@@ -109,7 +109,7 @@ module fwc_bank_drain (
             lines_full <= 1'b0;
             words_full <= 1'b0;
             words_landed <= 3'd0;
-            credits <= 3'd4;
+            credits <= 4'd8;
             low_due <= 1'b0;
             high_due <= 1'b0;
             word_due <= 1'b0;
@@ -145,7 +145,7 @@ module fwc_bank_drain (
                 words_landed <= words_landed + 3'd1;
             end
 
-            credits <= credits - credits_used + {2'd0, drain_credit};
+            credits <= credits - credits_used + {3'd0, drain_credit};
             low_due <= page_read;
             high_due <= low_due;
             word_due <= mask_read;
@@ -200,7 +200,7 @@ module fwc_bank_drain (
 
     // Drain limits
     drain_credit_range: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
-        credits <= 3'd4);
+        credits <= 4'd8);
     drain_push_room: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
         push |-> accept);
     drain_clear_even: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)

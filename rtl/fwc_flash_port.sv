@@ -262,22 +262,22 @@ module fwc_flash_port #(
     wire [255:0] arriving_data = west_valid ? west_data : east_data;
     wire         arriving_last = west_valid ? west_last : east_last;
 
-    // Drain buffer: the port register and three entries, which with the four
+    // Drain buffer: the port register and seven entries, which with the eight
     // credits of the draining bank can never overflow.
-    reg [255:0] buffer_data [0:2];
-    reg [2:0]   buffer_last;
-    reg [1:0]   buffer_read;
-    reg [1:0]   buffer_write;
-    reg [1:0]   buffer_count;
+    reg [255:0] buffer_data [0:6];
+    reg [6:0]   buffer_last;
+    reg [2:0]   buffer_read;
+    reg [2:0]   buffer_write;
+    reg [2:0]   buffer_count;
 
-    wire [255:0] buffer_head_data = (buffer_read == 2'd0) ? buffer_data[0] : (buffer_read == 2'd1) ? buffer_data[1] : buffer_data[2];
-    wire buffer_head_last = (buffer_read == 2'd0) ? buffer_last[0] : (buffer_read == 2'd1) ? buffer_last[1] : buffer_last[2];
+    wire [255:0] buffer_head_data = buffer_data[buffer_read];
+    wire buffer_head_last = buffer_last[buffer_read];
 
     // The port register takes the buffer's head, or else the arriving beat,
     // whenever it is free, so that fb_wr_ready only enables the load.
     wire drain_leaves = fb_wr_valid & fb_wr_ready;
     wire drain_out_free = ~drain_out_valid | drain_leaves;
-    wire buffer_empty = buffer_count == 2'd0;
+    wire buffer_empty = buffer_count == 3'd0;
     wire [255:0] drain_next_data = buffer_empty ? arriving_data : buffer_head_data;
     wire drain_next_last = buffer_empty ? arriving_last : buffer_head_last;
     wire buffer_pop = drain_out_free & ~buffer_empty;
@@ -286,20 +286,20 @@ module fwc_flash_port #(
     always @(posedge core_clk) begin
         if (rst) begin
             drain_out_valid <= 1'b0;
-            buffer_read <= 2'd0;
-            buffer_write <= 2'd0;
-            buffer_count <= 2'd0;
+            buffer_read <= 3'd0;
+            buffer_write <= 3'd0;
+            buffer_count <= 3'd0;
         end else begin
             if (drain_out_free)
                 drain_out_valid <= ~buffer_empty | arriving_valid;
             if (buffer_pop)
-                buffer_read <= (buffer_read == 2'd2) ? 2'd0 : buffer_read + 2'd1;
+                buffer_read <= (buffer_read == 3'd6) ? 3'd0 : buffer_read + 3'd1;
             if (buffer_push)
-                buffer_write <= (buffer_write == 2'd2) ? 2'd0 : buffer_write + 2'd1;
+                buffer_write <= (buffer_write == 3'd6) ? 3'd0 : buffer_write + 3'd1;
             if (buffer_push && !buffer_pop)
-                buffer_count <= buffer_count + 2'd1;
+                buffer_count <= buffer_count + 3'd1;
             else if (buffer_pop && !buffer_push)
-                buffer_count <= buffer_count - 2'd1;
+                buffer_count <= buffer_count - 3'd1;
         end
     end
 
@@ -369,7 +369,7 @@ module fwc_flash_port #(
     // one drain at a time, from one bank, within its credits
     assert property (@(posedge core_clk) disable iff (rst !== 1'b0) $onehot0(drain_valid));
     assert property (@(posedge core_clk) disable iff (rst !== 1'b0) command_take && cmd_drain |-> !drain_pending);
-    assert property (@(posedge core_clk) disable iff (rst !== 1'b0) buffer_push |-> buffer_count != 2'd3 || buffer_pop);
+    assert property (@(posedge core_clk) disable iff (rst !== 1'b0) buffer_push |-> buffer_count != 3'd7 || buffer_pop);
 
     // every fetch is 128 beats with the last marked
     assert property (@(posedge core_clk) disable iff (rst !== 1'b0) fill_send |-> head_last == (head_beat == 7'd127));

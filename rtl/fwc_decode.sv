@@ -8,9 +8,9 @@ module fwc_decode (
     input  wire          flit_accept,
     output wire [3:0]    read_buffer,
     input  wire [1919:0] read_flit,
-    input  wire [179:0]  buffer_stops,
-    input  wire [179:0]  buffer_stores,
-    input  wire [179:0]  buffer_malformed,
+    input  wire [149:0]  buffer_stops,
+    input  wire [149:0]  buffer_stores,
+    input  wire [149:0]  buffer_malformed,
     input  wire [14:0]   receive_stops,
     input  wire [14:0]   receive_stores,
     input  wire [14:0]   receive_malformed,
@@ -34,7 +34,7 @@ module fwc_decode (
     output reg           count_malformed
 );
 
-    localparam [3:0] BUFFERS = 4'd8;
+    localparam [3:0] BUFFERS = 4'd10;
 
     // Walk state: the flit being split and the slots still to visit
     reg  [3:0]   walk_buffer;

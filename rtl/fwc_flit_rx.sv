@@ -17,9 +17,9 @@ module fwc_flit_rx (
     output wire          flit_accept,
     input  wire [3:0]    read_buffer,
     output reg  [1919:0] read_flit,
-    output wire [179:0]  buffer_stops,
-    output wire [179:0]  buffer_stores,
-    output wire [179:0]  buffer_malformed,
+    output wire [149:0]  buffer_stops,
+    output wire [149:0]  buffer_stores,
+    output wire [149:0]  buffer_malformed,
     output reg  [14:0]   receive_stops,
     output reg  [14:0]   receive_stores,
     output reg  [14:0]   receive_malformed,
@@ -42,7 +42,7 @@ module fwc_flit_rx (
 );
 
     localparam [31:0] CRC_RESIDUE = 32'hDEBB20E3;
-    localparam [3:0]  BUFFERS = 4'd8;
+    localparam [3:0]  BUFFERS = 4'd10;
 
     // Ring of buffers: head is the oldest accepted flit, tail takes the next one
     reg  [3:0]   head;
@@ -89,10 +89,10 @@ module fwc_flit_rx (
     reg  [14:0]  malformed_next;
     reg  [14:0]  first_next;
     reg          first_found;
-    reg  [179:0] stops_array;
-    reg  [179:0] stores_array;
-    reg  [179:0] malformed_array;
-    wire [23039:0] storage;
+    reg  [149:0] stops_array;
+    reg  [149:0] stores_array;
+    reg  [149:0] malformed_array;
+    wire [19199:0] storage;
     integer      slot_index;
     integer      array_index;
     integer      read_index;

@@ -158,9 +158,9 @@ module fwc_top #(
     wire          flit_accept;
     wire [3:0]    read_buffer;
     wire [1919:0] read_flit;
-    wire [179:0]  buffer_stops;
-    wire [179:0]  buffer_stores;
-    wire [179:0]  buffer_malformed;
+    wire [149:0]  buffer_stops;
+    wire [149:0]  buffer_stores;
+    wire [149:0]  buffer_malformed;
     wire [14:0]   receive_stops;
     wire [14:0]   receive_stores;
     wire [14:0]   receive_malformed;

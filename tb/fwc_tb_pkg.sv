@@ -47,7 +47,7 @@ package fwc_tb_pkg;
   localparam logic [63:0] ID_VALUE = 64'h4657_4331_0000_0004;
 
   // Block sizes
-  localparam int FLIT_BUFFERS = 8;
+  localparam int FLIT_BUFFERS = 10;
   localparam int OPEN_PAGES = 4;
   // pages opened after a FLUSH, leaving the one free slot that background drains keep
   localparam int AFTER_FLUSH_PAGES = (OPEN_PAGES > 4) ? 4 : OPEN_PAGES - 1;

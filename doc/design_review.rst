@@ -235,3 +235,52 @@ changed the design.
      - Open. The packer is to wait on a read held in decode or in the
        dispatch register as well.
      - latency covers only the uncontended case, so nothing shows this yet
+
+Protocol model findings
+-----------------------
+
+The two protocol models (``make model``) were written from the specification
+as it then stood. Each counterexample is a scenario in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A drain request queued in the bank behind a store that waits for a
+       parked read's fetch, while the back end holds that fetch behind the
+       drain's command. Nothing moves again.
+     - high
+     - The bank passes drain starts to its drain unit beside the request
+       queue.
+     - model_drain_behind_held_store, fwc_messages and fwc_bank_pipeline
+       models
+   * - M2
+     - fetch_done lets the directory drain a page while its last fill line is
+       still in the bank, so the drain can send stale data.
+     - high
+     - Already held in the RTL: the bank starts a drain only when no fill line
+       of the slot is in its fill buffer or pipeline. Written into the
+       specification.
+     - model_fetch_done_before_last_fill (scenario not yet in the testbench)
+   * - M3
+     - Interleaved fetches fill the fill buffer with first halves, and no line
+       completes.
+     - high
+     - Already held in the RTL: a half is taken alone when its partner is not
+       in the buffer. Written into the specification.
+     - model_fill_halves_interleaved, bank unit simulation with four
+       interleaved fetches
+   * - M4
+     - A RESTART_ACK sent before a core reset arrives after it and starts the
+       link, and the host's new flits are dropped.
+     - medium
+     - Already held in the RTL: RESTART_ACK is dropped until the first
+       RESTART has been sent, which is 128 cycles after the reset. Written
+       into the specification with the timing bound.
+     - model_restart_stale_ack (scenario not yet in the testbench)

@@ -297,7 +297,7 @@ Sequence numbers are 8 bits and wrap. Number a lies before number b when
 Receiving flits
 ~~~~~~~~~~~~~~~
 
-The block holds received flits in 8 flit buffers. Every flit, CONTROL and
+The block holds received flits in 10 flit buffers. Every flit, CONTROL and
 RESTART_ACK flits too, takes a free buffer when its first beat arrives, and is
 dropped (and counted) when there is none. A host therefore sends a CONTROL
 flit only while its limit leaves a buffer free.
@@ -353,7 +353,7 @@ Restart
 ~~~~~~~
 
 After a core reset the block clears its byte-valid masks, then sends a
-RESTART flit with restart number 0, acknowledge 0 and limit 8. It sends
+RESTART flit with restart number 0, acknowledge 0 and limit 10. It sends
 another, with the next restart number, every 2048 core cycles until it
 receives a RESTART_ACK that carries the number of the last RESTART sent.
 Until then it drops every other flit and changes neither its sequence numbers
@@ -365,9 +365,12 @@ next DATA number and its expected number to 0, takes the limit from the
 trailer, and answers with a RESTART_ACK that carries the RESTART's number.
 Because only the acknowledgement of the latest RESTART is taken, an
 acknowledgement of an earlier one that was overtaken by a repeat cannot start
-the link. An acknowledgement that the host sent before a core reset and that
-arrives after it is the one case the handshake does not cover: the host must
-not send RESTART_ACK at any other time.
+the link. After a core reset the block also drops every RESTART_ACK until it
+has sent its first RESTART, which leaves only after the masks are cleared (128
+core cycles, about 95 ns, after the reset ends). An acknowledgement that the
+host sent before the reset arrives within a flit time, the lane crossing and
+the host turnaround (about 25 ns) after the reset starts, so it is dropped.
+The host must not send RESTART_ACK except in answer to a RESTART.
 
 Host timing
 ~~~~~~~~~~~
@@ -447,6 +450,11 @@ running and no request queued or in flight. At the start of a drain the page
 is closed, so a later request to it opens a new slot, and the drain command is
 sent before that slot's fetch command.
 
+A page can be chosen for a drain once the last beat of its fetch has been
+passed to its bank. The bank starts the drain only when no fill line of that
+slot is left in its fill buffer or pipeline, and that last beat always reaches
+the fill buffer before the drain start does.
+
 A drain sends a command with fb_cmd_drain = 1, the page and the slot, then
 144 beats on fb_wr, fb_wr_last on the last. The beats come in 16 groups, one
 for each run of four lines: group g holds the eight page beats of lines 4g to
@@ -479,7 +487,9 @@ fb_rd_last on the last. Beats of fetches to different slots
 may interleave. The block overlays each line as it arrives: bytes whose mask
 bit is set keep their value, the others take the fetched value, and the line's
 mask becomes all ones. Waiting reads of a line are answered when its fill has
-been written.
+been written. The two beats of a line need not arrive together: a
+bank holds up to four fetched beats, and takes a line's beat alone when the
+other half is not there, so any interleaving of slots is accepted.
 
 Ordering at the back end
 ~~~~~~~~~~~~~~~~~~~~~~~~

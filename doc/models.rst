@@ -71,16 +71,19 @@ operation reads at an even cycle t, its line and mask are registered at t+1,
 merged at t+2 (when the next operation reads) and written at t+3. The next
 operation takes the line from the merge register when it reads the same
 line. A read that hits is answered at t+2, and a read that misses enters the
-parked-read table at the end of t+2. A fill line issues ahead of the queue
-once both of its beats are in the fill buffer, and answers the reads parked
-on its line from its merged line.
+parked-read table at the end of t+2. Fill operations issue ahead of the
+queue: a whole line when both of its beats are in the fill buffer, or else
+the oldest beat alone. A fill that leaves its line fully valid answers the
+reads parked on that line from its merged line.
 
 Only the stalls of the plan are modelled. A store at the queue head waits
 while a read of its line is parked, or is in the register stage with a miss.
 A read at the queue head waits while the parked-read table is full and the
 read would miss. A drain reads the victim's page macros on its own path,
 reads its mask words in odd cycles, clears each in the following even
-cycle, and offers the mask beat after the page beats. The directory and the
+cycle, and offers the mask beat after the page beats. It starts only when no
+fill of its slot is left in the fill buffer or the pipeline. The directory
+and the
 back end are the environment: the directory sends one request a cycle,
 starts the fetch when a read parks, and drains a slot with nothing queued,
 in flight, parked or fetching. The back end delivers fetched beats and takes
@@ -106,7 +109,8 @@ It checks that:
 - no single-port page macro is read and written, or used twice, in one
   cycle, and each mask macro port is used at most once a cycle,
 - nothing but the drain touches a page while it is drained,
-- from every state the bank can empty, with every read answered.
+- from every state the bank can reach a state in which every request has
+  completed, every read has been answered and no drain is running.
 
 Fixes the models assume
 -----------------------
@@ -129,13 +133,20 @@ each one off in turn and expects its counterexample.
      - A bank starts a drain when the directory sends it, not from its
        request queue
      - ``model_drain_behind_held_store.txt``
-   * - FETCH_ENDS_AT_LAST_WRITE
-     - A fetch counts as running until the bank has written its last fill
-       line
+   * - DRAIN_WAITS_FOR_FILL
+     - A bank starts a drain only when no fill of its slot is left in its
+       fill buffer or pipeline
      - ``model_fetch_done_before_last_fill.txt``
-   * - LINE_BEATS_TOGETHER
-     - The back end sends the two beats of a line back to back on fb_rd
+   * - FILL_BY_HALF
+     - A bank fills a beat alone when the other half of its line is not in
+       the fill buffer
      - ``model_fill_halves_interleaved.txt``
+
+Each bank counterexample can also be closed by another rule, which is off by
+default and checked by ``make -C model alternatives``. FETCH_ENDS_AT_LAST_WRITE
+keeps a fetch running until the bank has written its last fill line, so the
+directory cannot pick the page before then. LINE_BEATS_TOGETHER has the back
+end send the two beats of a line back to back on fb_rd.
 
 What the models decide
 ----------------------
@@ -158,6 +169,8 @@ and the RTL and testbench must agree with them or cover more:
   earliest it could act. In the message model it reacts after any delay.
 - The bank's queue head knows whether a read will miss, from the mask as
   that read will see it.
+- With no whole line in the fill buffer, the oldest beat is filled alone,
+  and it takes priority over the queue as a whole line does.
 - A drain request from the queue takes the head in an even cycle without
   an issue slot. A bank runs one drain at a time.
 

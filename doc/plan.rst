@@ -40,7 +40,7 @@ set to 4 (see Size), so this build has one bank and 12 macros.
    * - Flit receive
      - fwc_flit_rx
      - core_clk
-     - CRC-32, sequence and type checks, 8 flit buffers, acknowledge and
+     - CRC-32, sequence and type checks, 10 flit buffers, acknowledge and
        limit, restart state
    * - Request decode
      - fwc_decode
@@ -238,7 +238,7 @@ table, spends one for each beat, and gets one back for each pulse.
    * - drain_credit
      - in
      - 1
-     - Drain credit return (4 credits)
+     - Drain credit return (8 credits)
    * - scan_en, scan_mode, scan_in, scan_out
      - in, in, in, out
      - 1, 1, 4, 4
@@ -378,11 +378,31 @@ flit. With the link at full rate (one flit every 8 ns):
      - 48
 
 48 ns is six flit times, and a CONTROL flit already on the wire can delay a
-credit by one more, so 8 buffers are the smallest count that keeps the link
-at full rate. Each buffer costs 2,048 flip-flops, which is most of the top's
-area, so the host turnaround is specified at 8 ns rather than the count
-raised. The sustained workload (``+test=workload``) measured 100% with 8
-buffers and an 8 ns host, and 89% with 8 buffers and a 20 ns host.
+credit by one more, so 8 buffers cover the loop alone. Dispatch also stalls
+at page turnover, while a new page waits for a slot, and the buffers must
+absorb that too. Each buffer costs 2,048 flip-flops, most of the top's area.
+The sustained workload (``+test=workload``) measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffers
+     - Host turnaround (ns)
+     - Link utilization
+   * - 8
+     - 20
+     - 89%
+   * - 8
+     - 8
+     - 99.1%
+   * - 8
+     - 4
+     - 99.7%
+   * - 10
+     - 8
+     - 100%
+
+The block has 10 buffers, and the host turnaround is specified at 8 ns.
 
 FIFO depths
 ~~~~~~~~~~~

@@ -99,11 +99,17 @@ module fwc_resp_tracker (
     reg           pick_valid;
     reg  [63:0]   upper_ids;
     reg  [63:0]   ready_next;
-    reg  [63:0]   ready_upper;
-    reg  [5:0]    upper_id;
-    reg           upper_found;
-    reg  [5:0]    lower_id;
-    reg           lower_found;
+    wire [63:0]   ready_upper;
+    wire [7:0]    upper_groups;
+    wire [7:0]    lower_groups;
+    wire [23:0]   upper_offsets;
+    wire [23:0]   lower_offsets;
+    wire [2:0]    upper_group;
+    wire [2:0]    lower_group;
+    wire [5:0]    upper_id;
+    wire          upper_found;
+    wire [5:0]    lower_id;
+    wire          lower_found;
 
     // Output queue of two responses, out0 offered
     reg           out0_valid;
@@ -138,6 +144,23 @@ module fwc_resp_tracker (
     integer       bank;
     integer       entry;
     integer       id_index;
+
+    function [2:0] lowest_of_eight;
+        input [7:0] bits;
+        begin
+            casez (bits)
+                8'b???????1: lowest_of_eight = 3'd0;
+                8'b??????10: lowest_of_eight = 3'd1;
+                8'b?????100: lowest_of_eight = 3'd2;
+                8'b????1000: lowest_of_eight = 3'd3;
+                8'b???10000: lowest_of_eight = 3'd4;
+                8'b??100000: lowest_of_eight = 3'd5;
+                8'b?1000000: lowest_of_eight = 3'd6;
+                8'b10000000: lowest_of_eight = 3'd7;
+                default: lowest_of_eight = 3'd0;
+            endcase
+        end
+    endfunction
 
     // Queue entries: data, ID, half, from_fill, given to the packer early
     genvar queue;
@@ -333,23 +356,26 @@ module fwc_resp_tracker (
     // Search the next ready ID, round robin from the last one taken
     // A prefetch never follows another in the next cycle, so a pick made
     // from the ready bits before that prefetch cleared its own is never used.
-    always @* begin
-        ready_upper = ready & upper_ids;
-        upper_id = 6'd0;
-        upper_found = 1'b0;
-        lower_id = 6'd0;
-        lower_found = 1'b0;
-        for (id_index = 63; id_index >= 0; id_index = id_index - 1) begin
-            if (ready_upper[id_index]) begin
-                upper_id = id_index[5:0];
-                upper_found = 1'b1;
-            end
-            if (ready[id_index]) begin
-                lower_id = id_index[5:0];
-                lower_found = 1'b1;
-            end
+    // The search takes groups of eight IDs, so that synthesis builds a tree
+    // and not a chain of 64.
+    assign ready_upper = ready & upper_ids;
+
+    genvar group;
+    generate
+        for (group = 0; group < 8; group = group + 1) begin : id_groups
+            assign upper_groups[group] = |ready_upper[8*group +: 8];
+            assign lower_groups[group] = |ready[8*group +: 8];
+            assign upper_offsets[3*group +: 3] = lowest_of_eight(ready_upper[8*group +: 8]);
+            assign lower_offsets[3*group +: 3] = lowest_of_eight(ready[8*group +: 8]);
         end
-    end
+    endgenerate
+
+    assign upper_group = lowest_of_eight(upper_groups);
+    assign lower_group = lowest_of_eight(lower_groups);
+    assign upper_id = {upper_group, upper_offsets[3*upper_group +: 3]};
+    assign lower_id = {lower_group, lower_offsets[3*lower_group +: 3]};
+    assign upper_found = |upper_groups;
+    assign lower_found = |lower_groups;
 
     always @(posedge core_clk) begin
         if (rst) begin

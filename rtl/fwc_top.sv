@@ -644,7 +644,7 @@ module fwc_top #(
     /* verilator lint_off TICKCOUNT */
     read_hit_latency: assert property (@(posedge core_clk) disable iff (core_reset_stage !== 1'b0 || packer_reset !== 1'b0)
         ($past(beat_valid && beat_last && !link_restart && !dec_valid && !read_pending, 10)
-         && $past(rx_limit - rx_expected == 8'd12 && unacked_flits == 7'd0 && bank_parked == {BANKS*4{1'b0}}, 10)
+         && $past(rx_limit - rx_expected == 8'd8 && unacked_flits == 7'd0 && bank_parked == {BANKS*4{1'b0}}, 10)
          && $past(dec_valid && dec_ready && dec_op == 3'd1 && dec_buffer_last, 8)
          && ($past(|(rsp_valid & ~rsp_half & ~rsp_from_fill), 2) || $past(|(rsp_valid & ~rsp_half & ~rsp_from_fill), 3)
              || $past(|(rsp_valid & ~rsp_half & ~rsp_from_fill), 4) || $past(|(rsp_valid & ~rsp_half & ~rsp_from_fill), 5))

@@ -376,7 +376,7 @@ Host timing
 ~~~~~~~~~~~
 
 The flit buffer count is sized for a host that starts a DATA flit using new
-limit within 8 ns after the last beat of the trailer that raised it reaches
+limit within 16 ns after the last beat of the trailer that raised it reaches
 the host's pins. The derivation is in the plan.
 
 Requests

@@ -370,7 +370,7 @@ flit. With the link at full rate (one flit every 8 ns):
      - 12
    * - Flit built, crosses the transmit FIFO and is sent (eight beats)
      - 12
-   * - Host turnaround (interface specification)
+   * - Host turnaround (8 ns here, 16 ns in the interface specification)
      - 8
    * - Lane crossing and deskew of the new flit's first beat
      - 4
@@ -401,8 +401,11 @@ The sustained workload (``+test=workload``) measured:
    * - 10
      - 8
      - 100%
+   * - 10
+     - 16
+     - 100%
 
-The block has 10 buffers, and the host turnaround is specified at 8 ns.
+The block has 10 buffers, and the host turnaround is specified at 16 ns.
 
 FIFO depths
 ~~~~~~~~~~~

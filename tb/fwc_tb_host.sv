@@ -40,7 +40,7 @@ module fwc_tb_host
   real rx_period = 1.0;
   real tx_period = 1.0;
   real core_period = 0.7407;
-  real turnaround_ns = 8.0;
+  real turnaround_ns = 16.0;
   real replay_wait_ns = 500.0;
   real ack_bound_ns = 150.0;
   bit check_ack_latency = 1;

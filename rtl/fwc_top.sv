@@ -641,10 +641,12 @@ module fwc_top #(
     // beat until the cycle after the read's dispatch. Its first response beat
     // must then be written into the lane FIFOs no later than cycle 10, taking
     // the last beat leaving deskew as cycle 0.
+    // The limit test names the flit buffer count, and a wrong count leaves the
+    // check vacuous, so it must follow the count in flit receive.
     /* verilator lint_off TICKCOUNT */
     read_hit_latency: assert property (@(posedge core_clk) disable iff (core_reset_stage !== 1'b0 || packer_reset !== 1'b0)
         ($past(beat_valid && beat_last && !link_restart && !dec_valid && !read_pending, 10)
-         && $past(rx_limit - rx_expected == 8'd8 && unacked_flits == 7'd0 && bank_parked == {BANKS*4{1'b0}}, 10)
+         && $past(rx_limit - rx_expected == 8'd10 && unacked_flits == 7'd0 && bank_parked == {BANKS*4{1'b0}}, 10)
          && $past(dec_valid && dec_ready && dec_op == 3'd1 && dec_buffer_last, 8)
          && ($past(|(rsp_valid & ~rsp_half & ~rsp_from_fill), 2) || $past(|(rsp_valid & ~rsp_half & ~rsp_from_fill), 3)
              || $past(|(rsp_valid & ~rsp_half & ~rsp_from_fill), 4) || $past(|(rsp_valid & ~rsp_half & ~rsp_from_fill), 5))

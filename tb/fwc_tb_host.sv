@@ -93,6 +93,8 @@ module fwc_tb_host
   logic [7:0] limit_value [$];
   real limit_time [$];
   logic [7:0] ack_sent = '0;
+  logic [7:0] ack_delivered = '0;
+  bit receiver_searching = 0;
   real last_ack_move = 0.0;
   bit link_up = 0;
   bit restart_ack_pending = 0;
@@ -167,7 +169,8 @@ module fwc_tb_host
   bit check_control_interval = 1;
   real last_interval_control = 0.0;
   real max_read_latency = 0.0;
-  real ack_change_time = 0.0;
+  real ack_moves [$];
+  real block_first_seen [256];
   real replay_start [$];
   int replay_timeout_cycles = 2048;
   bit tx_reset_seen = 0;
@@ -215,6 +218,8 @@ module fwc_tb_host
     limit_value.delete();
     limit_time.delete();
     ack_sent = 8'd0;
+    ack_delivered = 8'd0;
+    ack_moves.delete();
     expected_seq = 8'd0;
     lost_pending = 0;
     last_limit = 8'(FLIT_BUFFERS);
@@ -456,7 +461,6 @@ module fwc_tb_host
     flit[8*242 +: 8] = ack_value();
     flit[8*244 +: 8] = number;
     flit[8*252 +: 32] = flit_crc(flit);
-    if (ack_value() != ack_sent) ack_change_time = $realtime + (7 + max_skew) * rx_period;
     ack_sent = ack_value();
     ack_resend = 0;
     corrupt = 0;
@@ -467,10 +471,18 @@ module fwc_tb_host
       flit[bit_index] = ~flit[bit_index];
     end
 
+    // Only a flit that the block takes moves its view of the acknowledge
+    if (!corrupt && !receiver_searching && ack_value() != ack_delivered) begin
+      ack_moves.push_back($realtime + (7 + max_skew) * rx_period);
+      if (ack_moves.size() > 8) void'(ack_moves.pop_front());
+      ack_delivered = ack_value();
+    end
+
     // Predict the block's view in link order
     if (corrupt) begin
       model_crc++;
       crc_run++;
+      if (crc_run == 4) receiver_searching = 1;
     end else begin
       crc_run = 0;
       if (kind == HOST_DATA) begin
@@ -546,6 +558,7 @@ module fwc_tb_host
     if (force_marker_beats > 0 || send_markers) begin
       if (force_marker_beats > 0) force_marker_beats--;
       idle_beats = 0;
+      receiver_searching = 0;
       return {4{MARKER_WORD}};
     end
     if (restart_ack_pending) begin
@@ -584,6 +597,7 @@ module fwc_tb_host
       if (idle_beats >= marker_due) begin
         idle_beats = 0;
         marker_due = 1 + random_below(31);
+        receiver_searching = 0;
         return {4{MARKER_WORD}};
       end
       return {4{IDLE_WORD}};
@@ -792,6 +806,7 @@ module fwc_tb_host
     bit dropped;
     real previous_flit;
     bit reset_before;
+    real ack_anchor;
     previous_flit = last_block_flit;
     reset_before = reset_since_flit;
     kind = flit_byte(flit, 240);
@@ -807,11 +822,29 @@ module fwc_tb_host
       if (last_data_valid && !seq_before(last_data_seq, flit_byte(flit, 241))) begin
         go_back_count++;
         replay_start.push_back(start);
-        if (check_replay_timing && !tx_reset_seen &&
-            start < ack_change_time + replay_timeout_cycles * core_period - 20.0) begin
-          fail($sformatf("replay %0.1f ns after the host's acknowledge last moved, before %0d cycles",
-                         start - ack_change_time, replay_timeout_cycles));
+
+        // An acknowledge that reached the block less than 50 ns before the
+        // replay's first beat may have come after the replay was decided.
+        ack_anchor = 0.0;
+        foreach (ack_moves[i]) begin
+          if (ack_moves[i] < start - 50.0) ack_anchor = ack_moves[i];
         end
+        if (check_replay_timing && !tx_reset_seen &&
+            start < ack_anchor + replay_timeout_cycles * core_period - 20.0) begin
+          fail($sformatf("replay %0.1f ns after the host's acknowledge moved, before %0d cycles",
+                         start - ack_anchor, replay_timeout_cycles));
+        end
+
+        // The timer starts no sooner than the oldest flit was built, which is
+        // at most four flits in the lane FIFOs ahead of its first beat.
+        if (check_replay_timing && !tx_reset_seen &&
+            start < block_first_seen[flit_byte(flit, 241)] + replay_timeout_cycles * core_period - 60.0) begin
+          fail($sformatf("DATA flit %0d sent again %0.1f ns after its first copy, before %0d cycles",
+                         flit_byte(flit, 241), start - block_first_seen[flit_byte(flit, 241)],
+                         replay_timeout_cycles));
+        end
+      end else begin
+        block_first_seen[flit_byte(flit, 241)] = start;
       end
       tx_reset_seen = 0;
       last_data_seq = flit_byte(flit, 241);
@@ -899,7 +932,7 @@ module fwc_tb_host
       if (receive_beat > 0) begin
         receive_flit[256*receive_beat +: 256] = beat;
         receive_beat = (receive_beat + 1) % 8;
-        if (receive_beat == 0) take_flit(receive_flit, receive_start, $realtime);
+        if (receive_beat == 0) take_flit(receive_flit, receive_start, now);
       end else if (idle_beat || marker_beat) begin
         rx_idle_run = marker_beat ? 0 : rx_idle_run + 1;
         if (rx_idle_run > 31) fail("32 beats without a flit or a MARKER");

@@ -581,6 +581,9 @@ module fwc_tb_runs;
     int go_back_before;
     int missing [8];
     int live;
+    int drains_before;
+    int polls;
+    real start;
 
     $display("config: reset value of every register");
     for (int r = 0; r <= REGISTER_SCRATCH; r++) begin
@@ -637,16 +640,34 @@ module fwc_tb_runs;
     for (int p = 0; p < 3; p++) fwc_tb.host.store(address_of(new_page(), p), random64(), random_line());
     wait_settled();
     expect_register(REGISTER_STATUS, {41'h0, 7'd0, 3'h0, 5'(OPEN_PAGES - 3), 3'h0, 5'd3}, 64'hFFFF_FFFF_FFFF_FFFF);
+    drains_before = fwc_tb.flash.drain_commands;
     fwc_tb.host.config_write(REGISTER_CONTROL, 64'h2);
     for (int p = 0; p < 12; p++) fwc_tb.host.store(address_of(new_page(), p), random64(), random_line());
-    wait_quiet();
-    #2000.0;
     wait_settled();
-    read_register(REGISTER_STATUS, value);
-    $display("  FREE_TARGET 2 with 15 pages opened: %0d open, %0d free", value[4:0], value[12:8]);
-    if (value[12:8] < 5'd2 || value[4:0] + value[12:8] != OPEN_PAGES || value[22:16] != 7'd0 || value[63:23] != 0 ||
-        value[15:13] != 0 || value[7:5] != 0) begin
-      fail($sformatf("STATUS %h with FREE_TARGET 2", value));
+
+    // Poll until the background drains have left two slots free. A slot
+    // being drained is neither open nor free, and drains run one at a time.
+    start = $realtime;
+    polls = 0;
+    do begin
+      read_register(REGISTER_STATUS, value);
+      polls++;
+      if (value[12:8] > 5'd2 || value[4:0] + value[12:8] > 5'(OPEN_PAGES) ||
+          value[4:0] + value[12:8] < 5'(OPEN_PAGES - 1) || value[22:16] != 7'd0 || value[63:23] != 0 ||
+          value[15:13] != 0 || value[7:5] != 0) begin
+        fail($sformatf("STATUS %h with FREE_TARGET 2", value));
+      end
+      if ($realtime - start > 10000.0) fail($sformatf("STATUS %h: two slots not free 10 us after the stores", value));
+    end while (value[12:8] != 5'd2 || value[4:0] != 5'(OPEN_PAGES - 2));
+    $display("  FREE_TARGET 2 with 15 pages opened: %0d open, %0d free after %0d reads of STATUS", value[4:0],
+             value[12:8], polls);
+
+    // No drain beyond the target
+    #500.0;
+    expect_register(REGISTER_STATUS, {41'h0, 7'd0, 3'h0, 5'd2, 3'h0, 5'(OPEN_PAGES - 2)}, 64'hFFFF_FFFF_FFFF_FFFF);
+    if (fwc_tb.flash.drain_commands - drains_before != 17 - OPEN_PAGES) begin
+      fail($sformatf("%0d drains for 15 pages opened with two slots kept free, not %0d",
+                     fwc_tb.flash.drain_commands - drains_before, 17 - OPEN_PAGES));
     end
     fwc_tb.host.config_write(REGISTER_CONTROL, 64'h1);
     flush_and_compare("status end");
@@ -777,7 +798,6 @@ module fwc_tb_runs;
     int go_back_base;
     logic [63:0] value;
     fwc_tb.host.check_ack_latency = 0;
-    fwc_tb.host.check_replay_timing = 0;
     fwc_tb.host.config_write(REGISTER_REPLAY_TIMEOUT, 64'd400);
     wait_quiet();
     rx_base = new_tag();
@@ -836,7 +856,12 @@ module fwc_tb_runs;
       value = fwc_tb.host.tag_value[tag] - fwc_tb.host.tag_value[tx_base];
       $display("  %0d malformed slots counted, %0d sent", value[31:16], predicted);
       if (int'(value[31:16]) != predicted) fail("malformed slot count");
-      if (value[15:0] != 16'h0) fail("replays counted with no flit lost");
+      // With every buffer held by stores that wait for a drain, the host may
+      // send no flit to carry its acknowledge, so a replay can come without
+      // a lost flit. Each must be one that the host saw, after the timeout.
+      $display("  %0d replays counted, %0d seen, no block flit lost", value[15:0],
+               fwc_tb.host.go_back_count - go_back_base);
+      if (int'(value[15:0]) != fwc_tb.host.go_back_count - go_back_base) fail("replay count with no flit lost");
     end
 
     $display("crc_errors: block flits corrupted on the way to the host");

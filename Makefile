@@ -24,6 +24,8 @@ $(shell mkdir -p $(CACHE_DIR); test -e build || ln -s $(CACHE_DIR) build)
 FLOW_DIR := build/flow
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv rtl/macros/*.v))
+# Synthesis takes the clock gate wrapper on the kit's cell in place of the latch
+SYNTH_FILES = $(filter-out %/fwc_clock_gate.sv,$(RTL_FILES)) flow/fwc_clock_gate.v
 BANK_SDC ?= constraints/fwc_bank.func.sdc
 TOP_SDC ?= constraints/fwc_top.func.sdc
 
@@ -57,12 +59,12 @@ endef
 
 # Synthesis of one level: $(1) level, $(2) design, $(3) SDC, $(4) block views
 define synthesis_rules
-$(FLOW_DIR)/$(1)/synth.sig: $(RTL_FILES) $(3) tools/synth.tcl flow/kit.tcl flow/$(1).cfg.tcl $(4) FORCE
+$(FLOW_DIR)/$(1)/synth.sig: $(SYNTH_FILES) $(3) tools/synth.tcl flow/kit.tcl flow/$(1).cfg.tcl $(4) FORCE
 	$$(signature)
 
 $(FLOW_DIR)/$(1)/synth.v: $(FLOW_DIR)/$(1)/synth.sig flow/cell_report.tcl
 	@echo "Synthesizing $(2)"
-	LEVEL=$(1) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(3) BUILD_DIR=$(FLOW_DIR)/$(1) THREADS=$(THREADS) \
+	LEVEL=$(1) RTL_FILES="$(SYNTH_FILES)" SDC_FILE=$(3) BUILD_DIR=$(FLOW_DIR)/$(1) THREADS=$(THREADS) \
 	$(SYNTH_RUN) 2>&1 | tee $(FLOW_DIR)/$(1)/synth.log
 	$(TCL_RUN) flow/cell_report.tcl $$@ $(2) $(FLOW_DIR)/$(1)/synth_cells.rpt
 endef

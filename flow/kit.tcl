@@ -42,8 +42,9 @@ foreach macro $macro_names {
 }
 
 # Cells never used: tiny drive strengths, flops without a scan twin, and
-# in synthesis the scan flops and clock gates, which come in by hand
-set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# in synthesis the scan flops and every clock gate but the one that
+# flow/fwc_clock_gate.v instantiates
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL DFFHQx4* DFFLQx4*}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
 set tap_cell TAPCELL_ASAP7_75t_L

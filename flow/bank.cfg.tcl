@@ -10,10 +10,16 @@ set synth_reset_inputs {rst}
 set synth_blackboxes {}
 
 # Floorplan
-set die_width 92.016
+# The channel between the page-buffer columns holds the bank logic, the mask
+# macros and the hold buffers on the macro inputs, which filled a 22 um
+# channel to 92% before any hold repair. The die is two 33.25 um columns and
+# the 36 um channel, with 1.78 um at each side (1964 sites). Its height is the
+# stack of four 46.8 um rows with their gaps, and 4.8 um above and below for
+# the core margin, the halo and ten rows of pin-side logic (741 rows).
+set die_width 106.056
 set die_height 200.07
 set core_margin 1.08
-set channel_width 22.0
+set channel_width 36.0
 set page_row_gap 1.08
 set macro_halo 1.0
 

@@ -11,14 +11,22 @@ set synth_blackboxes {fwc_bank}
 set synth_reset_inputs {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3 tx_rst_n}
 
 # Floorplan
-set die_width 389.988
-set die_height 299.97
+# The outline is 1.3:1 and puts the flat utilization at 62%: the cells of
+# both levels from synthesis, each flop at the area of its scan twin
+# (20,642 um2 at the top, 3,126 um2 in the bank), and the 12 macros
+# (16,123 um2) take 39,891 um2 of a 289.224 x 222.48 um core (5356 sites by
+# 824 rows). The floorplan prints the figure again from the netlists.
+set die_width 291.384
+set die_height 224.64
 set core_margin 1.08
-set south_band 70.0
-set bank_pair_gap 2.0
-set bank_corridor 6.0
+
+# The bank hangs below a north band that holds the flash port registers,
+# and the link logic fills the south band under it and both sides. The
+# response RAMs flank the bank's south end, pins towards it, with the
+# tracker in the channel between.
+set north_band 6.48
+set bank_gap 2.0
 set response_ram_channel 20.0
-set response_ram_gap 2.16
 set macro_halo 1.0
 
 # Banks west to east by instance name
@@ -46,9 +54,11 @@ set v6_cut_pitch {0.08 0.08}
 set v8_cut_pitch {0.114 0.114}
 
 # Scan: chains of each clock on these scan port indexes
-# The banks' own chains come out on 0 to 15.
+# The bank's own chains come out on 0 to 3, and the ports that the absent
+# banks would take carry core_clk chains, so that none passes 1,000 flops.
 set scan_chains {
-    core_clk {16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31 32 33 34 35 36 37 38 39 40 41 42}
+    core_clk {4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31
+              32 33 34 35 36 37 38 39 40 41 42}
     rx_clk0 43 rx_clk1 44 rx_clk2 45 rx_clk3 46
     tx_clk 47
 }

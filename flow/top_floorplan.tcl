@@ -35,35 +35,32 @@ proc index_of {inst pattern} {
     return $index
 }
 
-# Place the banks west to east in the middle band, pairs 2 um apart
+# Place the banks west to east at the middle, under the north band
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
-set row_width [expr {4 * $bank_width + 2 * $bank_pair_gap + $bank_corridor}]
-set bank_y [expr {$core_lly + [snap [expr {$south_band - $core_lly}] $row_height]}]
-set x [snap [expr {($die_width - $row_width) / 2}] $site_width]
-set bank_x {}
-foreach gap [list $bank_pair_gap $bank_corridor $bank_pair_gap 0] {
-    lappend bank_x $x
-    set x [expr {$x + [snap [expr {$bank_width + $gap}] $site_width]}]
-}
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+set bank_count [llength $banks]
+set row_width [expr {$bank_count * $bank_width + ($bank_count - 1) * $bank_gap}]
+set row_x [snap [expr {($die_width - $row_width) / 2}] $site_width]
+set bank_y [expr {$core_lly + [snap [expr {$core_ury - $north_band - $bank_height - $core_lly}] $row_height]}]
 foreach inst $banks {
     set index [index_of $inst $bank_regexp]
-    place_macro -macro_name [$inst getName] -location [list [lindex $bank_x $index] $bank_y] -orientation R0
+    set x [expr {$row_x + [snap [expr {$index * ($bank_width + $bank_gap)}] $site_width]}]
+    place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation R0
 }
+puts [format "Bank row %.3f um wide at y %.3f um, south band %.3f um, north band %.3f um" \
+    $row_width $bank_y [expr {$bank_y - $core_lly}] [expr {$core_ury - $bank_y - $bank_height}]]
 
-# Place the response RAMs under the bank band at the middle, pins facing each other
+# Place the response RAMs beside the south end of the bank row, pins towards it
 set ram_master [[lindex $response_rams 0] getMaster]
 set ram_width [ord::dbu_to_microns [$ram_master getWidth]]
-set ram_height [ord::dbu_to_microns [$ram_master getHeight]]
-set middle [expr {$die_width / 2}]
-set ram_y [expr {$core_lly + [snap [expr {$bank_y - $response_ram_gap - $ram_height - $core_lly}] $row_height]}]
 foreach inst $response_rams {
     if {[index_of $inst $response_ram_regexp] eq "low"} {
-        set ram_x [snap [expr {$middle - $response_ram_channel / 2 - $ram_width}] $site_width]
-        place_macro -macro_name [$inst getName] -location [list $ram_x $ram_y] -orientation MY
+        set ram_x [snap [expr {$row_x - $response_ram_channel - $ram_width}] $site_width]
+        place_macro -macro_name [$inst getName] -location [list $ram_x $bank_y] -orientation MY
     } else {
-        set ram_x [snap [expr {$middle + $response_ram_channel / 2}] $site_width]
-        place_macro -macro_name [$inst getName] -location [list $ram_x $ram_y] -orientation R0
+        set ram_x [snap [expr {$row_x + $row_width + $response_ram_channel}] $site_width]
+        place_macro -macro_name [$inst getName] -location [list $ram_x $bank_y] -orientation R0
     }
 }
 
@@ -73,6 +70,28 @@ foreach inst [concat $banks $response_rams] {
     puts [format "%-28s %-4s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [$inst getOrient] \
         [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+# Report the flat utilization from the synthesized cells of both levels
+proc synthesis_figures {report} {
+    set figures {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[llength $line] == 2} {
+            dict set figures {*}$line
+        }
+    }
+    close $file
+    return $figures
+}
+set top_figures [synthesis_figures $build_dir/synth_cells.rpt]
+set bank_figures [synthesis_figures $build_dir/../bank/synth_cells.rpt]
+set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
+set macro_area [expr {[dict get $top_figures macro_area_um2] + $bank_count * [dict get $bank_figures macro_area_um2]}]
+foreach kind {cell_area_um2 scan_cell_area_um2} {
+    set area [expr {[dict get $top_figures $kind] + $bank_count * [dict get $bank_figures $kind] + $macro_area}]
+    puts [format "Flat utilization by %s: %.1f um2 of %.1f um2, %.1f%%" $kind $area $core_area \
+        [expr {100.0 * $area / $core_area}]]
 }
 
 # Cut the rows round the blocks and add taps
@@ -88,7 +107,7 @@ foreach port $corner_ports {
 
 # Place each lane's pins together along the south edge, tx_clk between lanes 1 and 2
 set lane_span [expr {($die_width - 8.0) / $lane_count}]
-set x [expr {$middle - 1.0}]
+set x [expr {$die_width / 2 - 1.0}]
 foreach port $tx_clock_ports {
     place_pin -pin_name $port -layer $pin_layer_ns -location [list $x 0] -force_to_die_boundary
     set x [expr {$x + 2.0}]

@@ -33,3 +33,52 @@ proc write_timing_report {prefix} {
     close $summary
     puts [exec cat $prefix.summary]
 }
+
+# Scope of an instance or pin name: what stands before its last dotted part
+proc name_scope {name} {
+    set name [string map {\\ {}} $name]
+    regsub {/[^/]*$} $name {} name
+    regsub {\$_.*$} $name {} name
+    set dot [string last . $name]
+    return [expr {$dot < 0 ? "top" : [string range $name 0 [expr {$dot - 1}]]}]
+}
+
+# Worst setup paths of one clock, with the cells on each. Cells that
+# synthesis made up carry no scope in their names, so each path also gives
+# the scopes of its start and end.
+proc write_worst_paths {file clock count} {
+    set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count $count \
+        -endpoint_path_count 1 -to [get_clocks $clock]]
+    set ranked [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] $path}]]
+    set paths [lmap item [lrange $ranked 0 [expr {$count - 1}]] {lindex $item 1}]
+    set out [open $file w]
+    puts $out "# [llength $paths] worst setup paths to $clock, one for each endpoint"
+    puts $out "# Each cell is listed at its output, with its delay and the arrival in ps."
+    set index 0
+    foreach path $paths {
+        incr index
+        set points [get_property $path points]
+        set start [get_full_name [get_property [lindex $points 0] pin]]
+        set end [get_full_name [get_property [lindex $points end] pin]]
+        set first [get_property [lindex $points 0] arrival]
+        set last [get_property [lindex $points end] arrival]
+        puts $out ""
+        puts $out [format "path %d  slack %.1f ps  data %.1f ps  %d cells" $index \
+            [get_property $path slack] [expr {$last - $first}] [expr {[llength $points] / 2}]]
+        puts $out "  start [string map {\\ {}} $start]  in [name_scope $start]"
+        puts $out "  end   [string map {\\ {}} $end]  in [name_scope $end]"
+        set previous 0.0
+        foreach point $points {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {[get_property $pin direction] eq "output"} {
+                set cell [get_cells -of_objects $pin]
+                puts $out [format "    %-60s %-24s %7.1f %7.1f" [string map {\\ {}} [get_full_name $pin]] \
+                    [get_property $cell ref_name] [expr {$arrival - $previous}] $arrival]
+            }
+            set previous [expr {[get_property $pin direction] eq "output" ? $arrival : $previous}]
+        }
+    }
+    close $out
+    puts "Wrote [llength $paths] paths to $file"
+}

@@ -23,6 +23,7 @@ check_placement
 estimate_parasitics -placement
 source [file join $flow_dir report.tcl]
 write_timing_report $build_dir/place
+write_worst_paths $build_dir/worst_paths.rpt core_clk 30
 
 write_db $build_dir/place.odb
 write_def $build_dir/place.def

@@ -18,9 +18,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-# Results live in the machine's cache, behind the link build
-CACHE_DIR := /var/cache/fwc/build
-$(shell mkdir -p $(CACHE_DIR); test -e build || ln -s $(CACHE_DIR) build)
+# Results go under build, a plain folder unless a link to a cache was made by hand
+$(shell mkdir -p build)
 FLOW_DIR := build/flow
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv rtl/macros/*.v))

@@ -10,7 +10,7 @@ CHECK = BUILD=$(BUILD) THREADS=$(THREADS) LIMIT=$(LIMIT) ./check.sh
 
 DIRECTORY = REQUESTS=3 LOSSES=0 RESETS=0 TIMEOUTS=false
 
-.PHONY: all messages-link messages-directory bank-pipeline as-written clean
+.PHONY: all messages-link messages-directory bank-pipeline as-written alternatives clean
 
 all: messages-link messages-directory bank-pipeline
 
@@ -32,14 +32,21 @@ as-written:
 	  'liveness property "every request completes" violated' \
 	  $(DIRECTORY) DRAIN_STARTS_AT_ONCE=false
 	$(CHECK) drain_behind_held_store_in_bank fwc_bank_pipeline.m \
-	  'liveness property "the bank empties" violated' \
+	  'liveness property "every request completes and every drain finishes" violated' \
 	  DRAIN_STARTS_AT_ONCE=false
 	$(CHECK) fetch_done_before_last_fill fwc_bank_pipeline.m \
 	  'invariant "only the drain touches a draining page" failed' \
-	  FETCH_ENDS_AT_LAST_WRITE=false
+	  DRAIN_WAITS_FOR_FILL=false
 	$(CHECK) fill_halves_interleaved fwc_bank_pipeline.m \
-	  'liveness property "the bank empties" violated' \
-	  LINE_BEATS_TOGETHER=false
+	  'liveness property "every request completes and every drain finishes" violated' \
+	  FILL_BY_HALF=false
+
+# The other rule of each pair that closes a bank counterexample.
+alternatives:
+	$(CHECK) bank_fetch_ends_at_last_write fwc_bank_pipeline.m pass \
+	  DRAIN_WAITS_FOR_FILL=false FETCH_ENDS_AT_LAST_WRITE=true
+	$(CHECK) bank_line_beats_together fwc_bank_pipeline.m pass \
+	  FILL_BY_HALF=false LINE_BEATS_TOGETHER=true
 
 clean:
 	rm -rf $(BUILD)

@@ -15,14 +15,19 @@ const
   -- back end keeps behind the drain.
   DRAIN_STARTS_AT_ONCE: true;
 
-  -- A fetch counts as running until the bank has written its last fill
-  -- line, so that the page cannot be drained with a fill line still
-  -- waiting in the fill buffer.
-  FETCH_ENDS_AT_LAST_WRITE: true;
+  -- A page must not be drained while a fill line of its slot is still in
+  -- the fill buffer or the pipeline. Either the fetch counts as running
+  -- until its last fill line is written, or the bank holds the drain start
+  -- until no fill of that slot is left.
+  FETCH_ENDS_AT_LAST_WRITE: false;
+  DRAIN_WAITS_FOR_FILL: true;
 
-  -- The back end sends the two beats of a line back to back, so the fill
-  -- buffer can never fill up with first halves that wait for each other.
-  LINE_BEATS_TOGETHER: true;
+  -- The fill buffer must not fill up with first halves that wait for each
+  -- other. Either the bank fills a beat alone when the other half of its
+  -- line is not there, or the back end sends the two beats of a line back
+  -- to back.
+  FILL_BY_HALF: true;
+  LINE_BEATS_TOGETHER: false;
 
 type
   Slot: scalarset(SLOTS);
@@ -116,6 +121,7 @@ var
 
   drain: record
     active: boolean;
+    started: boolean;
     slot: Slot;
     step: DrainStep;
     words: 0..LINES;
@@ -157,9 +163,7 @@ begin
   if second.valid & writes(second.operation.kind)
      & second.operation.slot = s & second.operation.line = l then
     for h: Half do
-      if second.operation.kind = FILL then
-        m[h] := true;
-      elsif second.operation.enable[h] then
+      if second.operation.enable[h] then
         m[h] := true;
       end;
     end;
@@ -203,6 +207,21 @@ function drain_queued(): boolean;
 begin
   return (input.valid & input.operation.kind = DRAIN)
     | exists i: 0..QUEUE-1 do i < queue.count & queue.entry[i].kind = DRAIN end;
+end;
+
+-- an open slot, or a fill of a slot whose drain has not started
+function may_touch(o: Operation): boolean;
+begin
+  return state[o.slot] = OPEN
+    | (o.kind = FILL & state[o.slot] = DRAINING
+       & !(drain.active & drain.started & drain.slot = o.slot));
+end;
+
+function fill_in_bank(s: Slot): boolean;
+begin
+  return fill_waiting(s)
+    | (first.valid & first.operation.kind = FILL & first.operation.slot = s)
+    | (second.valid & second.operation.kind = FILL & second.operation.slot = s);
 end;
 
 function fetch_running(s: Slot): boolean;
@@ -288,6 +307,7 @@ begin
   assert !drain.active "second drain in one bank";
   assert state[s] = DRAINING "drain of a slot that is not draining";
   drain.active := true;
+  drain.started := !DRAIN_WAITS_FOR_FILL;
   drain.slot := s;
   drain.step := 0;
   drain.words := 0;
@@ -330,6 +350,7 @@ begin
   end;
   undefine page[s];
   drain.active := false;
+  drain.started := false;
   undefine drain.slot;
   undefine drain.step;
   undefine drain.words;
@@ -361,8 +382,13 @@ begin
   mask_reads := 0;
   mask_writes := 0;
 
+  -- drain starts once no fill of its slot is left in the bank
+  if drain.active & !drain.started & !fill_in_bank(drain.slot) then
+    drain.started := true;
+  end;
+
   -- drain reads the victim's page macros on its own path
-  if drain.active & drain.step < 2*LINES & !drain.beat_ready then
+  if drain.started & drain.step < 2*LINES & !drain.beat_ready then
     s := drain.slot;
     l := drain.step / 2;
     -- copy the whole line, since stale bytes are undefined
@@ -372,7 +398,7 @@ begin
     drain.beat_ready := true;
 
   -- mask beat follows the page beats once every mask word is read
-  elsif drain.active & drain.step = 2*LINES & drain.words = LINES & !drain.beat_ready then
+  elsif drain.started & drain.step = 2*LINES & drain.words = LINES & !drain.beat_ready then
     drain.step := drain.step + 1;
     drain.beat_ready := true;
   end;
@@ -391,11 +417,26 @@ begin
     issuing := false;
     undefine issue;
     i := complete_fill();
-    if i < FILL_BEATS then
+    if i = FILL_BEATS & FILL_BY_HALF & fill.count > 0 then
+      -- fill the oldest beat alone
+      b := fill.beat[0];
+      issue.kind := FILL;
+      issue.slot := b.slot;
+      issue.line := b.line;
+      for h: Half do
+        issue.enable[h] := h = b.half;
+      end;
+      issue.data[b.half] := b.data;
+      remove_fill_beat(0);
+      issuing := true;
+    elsif i < FILL_BEATS then
       b := fill.beat[i];
       issue.kind := FILL;
       issue.slot := b.slot;
       issue.line := b.line;
+      for h: Half do
+        issue.enable[h] := true;
+      end;
       issue.data[b.half] := b.data;
       remove_fill_beat(i);
       for j: 0..FILL_BEATS-1 do
@@ -445,13 +486,15 @@ begin
         end;
       case FILL:
         for h: Half do
-          if !second.mask[h] then
+          if second.operation.enable[h] & !second.mask[h] then
             second.line[h] := second.operation.data[h];
+          end;
+          if second.operation.enable[h] then
             second.mask[h] := true;
           end;
         end;
         k := 0;
-        while k < parked.count do
+        while full(second.mask) & k < parked.count do
           if parked.entry[k].slot = second.operation.slot
              & parked.entry[k].line = second.operation.line then
             respond(parked.entry[k].id, second.line);
@@ -485,7 +528,7 @@ begin
     end;
 
     if issuing then
-      assert state[issue.slot] = OPEN "operation on a slot that is not open";
+      assert may_touch(issue) "operation on a slot that is not open";
       page_use[issue.slot][0] := page_use[issue.slot][0] + 1;
       page_use[issue.slot][1] := page_use[issue.slot][1] + 1;
       mask_reads := mask_reads + 1;
@@ -495,7 +538,7 @@ begin
 
   else
     -- drain reads a mask word in an odd cycle, while it reads the lines
-    if drain.active & drain.words < LINES & isundefined(drain.clearing) then
+    if drain.started & drain.words < LINES & isundefined(drain.clearing) then
       l := drain.words;
       drain.mask[l] := mask[drain.slot][l];
       drain.clearing := l;
@@ -526,13 +569,14 @@ begin
     if second.valid then
       s := second.operation.slot;
       l := second.operation.line;
-      assert state[s] = OPEN "write to a slot that is not open";
+      assert may_touch(second.operation) "write to a slot that is not open";
       page[s][l] := second.line;
       mask[s][l] := second.mask;
       page_use[s][0] := page_use[s][0] + 1;
       page_use[s][1] := page_use[s][1] + 1;
       mask_writes := mask_writes + 1;
-      if second.operation.kind = FILL & l = LINES-1 & fetch[s].phase = WRITING then
+      if second.operation.kind = FILL & l = LINES-1 & second.operation.enable[HALVES-1]
+         & fetch[s].phase = WRITING then
         fetch[s].phase := IDLE;
         undefine fetch[s].next;
       end;
@@ -607,11 +651,10 @@ begin
     & !drain.active & !drain_queued();
 end;
 
-function quiet(): boolean;
+function done(): boolean;
 begin
-  return !input.valid & queue.count = 0 & !first.valid & !second.valid & parked.count = 0
-    & fill.count = 0 & !drain.active
-    & forall t: Slot do fetch[t].phase = IDLE end;
+  return !input.valid & queue.count = 0 & !drain.active
+    & forall i: Id do !live[i] end;
 end;
 
 -------------------------------------------------------------------------------
@@ -647,6 +690,7 @@ begin
   undefine fill.beat;
   undefine drain;
   drain.active := false;
+  drain.started := false;
   for i: Id do
     live[i] := false;
     undefine expected[i];
@@ -761,11 +805,11 @@ end;
 -- properties
 
 invariant "only the drain touches a draining page"
-  drain.active ->
+  drain.started ->
     (!(first.valid & first.operation.slot = drain.slot)
      & !(second.valid & second.operation.slot = drain.slot)
      & !fill_waiting(drain.slot)
      & !has_parked(drain.slot));
 
-liveness "the bank empties"
-  quiet();
+liveness "every request completes and every drain finishes"
+  done();

@@ -83,8 +83,7 @@ read would miss. A drain reads the victim's page macros on its own path,
 reads its mask words in odd cycles, clears each in the following even
 cycle, and offers the mask beat after the page beats. It starts only when no
 fill of its slot is left in the fill buffer or the pipeline. The directory
-and the
-back end are the environment: the directory sends one request a cycle,
+and the back end are the environment: the directory sends one request a cycle,
 starts the fetch when a read parks, and drains a slot with nothing queued,
 in flight, parked or fetching. The back end delivers fetched beats and takes
 drain beats in any cycle.
@@ -196,6 +195,7 @@ You need rumur (Debian package ``rumur``) and gcc. Run::
 
   make -C model
   make -C model as-written
+  make -C model alternatives
 
 Each run writes the model with its constants, the verifier and its log to
 ``build/model/``, compiles with ``-O2 -mcx16`` and runs on 4 threads
@@ -206,7 +206,7 @@ The log holds the counterexample's trace.
 Last results
 ------------
 
-From ``make -C model`` on 4 threads:
+From ``make -C model`` on 4 threads, which took 299 s in all:
 
 .. list-table::
    :header-rows: 1
@@ -219,24 +219,26 @@ From ``make -C model`` on 4 threads:
    * - messages_link
      - 2,703,870
      - 13,908,531
-     - 53 s
+     - 49 s
      - pass
    * - messages_directory
      - 2,060,825
      - 6,888,358
-     - 38 s
+     - 32 s
      - pass
    * - bank_pipeline
-     - 3,179,174
-     - 6,824,802
-     - 138 s
+     - 4,933,727
+     - 11,564,031
+     - 175 s
      - pass
 
-The times include the liveness check and vary with the machine's load. The
-whole ``make -C model`` took 4 min 41 s.
+Most of the pipeline run's time goes to the liveness check, which follows
+the search. Times vary with the machine's load.
 
-From ``make -C model as-written``, where every run must fail with its
-counterexample (the states are those explored up to the error):
+From ``make -C model as-written`` (the pipeline run under its present name
+was repeated alone with the same settings), where every run must fail with its
+counterexample (the states are those explored up to the error, and vary from
+run to run):
 
 .. list-table::
    :header-rows: 1
@@ -247,21 +249,39 @@ counterexample (the states are those explored up to the error):
      - Time
    * - restart_stale_ack
      - block received a flit type it does not expect while running
-     - 31,070
+     - 29,891
      - 0 s
    * - drain_behind_held_store
      - liveness "every request completes" violated
      - 2,535,303
-     - 40 s
-   * - drain_behind_held_store_in_bank
-     - liveness "the bank empties" violated
-     - 2,918,207
-     - 121 s
+     - 54 s
+   * - drain_behind_held_read_in_bank
+     - liveness "every request completes and every drain finishes" violated
+     - 4,573,497
+     - 204 s
    * - fetch_done_before_last_fill
      - invariant "only the drain touches a draining page" failed
-     - 49,007
-     - 0 s
+     - 588,954
+     - 2 s
    * - fill_halves_interleaved
-     - liveness "the bank empties" violated
-     - 3,181,692
-     - 144 s
+     - liveness "every request completes and every drain finishes" violated
+     - 3,213,687
+     - 124 s
+
+From ``make -C model alternatives``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - bank_fetch_ends_at_last_write
+     - 4,855,304
+     - 187 s
+     - pass
+   * - bank_line_beats_together
+     - 3,211,119
+     - 139 s
+     - pass

@@ -31,7 +31,7 @@ as-written:
 	$(CHECK) drain_behind_held_store fwc_messages.m \
 	  'liveness property "every request completes" violated' \
 	  $(DIRECTORY) DRAIN_STARTS_AT_ONCE=false
-	$(CHECK) drain_behind_held_store_in_bank fwc_bank_pipeline.m \
+	$(CHECK) drain_behind_held_read_in_bank fwc_bank_pipeline.m \
 	  'liveness property "every request completes and every drain finishes" violated' \
 	  DRAIN_STARTS_AT_ONCE=false
 	$(CHECK) fetch_done_before_last_fill fwc_bank_pipeline.m \

@@ -138,7 +138,7 @@ var
   live: array[Id] of boolean;
   issued: 0..REQUESTS;
 
--- helpers
+-- masks, tables and stages
 
 function full(m: Mask): boolean;
 begin

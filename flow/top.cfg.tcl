@@ -13,11 +13,12 @@ set synth_reset_inputs {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3 tx_rs
 # Floorplan
 # The outline is 1.3:1 and puts the flat utilization at 62%: the cells of
 # both levels from synthesis, each flop at the area of its scan twin
-# (20,642 um2 at the top, 3,126 um2 in the bank), and the 12 macros
-# (16,123 um2) take 39,891 um2 of a 289.224 x 222.48 um core (5356 sites by
-# 824 rows). The floorplan prints the figure again from the netlists.
-set die_width 291.384
-set die_height 224.64
+# (23,104 um2 at the top with ten flit buffers, 3,122 um2 in the bank), and
+# the 12 macros (16,123 um2) take 42,348 um2 of a 297.972 x 229.23 um core
+# (5518 sites by 849 rows). The floorplan prints the figure again from the
+# netlists.
+set die_width 300.132
+set die_height 231.39
 set core_margin 1.08
 
 # The bank hangs below a north band that holds the flash port registers,

@@ -109,3 +109,8 @@ $(TOP)/place.png: $(TOP)/place.odb flow/picture.tcl
 
 # Further targets of the project
 -include $(wildcard mk/*.mk)
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model

@@ -56,7 +56,7 @@ is listed in `signoff/pending`, and the design review's open rows are in
 |---|---|
 | `make ci` | The test command: the bench at both levels through sign-off, the flow through placement at both levels, the early sign-off runs and the floorplan check |
 | `make flow` | Synthesis, floorplan, power grid, scan and placement, bank first |
-| `make -C model` | The protocol models (outside CI) |
+| `make model` | The protocol models (outside CI) |
 | `tb/run.sh verilator` | Every testbench run |
 
 `make ci` is what `.ci/run` calls. Results go to `build/`, which you can
@@ -64,7 +64,7 @@ make a link to a cache folder.
 
 The project needs the `signoff` command, which is the sign-off, and the
 tools listed in `tools/README.rst`, which also says which tool runs each
-step. `make -C model` needs the rumur package.
+step. `make model` needs the rumur package.
 
 ## Documents
 

@@ -200,10 +200,16 @@ module fwc_tb_flash
     abandon();
   end
 
-  // Take transfers at the clock edge
+  // Reset as it stood half a cycle before each edge
+  bit reset_before_edge = 0;
+  always @(negedge core_clk) reset_before_edge = (core_rst_n !== 1'b1);
+
+  // Take transfers at the clock edge. A reset asserted at the edge itself
+  // races the outputs' gating, which the testbench top checks on its own.
   always @(posedge core_clk) begin
     if (core_rst_n !== 1'b1) begin
-      if (check_enable && (fb_cmd_valid !== 1'b0 || fb_wr_valid !== 1'b0 || fb_rd_ready !== 1'b0)) begin
+      if (check_enable && reset_before_edge &&
+          (fb_cmd_valid !== 1'b0 || fb_wr_valid !== 1'b0 || fb_rd_ready !== 1'b0)) begin
         fail($sformatf("handshake output not 0 in core reset (cmd %b wr %b rd_ready %b)",
                        fb_cmd_valid, fb_wr_valid, fb_rd_ready));
       end

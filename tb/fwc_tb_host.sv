@@ -576,6 +576,8 @@ module fwc_tb_host
     end else if (link_up && !replaying && !hold_new_data && seq_before(next_seq, limit_now) &&
                  8'(next_seq - oldest_seq) < 8'd127 && requests.size() > 0 &&
                  build_flit(body, malformed) > 0) begin
+      // The replay wait starts with the first flit outstanding
+      if (next_seq == oldest_seq) last_ack_move = now;
       sent_body[next_seq] = body;
       sent_malformed[next_seq] = malformed;
       sent_end[next_seq] = now + (7 + max_skew) * rx_period + rx_period / 2.0;
@@ -899,6 +901,11 @@ module fwc_tb_host
     end
   endfunction
 
+  // Resets as they stood half a cycle before each edge, since one asserted at
+  // the edge itself races the lanes' gating
+  bit reset_before_edge = 0;
+  always @(negedge tx_clk) reset_before_edge = (core_rst_n !== 1'b1 || tx_rst_n !== 1'b1);
+
   // Frame the four transmit lanes
   always @(posedge tx_clk) begin
     logic [255:0] beat;
@@ -910,7 +917,7 @@ module fwc_tb_host
     idle_beat = (beat == {4{IDLE_WORD}});
     marker_beat = (beat == {4{MARKER_WORD}});
     if (core_rst_n !== 1'b1 || tx_rst_n !== 1'b1) begin
-      if (check_enable && !idle_beat) begin
+      if (check_enable && reset_before_edge && !idle_beat) begin
         fail($sformatf("transmit lanes not IDLE in reset: %h", beat));
       end
       if (tx_rst_n !== 1'b1) tx_reset_seen = 1;

@@ -73,7 +73,10 @@ set place_density 0.6
 lappend dont_use_cells *_ASAP7_75t_SL
 set setup_margin 0
 
-# Clock-tree trial
+# Clock-tree trial: root buffer at the pin, a trunk to the bank and a
+# south tree for the rest
 set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_trunk_buffer BUFx12f_ASAP7_75t_L
+set cts_trunk_step 75.0
 set cts_wire_layer M5

@@ -25,7 +25,7 @@ Figures come from the runs named in `runs/README.rst`, on commit 442eea8.
 | Link utilization, sustained workload | 100% | 100% (+test=workload) | met in simulation |
 | Read-hit latency to the transmit FIFOs | 11 core cycles | 10 cycles (RTL assertion, every run) | met in simulation |
 | Bank merge rate | one store every 2 cycles | RTL assertion, every run | met in simulation |
-| core_clk setup at placement, top | WNS no worse than -37 ps | -36.0 ps | met at placement |
+| core_clk setup at placement, top | WNS no worse than -37 ps | -92.8 ps on the 300 x 231 um outline (-36 ps on a smaller first outline) | open |
 | core_clk setup at placement, bank | WNS no worse than -37 ps | +33.2 ps | met at placement |
 | Setup and hold at SS and FF with OCV, both modes | no negative slack | not measured: no routed layout | open |
 | core_clk skew and insertion from the corner pin | 60 ps, 380 ps | 456 to 699 ps insertion, 242 ps skew, on the 16-page trial (tree trial, stock builder) | open |

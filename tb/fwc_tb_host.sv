@@ -47,6 +47,7 @@ module fwc_tb_host
   bit hold_new_data = 0;
   bit send_markers = 0;
   bit freeze_ack = 0;
+  bit control_flits_off = 0;
   logic [7:0] frozen_ack = 8'd0;
   bit ack_resend = 0;
   int id_limit = 64;
@@ -307,6 +308,10 @@ module fwc_tb_host
     push_request(request);
   endfunction
 
+  function automatic void empty_slot();
+    push_request(blank_request(REQUEST_EMPTY));
+  endfunction
+
   function automatic void late_store(input int slot);
     request_t request;
     request = blank_request(REQUEST_LATE_STORE);
@@ -417,6 +422,10 @@ module fwc_tb_host
         if (request.register_number == REGISTER_REPLAY_TIMEOUT) begin
           replay_timeout_cycles = int'(request.value[15:0]);
         end
+        slot += 1;
+      end else if (request.kind == REQUEST_EMPTY) begin
+        if (slot > 14) break;
+        fill_empty(body, slot);
         slot += 1;
       end else if (request.kind == REQUEST_UNKNOWN) begin
         if (slot > 14) break;
@@ -589,7 +598,8 @@ module fwc_tb_host
       data_flits_sent++;
       new_flits_sent++;
       next_seq++;
-    end else if (link_up && (ack_value() != ack_sent || ack_resend) && seq_before(next_seq, limit_now)) begin
+    end else if (link_up && !control_flits_off && (ack_value() != ack_sent || ack_resend) &&
+                 seq_before(next_seq, limit_now)) begin
       // A CONTROL flit takes a flit buffer too, so it waits for a free one
       body = '0;
       void'(start_flit(HOST_CONTROL, 8'h00, body, 8'h00, 0));
@@ -796,10 +806,49 @@ module fwc_tb_host
       if (received_valid[seq] && received_body[seq] != flit[1919:0]) begin
         fail($sformatf("DATA flit %0d sent again with other responses", seq));
       end
+      if (received_valid[seq]) note_replay_headers(flit);
       ack_resend = 1;
     end else if (!lost_pending) begin
       fail($sformatf("DATA flit %0d skips expected %0d", seq, expected_seq));
     end
+  endfunction
+
+  // Response headers of each slot and sequence number modulo 8 seen again in a replay
+  bit replay_header [8][15];
+
+  function automatic void note_replay_headers(input logic [2047:0] flit);
+    int slot;
+    slot = 0;
+    while (slot < 15) begin
+      if (flit_byte(flit, 16*slot) != SLOT_EMPTY) replay_header[flit_byte(flit, 241) % 8][slot] = 1;
+      slot += (flit_byte(flit, 16*slot) == SLOT_READ_RESPONSE && slot <= 10) ? 5 : 1;
+    end
+  endfunction
+
+  function automatic int replay_header_count();
+    int count;
+    count = 0;
+    foreach (replay_header[entry, slot]) count += replay_header[entry][slot];
+    return count;
+  endfunction
+
+  // Slot layout for the trace: R read response and its data, C configuration response, . empty
+  function automatic string slot_map(input logic [2047:0] flit);
+    string map;
+    int slot;
+    map = "";
+    slot = 0;
+    while (slot < 15) begin
+      if (flit_byte(flit, 16*slot) == SLOT_READ_RESPONSE && slot <= 10) begin
+        map = {map, "Rdddd"};
+        slot += 5;
+      end else begin
+        map = {map, flit_byte(flit, 16*slot) == SLOT_CONFIG_RESPONSE ? "C" :
+                    flit_byte(flit, 16*slot) == SLOT_EMPTY ? "." : "?"};
+        slot += 1;
+      end
+    end
+    return map;
   endfunction
 
   function automatic void take_flit(input logic [2047:0] flit, input real start, input real finish);
@@ -813,8 +862,8 @@ module fwc_tb_host
     reset_before = reset_since_flit;
     kind = flit_byte(flit, 240);
     if (trace) begin
-      $display("%0.3f block sent %02h seq %0d ack %0d limit %0d slot0 %02h", start, kind, flit_byte(flit, 241),
-               flit_byte(flit, 242), flit_byte(flit, 243), flit_byte(flit, 0));
+      $display("%0.3f block sent %02h seq %0d ack %0d limit %0d slots %s", start, kind, flit_byte(flit, 241),
+               flit_byte(flit, 242), flit_byte(flit, 243), slot_map(flit));
     end
     dropped = 0;
     last_block_flit = start;

@@ -33,6 +33,7 @@ package fwc_tb_pkg;
   localparam int REQUEST_BREAK = 5;
   localparam int REQUEST_UNKNOWN = 6;
   localparam int REQUEST_LATE_STORE = 7;
+  localparam int REQUEST_EMPTY = 8;
 
   // Registers
   localparam int REGISTER_ID = 0;

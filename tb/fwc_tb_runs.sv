@@ -202,6 +202,7 @@ module fwc_tb_runs;
       fwc_tb.host.read(address_of(page, line), -1);
     end
     if (random_below(16) == 0) fwc_tb.host.flit_break();
+    if (random_below(16) == 0) fwc_tb.host.empty_slot();
   endtask
 
   initial begin
@@ -640,6 +641,12 @@ module fwc_tb_runs;
     for (int p = 0; p < 3; p++) fwc_tb.host.store(address_of(new_page(), p), random64(), random_line());
     wait_settled();
     expect_register(REGISTER_STATUS, {41'h0, 7'd0, 3'h0, 5'(OPEN_PAGES - 3), 3'h0, 5'd3}, 64'hFFFF_FFFF_FFFF_FFFF);
+
+    // A configuration access needs no slot, so it passes with every slot open
+    for (int p = 3; p < OPEN_PAGES; p++) fwc_tb.host.store(address_of(new_page(), p), random64(), random_line());
+    wait_settled();
+    expect_register(REGISTER_STATUS, {41'h0, 7'd0, 3'h0, 5'd0, 3'h0, 5'(OPEN_PAGES)}, 64'hFFFF_FFFF_FFFF_FFFF);
+    $display("  all %0d slots open with FREE_TARGET 0, and STATUS still answered", OPEN_PAGES);
     drains_before = fwc_tb.flash.drain_commands;
     fwc_tb.host.config_write(REGISTER_CONTROL, 64'h2);
     for (int p = 0; p < 12; p++) fwc_tb.host.store(address_of(new_page(), p), random64(), random_line());
@@ -659,15 +666,15 @@ module fwc_tb_runs;
       end
       if ($realtime - start > 10000.0) fail($sformatf("STATUS %h: two slots not free 10 us after the stores", value));
     end while (value[12:8] != 5'd2 || value[4:0] != 5'(OPEN_PAGES - 2));
-    $display("  FREE_TARGET 2 with 15 pages opened: %0d open, %0d free after %0d reads of STATUS", value[4:0],
-             value[12:8], polls);
+    $display("  FREE_TARGET 2 with %0d pages opened: %0d open, %0d free after %0d reads of STATUS", OPEN_PAGES + 12,
+             value[4:0], value[12:8], polls);
 
     // No drain beyond the target
     #500.0;
     expect_register(REGISTER_STATUS, {41'h0, 7'd0, 3'h0, 5'd2, 3'h0, 5'(OPEN_PAGES - 2)}, 64'hFFFF_FFFF_FFFF_FFFF);
-    if (fwc_tb.flash.drain_commands - drains_before != 17 - OPEN_PAGES) begin
-      fail($sformatf("%0d drains for 15 pages opened with two slots kept free, not %0d",
-                     fwc_tb.flash.drain_commands - drains_before, 17 - OPEN_PAGES));
+    if (fwc_tb.flash.drain_commands - drains_before != 14) begin
+      fail($sformatf("%0d drains for %0d pages opened with two slots kept free, not 14",
+                     fwc_tb.flash.drain_commands - drains_before, OPEN_PAGES + 12));
     end
     fwc_tb.host.config_write(REGISTER_CONTROL, 64'h1);
     flush_and_compare("status end");
@@ -710,6 +717,20 @@ module fwc_tb_runs;
     end
     $display("  %0d DATA flits unacknowledged, %0d responses waiting", fwc_tb.host.block_data_flits - flits_before, live);
     fwc_tb.host.freeze_ack = 0;
+    wait_quiet();
+
+    // The acknowledge of an accepted flit acts before its requests, so a
+    // STATUS read in the flit that acknowledges the last DATA flit reads 0.
+    $display("config: STATUS in the flit whose acknowledge clears the unacknowledged DATA flits");
+    wait_settled();
+    fwc_tb.host.control_flits_off = 1;
+    for (int i = 0; i < 2; i++) begin
+      tag = new_tag();
+      fwc_tb.host.config_read(REGISTER_SCRATCH, tag);
+      wait_tag(tag);
+      expect_register(REGISTER_STATUS, 64'h0, {41'h0, 7'h7F, 16'h0});
+    end
+    fwc_tb.host.control_flits_off = 0;
     wait_quiet();
 
     $display("config: REPLAY_TIMEOUT sets when unacknowledged flits are sent again");
@@ -846,6 +867,19 @@ module fwc_tb_runs;
     fwc_tb.host.late_store(12);
     fwc_tb.host.read(address_of(page, 2), -1);
     wait_quiet();
+
+    // Flits that start with empty slots, each decoded as it arrives. A write
+    // and a read of SCRATCH show whether the first request went first.
+    for (int empties = 1; empties <= 3; empties++) begin
+      fwc_tb.host.flit_break();
+      for (int i = 0; i < empties; i++) fwc_tb.host.empty_slot();
+      fwc_tb.host.config_write(REGISTER_SCRATCH, random64());
+      fwc_tb.host.config_read(REGISTER_SCRATCH, -1);
+      fwc_tb.host.empty_slot();
+      fwc_tb.host.read(address_of(page, empties), -1);
+      fwc_tb.host.flit_break();
+      wait_quiet();
+    end
     begin
       int tag;
       int predicted;
@@ -1096,8 +1130,88 @@ module fwc_tb_runs;
 
   // Responses lost on the way to the host
 
+  // Freeze the acknowledge so that the block sends every DATA flit again,
+  // with responses packed at many slots, and the host compares each copy
+  task automatic replay_layouts();
+    logic [27:0] page;
+    int tags [$];
+    int count;
+    int go_back_before;
+    int flits;
+    string pattern;
+    string patterns [9] = '{"", "CWRWWCC", "CWWRWWC", "CWRWCC", "WRWWCC", "CCRWCC", "RWC", "CCWWRWWC", "CWWRWCC"};
+    real last_new;
+    page = new_page();
+    for (int l = 0; l < 8; l++) fwc_tb.host.store(address_of(page, l), 64'hFFFF_FFFF_FFFF_FFFF, random_line());
+    wait_quiet();
+    $display("replay: DATA flits sent again with responses packed at many slots");
+    for (int round = 0; round < 16; round++) begin
+      fwc_tb.host.frozen_ack = fwc_tb.host.expected_seq;
+      fwc_tb.host.freeze_ack = 1;
+
+      // At most three flits of responses for each request flit, and eight
+      // unacknowledged in all. Two request flits back to back let the
+      // responses of the second fill slots behind a read of the first.
+      while (8'(fwc_tb.host.expected_seq - fwc_tb.host.frozen_ack) < 8'd5) begin
+        flits = (8'(fwc_tb.host.expected_seq - fwc_tb.host.frozen_ack) <= 8'd1 && random_below(2) == 0) ? 2 : 1;
+        tags.delete();
+        for (int f = 0; f < flits; f++) begin
+          // Each pattern tends to put a header right after a read's data at
+          // its own slot, since configuration writes only delay the
+          // responses behind them. The pattern turns with the sequence
+          // number and the round, and one of them mixes requests at random.
+          pattern = patterns[(fwc_tb.host.expected_seq + round + f) % $size(patterns)];
+          if (pattern == "") begin
+            count = 1 + random_below(12);
+            for (int r = 0; r < count; r++) begin
+              case (random_below(6))
+                0: pattern = {pattern, "R"};
+                1, 2: pattern = {pattern, "W"};
+                default: pattern = {pattern, "C"};
+              endcase
+            end
+          end
+          foreach (pattern[i]) begin
+            if (pattern[i] == "W") begin
+              fwc_tb.host.config_write(REGISTER_SCRATCH, random64());
+            end else begin
+              tags.push_back(new_tag());
+              if (pattern[i] == "R") fwc_tb.host.read(address_of(page, random_below(8)), tags[$]);
+              else fwc_tb.host.config_read(REGISTER_SCRATCH, tags[$]);
+            end
+          end
+          fwc_tb.host.flit_break();
+        end
+        foreach (tags[i]) wait_tag(tags[i]);
+        last_new = $realtime;
+      end
+
+      // Wait for a replay that starts after the last new flit
+      go_back_before = fwc_tb.host.go_back_count;
+      while (fwc_tb.host.go_back_count == go_back_before || fwc_tb.host.replay_start[$] < last_new) begin
+        #5.0;
+        if ($realtime - last_new > 2000.0) fail("no replay with the acknowledge frozen");
+      end
+      #150.0;
+      fwc_tb.host.freeze_ack = 0;
+      wait_quiet();
+    end
+    $display("  replays repeated response headers at %0d of 120 slot and sequence positions",
+             fwc_tb.host.replay_header_count());
+    if (fwc_tb.host.trace) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        string row;
+        row = "";
+        for (int slot = 0; slot < 15; slot++) row = {row, fwc_tb.host.replay_header[entry][slot] ? "x" : "."};
+        $display("  sequence %0d mod 8: %s", entry, row);
+      end
+    end
+  endtask
+
   task automatic run_replay();
     int restarts;
+    int flits_before;
+    real start;
     fwc_tb.host.check_ack_latency = 0;
     fwc_tb.host.check_replay_timing = 0;
     fwc_tb.host.replay_wait_ns = 300.0;
@@ -1123,6 +1237,7 @@ module fwc_tb_runs;
     fwc_tb.host.id_limit = 64;
     $display("  %0d responses checked with six IDs", fwc_tb.host.responses_checked);
     $display("check S2 ok: lost response flits replayed, one live request per ID");
+    replay_layouts();
 
     $display("replay: corrupted RESTART and RESTART_ACK flits");
     fwc_tb.host.check_control_interval = 0;
@@ -1131,9 +1246,19 @@ module fwc_tb_runs;
     fwc_tb.host.drop_block_count = 1;
     fwc_tb.host.corrupt_host_types = 1 << 3;
     fwc_tb.host.corrupt_host_count = 1;
+    flits_before = fwc_tb.host.new_flits_sent;
     pulse_resets(1'b1, 1'b0, 4'h0, 30.0);
+
+    // A DATA flit sent after the lost RESTART_ACK must not end the restart
+    start = $realtime;
     while (fwc_tb.host.block_restarts < restarts + 2) begin
       #20.0;
+      if (fwc_tb.host.block_restarts == restarts + 1 && fwc_tb.host.new_flits_sent == flits_before) begin
+        fwc_tb.host.config_write(REGISTER_SCRATCH, random64());
+        fwc_tb.host.store(address_of(new_page(), 0), random64(), random_line());
+        while (fwc_tb.host.new_flits_sent == flits_before) #5.0;
+      end
+      if ($realtime - start > 3 * RESTART_INTERVAL * fwc_tb.core_period) fail("no RESTART after the first was lost");
     end
     wait_link_up(5000.0);
     wait_quiet();

@@ -870,7 +870,7 @@ module fwc_tb_runs;
 
     // Flits that start with empty slots, each decoded as it arrives. A write
     // and a read of SCRATCH show whether the first request went first.
-    for (int empties = 1; empties <= 3; empties++) begin
+    for (int empties = 1; empties <= 13; empties++) begin
       fwc_tb.host.flit_break();
       for (int i = 0; i < empties; i++) fwc_tb.host.empty_slot();
       fwc_tb.host.config_write(REGISTER_SCRATCH, random64());

@@ -224,9 +224,9 @@ changed the design.
        flip-flops. With four banks the block would have been 165,000 cells,
        beyond what sign-off fits in one level on this machine.
      - high
-     - Eight flit buffers with an 8 ns host turnaround, and OPEN_PAGES = 4,
+     - Ten flit buffers with a 16 ns host turnaround, and OPEN_PAGES = 4,
        the open-page count nearest the planned size.
-     - workload (100% with 8 buffers), run table (first synthesis)
+     - workload (100% with 10 buffers), run table (first synthesis)
    * - D4
      - A CONTROL flit could still start in the cycle between a flit's
        acceptance and its read's dispatch, before the read counts as in

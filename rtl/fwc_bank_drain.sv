@@ -168,7 +168,12 @@ module fwc_bank_drain (
 
     always @(posedge core_clk) begin
         if (word_due) begin
-            mask_gather[64 * clear_line[1:0] +: 64] <= mask_word;
+            case (clear_line[1:0])
+                2'd0: mask_gather[63:0] <= mask_word;
+                2'd1: mask_gather[127:64] <= mask_word;
+                2'd2: mask_gather[191:128] <= mask_word;
+                default: mask_gather[255:192] <= mask_word;
+            endcase
         end
     end
 

@@ -6,7 +6,7 @@ module fwc_decode (
 
     // Flit buffers
     input  wire          flit_accept,
-    output wire [3:0]    read_buffer,
+    output wire [9:0]    read_select,
     input  wire [1919:0] read_flit,
     input  wire [149:0]  buffer_stops,
     input  wire [149:0]  buffer_stores,
@@ -37,7 +37,9 @@ module fwc_decode (
     localparam [3:0] BUFFERS = 4'd10;
 
     // Walk state: the flit being split and the slots still to visit
-    reg  [3:0]   walk_buffer;
+    // The walked buffer is kept one-hot, so that the 1,920-bit flit read
+    // needs no decode of a buffer number.
+    reg  [BUFFERS-1:0] walk_select;
     reg  [3:0]   walk_count;
     reg  [14:0]  remaining;
     reg  [14:0]  pick_held;
@@ -45,7 +47,7 @@ module fwc_decode (
     reg  [14:0]  store_slot;
     reg          free_on_take;
 
-    wire [3:0]   walk_next;
+    wire [BUFFERS-1:0] walk_select_next;
     wire         idle;
     wire         has_flit;
     wire [14:0]  stops;
@@ -60,6 +62,11 @@ module fwc_decode (
     wire         rest_empty;
     wire         output_free;
     wire         last_pending;
+    wire         step_second;
+    wire         step_empty;
+    wire         step_malformed;
+    wire         step_request;
+    wire         step_finish;
     wire         do_second;
     wire         do_empty;
     wire         do_malformed;
@@ -91,7 +98,7 @@ module fwc_decode (
 
     // Slot classes of the walked flit and of the one after it
     // With no flit waiting, the walk points at the flit being received.
-    assign walk_next = (walk_buffer == BUFFERS - 4'd1) ? 4'd0 : walk_buffer + 4'd1;
+    assign walk_select_next = {walk_select[BUFFERS-2:0], walk_select[BUFFERS-1]};
     assign idle = walk_count == 4'd0;
     assign has_flit = ~idle | flit_accept;
 
@@ -100,11 +107,11 @@ module fwc_decode (
         walk_malformed = 15'd0;
         next_stops = 15'd0;
         for (buffer_index = 0; buffer_index < BUFFERS; buffer_index = buffer_index + 1) begin
-            if (walk_buffer == buffer_index[3:0]) begin
+            if (walk_select[buffer_index]) begin
                 walk_stores = buffer_stores[15*buffer_index +: 15];
                 walk_malformed = buffer_malformed[15*buffer_index +: 15];
             end
-            if (walk_next == buffer_index[3:0]) begin
+            if (walk_select_next[buffer_index]) begin
                 next_stops = buffer_stops[15*buffer_index +: 15];
             end
         end
@@ -123,18 +130,25 @@ module fwc_decode (
     // while the output still holds the beat that frees the flit before.
     assign output_free = ~dec_valid | dec_ready;
     assign last_pending = dec_valid & free_on_take;
-    assign do_second = has_flit & store_second & output_free;
-    assign do_empty = has_flit & ~store_second & (pick == 15'd0) & ~last_pending;
-    assign do_malformed = has_flit & ~store_second & pick_malformed & ~last_pending;
-    assign do_request = has_flit & ~store_second & (pick != 15'd0) & ~pick_malformed & output_free;
-    assign finish = (do_second & (remaining == 15'd0)) | do_empty | (do_malformed & rest_empty) | (do_request & ~pick_store & rest_empty);
+    // Each step is formed as if a flit were there, and has_flit gates it last,
+    // because it carries the check of a flit that has only just arrived.
+    assign step_second = store_second & output_free;
+    assign step_empty = ~store_second & (pick == 15'd0) & ~last_pending;
+    assign step_malformed = ~store_second & pick_malformed & ~last_pending;
+    assign step_request = ~store_second & (pick != 15'd0) & ~pick_malformed & output_free;
+    assign step_finish = (step_second & (remaining == 15'd0)) | step_empty | (step_malformed & rest_empty) | (step_request & ~pick_store & rest_empty);
+    assign do_second = has_flit & step_second;
+    assign do_empty = has_flit & step_empty;
+    assign do_malformed = has_flit & step_malformed;
+    assign do_request = has_flit & step_request;
+    assign finish = has_flit & step_finish;
 
     assign buffer_free = (dec_valid & dec_ready & free_on_take) | do_empty | (do_malformed & rest_empty);
-    assign read_buffer = walk_buffer;
+    assign read_select = walk_select;
 
     always @(posedge core_clk) begin
         if (rst) begin
-            walk_buffer <= 4'd0;
+            walk_select <= {{(BUFFERS-1){1'b0}}, 1'b1};
             walk_count <= 4'd0;
             remaining <= 15'd0;
             pick_held <= 15'd0;
@@ -144,11 +158,14 @@ module fwc_decode (
         end else begin
             count_malformed <= do_malformed;
             walk_count <= walk_count + {3'd0, flit_accept} - {3'd0, finish};
-            if (finish) begin
-                walk_buffer <= walk_next;
+            if (~has_flit) begin
+                remaining <= receive_stops;
+                pick_held <= receive_first;
+            end else if (step_finish) begin
+                walk_select <= walk_select_next;
                 remaining <= next_stops;
                 pick_held <= lowest(next_stops);
-            end else if (do_malformed | do_request) begin
+            end else if (step_malformed | step_request) begin
                 remaining <= rest;
                 pick_held <= lowest(rest);
             end else if (idle) begin

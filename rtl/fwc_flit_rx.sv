@@ -15,7 +15,7 @@ module fwc_flit_rx (
 
     // Flit buffers towards decode
     output wire          flit_accept,
-    input  wire [3:0]    read_buffer,
+    input  wire [9:0]    read_select,
     output reg  [1919:0] read_flit,
     output wire [149:0]  buffer_stops,
     output wire [149:0]  buffer_stores,
@@ -50,23 +50,26 @@ module fwc_flit_rx (
     reg  [3:0]   held;
     wire [3:0]   head_next;
     wire [3:0]   tail_next;
-    wire [3:0]   write_index;
     wire         buffer_available;
+    wire         room_after_accept;
+    wire         room_now;
 
     reg          receiving;
     reg          has_buffer;
     reg  [2:0]   beat_count;
     wire [2:0]   write_row;
-    wire         write_beat;
 
     reg  [31:0]  crc_state;
-    wire [31:0]  crc_start;
+    wire [31:0]  state_part;
+    wire [31:0]  start_part;
+    wire [31:0]  data_part;
     wire [31:0]  crc_next;
     reg          check_pending;
     reg  [7:0]   trailer_type;
     reg  [7:0]   trailer_sequence;
     reg  [7:0]   trailer_ack;
     reg  [7:0]   trailer_number;
+    reg          in_sequence;
 
     reg  [7:0]   expected;
     reg          in_restart;
@@ -104,14 +107,14 @@ module fwc_flit_rx (
     assign type_control = trailer_type == 8'h02;
     assign type_restart_ack = trailer_type == 8'h03;
     assign sequence_match = trailer_sequence == expected;
-    assign flit_accept = good & ~in_restart & type_data & sequence_match;
+    assign flit_accept = good & ~in_restart & in_sequence;
 
     // A flit starting in the check cycle takes the buffer after an accepted one
     assign tail_next = (tail == BUFFERS - 4'd1) ? 4'd0 : tail + 4'd1;
     assign head_next = (head == BUFFERS - 4'd1) ? 4'd0 : head + 4'd1;
-    assign write_index = flit_accept ? tail_next : tail;
     assign buffer_available = (held + {3'd0, flit_accept}) < BUFFERS;
-    assign write_beat = beat_valid & (beat_first ? buffer_available : has_buffer);
+    assign room_after_accept = (held + 4'd1) < BUFFERS;
+    assign room_now = held < BUFFERS;
     assign write_row = beat_first ? 3'd0 : beat_count;
 
     always @(posedge core_clk) begin
@@ -155,13 +158,27 @@ module fwc_flit_rx (
     end
 
     // Accumulate CRC-32 over all 256 bytes and compare with the residue
-    assign crc_start = beat_first ? 32'hFFFFFFFF : crc_state;
-
-    fwc_crc32 #(.BYTES(32)) crc_update (
-        .crc_in  (crc_start),
-        .data_in (beat_data),
-        .crc_out (crc_next)
+    // The update is linear, so the state and the data are summed apart and
+    // the first beat selects the start value's part last.
+    fwc_crc32 #(.BYTES(32)) crc_of_state (
+        .crc_in  (crc_state),
+        .data_in (256'd0),
+        .crc_out (state_part)
     );
+
+    fwc_crc32 #(.BYTES(32)) crc_of_start (
+        .crc_in  (32'hFFFFFFFF),
+        .data_in (256'd0),
+        .crc_out (start_part)
+    );
+
+    fwc_crc32 #(.BYTES(32)) crc_of_data (
+        .crc_in  (32'd0),
+        .data_in (beat_data),
+        .crc_out (data_part)
+    );
+
+    assign crc_next = (beat_first ? start_part : state_part) ^ data_part;
 
     always @(posedge core_clk) begin
         if (beat_valid) begin
@@ -172,6 +189,15 @@ module fwc_flit_rx (
             trailer_sequence <= beat_data[143:136];
             trailer_ack <= beat_data[151:144];
             trailer_number <= beat_data[167:160];
+        end
+    end
+
+    // Judge type and sequence number at the last beat, which leaves the check
+    // cycle the CRC alone. The expected number cannot move in between, because
+    // it moves only in a check cycle.
+    always @(posedge core_clk) begin
+        if (beat_valid & beat_last) begin
+            in_sequence <= (beat_data[135:128] == 8'h01) & (beat_data[143:136] == expected);
         end
     end
 
@@ -329,6 +355,12 @@ module fwc_flit_rx (
     genvar row;
     generate
         for (buffer = 0; buffer < BUFFERS; buffer = buffer + 1) begin : buffers
+            // Choose the first beat's buffer both ways and take the check's
+            // outcome last, because it arrives late. Only a first beat can
+            // meet a check, so later beats go to the tail without it.
+            wire first_here = beat_valid & beat_first & (flit_accept ? ((tail_next == buffer) & room_after_accept) : ((tail == buffer) & room_now));
+            wire later_here = beat_valid & ~beat_first & has_buffer & (tail == buffer);
+
             for (row = 0; row < 8; row = row + 1) begin : rows
                 localparam WIDTH = (row == 7) ? 128 : 256;
                 wire             row_clock;
@@ -336,7 +368,7 @@ module fwc_flit_rx (
 
                 fwc_clock_gate gate (
                     .clk         (core_clk),
-                    .enable      (write_beat & (write_index == buffer) & (write_row == row)),
+                    .enable      ((first_here & (row == 0)) | (later_here & (beat_count == row))),
                     .test_enable (scan_en),
                     .gated_clk   (row_clock)
                 );
@@ -354,11 +386,15 @@ module fwc_flit_rx (
     always @* begin
         read_flit = 1920'd0;
         for (read_index = 0; read_index < BUFFERS; read_index = read_index + 1) begin
-            if (read_buffer == read_index[3:0]) begin
+            if (read_select[read_index]) begin
                 read_flit = read_flit | storage[1920*read_index +: 1920];
             end
         end
     end
+
+    // Check that only a first beat arrives in a check cycle
+    check_meets_first_beat: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+        (flit_accept & beat_valid) |-> beat_first);
 
     // Check the buffer count
     twelve_buffers: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)

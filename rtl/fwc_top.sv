@@ -156,7 +156,7 @@ module fwc_top #(
 
     // Flit receive
     wire          flit_accept;
-    wire [3:0]    read_buffer;
+    wire [9:0]    read_select;
     wire [1919:0] read_flit;
     wire [149:0]  buffer_stops;
     wire [149:0]  buffer_stores;
@@ -188,7 +188,7 @@ module fwc_top #(
         .beat_data         (beat_data),
         .realign           (realign),
         .flit_accept       (flit_accept),
-        .read_buffer       (read_buffer),
+        .read_select       (read_select),
         .read_flit         (read_flit),
         .buffer_stops      (buffer_stops),
         .buffer_stores     (buffer_stores),
@@ -229,7 +229,7 @@ module fwc_top #(
         .core_clk          (core_clk),
         .rst               (decode_reset),
         .flit_accept       (flit_accept),
-        .read_buffer       (read_buffer),
+        .read_select       (read_select),
         .read_flit         (read_flit),
         .buffer_stops      (buffer_stops),
         .buffer_stores     (buffer_stores),

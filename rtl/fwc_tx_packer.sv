@@ -83,8 +83,11 @@ module fwc_tx_packer (
     reg  [255:0] out_beat;
     reg          last_pending;
     reg  [31:0]  crc_state;
+    reg  [31:0]  crc_tail_state;
     reg  [31:0]  crc_final;
-    wire [31:0]  crc_start;
+    wire [31:0]  state_part;
+    wire [31:0]  start_part;
+    wire [31:0]  data_part;
     wire [31:0]  crc_full;
     wire [31:0]  crc_tail;
 
@@ -477,23 +480,40 @@ module fwc_tx_packer (
         end
     end
 
-    assign crc_start = (out_index == 3'd0) ? 32'hFFFFFFFF : crc_state;
-
-    fwc_crc32 #(.BYTES(32)) crc_beat (
-        .crc_in  (crc_start),
-        .data_in (out_beat),
-        .crc_out (crc_full)
+    // The update is linear, so the state and the data are summed apart and
+    // the first beat selects the start value's part last.
+    fwc_crc32 #(.BYTES(32)) crc_of_state (
+        .crc_in  (crc_state),
+        .data_in (256'd0),
+        .crc_out (state_part)
     );
 
+    fwc_crc32 #(.BYTES(32)) crc_of_start (
+        .crc_in  (32'hFFFFFFFF),
+        .data_in (256'd0),
+        .crc_out (start_part)
+    );
+
+    fwc_crc32 #(.BYTES(32)) crc_of_data (
+        .crc_in  (32'd0),
+        .data_in (out_beat),
+        .crc_out (data_part)
+    );
+
+    assign crc_full = ((out_index == 3'd0) ? start_part : state_part) ^ data_part;
+
     fwc_crc32 #(.BYTES(28)) crc_last (
-        .crc_in  (crc_state),
+        .crc_in  (crc_tail_state),
         .data_in (out_beat[223:0]),
         .crc_out (crc_tail)
     );
 
+    // Keep a copy of the state for the last beat's tree, so that the two
+    // trees share no logic and each copy drives one of them.
     always @(posedge core_clk) begin
         if (out_valid) begin
             crc_state <= crc_full;
+            crc_tail_state <= crc_full;
         end
         if (out_valid & (out_index == 3'd7)) begin
             crc_final <= ~crc_tail;

@@ -304,7 +304,10 @@ module fwc_flash_port #(
     end
 
     always @(posedge core_clk) begin
-        if (buffer_push) begin
+        // Write every arriving beat at the write pointer, which then moves
+        // only on a push. A beat that goes straight to the port register
+        // leaves a free entry written, and fb_wr_ready stays off the entries.
+        if (arriving_valid) begin
             buffer_data[buffer_write] <= arriving_data;
             buffer_last[buffer_write] <= arriving_last;
         end

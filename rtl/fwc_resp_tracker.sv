@@ -1,6 +1,8 @@
 // Response tracker
 
-module fwc_resp_tracker (
+module fwc_resp_tracker #(
+    parameter BANKS = 4
+) (
     input  wire          core_clk,
     input  wire          rst,
     input  wire          scan_en,
@@ -168,21 +170,26 @@ module fwc_resp_tracker (
     generate
         for (queue = 0; queue < 4; queue = queue + 1) begin : queues
             for (slot = 0; slot < 4; slot = slot + 1) begin : slots
-                wire        entry_clock;
-                reg [264:0] fields;
+                if (queue < BANKS) begin : present
+                    wire        entry_clock;
+                    reg [264:0] fields;
 
-                fwc_clock_gate gate (
-                    .clk         (core_clk),
-                    .enable      (rsp_valid[queue] & (queue_write[queue] == slot)),
-                    .test_enable (scan_en),
-                    .gated_clk   (entry_clock)
-                );
+                    fwc_clock_gate gate (
+                        .clk         (core_clk),
+                        .enable      (rsp_valid[queue] & (queue_write[queue] == slot)),
+                        .test_enable (scan_en),
+                        .gated_clk   (entry_clock)
+                    );
 
-                always @(posedge entry_clock) begin
-                    fields <= {bypass_high[queue] | bypass_select[queue], rsp_from_fill[queue], rsp_half[queue], rsp_id[6*queue +: 6], rsp_data[256*queue +: 256]};
+                    always @(posedge entry_clock) begin
+                        fields <= {bypass_high[queue] | bypass_select[queue], rsp_from_fill[queue], rsp_half[queue], rsp_id[6*queue +: 6], rsp_data[256*queue +: 256]};
+                    end
+
+                    assign queue_entries[265*(4*queue+slot) +: 265] = fields;
+                end else begin : absent
+                    // Build no storage for a bank that is not there, so that no gate is tied off
+                    assign queue_entries[265*(4*queue+slot) +: 265] = 265'd0;
                 end
-
-                assign queue_entries[265*(4*queue+slot) +: 265] = fields;
             end
         end
     endgenerate

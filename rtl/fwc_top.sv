@@ -540,7 +540,9 @@ module fwc_top #(
     wire [255:0] replay_high;
     wire         read_pending;
 
-    fwc_resp_tracker u_tracker (
+    fwc_resp_tracker #(
+        .BANKS (BANKS)
+    ) u_tracker (
         .core_clk          (core_clk),
         .rst               (tracker_reset),
         .scan_en           (scan_en),

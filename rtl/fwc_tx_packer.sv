@@ -297,7 +297,7 @@ module fwc_tx_packer (
     assign replay_timeout = (unacked != 4'd0) & ~ack_progress & (replay_timer >= cfg_replay_timeout);
     assign tx_reset_done = tx_reset_seen & ~tx_reset;
     assign stale = ~last_valid | (last_ack != rx_expected) | (last_limit != rx_limit);
-    assign unacked_flits = {3'd0, unacked};
+    assign unacked_flits = {3'd0, unacked_after_ack};
 
     always @(posedge core_clk) begin
         if (rst) begin

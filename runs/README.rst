@@ -43,6 +43,39 @@ detailed routing.
      -
      - 137,439
      - 90.8%
+   * - r02
+     - c4a4144
+     - fwc_top
+     - placement
+     - -44.3
+     - -2.7
+     - -10.0
+     -
+     -
+     - 123,185
+     - 72.7%
+   * - r02
+     - ef866d9
+     - fwc_bank
+     - placement
+     - +39.1
+     - 0.0
+     - -3.9
+     -
+     -
+     - 17,607
+     - 79.9%
+   * - r02
+     - ef866d9
+     - fwc_top
+     - placement
+     - -125.2
+     - -21.6
+     - -7.8
+     -
+     -
+     - 112,468
+     - 70.0%
 
 Records
 -------
@@ -50,3 +83,4 @@ Records
 .. toctree::
 
    r01_first_synthesis
+   r02_placement_after_cleanup

@@ -347,6 +347,74 @@ Read-hit latency
 One cycle is left for a repeater register between the bank band and the
 packer.
 
+Floorplan and clocking
+----------------------
+
+The top is 300.1 um wide and 231.4 um tall (1.30:1, 69,450 um2), with a
+1.08 um core margin. The outline is set so that the cells of both levels and
+the 12 macros fill 62% of the top's core, each flop counted at the area of
+its scan twin. The bank is hardened as a 106.1 x 200.1 um block and hangs
+below a 6.5 um north band that holds the flash port's registers. The link
+logic fills the south band and both sides of the bank, and the two response
+RAMs flank the bank's south end with their pins towards the tracker between
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Top (fwc_top)
+     - Bank (fwc_bank)
+   * - Die, width x height
+     - 300.1 x 231.4 um
+     - 106.1 x 200.1 um
+   * - Macros
+     - bank, 2 response RAMs (fakeram7_64x256)
+     - 8 page buffers (fakeram7_64x256), 2 masks (fakeregfile_128x64)
+   * - North edge
+     - fb_*, core_clk and core_rst_n at the east end
+     - fill_*, drain_*
+   * - South edge
+     - lanes 0 to 3 west to east, tx_clk and tx_rst_n between lanes 1 and 2
+     - req_*, rsp_*, stat_*, rst, scan_*, core_clk in the middle
+   * - West edge
+     - scan_*
+     - none
+
+In the bank, the page buffers stand in two columns of four, the west column
+mirrored so that every macro's pins face the 36 um channel between them. The
+channel holds the bank logic, the mask macros and the hold buffers on the
+macro inputs.
+
+Signals route on M1 to M7. The grid uses M1 rails, M2, M5 and M6 inside the
+bank, and M8 and M9 straps at the top, which the chip's grid joins.
+
+Clock insertion budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+core_clk enters at the north-east corner and must reach every flop and macro
+clock pin of both levels within 380 ps, with 60 ps of skew. The bank's tree
+starts at its own clock pin, so its insertion adds to the top's trunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the core_clk tree
+     - Budget (ps)
+   * - Root buffer and trunk from the corner pin to the bank's clock pin
+     - 150
+   * - Bank spine and leaves, to its flops and macros
+     - 160
+   * - Margin for the slow corner's spread and the wire estimate
+     - 70
+   * - Insertion delay
+     - 380
+
+The top's own flops take their taps from the same trunk and are balanced to
+the bank's flops, so that the bank's port budgets see the 40 ps of skew they
+assume. Each rx_clkN and tx_clk drives only its lane logic at the south edge,
+well within 380 ps.
+
 Sizes and margins
 -----------------
 

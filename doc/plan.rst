@@ -373,10 +373,10 @@ them.
      - 8 page buffers (fakeram7_64x256), 2 masks (fakeregfile_128x64)
    * - North edge
      - fb_*, core_clk and core_rst_n at the east end
-     - fill_*, drain_*
+     - fill_*, drain_*, core_clk in the middle
    * - South edge
      - lanes 0 to 3 west to east, tx_clk and tx_rst_n between lanes 1 and 2
-     - req_*, rsp_*, stat_*, rst, scan_*, core_clk in the middle
+     - req_*, rsp_*, stat_*, rst, scan_*
    * - West edge
      - scan_*
      - none
@@ -386,8 +386,9 @@ mirrored so that every macro's pins face the 36 um channel between them. The
 channel holds the bank logic, the mask macros and the hold buffers on the
 macro inputs.
 
-Signals route on M1 to M7. The grid uses M1 rails, M2, M5 and M6 inside the
-bank, and M8 and M9 straps at the top, which the chip's grid joins.
+Signals route on M1 to M7. Both levels have M5 and M6 straps over the
+rails. The bank's grid ends in M7 straps, which are its supply pins, and the
+top's in M8 and M9 straps, which the chip's grid joins.
 
 Clock insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~

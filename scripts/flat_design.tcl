@@ -1,0 +1,44 @@
+# Both levels linked flat at one corner
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set bank_dir $::env(BANK_DIR)
+set top_dir $::env(TOP_DIR)
+set sdc_file [file join $project_dir constraints fwc_top.$mode.sdc]
+foreach path [list $bank_dir/final.v $top_dir/final.v $bank_dir/final_$corner.spef \
+    $top_dir/final_$corner.spef $sdc_file] {
+    need_file $path
+}
+if {$corner ni {ss tt ff}} {
+    stop "unknown corner $corner"
+}
+
+# Read the cells and SRAMs of the corner
+source [file join $project_dir flow kit.tcl]
+puts "Reading the $corner views"
+foreach lib [concat [kit_cell_libs [string toupper $corner]] $macro_libs] {
+    read_liberty $lib
+}
+
+# Link the top with the bank's netlist in place of its block
+puts "Linking $top_dir/final.v with $bank_dir/final.v"
+read_verilog $bank_dir/final.v
+read_verilog $top_dir/final.v
+link_design fwc_top
+set banks [get_cells * -filter "ref_name == fwc_bank"]
+if {[llength $banks] == 0} {
+    stop "the top has no fwc_bank instance"
+}
+
+# Annotate each level with its own parasitics
+read_spef $top_dir/final_$corner.spef
+foreach bank $banks {
+    puts "Reading the bank's parasitics for [get_full_name $bank]"
+    read_spef -path [get_full_name $bank] $bank_dir/final_$corner.spef
+}
+
+# Time with the tree built, recovery and removal included
+set ::clock_tree_built 1
+set sta_recovery_removal_checks_enabled 1
+puts "Reading $sdc_file"
+read_sdc $sdc_file

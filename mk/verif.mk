@@ -1,0 +1,130 @@
+# Netlist, scan, reset and sign-off function checks
+#
+# make netlist-bank          netlist and chain table of the placed bank
+# make netlist-top           the same for the placed top
+# make scan-shift-bank       a pattern through every chain of the bank netlist
+# make scan-shift-top        the same at the top, with the bank's netlist inside
+# make scan-shift-fails      the scan shift on a bank netlist with a broken chain, which must fail
+# make equiv-bank            equivalence of the bank netlist with its RTL
+# make equiv-top             equivalence of the top netlist with its RTL, the bank as a box
+# make equiv-fails           the bank equivalence with one gate changed, which must fail
+# make xcheck                four-state reset simulation of the top RTL
+# make xcheck-fails          the same with a register left without reset, which must fail
+# make function-bank         sign-off coverage and mutants of the bank
+# make function-top          sign-off coverage and mutants of the top
+
+include tools/verif.mk
+
+VERIF_DIR := build/verif
+TOP_RTL := $(filter %.sv,$(RTL_FILES))
+MACRO_MODELS := $(filter rtl/macros/%,$(RTL_FILES))
+
+.PHONY: netlist-bank netlist-top scan-shift-bank scan-shift-top scan-shift-fails
+.PHONY: equiv-bank equiv-top equiv-fails xcheck xcheck-fails function-bank function-top
+
+netlist-bank: $(VERIF_DIR)/bank/place.v
+netlist-top: $(VERIF_DIR)/top/place.v
+
+# Netlists and chain tables, written from the last database of each level's flow
+$(VERIF_DIR)/bank/place.v: THREADS = $(VERIF_THREADS)
+$(VERIF_DIR)/bank/place.v: $(BANK)/place.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	LEVEL=bank SDC_FILE=$(BANK_SDC) BUILD_DIR=$(BANK) LAYOUT_DB=$< NETLIST_FILE=$@ CHAINS_FILE=$(@D)/chains.txt \
+	$(PNR_RUN) scripts/write_netlist.tcl 2>&1 | tee $(@D)/netlist.log
+
+$(VERIF_DIR)/top/place.v: THREADS = $(VERIF_THREADS)
+$(VERIF_DIR)/top/place.v: $(TOP)/place.odb scripts/write_netlist.tcl $(VERIF_DIR)/bank/place.v
+	@mkdir -p $(@D)
+	LEVEL=top SDC_FILE=$(TOP_SDC) BUILD_DIR=$(TOP) LAYOUT_DB=$< NETLIST_FILE=$@ CHAINS_FILE=$(@D)/chains.txt \
+	BLOCK_CHAINS=$(VERIF_DIR)/bank/chains.txt $(PNR_RUN) scripts/write_netlist.tcl 2>&1 | tee $(@D)/netlist.log
+
+# Cell models for each Vt. The kit gives RVT models only, and the other
+# flavours differ from them in timing alone, so the copies rename the cells
+# and keep the primitives only in the RVT file.
+KIT_CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+CELL_MODEL_DIR := $(VERIF_DIR)/cells
+CELL_MODELS := $(foreach vt,R L SL,$(patsubst %.v,$(CELL_MODEL_DIR)/%_$(vt).v,$(notdir $(KIT_CELL_MODELS))))
+
+$(CELL_MODEL_DIR)/%_R.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(CELL_MODEL_DIR)/%_L.v $(CELL_MODEL_DIR)/%_SL.v: $(FLOW_HOME)/platforms/asap7/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< | awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' > $(CELL_MODEL_DIR)/$*_L.v
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< | awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' > $(CELL_MODEL_DIR)/$*_SL.v
+
+# Scan shift through every chain
+scan_shift = $(call netlist_run,scan_shift_tb,scripts/scan_shift_tb.sv $(1) $(MACRO_MODELS) $(CELL_MODELS),+chains=$(2),$(3))
+
+scan-shift-bank: $(VERIF_DIR)/bank/place.v $(CELL_MODELS)
+	@echo "Shifting through the chains of $<"
+	$(call scan_shift,$<,$(VERIF_DIR)/bank/chains.txt) 2>&1 | tee $(VERIF_DIR)/bank/scan_shift.log
+	@grep -q '^SCAN PASS' $(VERIF_DIR)/bank/scan_shift.log
+
+scan-shift-top: $(VERIF_DIR)/top/place.v $(VERIF_DIR)/bank/place.v $(CELL_MODELS)
+	@echo "Shifting through the chains of $<, with the bank's netlist"
+	$(call scan_shift,$< $(VERIF_DIR)/bank/place.v,$(VERIF_DIR)/top/chains.txt,SCAN_TOP) 2>&1 | tee $(VERIF_DIR)/top/scan_shift.log
+	@grep -q '^SCAN PASS' $(VERIF_DIR)/top/scan_shift.log
+
+# Break one chain by tying the scan input of the first scan flop in the netlist low
+scan-shift-fails: $(VERIF_DIR)/bank/place.v $(CELL_MODELS)
+	@mkdir -p $(VERIF_DIR)/broken
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $< > $(VERIF_DIR)/broken/place.v
+	@! cmp -s $< $(VERIF_DIR)/broken/place.v
+	@echo "Shifting through a bank netlist with one chain broken"
+	@if $(call scan_shift,$(VERIF_DIR)/broken/place.v,$(VERIF_DIR)/bank/chains.txt) > $(VERIF_DIR)/broken/scan_shift.log 2>&1; then \
+	    echo "The scan shift passed a broken chain"; exit 1; \
+	fi
+	@grep -E '^chain|SCAN FAIL' $(VERIF_DIR)/broken/scan_shift.log
+	@grep -q 'SCAN FAIL: 1 of 4 chains' $(VERIF_DIR)/broken/scan_shift.log
+
+# Equivalence of each level's netlist with its RTL, in functional mode
+equiv-bank: $(VERIF_DIR)/bank/place.v
+	@mkdir -p $(VERIF_DIR)/equiv
+	$(call equiv_run,$(VERIF_DIR)/equiv/bank,fwc_bank,$<,$(BANK)/stages,core_clk,$(TOP_RTL)) 2>&1 | tee $(VERIF_DIR)/equiv/bank.log
+
+equiv-top: $(VERIF_DIR)/top/place.v
+	@mkdir -p $(VERIF_DIR)/equiv
+	$(call equiv_run,$(VERIF_DIR)/equiv/top,fwc_top,$<,$(TOP)/stages,core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk,$(TOP_RTL)) 2>&1 \
+	    | tee $(VERIF_DIR)/equiv/top.log
+
+# Turn the first AND2x2 of the bank into an OR2x2, which must be found
+equiv-fails: $(VERIF_DIR)/bank/place.v
+	@mkdir -p $(VERIF_DIR)/equiv/changed
+	sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $< > $(VERIF_DIR)/equiv/changed/place.v
+	@! cmp -s $< $(VERIF_DIR)/equiv/changed/place.v
+	@echo "Checking a bank netlist with one gate changed"
+	@$(call equiv_run,$(VERIF_DIR)/equiv/fault,fwc_bank,$(VERIF_DIR)/equiv/changed/place.v,$(BANK)/stages,core_clk,$(TOP_RTL)) \
+	    > $(VERIF_DIR)/equiv/fault.log 2>&1; status=$$?; \
+	tail -2 $(VERIF_DIR)/equiv/fault.log; \
+	if [ $$status -ne 1 ]; then echo "Expected a difference (exit 1), got exit $$status"; exit 1; fi
+	@echo "The changed gate was found"
+
+# Four-state reset simulation of the top
+xcheck_run = $(call four_state_run,xcheck_tb,scripts/xcheck_tb.sv $(1) $(MACRO_MODELS))
+
+xcheck:
+	@mkdir -p $(VERIF_DIR)/xcheck
+	$(call xcheck_run,$(TOP_RTL)) 2>&1 | tee $(VERIF_DIR)/xcheck/xcheck.log
+	@grep -q '^XCHECK PASS' $(VERIF_DIR)/xcheck/xcheck.log
+
+# Leave the flash command register without its reset in a copy of the RTL
+xcheck-fails:
+	@mkdir -p $(VERIF_DIR)/xcheck/unreset
+	sed "/command_valid <= 1'b0;/d" rtl/fwc_flash_port.sv > $(VERIF_DIR)/xcheck/unreset/fwc_flash_port.sv
+	@! cmp -s rtl/fwc_flash_port.sv $(VERIF_DIR)/xcheck/unreset/fwc_flash_port.sv
+	@echo "Simulating the top with fb_cmd_valid's register left without reset"
+	@if $(call xcheck_run,$(filter-out %/fwc_flash_port.sv,$(TOP_RTL)) $(VERIF_DIR)/xcheck/unreset/fwc_flash_port.sv) \
+	    > $(VERIF_DIR)/xcheck/unreset.log 2>&1; then \
+	    echo "The reset check passed a register without reset"; exit 1; \
+	fi
+	@grep -m 3 'is unknown\|XCHECK FAIL' $(VERIF_DIR)/xcheck/unreset.log
+	@grep -q 'fb_cmd_valid is unknown' $(VERIF_DIR)/xcheck/unreset.log
+
+# Coverage and mutants of each level, each run with its own folder
+function-bank:
+	signoff run -j $(VERIF_THREADS) signoff/fwc_bank.toml --only coverage,mutants --out $(VERIF_DIR)/function_bank
+
+function-top:
+	signoff run -j $(VERIF_THREADS) signoff/fwc_top.toml --only coverage,mutants --out $(VERIF_DIR)/function_top

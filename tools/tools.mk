@@ -11,6 +11,10 @@ PNR_RUN = laypnr -threads $(THREADS) -no_init -no_splash -exit
 # Pictures, which the layout tool does not draw
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -no_splash -exit
 
+# GDS merge, in KLayout's Python module
+PYTHON_EXE ?= python3
+GDS_MERGE_RUN = $(PYTHON_EXE) scripts/merge_gds.py
+
 # Plain Tcl for reports
 TCL_RUN = tclsh
 

@@ -1,10 +1,13 @@
 # Both levels linked flat at one corner
 
-set mode $::env(MODE)
-set corner $::env(CORNER)
-set bank_dir $::env(BANK_DIR)
-set top_dir $::env(TOP_DIR)
+set mode [need_setting MODE]
+set corner [need_setting CORNER]
+set bank_dir [need_setting BANK_DIR]
+set top_dir [need_setting TOP_DIR]
 set sdc_file [file join $project_dir constraints fwc_top.$mode.sdc]
+if {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
+    set sdc_file $::env(SDC_FILE)
+}
 foreach path [list $bank_dir/final.v $top_dir/final.v $bank_dir/final_$corner.spef \
     $top_dir/final_$corner.spef $sdc_file] {
     need_file $path
@@ -42,3 +45,9 @@ set ::clock_tree_built 1
 set sta_recovery_removal_checks_enabled 1
 puts "Reading $sdc_file"
 read_sdc $sdc_file
+
+# Apply deliberate faults, for the tests that show a check failing
+if {[info exists ::env(CHECK_EDITS)] && $::env(CHECK_EDITS) ne ""} {
+    puts "Applying the edits in $::env(CHECK_EDITS)"
+    source $::env(CHECK_EDITS)
+}

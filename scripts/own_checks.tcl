@@ -50,6 +50,13 @@ proc stop {message} {
     exit 1
 }
 
+proc need_setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        stop "$name is not set"
+    }
+    return $::env($name)
+}
+
 proc need_file {path} {
     if {![file readable $path]} {
         stop "missing $path"

@@ -232,9 +232,11 @@ changed the design.
        acceptance and its read's dispatch, before the read counts as in
        flight.
      - medium
-     - Open. The packer is to wait on a read held in decode or in the
-       dispatch register as well.
-     - latency covers only the uncontended case, so nothing shows this yet
+     - Flit receive marks a flit that carries a read from its check cycle
+       until decode frees its buffer. The packer holds CONTROL flits on that
+       mark and on the dispatch register, as well as on reads in flight.
+     - read-hit latency assertion in the RTL, which no longer excuses a
+       CONTROL flit that starts after the flit's last beat
 
 Protocol model findings
 -----------------------

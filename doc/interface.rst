@@ -344,10 +344,11 @@ live request, from the host's read until the host has taken its response.
 A CONTROL flit (no slots used) carries the acknowledge and limit alone. The
 block sends one when the values in its last trailer are out of date and have
 been for 16 core cycles, or when no flit has been sent for CONTROL_INTERVAL
-core cycles. It never starts a CONTROL flit while a read is between dispatch
-and either its response reaching the flit builder or its being parked, so a
-CONTROL flit never delays a read response. CONTROL flits are not numbered and
-are not sent again.
+core cycles. It never starts a CONTROL flit while a read is pending, so a
+CONTROL flit never delays a read response. A read is pending from the cycle
+after the last word of its flit leaves alignment, through the flit's check,
+decode and dispatch, until its response reaches the flit builder or it is
+parked. CONTROL flits are not numbered and are not sent again.
 
 Restart
 ~~~~~~~

@@ -34,6 +34,7 @@ module fwc_flit_rx (
     input  wire [7:0]    restart_number,
     input  wire          restart_sent,
     output wire          link_restart,
+    output wire          read_arriving,
 
     // Counter pulses
     output reg           count_crc_error,
@@ -87,6 +88,11 @@ module fwc_flit_rx (
     reg          ignored_next;
     reg  [1:0]   low_class;
     reg  [1:0]   high_class;
+    reg          low_read;
+    reg          high_read;
+    reg          receive_read;
+    reg          check_read;
+    reg  [9:0]   buffer_read;
     reg  [14:0]  stops_next;
     reg  [14:0]  stores_next;
     reg  [14:0]  malformed_next;
@@ -241,6 +247,8 @@ module fwc_flit_rx (
         ignored_next = beat_first ? 1'b0 : ignored;
         low_class = 2'd0;
         high_class = 2'd0;
+        low_read = 1'b0;
+        high_read = 1'b0;
 
         if (ignored_next) begin
             low_class = 2'd3;
@@ -249,7 +257,10 @@ module fwc_flit_rx (
         end else begin
             case (beat_data[7:0])
                 8'h00: low_class = 2'd0;
-                8'h01: low_class = 2'd1;
+                8'h01: begin
+                    low_class = 2'd1;
+                    low_read = 1'b1;
+                end
                 8'h03: low_class = 2'd1;
                 8'h04: low_class = 2'd1;
                 8'h02: begin
@@ -272,7 +283,10 @@ module fwc_flit_rx (
         end else begin
             case (beat_data[135:128])
                 8'h00: high_class = 2'd0;
-                8'h01: high_class = 2'd1;
+                8'h01: begin
+                    high_class = 2'd1;
+                    high_read = write_row != 3'd7;
+                end
                 8'h03: high_class = 2'd1;
                 8'h04: high_class = 2'd1;
                 8'h02: begin
@@ -334,6 +348,32 @@ module fwc_flit_rx (
             receive_first <= first_next;
         end
     end
+
+    // Mark flits that carry a read, from their last beat until decode frees
+    // their buffer. The packer holds CONTROL flits on this, because a read is
+    // not counted in flight before its dispatch.
+    always @(posedge core_clk) begin
+        if (rst) begin
+            receive_read <= 1'b0;
+            check_read <= 1'b0;
+            buffer_read <= 10'd0;
+        end else begin
+            if (beat_valid) begin
+                receive_read <= (receive_read & ~beat_first) | low_read | high_read;
+            end
+            check_read <= beat_valid & beat_last & receiving & has_buffer & (receive_read | low_read | high_read);
+            for (array_index = 0; array_index < BUFFERS; array_index = array_index + 1) begin
+                if (flit_accept & (tail == array_index[3:0])) begin
+                    buffer_read[array_index] <= check_read;
+                end
+                if (buffer_free & (head == array_index[3:0])) begin
+                    buffer_read[array_index] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    assign read_arriving = check_read | (buffer_read != 10'd0);
 
     // Keep the slot classes of each buffer
     always @(posedge core_clk) begin

@@ -173,6 +173,7 @@ module fwc_top #(
     wire [7:0]    restart_number;
     wire          restart_sent;
     wire          link_restart;
+    wire          read_arriving;
     wire          count_crc_error;
     wire          count_seq_error;
     wire          count_no_buffer;
@@ -205,6 +206,7 @@ module fwc_top #(
         .restart_number    (restart_number),
         .restart_sent      (restart_sent),
         .link_restart      (link_restart),
+        .read_arriving     (read_arriving),
         .count_crc_error   (count_crc_error),
         .count_seq_error   (count_seq_error),
         .count_no_buffer   (count_no_buffer)
@@ -576,6 +578,9 @@ module fwc_top #(
     );
 
     // Transmit packer
+    // CONTROL flits wait for a read from its flit's check until the tracker
+    // counts it, so that one never starts between acceptance and dispatch.
+    wire         read_outstanding = read_arriving | read_dispatched | read_pending;
     wire         write_room;
     wire         tx_reset;
     wire         write_valid;
@@ -597,7 +602,7 @@ module fwc_top #(
         .replay_data_valid    (replay_data_valid),
         .replay_low           (replay_low),
         .replay_high          (replay_high),
-        .read_pending         (read_pending),
+        .read_pending         (read_outstanding),
         .rx_expected          (rx_expected),
         .rx_limit             (rx_limit),
         .host_ack_valid       (host_ack_valid),
@@ -640,9 +645,10 @@ module fwc_top #(
     // request beat reaches a bank from 16 cycles before the flit's last beat
     // until the read's own, no fill beat until the read's response, and no
     // flit beat is written to the lane FIFOs from 8 cycles before that last
-    // beat until the cycle after the read's dispatch. Its first response beat
-    // must then be written into the lane FIFOs no later than cycle 10, taking
-    // the last beat leaving deskew as cycle 0.
+    // beat until the cycle after it. Its first response beat must then be
+    // written into the lane FIFOs no later than cycle 10, taking the last beat
+    // leaving deskew as cycle 0. A CONTROL flit that starts after cycle 0 is
+    // not excused, so the check fails when one delays the read.
     // The limit test names the flit buffer count, and a wrong count leaves the
     // check vacuous, so it must follow the count in flit receive.
     /* verilator lint_off TICKCOUNT */
@@ -652,7 +658,7 @@ module fwc_top #(
          && $past(dec_valid && dec_ready && dec_op == 3'd1 && dec_buffer_last, 8)
          && ($past(|(rsp_valid & ~rsp_half & ~rsp_from_fill), 2) || $past(|(rsp_valid & ~rsp_half & ~rsp_from_fill), 3)
              || $past(|(rsp_valid & ~rsp_half & ~rsp_from_fill), 4) || $past(|(rsp_valid & ~rsp_half & ~rsp_from_fill), 5))
-         && !$past(write_valid, 7) && !$past(write_valid, 8) && !$past(write_valid, 9) && !$past(write_valid, 10)
+         && !$past(write_valid, 9) && !$past(write_valid, 10)
          && !$past(write_valid, 11) && !$past(write_valid, 12) && !$past(write_valid, 13) && !$past(write_valid, 14)
          && !$past(write_valid, 15) && !$past(write_valid, 16) && !$past(write_valid, 17) && !$past(write_valid, 18)
          && !$past(|req_valid, 9) && !$past(|req_valid, 10) && !$past(|req_valid, 11) && !$past(|req_valid, 12)

@@ -6,7 +6,7 @@ module fwc_decode (
 
     // Flit buffers
     input  wire          flit_accept,
-    output wire [9:0]    read_select,
+    output reg  [149:0]  read_select,
     input  wire [1919:0] read_flit,
     input  wire [149:0]  buffer_stops,
     input  wire [149:0]  buffer_stores,
@@ -35,6 +35,7 @@ module fwc_decode (
 );
 
     localparam [3:0] BUFFERS = 4'd10;
+    localparam GROUPS = 8;
 
     // Walk state: the flit being split and the slots still to visit
     // The walked buffer is kept one-hot, so that the 1,920-bit flit read
@@ -73,8 +74,16 @@ module fwc_decode (
     wire         do_request;
     wire         finish;
 
-    wire [14:0]  command_select;
-    wire [13:0]  window_select;
+    reg  [14:0]  pick_next;
+    reg          store_second_next;
+    reg  [14:0]  store_slot_next;
+    wire [3:0]   walk_count_next;
+    reg  [GROUPS-1:0] busy_copy;
+    reg  [15*GROUPS-1:0] held_command_select;
+    reg  [14*GROUPS-1:0] held_window_select;
+    reg  [14:0]  command_select;
+    reg  [13:0]  window_select;
+    integer      group;
     reg  [127:0] command;
     reg  [255:0] window;
     integer      slot_index;
@@ -144,7 +153,30 @@ module fwc_decode (
     assign finish = has_flit & step_finish;
 
     assign buffer_free = (dec_valid & dec_ready & free_on_take) | do_empty | (do_malformed & rest_empty);
-    assign read_select = walk_select;
+
+    // Next walk state
+    assign walk_count_next = walk_count + {3'd0, flit_accept} - {3'd0, finish};
+
+    always @* begin
+        pick_next = pick_held;
+        if (~has_flit) begin
+            pick_next = receive_first;
+        end else if (step_finish) begin
+            pick_next = lowest(next_stops);
+        end else if (step_malformed | step_request) begin
+            pick_next = lowest(rest);
+        end else if (idle) begin
+            pick_next = receive_first;
+        end
+        store_second_next = store_second;
+        store_slot_next = store_slot;
+        if (do_second) begin
+            store_second_next = 1'b0;
+        end else if (do_request & pick_store) begin
+            store_second_next = 1'b1;
+            store_slot_next = pick;
+        end
+    end
 
     always @(posedge core_clk) begin
         if (rst) begin
@@ -157,45 +189,59 @@ module fwc_decode (
             count_malformed <= 1'b0;
         end else begin
             count_malformed <= do_malformed;
-            walk_count <= walk_count + {3'd0, flit_accept} - {3'd0, finish};
+            walk_count <= walk_count_next;
+            pick_held <= pick_next;
+            store_second <= store_second_next;
+            store_slot <= store_slot_next;
             if (~has_flit) begin
                 remaining <= receive_stops;
-                pick_held <= receive_first;
             end else if (step_finish) begin
                 walk_select <= walk_select_next;
                 remaining <= next_stops;
-                pick_held <= lowest(next_stops);
             end else if (step_malformed | step_request) begin
                 remaining <= rest;
-                pick_held <= lowest(rest);
             end else if (idle) begin
                 remaining <= receive_stops;
-                pick_held <= receive_first;
-            end
-            if (do_second) begin
-                store_second <= 1'b0;
-            end else if (do_request & pick_store) begin
-                store_second <= 1'b1;
-                store_slot <= pick;
             end
         end
     end
 
-    // Select the command slot and the two data slots of this beat
-    assign command_select = store_second ? store_slot : pick;
-    assign window_select = store_second ? {store_slot[10:0], 3'b000} : {pick[12:0], 1'b0};
+    // Keep registered copies of the buffer and slot selects, one for each
+    // slot or group of bits, because a single select drives over a thousand
+    // gates across the flit buffers and its repeater tree takes half the cycle.
+    always @(posedge core_clk) begin
+        if (rst) begin
+            read_select <= {15{{(BUFFERS-1){1'b0}}, 1'b1}};
+            busy_copy <= {GROUPS{1'b0}};
+            held_command_select <= {(15*GROUPS){1'b0}};
+            held_window_select <= {(14*GROUPS){1'b0}};
+        end else begin
+            if (has_flit & step_finish) begin
+                read_select <= {15{walk_select_next}};
+            end
+            busy_copy <= {GROUPS{walk_count_next != 4'd0}};
+            held_command_select <= {GROUPS{store_second_next ? store_slot_next : pick_next}};
+            held_window_select <= {GROUPS{store_second_next ? {store_slot_next[10:0], 3'b000} : {pick_next[12:0], 1'b0}}};
+        end
+    end
 
+    // Select the command slot and the two data slots of this beat, each
+    // group of bits on its own copy. A walk holds no store half when idle.
     always @* begin
         command = 128'd0;
         window = 256'd0;
-        for (slot_index = 0; slot_index < 15; slot_index = slot_index + 1) begin
-            if (command_select[slot_index]) begin
-                command = command | read_flit[128*slot_index +: 128];
+        for (group = 0; group < GROUPS; group = group + 1) begin
+            command_select = busy_copy[group] ? held_command_select[15*group +: 15] : receive_first;
+            window_select = busy_copy[group] ? held_window_select[14*group +: 14] : {receive_first[12:0], 1'b0};
+            for (slot_index = 0; slot_index < 15; slot_index = slot_index + 1) begin
+                if (command_select[slot_index]) begin
+                    command[16*group +: 16] = command[16*group +: 16] | read_flit[128*slot_index + 16*group +: 16];
+                end
             end
-        end
-        for (slot_index = 1; slot_index < 14; slot_index = slot_index + 1) begin
-            if (window_select[slot_index]) begin
-                window = window | read_flit[128*slot_index +: 256];
+            for (slot_index = 1; slot_index < 14; slot_index = slot_index + 1) begin
+                if (window_select[slot_index]) begin
+                    window[32*group +: 32] = window[32*group +: 32] | read_flit[128*slot_index + 32*group +: 32];
+                end
             end
         end
     end
@@ -233,6 +279,11 @@ module fwc_decode (
             dec_data[63:0] <= (command[2:0] == 3'd4) ? command[127:64] : window[63:0];
         end
     end
+
+    // Check the copies against the state they stand for
+    select_copies: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+        (read_select[9:0] == walk_select) & (busy_copy[0] == ~idle) & ~(idle & store_second)
+        & (held_command_select[14:0] == (store_second ? store_slot : pick_held)));
 
     // Check that a beat waits unchanged for the directory
     beat_held: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)

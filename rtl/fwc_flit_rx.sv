@@ -15,7 +15,7 @@ module fwc_flit_rx (
 
     // Flit buffers towards decode
     output wire          flit_accept,
-    input  wire [9:0]    read_select,
+    input  wire [149:0]  read_select,
     output reg  [1919:0] read_flit,
     output wire [149:0]  buffer_stops,
     output wire [149:0]  buffer_stores,
@@ -422,12 +422,14 @@ module fwc_flit_rx (
         end
     endgenerate
 
-    // Read the buffer that decode walks
+    // Read the buffer that decode walks, each slot on its own select copy
     always @* begin
         read_flit = 1920'd0;
-        for (read_index = 0; read_index < BUFFERS; read_index = read_index + 1) begin
-            if (read_select[read_index]) begin
-                read_flit = read_flit | storage[1920*read_index +: 1920];
+        for (slot_index = 0; slot_index < 15; slot_index = slot_index + 1) begin
+            for (read_index = 0; read_index < BUFFERS; read_index = read_index + 1) begin
+                if (read_select[10*slot_index + read_index]) begin
+                    read_flit[128*slot_index +: 128] = read_flit[128*slot_index +: 128] | storage[1920*read_index + 128*slot_index +: 128];
+                end
             end
         end
     end

@@ -156,7 +156,7 @@ module fwc_top #(
 
     // Flit receive
     wire          flit_accept;
-    wire [9:0]    read_select;
+    wire [149:0]  read_select;
     wire [1919:0] read_flit;
     wire [149:0]  buffer_stops;
     wire [149:0]  buffer_stores;

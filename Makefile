@@ -63,7 +63,7 @@ $(FLOW_DIR)/$(1)/synth.sig: $(SYNTH_FILES) $(3) tools/synth.tcl flow/kit.tcl flo
 
 $(FLOW_DIR)/$(1)/synth.v: $(FLOW_DIR)/$(1)/synth.sig flow/cell_report.tcl
 	@echo "Synthesizing $(2)"
-	LEVEL=$(1) RTL_FILES="$(SYNTH_FILES)" SDC_FILE=$(3) BUILD_DIR=$(FLOW_DIR)/$(1) THREADS=$(THREADS) \
+	LEVEL=$(1) RTL_FILES="$(SYNTH_FILES)" SDC_FILE=$(3) BUILD_DIR=$(FLOW_DIR)/$(1) THREADS=$$(THREADS) \
 	$(SYNTH_RUN) 2>&1 | tee $(FLOW_DIR)/$(1)/synth.log
 	$(TCL_RUN) flow/cell_report.tcl $$@ $(2) $(FLOW_DIR)/$(1)/synth_cells.rpt
 endef
@@ -77,7 +77,7 @@ $(FLOW_DIR)/$(1)/$(2).sig: $(3) flow/$(1)_$(2).tcl flow/$(1).cfg.tcl $(LAYOUT_SC
 $(FLOW_DIR)/$(1)/$(4): $(FLOW_DIR)/$(1)/$(2).sig
 	@echo "Running $(2) of the $(1)"
 	LEVEL=$(1) BUILD_DIR=$(FLOW_DIR)/$(1) SDC_FILE=$(5) \
-	$(PNR_RUN) flow/$(1)_$(2).tcl 2>&1 | tee $(FLOW_DIR)/$(1)/$(2).log
+	$$(PNR_RUN) flow/$(1)_$(2).tcl 2>&1 | tee $(FLOW_DIR)/$(1)/$(2).log
 endef
 
 # Merge bank

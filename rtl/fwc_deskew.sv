@@ -22,6 +22,7 @@ module fwc_deskew (
     output reg          beat_last,
     output reg          beat_abort,
     output reg  [255:0] beat_data,
+    output reg  [255:0] beat_crc_data,
 
     output reg          count_align_loss
 );
@@ -91,8 +92,11 @@ module fwc_deskew (
     end
 
     // Register the beat and its flags
+    // The CRC takes its own copy of the beat, so that it can be placed at the
+    // XOR tree, away from the flit buffers that the other copy feeds.
     always @(posedge core_clk) begin
         beat_data <= lane_word;
+        beat_crc_data <= lane_word;
     end
 
     always @(posedge core_clk) begin

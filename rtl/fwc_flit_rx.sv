@@ -11,6 +11,7 @@ module fwc_flit_rx (
     input  wire          beat_last,
     input  wire          beat_abort,
     input  wire [255:0]  beat_data,
+    input  wire [255:0]  beat_crc_data,
     output reg           realign,
 
     // Flit buffers towards decode
@@ -180,7 +181,7 @@ module fwc_flit_rx (
 
     fwc_crc32 #(.BYTES(32)) crc_of_data (
         .crc_in  (32'd0),
-        .data_in (beat_data),
+        .data_in (beat_crc_data),
         .crc_out (data_part)
     );
 

@@ -132,6 +132,7 @@ module fwc_top #(
     wire         beat_last;
     wire         beat_abort;
     wire [255:0] beat_data;
+    wire [255:0] beat_crc_data;
     wire         realign;
     wire         count_align_loss;
 
@@ -151,6 +152,7 @@ module fwc_top #(
         .beat_last        (beat_last),
         .beat_abort       (beat_abort),
         .beat_data        (beat_data),
+        .beat_crc_data    (beat_crc_data),
         .count_align_loss (count_align_loss)
     );
 
@@ -187,6 +189,7 @@ module fwc_top #(
         .beat_last         (beat_last),
         .beat_abort        (beat_abort),
         .beat_data         (beat_data),
+        .beat_crc_data     (beat_crc_data),
         .realign           (realign),
         .flit_accept       (flit_accept),
         .read_select       (read_select),

@@ -81,6 +81,7 @@ module fwc_tx_packer (
     reg          out_valid;
     reg  [2:0]   out_index;
     reg  [255:0] out_beat;
+    reg  [255:0] crc_beat;
     reg          last_pending;
     reg  [31:0]  crc_state;
     reg  [31:0]  crc_tail_state;
@@ -474,9 +475,12 @@ module fwc_tx_packer (
         end
     end
 
+    // The CRC trees take their own copy of the beat, placed beside them, and
+    // the lane FIFO rows take the other.
     always @(posedge core_clk) begin
         if (emit) begin
             out_beat <= {slot_b_bits, slot_a_bits};
+            crc_beat <= {slot_b_bits, slot_a_bits};
         end
     end
 
@@ -496,7 +500,7 @@ module fwc_tx_packer (
 
     fwc_crc32 #(.BYTES(32)) crc_of_data (
         .crc_in  (32'd0),
-        .data_in (out_beat),
+        .data_in (crc_beat),
         .crc_out (data_part)
     );
 
@@ -504,7 +508,7 @@ module fwc_tx_packer (
 
     fwc_crc32 #(.BYTES(28)) crc_last (
         .crc_in  (crc_tail_state),
-        .data_in (out_beat[223:0]),
+        .data_in (crc_beat[223:0]),
         .crc_out (crc_tail)
     );
 

@@ -22,11 +22,19 @@ set die_height 231.39
 set core_margin 1.08
 
 # The bank hangs below a north band that holds the flash port registers,
-# and the link logic fills the south band under it and both sides. The
-# response RAMs flank the bank's south end, pins towards it, with the
-# tracker in the channel between.
-set north_band 6.48
+# against the east side. With the bank in the middle, the top's logic fell
+# into two halves whose buses all crossed the 20 um south band, and global
+# routing overflowed by 227,000 tracks. The response RAMs stand west of the
+# bank's south end, pins east, with the tracker in the channels. The north
+# band carries the bank's fill and drain buses (about 530 wires) from the
+# west, which need its 13.5 um.
+set north_band 13.5
 set bank_gap 2.0
+# A corridor east of the bank row joins the north and south bands
+set east_corridor 10.0
+# Global routing found up to 13 times the tracks it had in the bands beside
+# the bank row, so they stay free of placement up to 30 um west of it
+set band_reserve_reach 30.0
 set response_ram_channel 20.0
 set macro_halo 1.0
 
@@ -80,3 +88,30 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_trunk_buffer BUFx12f_ASAP7_75t_L
 set cts_trunk_step 75.0
 set cts_wire_layer M5
+
+# Clock trees
+# A BUFx12f stage takes 30 to 45 ps at SS in LVT, and the register tree
+# reached 750 ps through ten of them, so the tree is built of SLVT buffers
+# (about 2% of the cells) with long leaf spans.
+set cts_tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set cts_tree_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_tree_trunk_buffer BUFx16f_ASAP7_75t_SL
+set cts_tree_trunk_step 150.0
+set cts_options {-sink_clustering_size 64 -distance_between_buffers 80}
+set cts_max_skew 40
+# The registers are balanced against the banks' mean arrival, pin and view
+# together, by delay buffers of about 15 ps.
+set cts_delay_buffer BUFx4_ASAP7_75t_SL
+set cts_balance_step 15.0
+set cts_balance_rounds 12
+set hold_margin 5
+
+# Routing
+# Signals and clocks route on M2 to M7, and M8 and M9 carry the grid.
+set signal_layers M2-M7
+set clock_layers M2-M7
+set grt_adjustment 0.2
+
+# Fill
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+    DECAPx1_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -35,13 +35,14 @@ proc index_of {inst pattern} {
     return $index
 }
 
-# Place the banks west to east at the middle, under the north band
+# Place the banks west to east under the north band, the row against the
+# east side so that the top's own logic stays in one piece west of it
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set bank_count [llength $banks]
 set row_width [expr {$bank_count * $bank_width + ($bank_count - 1) * $bank_gap}]
-set row_x [snap [expr {($die_width - $row_width) / 2}] $site_width]
+set row_x [snap [expr {$core_urx - $east_corridor - $row_width}] $site_width]
 set bank_y [expr {$core_lly + [snap [expr {$core_ury - $north_band - $bank_height - $core_lly}] $row_height]}]
 foreach inst $banks {
     set index [index_of $inst $bank_regexp]
@@ -51,17 +52,13 @@ foreach inst $banks {
 puts [format "Bank row %.3f um wide at y %.3f um, south band %.3f um, north band %.3f um" \
     $row_width $bank_y [expr {$bank_y - $core_lly}] [expr {$core_ury - $bank_y - $bank_height}]]
 
-# Place the response RAMs beside the south end of the bank row, pins towards it
+# Place the response RAMs west of the bank row's south end, pins east
 set ram_master [[lindex $response_rams 0] getMaster]
 set ram_width [ord::dbu_to_microns [$ram_master getWidth]]
 foreach inst $response_rams {
-    if {[index_of $inst $response_ram_regexp] eq "low"} {
-        set ram_x [snap [expr {$row_x - $response_ram_channel - $ram_width}] $site_width]
-        place_macro -macro_name [$inst getName] -location [list $ram_x $bank_y] -orientation MY
-    } else {
-        set ram_x [snap [expr {$row_x + $row_width + $response_ram_channel}] $site_width]
-        place_macro -macro_name [$inst getName] -location [list $ram_x $bank_y] -orientation R0
-    }
+    set step [expr {[index_of $inst $response_ram_regexp] eq "low" ? 1 : 2}]
+    set ram_x [snap [expr {$row_x - $step * ($response_ram_channel + $ram_width)}] $site_width]
+    place_macro -macro_name [$inst getName] -location [list $ram_x $bank_y] -orientation MY
 }
 
 foreach inst [concat $banks $response_rams] {
@@ -70,6 +67,15 @@ foreach inst [concat $banks $response_rams] {
     puts [format "%-28s %-4s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [$inst getOrient] \
         [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+# Keep global placement out of the bands at the bank row's north and south
+# edges, since every bus into the bank's pins runs west along them to the
+# top's logic. Legalization may still use them.
+foreach {y0 y1} [list $core_lly $bank_y [expr {$bank_y + $bank_height}] $core_ury] {
+    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$row_x - $band_reserve_reach}]] \
+        [ord::microns_to_dbu $y0] [ord::microns_to_dbu $core_urx] [ord::microns_to_dbu $y1]]
+    $blockage setSoft
 }
 
 # Report the flat utilization from the synthesized cells of both levels
@@ -123,7 +129,7 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 }
 
 # Place the flash port on the north edge and test pins on the west edge
-set_io_pin_constraint -pin_names [get_ports $north_ports] -region top:0-[expr {$die_width - 10.0}]
+set_io_pin_constraint -pin_names [get_ports $north_ports] -region top:0-[expr {$row_x - $response_ram_channel}]
 set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:*
 place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -corner_avoidance $pin_corner_avoidance
 

@@ -1,0 +1,24 @@
+# Top fill and final files
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir report.tcl]
+set ::clock_tree_built 1
+load_stage eco
+
+# Fill the empty sites
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Write the layout and the netlist
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v
+
+# Extract parasitics. The kit has one set of extraction rules, so every
+# corner's file comes from the same extraction.
+extract_parasitics -ext_model_file $extraction_rules
+foreach corner {ss tt ff} {
+    write_spef $build_dir/final_$corner.spef
+}
+write_timing_report $build_dir/final

@@ -109,6 +109,10 @@ module fwc_tx_packer (
 
     reg  [7:0]   descriptor_a;
     reg  [7:0]   descriptor_b;
+    reg  [7:0]   replay_descriptor_a;
+    reg  [7:0]   replay_descriptor_b;
+    reg  [5:0]   descriptor_key;
+    wire         descriptor_fresh;
     wire [3:0]   slot_a;
     wire [3:0]   slot_b;
     wire         has_slot_b;
@@ -193,6 +197,16 @@ module fwc_tx_packer (
         end
     end
 
+    // Register the lookup, which starts at the sequence adders. A replayed
+    // beat waits a cycle whenever the lookup was made for another beat.
+    always @(posedge core_clk) begin
+        replay_descriptor_a <= descriptor_a;
+        replay_descriptor_b <= descriptor_b;
+        descriptor_key <= {sequence_now[2:0], beat_now};
+    end
+
+    assign descriptor_fresh = descriptor_key == {sequence_now[2:0], beat_now};
+
     always @* begin
         header_a = 1'b0;
         header_b = 1'b0;
@@ -204,10 +218,10 @@ module fwc_tx_packer (
             header_config = offer_config;
             header_id = offer_id;
         end else if (kind == KIND_REPLAY) begin
-            header_a = descriptor_a[7:6] != 2'd0;
-            header_b = has_slot_b & (descriptor_b[7:6] != 2'd0);
-            header_config = header_a ? (descriptor_a[7:6] == SLOT_CONFIG) : (descriptor_b[7:6] == SLOT_CONFIG);
-            header_id = header_a ? descriptor_a[5:0] : descriptor_b[5:0];
+            header_a = replay_descriptor_a[7:6] != 2'd0;
+            header_b = has_slot_b & (replay_descriptor_b[7:6] != 2'd0);
+            header_config = header_a ? (replay_descriptor_a[7:6] == SLOT_CONFIG) : (replay_descriptor_b[7:6] == SLOT_CONFIG);
+            header_id = header_a ? replay_descriptor_a[5:0] : replay_descriptor_b[5:0];
         end
     end
 
@@ -241,6 +255,9 @@ module fwc_tx_packer (
             stall = 1'b1;
         end
         if ((kind == KIND_REPLAY) & header_any & ~(replay_wait & replay_data_valid)) begin
+            stall = 1'b1;
+        end
+        if ((kind == KIND_REPLAY) & ~descriptor_fresh) begin
             stall = 1'b1;
         end
     end
@@ -384,7 +401,7 @@ module fwc_tx_packer (
                 if (replay_grant) begin
                     replay_read <= 1'b0;
                     replay_wait <= 1'b1;
-                end else if (building & (kind == KIND_REPLAY) & header_any & ~replay_wait & ~replay_read) begin
+                end else if (building & (kind == KIND_REPLAY) & descriptor_fresh & header_any & ~replay_wait & ~replay_read) begin
                     replay_read <= 1'b1;
                     replay_id <= header_id;
                 end

@@ -28,6 +28,7 @@ module fwc_decode (
     output reg           dec_last,
     output reg  [31:0]   dec_byte_enable,
     output reg  [255:0]  dec_data,
+    output reg  [63:0]   dec_config_data,
     output reg  [7:0]    dec_register,
     output reg           dec_buffer_last,
 
@@ -275,8 +276,8 @@ module fwc_decode (
             dec_half <= do_second;
             dec_last <= do_second | ~pick_store;
             dec_byte_enable <= do_second ? command[127:96] : command[95:64];
-            dec_data[255:64] <= window[255:64];
-            dec_data[63:0] <= (command[2:0] == 3'd4) ? command[127:64] : window[63:0];
+            dec_data <= window;
+            dec_config_data <= command[127:64];
         end
     end
 

@@ -17,6 +17,7 @@ module fwc_directory #(
     input  wire                   dec_last,
     input  wire [31:0]            dec_byte_enable,
     input  wire [255:0]           dec_data,
+    input  wire [63:0]            dec_config_data,
     input  wire [7:0]             dec_register,
 
     // bank requests, one valid per bank and the beat shared
@@ -295,7 +296,7 @@ module fwc_directory #(
             cfg_write <= dec_op == 3'd4;
             cfg_id <= dec_id;
             cfg_register <= dec_register;
-            cfg_data <= dec_data[63:0];
+            cfg_data <= dec_config_data;
         end
     end
 

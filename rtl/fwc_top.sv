@@ -226,6 +226,7 @@ module fwc_top #(
     wire         dec_last;
     wire [31:0]  dec_byte_enable;
     wire [255:0] dec_data;
+    wire [63:0]  dec_config_data;
     wire [7:0]   dec_register;
     wire         dec_buffer_last;
     wire         count_malformed;
@@ -254,6 +255,7 @@ module fwc_top #(
         .dec_last          (dec_last),
         .dec_byte_enable   (dec_byte_enable),
         .dec_data          (dec_data),
+        .dec_config_data   (dec_config_data),
         .dec_register      (dec_register),
         .dec_buffer_last   (dec_buffer_last),
         .count_malformed   (count_malformed)
@@ -348,6 +350,7 @@ module fwc_top #(
         .dec_last            (dec_last),
         .dec_byte_enable     (dec_byte_enable),
         .dec_data            (dec_data),
+        .dec_config_data     (dec_config_data),
         .dec_register        (dec_register),
         .req_valid           (req_valid),
         .req_op              (req_op),

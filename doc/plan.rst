@@ -350,10 +350,10 @@ packer.
 Floorplan and clocking
 ----------------------
 
-The top is 300.1 um wide and 231.4 um tall (1.30:1, 69,450 um2), with a
-1.08 um core margin. The outline is set so that the cells of both levels and
-the 12 macros fill 62% of the top's core, each flop counted at the area of
-its scan twin. The bank is hardened as a 106.1 x 200.1 um block and hangs
+The top is 304.7 um wide and 234.9 um tall (1.30:1, 71,566 um2), with a
+1.08 um core margin. The outline is set so that the placed cells of both
+levels and the 12 macros fill 62% of the top's core. The bank is hardened as
+a 122.0 x 200.1 um block and hangs
 below a 6.5 um north band that holds the flash port's registers. The link
 logic fills the south band and both sides of the bank, and the two response
 RAMs flank the bank's south end with their pins towards the tracker between
@@ -366,8 +366,8 @@ them.
      - Top (fwc_top)
      - Bank (fwc_bank)
    * - Die, width x height
-     - 300.1 x 231.4 um
-     - 106.1 x 200.1 um
+     - 304.7 x 234.9 um
+     - 122.0 x 200.1 um
    * - Macros
      - bank, 2 response RAMs (fakeram7_64x256)
      - 8 page buffers (fakeram7_64x256), 2 masks (fakeregfile_128x64)
@@ -382,13 +382,43 @@ them.
      - none
 
 In the bank, the page buffers stand in two columns of four, the west column
-mirrored so that every macro's pins face the 36 um channel between them. The
+mirrored so that every macro's pins face the 52 um channel between them. The
 channel holds the bank logic, the mask macros and the hold buffers on the
 macro inputs.
 
 Signals route on M1 to M7. Both levels have M5 and M6 straps over the
 rails. The bank's grid ends in M7 straps, which are its supply pins, and the
 top's in M8 and M9 straps, which the chip's grid joins.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 3561cf5, and the outline above is fixed with it.
+After the freeze, an RTL change needs a reason from a report, a review row or
+a failing test, and the reason goes into its commit message.
+
+The outline comes from the placement of the frozen RTL at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Top cells and taps, placed
+     - 24,104
+   * - Bank cells and taps, placed
+     - 3,415
+   * - 12 macros (10 in the bank, 2 response RAMs)
+     - 16,123
+   * - Total
+     - 43,641
+   * - Core, 302.508 x 232.74 um
+     - 70,406
+   * - Flat utilization
+     - 62.0%
+
+On the earlier 300.1 x 231.4 um outline the same placement measured 63.9%,
+more than a point over the target, so both sides grew by 1.5%.
 
 Clock insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~

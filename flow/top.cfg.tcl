@@ -11,14 +11,13 @@ set synth_blackboxes {fwc_bank}
 set synth_reset_inputs {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3 tx_rst_n}
 
 # Floorplan
-# The outline is 1.3:1 and puts the flat utilization at 62%: the cells of
-# both levels from synthesis, each flop at the area of its scan twin
-# (23,104 um2 at the top with ten flit buffers, 3,122 um2 in the bank), and
-# the 12 macros (16,123 um2) take 42,348 um2 of a 297.972 x 229.23 um core
-# (5518 sites by 849 rows). The floorplan prints the figure again from the
-# netlists.
-set die_width 300.132
-set die_height 231.39
+# The outline is fixed at RTL freeze. It is 1.3:1 and puts the flat
+# utilization at 62% after placement: the placed cells and taps of both
+# levels (24,104 um2 at the top, 3,415 um2 in the bank) and the 12 macros
+# (16,123 um2) take 43,641 um2 of a 302.508 x 232.74 um core (5602 sites by
+# 862 rows). The floorplan prints the figure again from the netlists.
+set die_width 304.668
+set die_height 234.9
 set core_margin 1.08
 
 # The bank hangs below a north band that holds the flash port registers,

@@ -27,7 +27,17 @@ foreach lib [concat [kit_cell_libs [string toupper $corner]] $macro_libs] {
 puts "Linking $top_dir/final.v with $bank_dir/final.v"
 read_verilog $bank_dir/final.v
 read_verilog $top_dir/final.v
-link_design fwc_top
+
+# Link from Liberty alone where the program allows it, and read the LEF
+# views only where it refuses. Some timers find no instance for read_spef
+# -path once LEF views are read.
+if {[catch {link_design -hier fwc_top} error]} {
+    puts "Reading the LEF views, which linking needs here"
+    foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    link_design -hier fwc_top
+}
 set banks [get_cells * -filter "ref_name == fwc_bank"]
 if {[llength $banks] == 0} {
     stop "the top has no fwc_bank instance"

@@ -12,9 +12,9 @@ Running
 -------
 
 ``make signoff`` runs the whole sign-off command on the bank, then on the
-top, and then every own check. Each whole run takes the machine's sign-off
-lock (``/var/cache/fwc/signoff.lock``) and four threads, because only one can
-run on the machine at a time. Every step runs even when one before it fails,
+top, and then every own check. Each whole run holds the machine's sign-off
+lock (``/var/cache/fwc/signoff.lock``), because only one whole run may go at a
+time, and uses four threads. Every step runs even when one before it fails,
 and the target fails if any step failed.
 
 .. list-table::

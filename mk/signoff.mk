@@ -39,7 +39,7 @@ signoff:
 signoff-bank: $(OWN_BANK_DIR)/final.def $(OWN_BANK_DIR)/final.gds
 	flock $(SIGNOFF_LOCK) signoff run -j $(OWN_THREADS) signoff/fwc_bank.toml
 
-signoff-top: $(OWN_TOP_DIR)/final.def $(OWN_TOP_DIR)/final.gds
+signoff-top: $(OWN_TOP_DIR)/final.def $(OWN_TOP_DIR)/final.gds $(OWN_BANK_DIR)/views/fwc_bank.lef
 	flock $(SIGNOFF_LOCK) signoff run -j $(OWN_THREADS) signoff/fwc_top.toml -D bank_views=$(OWN_BANK_DIR)/views
 
 # Own checks

@@ -11,15 +11,17 @@ set synth_blackboxes {}
 
 # Floorplan
 # The channel between the page-buffer columns holds the bank logic, the mask
-# macros and the hold buffers on the macro inputs, which filled a 22 um
-# channel to 92% before any hold repair. The die is two 33.25 um columns and
-# the 36 um channel, with 1.78 um at each side (1964 sites). Its height is the
-# stack of four 46.8 um rows with their gaps, and 4.8 um above and below for
-# the core margin, the halo and ten rows of pin-side logic (741 rows).
-set die_width 106.056
+# macros and the hold buffers on the macro inputs. At 36 um the global route
+# overflowed at the page buffers' pin edges, and detailed routing left 12,661
+# violations. It left 2,278 at 44 um and 1,295 at 52 um. The die is two
+# 33.25 um columns and the 52 um channel, with 1.77 um at each side (2260
+# sites). Its height is the stack of four 46.8 um rows with their gaps, and
+# 4.8 um above and below for the core margin, the halo and ten rows of
+# pin-side logic (741 rows).
+set die_width 122.04
 set die_height 200.07
 set core_margin 1.08
-set channel_width 36.0
+set channel_width 52.0
 set page_row_gap 1.08
 set macro_halo 1.0
 
@@ -51,7 +53,23 @@ set sync_first_patterns {*first_stage*}
 set place_density 0.62
 set setup_margin 0
 
-# Clock-tree trial
-set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set cts_root_buffer BUFx16f_ASAP7_75t_L
+# Clock tree
+set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_wire_layer M5
+set spine_buffer BUFx16f_ASAP7_75t_SL
+set cts_max_skew 30
+set cts_cluster_size 48
+
+# Repair after the tree, at SS and FF
+set hold_margin 2
+
+# Routing
+set route_layers M2-M7
+set clock_route_layers M4-M7
+set bottom_route_layer M2
+set top_route_layer M7
+set route_layer_adjustment 0.05
+
+# Fill
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -23,7 +23,7 @@ foreach lib [concat [kit_cell_libs [string toupper $corner]] $macro_libs] {
     read_liberty $lib
 }
 
-# Link the top with the bank's netlist in place of its block
+# Read both netlists, the bank in place of its block
 puts "Linking $top_dir/final.v with $bank_dir/final.v"
 read_verilog $bank_dir/final.v
 read_verilog $top_dir/final.v

@@ -30,6 +30,9 @@ module fwc_tb_flash
   int cmd_ready_percent = 80;
   int wr_ready_percent = 85;
   int rd_valid_percent = 80;
+
+  // Alternate two fetches beat by beat, so that their lines arrive together
+  bit lockstep = 0;
   int queue_depth = 4;
   int fetch_streams = 2;
   logic [63:0] random_state = 64'h1234_5678_9ABC_DEF1;
@@ -322,7 +325,7 @@ module fwc_tb_flash
         fetch_taken = 0;
         choice = -1;
         if (stream_active[0] && stream_active[1]) begin
-          choice = random64() % 2;
+          choice = lockstep ? 1 - stream_current : int'(random64() % 2);
         end else if (stream_active[0]) begin
           choice = 0;
         end else if (stream_active[1]) begin

@@ -388,11 +388,20 @@ module fwc_tb_runs;
 
   // Reads
 
+  localparam int D4_STEPS = 60;
+  localparam real D4_LEAD_NS = 34.0;
+
   task automatic run_latency();
     int tag;
     real latency;
     real worst;
     logic [27:0] page;
+    int controls;
+    int adjacent;
+    real previous;
+    real spacing;
+    real released;
+    real control_seen;
     page = new_page();
     worst = 0.0;
     $display("latency: uncontended read hits, alone and behind flits that leave credit pending");
@@ -436,12 +445,64 @@ module fwc_tb_runs;
     $display("read hit latency at the ports: %0.2f ns worst, bound %0.2f ns", worst, read_latency_bound);
     $display("check R4 ok: an uncontended read hit is not held behind a CONTROL flit");
     $display("check S6 ok: a credit pending when the read arrived did not delay its response");
+
+    // Release a read hit at half-nanosecond steps across the point where the
+    // next idle CONTROL flit falls due, measured from the one before
+    $display("latency: read hits swept across the cycle in which an idle CONTROL flit falls due (D4)");
+    fwc_tb.host.config_write(REGISTER_CONTROL_INTERVAL, 64'd48);
+    wait_settled();
+    controls = fwc_tb.host.block_control_flits;
+    while (fwc_tb.host.block_control_flits < controls + 2) #0.25;
+    previous = fwc_tb.host.last_block_flit;
+    while (fwc_tb.host.block_control_flits < controls + 3) #0.25;
+    spacing = fwc_tb.host.last_block_flit - previous;
+    $display("  idle CONTROL flits every %0.2f ns at the host", spacing);
+    adjacent = 0;
+    for (int step = 0; step < D4_STEPS; step++) begin
+      wait_settled();
+      fwc_tb.host.hold_new_data = 1;
+      tag = new_tag();
+      fwc_tb.host.flit_break();
+      fwc_tb.host.read(address_of(page, 1), tag);
+      fwc_tb.host.flit_break();
+      controls = fwc_tb.host.block_control_flits;
+      while (fwc_tb.host.block_control_flits == controls) #0.25;
+      previous = fwc_tb.host.last_block_flit;
+      #(spacing - D4_LEAD_NS + 0.5 * step);
+      controls = fwc_tb.host.block_control_flits;
+      released = $realtime;
+      fwc_tb.host.hold_new_data = 0;
+      control_seen = -1.0;
+      while (!fwc_tb.host.tag_value.exists(tag)) begin
+        if (control_seen < 0.0 && fwc_tb.host.block_control_flits != controls) control_seen = fwc_tb.host.last_block_flit;
+        #0.25;
+        if ($realtime - released > 2000.0) fail($sformatf("no response for tag %0d", tag));
+      end
+      latency = fwc_tb.host.tag_latency[tag];
+      if (control_seen >= 0.0) adjacent++;
+      $display("  step %2d: read released %0.2f ns after a CONTROL flit, the next CONTROL %0.2f ns after it, latency %0.2f ns",
+               step, released - previous, control_seen < 0.0 ? -1.0 : control_seen - released, latency);
+      if (latency > worst) worst = latency;
+      if (latency > read_latency_bound) begin
+        fail($sformatf("read hit released %0.1f ns before the CONTROL flit was due took %0.2f ns, more than %0.2f ns",
+                       D4_LEAD_NS - 0.5 * step, latency, read_latency_bound));
+      end
+    end
+    fwc_tb.host.check_control_interval = 0;
+    fwc_tb.host.config_write(REGISTER_CONTROL_INTERVAL, 64'd1024);
+    wait_settled();
+    #200.0;
+    fwc_tb.host.check_control_interval = 1;
+    $display("  %0d read hits, %0d with a CONTROL flit between release and response, worst %0.2f ns",
+             D4_STEPS, adjacent, worst);
+    $display("check D4 ok: no read hit waited behind a CONTROL flit that fell due as it arrived");
     flush_and_compare("latency");
   endtask
 
   task automatic run_reads();
     logic [27:0] pages [12];
     int fetches;
+    real start;
     int lines [4];
     for (int i = 0; i < 12; i++) pages[i] = new_page();
     lines = '{0, 17, 40, 63};
@@ -504,6 +565,30 @@ module fwc_tb_runs;
     wait_quiet();
     fwc_tb.flash.rd_valid_percent = 80;
     flush_and_compare("reads");
+
+    $display("reads: two fetches in one bank, their beats alternating line by line");
+    fwc_tb.flash.rd_valid_percent = 0;
+    for (int p = 0; p < 2; p++) begin
+      pages[p] = new_page();
+      fwc_tb.host.store(address_of(pages[p], 5), random64(), random_line());
+      fwc_tb.host.read(address_of(pages[p], 0), -1);
+    end
+    start = $realtime;
+    while (!(fwc_tb.flash.stream_active[0] && fwc_tb.flash.stream_active[1])) begin
+      #1.0;
+      if ($realtime - start > 5000.0) fail("the two fetches never ran together");
+    end
+    fwc_tb.flash.lockstep = 1;
+    fwc_tb.flash.rd_valid_percent = 100;
+    wait_quiet();
+    for (int p = 0; p < 2; p++) begin
+      for (int l = 0; l < 64; l++) fwc_tb.host.read(address_of(pages[p], l), -1);
+    end
+    wait_quiet();
+    fwc_tb.flash.lockstep = 0;
+    fwc_tb.flash.rd_valid_percent = 80;
+    $display("check ok: the halves of one line from two fetches were kept to their own slots");
+    flush_and_compare("alternating fetches");
   endtask
 
   // Drains
@@ -556,6 +641,33 @@ module fwc_tb_runs;
     fwc_tb.flash.wr_ready_percent = 85;
     flush_and_compare("victim stores");
     $display("check R2 ok: stores to a page during its drain were kept and read back");
+
+    $display("drains: pages drained as soon as their fetch ends, the last fill line still in the bank (M2)");
+    fwc_tb.host.config_write(REGISTER_CONTROL, 64'(OPEN_PAGES));
+    fwc_tb.flash.rd_valid_percent = 100;
+    fwc_tb.flash.wr_ready_percent = 100;
+    wait_quiet();
+    for (int round = 0; round < 4; round++) begin
+      drains_before = fwc_tb.flash.drain_commands;
+      victim = new_page();
+      fwc_tb.host.read(address_of(victim, round == 0 ? 0 : 63), -1);
+      start = $realtime;
+      while (!(fwc_tb.flash.drain_commands > drains_before && fwc_tb.flash.last_drain_page == victim)) begin
+        #0.25;
+        if ($realtime - start > 5000.0) fail("no drain after the fetch of a page kept free");
+      end
+
+      // Open a new page, most likely in the slot just drained
+      pages[round] = new_page();
+      fwc_tb.host.store(address_of(pages[round], 63), 64'h00FF_0000_0000_FF00, random_line());
+      fwc_tb.host.read(address_of(pages[round], 63), -1);
+      wait_quiet();
+    end
+    fwc_tb.host.config_write(REGISTER_CONTROL, 64'h1);
+    fwc_tb.flash.rd_valid_percent = 80;
+    fwc_tb.flash.wr_ready_percent = 85;
+    flush_and_compare("drain at the end of a fetch");
+    $display("check M2 ok: drains right after a fetch carried every fill line, and the next page read back");
 
     $display("drains: FLUSH with stores to new pages behind it");
     for (int p = 0; p < 6; p++) fwc_tb.host.store(address_of(new_page(), random_below(64)), random64(), random_line());
@@ -1047,6 +1159,37 @@ module fwc_tb_runs;
     wait_quiet();
     $display("check R9 ok: core reset in mid-drain, pages read back as the flash holds them");
     $display("check R8 ok: a core reset alone restarted the link");
+
+    // The host's answer to the RESTART before a reset arrives once the reset
+    // has ended, with a store behind it, before the block's next RESTART
+    $display("resets: a RESTART_ACK from before a core reset arrives after it (M4)");
+    for (int delay = 0; delay < 3; delay++) begin
+      int restarts;
+      logic [27:0] stale_page;
+      wait_quiet();
+      restarts = fwc_tb.host.block_restarts;
+      pulse_resets(1'b1, 1'b0, 4'h0, 24.0);
+      #(5.0 + 25.0 * delay);
+      stale_page = new_page();
+      fwc_tb.host.reset_link_state();
+      fwc_tb.host.force_marker_beats = 2;
+      fwc_tb.host.restart_ack_number = 8'd0;
+      fwc_tb.host.restart_ack_pending = 1;
+      fwc_tb.host.store(address_of(stale_page, 7), 64'hFFFF_FFFF_FFFF_FFFF, random_line());
+      while (fwc_tb.host.restart_ack_pending) #0.25;
+      if (fwc_tb.host.block_restarts != restarts) fail("the stale RESTART_ACK left after the block's RESTART");
+      wait_link_up(5000.0);
+      wait_quiet();
+      if (fwc_tb.host.block_restarts != restarts + 1) begin
+        fail($sformatf("%0d RESTART flits after one core reset", fwc_tb.host.block_restarts - restarts));
+      end
+      fwc_tb.host.read(address_of(stale_page, 7), -1);
+      fwc_tb.host.store(address_of(stale_page, 8), random64(), random_line());
+      fwc_tb.host.read(address_of(stale_page, 8), -1);
+      wait_quiet();
+      $display("  RESTART_ACK %0.0f ns after the reset: dropped, link up on the next RESTART", 5.0 + 25.0 * delay);
+    end
+    $display("check M4 ok: a RESTART_ACK from before a core reset did not start the link");
     traffic(8, 60, 5);
     #2000.0;
     traffic_stop();

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Equivalence of a netlist with its RTL
 #
-# equiv.sh WORK_DIR TOP NETLIST HINTS_DIR CLOCKS RTL_FILES...
+# equiv.sh WORK_DIR TOP NETLIST HINTS_DIR CLOCKS RESETS RTL_FILES...
+# RESETS lists PORT=LEVEL pairs, or is empty.
 # Boxes: every macro model in rtl/macros, and fwc_bank below the top.
 # Exit 0 only on a proof.
 
@@ -11,7 +12,8 @@ top=$2
 netlist=$3
 hints=$4
 clocks=$5
-shift 5
+resets=$6
+shift 6
 root=$(pwd)
 
 # eqcheck refuses symbolic links in its paths and inputs in its own folder
@@ -43,6 +45,11 @@ if grep -q '^ *output.* scan_out;' "$work/in/net.v"; then
 fi
 cp -r "$hints" "$work/in/stages"
 
+# The synthesis stages name the boxes too, so give them their ports
+for stage in "$work"/in/stages/*.v; do
+  cat "$work/in/ref.v.boxes" >> "$stage"
+done
+
 # Kit libraries at SS, without the macros, which are boxes
 libraries=$(cd "$root" && echo 'source flow/kit.tcl; puts [join [kit_cell_libs SS] ,]' | tclsh)
 libraries="'${libraries//,/\', \'}'"
@@ -52,6 +59,13 @@ clock_list="'${clocks// /\', \'}'"
 guard=""
 if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
   guard="control_rule: off"
+fi
+
+# Resets, held at their active level as the run starts
+reset_line=""
+if [ -n "$resets" ]; then
+  reset_line="reset: {$(echo $resets | sed 's/=/: /g; s/ \([^ :]*:\)/, \1/g')}
+reset_cycles: ${EQUIV_RESET_CYCLES:-8}"
 fi
 
 # Job: functional mode with the scan inputs held
@@ -67,6 +81,7 @@ golden_x: ${EQUIV_GOLDEN_X:-free}
 coarse_cells: true
 clock: [$clock_list]
 $guard
+$reset_line
 constants: {scan_en: 0, scan_mode: 0}
 hints: ['in/stages']
 threads: ${EQUIV_THREADS:-4}

@@ -82,11 +82,14 @@ scan-shift-fails: $(VERIF_DIR)/bank/place.v $(CELL_MODELS)
 # Equivalence of each level's netlist with its RTL, in functional mode
 equiv-bank: $(VERIF_DIR)/bank/place.v
 	@mkdir -p $(VERIF_DIR)/equiv
-	$(call equiv_run,$(VERIF_DIR)/equiv/bank,fwc_bank,$<,$(BANK)/stages,core_clk,$(TOP_RTL)) 2>&1 | tee $(VERIF_DIR)/equiv/bank.log
+	$(call equiv_run,$(VERIF_DIR)/equiv/bank,fwc_bank,$<,$(BANK)/stages,core_clk,,$(TOP_RTL)) 2>&1 | tee $(VERIF_DIR)/equiv/bank.log
+
+TOP_CLOCKS := core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk
+TOP_RESETS := core_rst_n=0 rx_rst_n0=0 rx_rst_n1=0 rx_rst_n2=0 rx_rst_n3=0 tx_rst_n=0
 
 equiv-top: $(VERIF_DIR)/top/place.v
 	@mkdir -p $(VERIF_DIR)/equiv
-	$(call equiv_run,$(VERIF_DIR)/equiv/top,fwc_top,$<,$(TOP)/stages,core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk,$(TOP_RTL)) 2>&1 \
+	$(call equiv_run,$(VERIF_DIR)/equiv/top,fwc_top,$<,$(TOP)/stages,$(TOP_CLOCKS),$(TOP_RESETS),$(TOP_RTL)) 2>&1 \
 	    | tee $(VERIF_DIR)/equiv/top.log
 
 # Turn the first AND2x2 of the bank into an OR2x2, which must be found
@@ -95,7 +98,7 @@ equiv-fails: $(VERIF_DIR)/bank/place.v
 	sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $< > $(VERIF_DIR)/equiv/changed/place.v
 	@! cmp -s $< $(VERIF_DIR)/equiv/changed/place.v
 	@echo "Checking a bank netlist with one gate changed"
-	@$(call equiv_run,$(VERIF_DIR)/equiv/fault,fwc_bank,$(VERIF_DIR)/equiv/changed/place.v,$(BANK)/stages,core_clk,$(TOP_RTL)) \
+	@$(call equiv_run,$(VERIF_DIR)/equiv/fault,fwc_bank,$(VERIF_DIR)/equiv/changed/place.v,$(BANK)/stages,core_clk,,$(TOP_RTL)) \
 	    > $(VERIF_DIR)/equiv/fault.log 2>&1; status=$$?; \
 	tail -2 $(VERIF_DIR)/equiv/fault.log; \
 	if [ $$status -ne 1 ]; then echo "Expected a difference (exit 1), got exit $$status"; exit 1; fi

@@ -13,9 +13,15 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair on the extracted routes
-extract_parasitics -ext_model_file $extraction_rules
+# Repair on the extracted routes, or on the global routes' estimate where
+# shorts stop extraction
 global_route -start_incremental
+if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
+    puts "Extraction failed ($message), repair on the estimate of the global routes"
+    if {[catch {estimate_parasitics -global_routing}]} {
+        estimate_parasitics -placement
+    }
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -46,16 +52,21 @@ global_route -end_incremental
 
 # Route the touched nets
 detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+    -top_routing_layer [lindex [split $signal_layers -] 1] -droute_time_limit $eco_route_seconds -verbose 1
 set violations [llength [regexp -all -inline -line {^violation type} [read [set file [open $build_dir/eco_drc.rpt]]]]]
 close $file
 puts "Router DRC violations after the ECO: $violations"
 
-# Report timing on the extracted routes
-extract_parasitics -ext_model_file $extraction_rules
+write_db $build_dir/eco.odb
+
+# Report timing on the extracted routes, or on the estimate
+if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
+    puts "Extraction failed ($message), timing on the estimate of the global routes"
+    if {[catch {estimate_parasitics -global_routing}]} {
+        estimate_parasitics -placement
+    }
+}
 write_timing_report $build_dir/eco
 set summary [open $build_dir/eco.summary a]
 puts $summary "drc $violations"
 close $summary
-
-write_db $build_dir/eco.odb

@@ -7,18 +7,24 @@ load_stage grt
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+    -top_routing_layer [lindex [split $signal_layers -] 1] -droute_time_limit $route_seconds -verbose 1
 
 # Count the router's violations
 set violations [llength [regexp -all -inline -line {^violation type} [read [set file [open $build_dir/route_drc.rpt]]]]]
 close $file
 puts "Router DRC violations: $violations"
 
-# Report timing on the extracted routes
-extract_parasitics -ext_model_file $extraction_rules
+write_db $build_dir/route.odb
+
+# Report timing on the extracted routes. Extraction refuses a layout with
+# shorts, and the estimate of the global routes then stands in.
+if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
+    puts "Extraction failed ($message), timing on the estimate of the global routes"
+    if {[catch {estimate_parasitics -global_routing}]} {
+        estimate_parasitics -placement
+    }
+}
 write_timing_report $build_dir/route
 set summary [open $build_dir/route.summary a]
 puts $summary "drc $violations"
 close $summary
-
-write_db $build_dir/route.odb

@@ -72,3 +72,10 @@ $(TOP_VIEWS)/fwc_top.func.full.sdc: $(TOP_SDC)
 $(TOP_VIEWS)/fwc_top.shift.sdc: $(TOP_SHIFT_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Picture of the routed top
+pictures: $(TOP)/final.png
+
+$(TOP)/final.png: $(TOP)/final.def flow/picture.tcl
+	PICTURE_DEF=$(TOP)/final.def PICTURE_LEFS="$(filter %.lef,$(BANK_VIEWS))" PICTURE_FILE=$@ PICTURE_RESOLUTION=0.12 \
+	$(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(TOP)/final_picture.log

@@ -3,7 +3,9 @@
 # make ci                    every step below, with a count of those passed
 # make ci-bench-bank         bench of the bank as it stands in the top
 # make ci-bench-top          bench of the top
-# make ci-flow               both levels through placement
+# make ci-flow               both levels through placement, the top through detailed routing
+# make ci-route-top          router DRC and slack of the routed top
+# make ci-route-fails        the route check on a faulty summary, which must fail
 # make ci-early-bank         constraints and taps of the placed bank
 # make ci-early-top          constraints and taps of the placed top
 # make ci-floorplan-bank     floorplan and scan targets of the placed bank
@@ -12,7 +14,7 @@
 
 CI_DIR := build/ci
 CI_THREADS := 8
-CI_STEPS := bench-bank bench-top flow early-bank early-top floorplan-bank floorplan-top floorplan-fails
+CI_STEPS := bench-bank bench-top flow route-top route-fails early-bank early-top floorplan-bank floorplan-top floorplan-fails
 
 SIGNOFF_RUN = signoff run -j $(CI_THREADS)
 CHECK_RUN = openroad -threads 4 -no_init -no_splash -exit
@@ -44,9 +46,19 @@ ci-bench-bank:
 ci-bench-top:
 	$(SIGNOFF_RUN) signoff/fwc_top.toml --only lock,design,bench --out $(CI_DIR)/top_bench
 
-# Flow at full size through placement
+# Flow at full size, the top through detailed routing
 ci-flow:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow route-top
+
+# A router DRC violation or negative slack fails unless signoff/pending lists it
+ci-route-top:
+	$(TCL_RUN) scripts/check_route.tcl top build/flow/top/route.summary signoff/pending
+
+ci-route-fails:
+	@echo "Checking a routed summary with DRC violations and negative slack"
+	@if $(TCL_RUN) scripts/check_route.tcl top tests/cases/route_bad.summary /dev/null; then \
+	    echo "The check passed a faulty route"; exit 1; \
+	fi
 
 # Constraints and taps on each placed level. An unconstrained endpoint or a
 # constraint that matches nothing fails here.

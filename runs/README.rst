@@ -76,6 +76,17 @@ detailed routing.
      -
      - 112,468
      - 70.0%
+   * - r03
+     - 718c594
+     - fwc_top
+     - detailed route, stopped at 480 s
+     - -395.1
+     - -234.6
+     - -4.3
+     - 10,630
+     - 38,340
+     - 149,967
+     - 76.9%
 
 Records
 -------
@@ -84,3 +95,4 @@ Records
 
    r01_first_synthesis
    r02_placement_after_cleanup
+   r03_top_clock_tree_and_routing

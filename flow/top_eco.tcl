@@ -13,15 +13,24 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair on the extracted routes, or on the global routes' estimate where
-# shorts stop extraction
-global_route -start_incremental
+# Repair on the extracted routes. Where shorts stop extraction the design
+# is kept as routed, because a repair on the global routes' estimate took
+# core_clk WNS from -395 to -619 ps and the router's violations from 38,340
+# to 67,619 (runs/r03).
 if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
-    puts "Extraction failed ($message), repair on the estimate of the global routes"
+    puts "Extraction failed ($message), no repair on this layout"
+    write_db $build_dir/eco.odb
     if {[catch {estimate_parasitics -global_routing}]} {
         estimate_parasitics -placement
     }
+    write_timing_report $build_dir/eco
+    set summary [open $build_dir/eco.summary a]
+    puts $summary "drc [llength [regexp -all -inline -line {^violation type} [read [set file [open $build_dir/route_drc.rpt]]]]]"
+    close $file
+    close $summary
+    exit
 }
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

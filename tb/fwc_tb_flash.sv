@@ -31,8 +31,10 @@ module fwc_tb_flash
   int wr_ready_percent = 85;
   int rd_valid_percent = 80;
 
-  // Alternate two fetches beat by beat, so that their lines arrive together
+  // Interleave two fetches that start together as B A A B for each line, so
+  // that both low halves of a line wait when the first high half arrives
   bit lockstep = 0;
+  int lockstep_count = 0;
   int queue_depth = 4;
   int fetch_streams = 2;
   logic [63:0] random_state = 64'h1234_5678_9ABC_DEF1;
@@ -325,7 +327,7 @@ module fwc_tb_flash
         fetch_taken = 0;
         choice = -1;
         if (stream_active[0] && stream_active[1]) begin
-          choice = lockstep ? 1 - stream_current : int'(random64() % 2);
+          choice = lockstep ? int'(lockstep_count % 4 == 0 || lockstep_count % 4 == 3) : int'(random64() % 2);
         end else if (stream_active[0]) begin
           choice = 0;
         end else if (stream_active[1]) begin
@@ -334,6 +336,7 @@ module fwc_tb_flash
         if (choice >= 0 && chance(rd_valid_percent)) begin
           beat = stream_beat[choice];
           stream_current = choice;
+          if (lockstep) lockstep_count++;
           fb_rd_valid <= 1;
           fb_rd_data <= stream_lines[choice][beat/2][256*(beat%2) +: 256];
           fb_rd_slot <= stream_slot[choice];

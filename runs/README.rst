@@ -87,6 +87,17 @@ detailed routing.
      - 38,340
      - 149,967
      - 76.9%
+   * - r04
+     - b11a3fa
+     - fwc_bank
+     - final, GDS, views, sign-off
+     - -0.2
+     - -0.0002
+     - +5.7
+     - 1
+     - 0
+     - 20,651
+     - 70.6%
 
 Records
 -------
@@ -96,3 +107,4 @@ Records
    r01_first_synthesis
    r02_placement_after_cleanup
    r03_top_clock_tree_and_routing
+   r04_bank_routed

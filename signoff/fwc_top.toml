@@ -4,7 +4,7 @@ design = "designs/fwc_top.json"
 
 # The bank's views, one Liberty file for each corner
 [vars]
-bank_views = "build/flow/bank/abstract"
+bank_views = "build/flow/bank/views"
 bank_slow = "ss"
 bank_typical = "tt"
 bank_fast = "ff"

@@ -115,6 +115,11 @@ set grt_adjustment 0.2
 set route_seconds 480
 set eco_route_seconds 180
 
-# Fill
-set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-    DECAPx1_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill, in every flavour, since the placer fills a gap with the flavour of
+# its neighbours
+set fill_cells {}
+foreach suffix {L R SL} {
+    foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+        lappend fill_cells ${master}_ASAP7_75t_$suffix
+    }
+}

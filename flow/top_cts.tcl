@@ -11,11 +11,12 @@ set cts_trunk_step $cts_tree_trunk_step
 set block [ord::get_db_block]
 set_wire_rc -clock -layer $cts_wire_layer
 
-# Drive the given loads of a net through a new buffer at x, y
+# Drive the given loads of a net through a new buffer at x, y. The net takes
+# a name of its own, since a netlist cannot give a wire and a cell one name.
 proc buffer_loads {net loads master name x y} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set out [odb::dbNet_create $block $name]
+    set out [odb::dbNet_create $block ${name}_clock]
     $out setSigType CLOCK
     foreach iterm $loads {
         $iterm disconnect

@@ -36,7 +36,7 @@ TOP_GDS_ARGS := --tech $(KIT_DIR)/KLayout/asap7.lyt \
     --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,L R SL,--lef $(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
         --gds $(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-    --lef $(KIT_DIR)/lef/fakeram7_64x256.lef --allow-empty fakeram7_64x256 \
+    $(foreach macro,fakeram7_64x256 fakeregfile_128x64,--lef $(KIT_DIR)/lef/$(macro).lef --allow-empty $(macro)) \
     --lef $(filter %.lef,$(BANK_VIEWS)) --gds $(BANK)/final.gds
 
 $(TOP)/final.gds: $(TOP)/final.def $(BANK)/final.gds scripts/merge_gds.py

@@ -155,8 +155,15 @@ The sign-off's port check found 8 ports that reach logic with no buffer,
 where placement and repair had taken the port buffers out. The routed repair
 now puts a buffer at every such port (20 in this layout, scan ports
 included), marks it dont_touch and reroutes the nets, which cost the 27 ps of
-setup slack above. A sign-off run of slack and electrical alone was started
-on that layout (build/flow/bank/signoff_eco).
+setup slack above. A sign-off run of slack and electrical alone on that
+layout passed both, so only its whole run is still to be repeated::
+
+    PASS  electrical   13 of 13 items passed, 356 s
+    PASS  slack        36 of 36 items passed, 358 s
+    figures: period_ns=0.7407 setup_slack_ns=0.001601 hold_slack_ns=0.004891
+
+Sign-off reads +1.6 ps of setup slack where the flow reads -0.2 ps, so the
+flow's check keeps that path listed.
 
 Every other check failed only because the old rows for both levels
 (``fwc_*``) had nothing under them in the bank. Those rows now name the top,

@@ -83,6 +83,7 @@ check-route-bank: $(BANK_FINAL)
 	$(call bank_route_check,$(BANK),signoff/pending)
 
 check-route-bank-fails:
+	@mkdir -p $(BANK)
 	@echo "Checking the faulty routed layout in tests/cases/route_bad"
 	@if $(call bank_route_check,tests/cases/route_bad,tests/cases/route_bad/pending) > build/flow/bank/route_bad.log 2>&1; then \
 	    cat build/flow/bank/route_bad.log; echo "The check passed a faulty layout"; exit 1; \

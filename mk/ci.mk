@@ -11,10 +11,17 @@
 # make ci-floorplan-bank     floorplan and scan targets of the placed bank
 # make ci-floorplan-top      floorplan and scan targets of the placed top
 # make ci-floorplan-fails    the floorplan check on a faulty bank, which must fail
+# make ci-function-start     coverage and mutants of both levels, in the background
+# make ci-function-wait      their results, once they are done
+# make ci-scan-shift-*       scan shift through every chain of each placed level, and on a broken chain
+# make ci-equiv-*            equivalence of each placed level with its RTL, and of a changed gate
+# make ci-xcheck*            four-state reset run of the top, and of a register without reset
 
 CI_DIR := build/ci
 CI_THREADS := 8
-CI_STEPS := bench-bank bench-top flow route-top route-fails early-bank early-top floorplan-bank floorplan-top floorplan-fails
+VERIF_STEPS := scan-shift-bank scan-shift-top scan-shift-fails equiv-bank equiv-top equiv-fails xcheck xcheck-fails
+CI_STEPS := function-start bench-bank bench-top flow route-top route-fails early-bank early-top floorplan-bank floorplan-top floorplan-fails \
+    $(VERIF_STEPS) function-wait
 
 SIGNOFF_RUN = signoff run -j $(CI_THREADS)
 CHECK_RUN = openroad -threads 4 -no_init -no_splash -exit
@@ -99,3 +106,45 @@ ci-floorplan-fails:
 	    grep -q "^FAIL  $$item " $(CI_DIR)/floorplan_bad.log || { echo "No failure of $$item"; exit 1; }; \
 	done
 	@echo "The check failed each of the $(words $(FLOORPLAN_FAULTS)) faults"
+
+# Coverage and mutants need only the sources, so they run beside the flow.
+# The wait step fails if they have not ended within 150 minutes.
+FUNCTION_LEVELS := bank top
+
+ci-function-start:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(foreach level,$(FUNCTION_LEVELS),$(CI_DIR)/function_$(level).status)
+	@( for level in $(FUNCTION_LEVELS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) function-$$level > $(CI_DIR)/function_$$level.log 2>&1; \
+	    echo "$$? $$(( $$(date +%s) - start ))" > $(CI_DIR)/function_$$level.status; \
+	done ) < /dev/null > /dev/null 2>&1 &
+	@echo "Coverage and mutants started in the background, logs in $(CI_DIR)/function_LEVEL.log"
+
+ci-function-wait:
+	@for level in $(FUNCTION_LEVELS); do \
+	    waited=0; \
+	    while [ ! -f $(CI_DIR)/function_$$level.status ] && [ $$waited -lt 9000 ]; do sleep 20; waited=$$((waited + 20)); done; \
+	done
+	@failed=0; \
+	for level in $(FUNCTION_LEVELS); do \
+	    if [ ! -f $(CI_DIR)/function_$$level.status ]; then echo "$$level: coverage and mutants did not end"; failed=1; continue; fi; \
+	    read status seconds < $(CI_DIR)/function_$$level.status; \
+	    grep -E '^(PASS|FAIL|OPEN) |^SIGNOFF' $(CI_DIR)/function_$$level.log; \
+	    echo "$$level: coverage and mutants exit $$status after $$seconds s"; \
+	    [ "$$status" = 0 ] || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Netlist, scan and reset checks of mk/verif.mk. A failure passes as open
+# only where signoff/pending lists it under verif/STEP.
+$(addprefix ci-,$(VERIF_STEPS)): ci-%:
+	@mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $*; then \
+	    echo "$* passed in $$(( $$(date +%s) - start )) s"; \
+	elif grep -q '^verif/$* ' signoff/pending; then \
+	    echo "$* open after $$(( $$(date +%s) - start )) s: $$(grep '^verif/$* ' signoff/pending)"; \
+	else \
+	    echo "$* FAILED after $$(( $$(date +%s) - start )) s"; exit 1; \
+	fi

@@ -22,18 +22,22 @@ MACRO_MODELS := $(filter rtl/macros/%,$(RTL_FILES))
 .PHONY: netlist-bank netlist-top scan-shift-bank scan-shift-top scan-shift-fails
 .PHONY: equiv-bank equiv-top equiv-fails xcheck xcheck-fails function-bank function-top
 
-netlist-bank: $(VERIF_DIR)/bank/place.v
-netlist-top: $(VERIF_DIR)/top/place.v
+netlist-bank: $(VERIF_DIR)/bank/layout.v
+netlist-top: $(VERIF_DIR)/top/layout.v
 
-# Netlists and chain tables, written from the last database of each level's flow
-$(VERIF_DIR)/bank/place.v: THREADS = $(VERIF_THREADS)
-$(VERIF_DIR)/bank/place.v: $(BANK)/place.odb scripts/write_netlist.tcl
+# Netlists and chain tables, written from the last database of each level's
+# flow in CI
+VERIF_BANK_DB ?= $(BANK)/final.odb
+VERIF_TOP_DB ?= $(TOP)/route.odb
+
+$(VERIF_DIR)/bank/layout.v: THREADS = $(VERIF_THREADS)
+$(VERIF_DIR)/bank/layout.v: $(VERIF_BANK_DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	LEVEL=bank SDC_FILE=$(BANK_SDC) BUILD_DIR=$(BANK) LAYOUT_DB=$< NETLIST_FILE=$@ CHAINS_FILE=$(@D)/chains.txt \
 	$(PNR_RUN) scripts/write_netlist.tcl 2>&1 | tee $(@D)/netlist.log
 
-$(VERIF_DIR)/top/place.v: THREADS = $(VERIF_THREADS)
-$(VERIF_DIR)/top/place.v: $(TOP)/place.odb scripts/write_netlist.tcl $(VERIF_DIR)/bank/place.v
+$(VERIF_DIR)/top/layout.v: THREADS = $(VERIF_THREADS)
+$(VERIF_DIR)/top/layout.v: $(VERIF_TOP_DB) scripts/write_netlist.tcl $(VERIF_DIR)/bank/layout.v
 	@mkdir -p $(@D)
 	LEVEL=top SDC_FILE=$(TOP_SDC) BUILD_DIR=$(TOP) LAYOUT_DB=$< NETLIST_FILE=$@ CHAINS_FILE=$(@D)/chains.txt \
 	BLOCK_CHAINS=$(VERIF_DIR)/bank/chains.txt $(PNR_RUN) scripts/write_netlist.tcl 2>&1 | tee $(@D)/netlist.log
@@ -57,48 +61,48 @@ $(CELL_MODEL_DIR)/%_L.v $(CELL_MODEL_DIR)/%_SL.v: $(FLOW_HOME)/platforms/asap7/v
 # Scan shift through every chain
 scan_shift = $(call netlist_run,scan_shift_tb,scripts/scan_shift_tb.sv $(1) $(MACRO_MODELS) $(CELL_MODELS),+chains=$(2),$(3))
 
-scan-shift-bank: $(VERIF_DIR)/bank/place.v $(CELL_MODELS)
+scan-shift-bank: $(VERIF_DIR)/bank/layout.v $(CELL_MODELS)
 	@echo "Shifting through the chains of $<"
 	$(call scan_shift,$<,$(VERIF_DIR)/bank/chains.txt) 2>&1 | tee $(VERIF_DIR)/bank/scan_shift.log
 	@grep -q '^SCAN PASS' $(VERIF_DIR)/bank/scan_shift.log
 
-scan-shift-top: $(VERIF_DIR)/top/place.v $(VERIF_DIR)/bank/place.v $(CELL_MODELS)
+scan-shift-top: $(VERIF_DIR)/top/layout.v $(VERIF_DIR)/bank/layout.v $(CELL_MODELS)
 	@echo "Shifting through the chains of $<, with the bank's netlist"
-	$(call scan_shift,$< $(VERIF_DIR)/bank/place.v,$(VERIF_DIR)/top/chains.txt,SCAN_TOP) 2>&1 | tee $(VERIF_DIR)/top/scan_shift.log
+	$(call scan_shift,$< $(VERIF_DIR)/bank/layout.v,$(VERIF_DIR)/top/chains.txt,SCAN_TOP) 2>&1 | tee $(VERIF_DIR)/top/scan_shift.log
 	@grep -q '^SCAN PASS' $(VERIF_DIR)/top/scan_shift.log
 
 # Break one chain by tying the scan input of the first scan flop in the netlist low
-scan-shift-fails: $(VERIF_DIR)/bank/place.v $(CELL_MODELS)
+scan-shift-fails: $(VERIF_DIR)/bank/layout.v $(CELL_MODELS)
 	@mkdir -p $(VERIF_DIR)/broken
-	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $< > $(VERIF_DIR)/broken/place.v
-	@! cmp -s $< $(VERIF_DIR)/broken/place.v
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $< > $(VERIF_DIR)/broken/layout.v
+	@! cmp -s $< $(VERIF_DIR)/broken/layout.v
 	@echo "Shifting through a bank netlist with one chain broken"
-	@if $(call scan_shift,$(VERIF_DIR)/broken/place.v,$(VERIF_DIR)/bank/chains.txt) > $(VERIF_DIR)/broken/scan_shift.log 2>&1; then \
+	@if $(call scan_shift,$(VERIF_DIR)/broken/layout.v,$(VERIF_DIR)/bank/chains.txt) > $(VERIF_DIR)/broken/scan_shift.log 2>&1; then \
 	    echo "The scan shift passed a broken chain"; exit 1; \
 	fi
 	@grep -E '^chain|SCAN FAIL' $(VERIF_DIR)/broken/scan_shift.log
 	@grep -q 'SCAN FAIL: 1 of 4 chains' $(VERIF_DIR)/broken/scan_shift.log
 
 # Equivalence of each level's netlist with its RTL, in functional mode
-equiv-bank: $(VERIF_DIR)/bank/place.v
+equiv-bank: $(VERIF_DIR)/bank/layout.v
 	@mkdir -p $(VERIF_DIR)/equiv
 	$(call equiv_run,$(VERIF_DIR)/equiv/bank,fwc_bank,$<,$(BANK)/stages,core_clk,,$(TOP_RTL)) 2>&1 | tee $(VERIF_DIR)/equiv/bank.log
 
 TOP_CLOCKS := core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk
 TOP_RESETS := core_rst_n=0 rx_rst_n0=0 rx_rst_n1=0 rx_rst_n2=0 rx_rst_n3=0 tx_rst_n=0
 
-equiv-top: $(VERIF_DIR)/top/place.v
+equiv-top: $(VERIF_DIR)/top/layout.v
 	@mkdir -p $(VERIF_DIR)/equiv
 	$(call equiv_run,$(VERIF_DIR)/equiv/top,fwc_top,$<,$(TOP)/stages,$(TOP_CLOCKS),$(TOP_RESETS),$(TOP_RTL)) 2>&1 \
 	    | tee $(VERIF_DIR)/equiv/top.log
 
 # Turn the first AND2x2 of the bank into an OR2x2, which must be found
-equiv-fails: $(VERIF_DIR)/bank/place.v
+equiv-fails: $(VERIF_DIR)/bank/layout.v
 	@mkdir -p $(VERIF_DIR)/equiv/changed
-	sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $< > $(VERIF_DIR)/equiv/changed/place.v
-	@! cmp -s $< $(VERIF_DIR)/equiv/changed/place.v
+	sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $< > $(VERIF_DIR)/equiv/changed/layout.v
+	@! cmp -s $< $(VERIF_DIR)/equiv/changed/layout.v
 	@echo "Checking a bank netlist with one gate changed"
-	@$(call equiv_run,$(VERIF_DIR)/equiv/fault,fwc_bank,$(VERIF_DIR)/equiv/changed/place.v,$(BANK)/stages,core_clk,,$(TOP_RTL)) \
+	@$(call equiv_run,$(VERIF_DIR)/equiv/fault,fwc_bank,$(VERIF_DIR)/equiv/changed/layout.v,$(BANK)/stages,core_clk,,$(TOP_RTL)) \
 	    > $(VERIF_DIR)/equiv/fault.log 2>&1; status=$$?; \
 	tail -2 $(VERIF_DIR)/equiv/fault.log; \
 	if [ $$status -ne 1 ]; then echo "Expected a difference (exit 1), got exit $$status"; exit 1; fi

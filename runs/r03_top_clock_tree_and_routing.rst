@@ -143,6 +143,36 @@ Extraction then refuses the layout (6,580 nets touch another net's metal), so
 the stage times the global routes' estimate: core_clk WNS -395.1 ps, TNS
 -234.6 ns and hold WNS -4.3 ps, with tx_clk at -9.5 ps.
 
+The ECO stage first repaired on that estimate and routed the 58,046 touched
+nets again for 180 s. That made things worse (core_clk WNS -619.0 ps, TNS
+-308.0 ns, hold +1.4 ps, 67,619 router violations), so the ECO now repairs
+only where extraction runs, and otherwise keeps the routed design.
+
+Sign-off
+--------
+
+A whole run (``-j 4``, the bank's final views) was started on this layout and
+stopped after 11 minutes. These checks had reported::
+
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    FAIL  antenna      fail pending/*: nothing fails under the pending row fwc_top:antenna
+    FAIL  grid         fail pending/*: nothing fails under the pending row fwc_top:grid
+    OPEN  equiv        ERROR: Cannot add cell `\core_clk_bank0_1' because a signal
+                       with the same name was already created
+    OPEN  placement    fail legal: check_placement: overlap (6269): g_bank[0].u_bank (fwc_bank)
+                       overlaps PHY_EDGE_ROW_798_2_Right_844 (TAPCELL_ASAP7_75t_L)
+    OPEN  lvs          fail gds/cells: 1 cells differ between the GDS and the database:
+                       fwc_bank is not drawn as in its library
+
+The clock trunk's buffers and their nets had one name, which no netlist
+reader takes, so every check on the netlist failed to start. The flow now
+names the nets apart. The overlaps and the LVS cell mismatch came from the
+bank, which had widened from 106 to 122 um after the top was floorplanned on
+its abstract. The antenna and grid rows were dropped from the pending list.
+The run was stopped there, and the top was rebuilt from synthesis on the
+frozen RTL (commit 3561cf5) with the new bank and outline.
+
 Not done or not checked
 -----------------------
 

@@ -98,6 +98,17 @@ detailed routing.
      - 0
      - 20,651
      - 70.6%
+   * - r03
+     - 4bbf0fc
+     - fwc_top
+     - ECO after detailed route
+     - -397.4
+     - -131.6
+     - +4.1
+     - 1,385
+     - 66
+     - 119,698
+     - 73.9%
 
 Records
 -------

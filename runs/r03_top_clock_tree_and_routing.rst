@@ -173,6 +173,66 @@ its abstract. The antenna and grid rows were dropped from the pending list.
 The run was stopped there, and the top was rebuilt from synthesis on the
 frozen RTL (commit 3561cf5) with the new bank and outline.
 
+Rebuild on the frozen RTL
+-------------------------
+
+The top was then synthesized from commit 4bbf0fc (RTL frozen at 3561cf5) and
+laid out on the 304.7 x 234.9 um outline with the 122 um bank. Global routing
+left 1,385 gcell edges over capacity, against 10,630 before, and detailed
+routing converged in 78 s (1,690, 1,216, 361, then 0 violations, and 27 after
+its last pass), so extraction ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Cells
+     - DRC
+   * - Placement
+     - -59.9
+     - -0.2
+     - -10.0
+     - 112,217
+     -
+   * - Clock trees
+     - -127.1
+     - -9.7
+     - +2.0
+     - 116,484
+     -
+   * - Global route
+     - -661.7
+     - -163.4
+     - +1.4
+     - 139,142
+     -
+   * - Detailed route, extracted
+     - -148.6
+     - -8.9
+     - -43.6
+     - 139,142
+     - 27
+   * - ECO, extracted
+     - -397.4
+     - -131.6
+     - +4.1
+     - 119,698
+     - 66
+
+core_clk reached 382.6 to 493.9 ps with 111.3 ps of skew at the clock tree,
+and the lane clocks 159.6 to 228.0 ps with 29.9 to 38.4 ps of skew. The worst
+path at global route runs from lane 3's head_valid to its head_word through
+24 load buffers, since lane 3's pins lie under the bank at the south-east
+and its core_clk side is placed west of the bank.
+
+The ECO made setup worse. Its repair removed 20,234 of the buffers that the
+global-route repair had added and routed 59,244 nets again, which mended hold
+but took WNS from -148.6 to -397.4 ps. The routed database before the ECO is
+the better one, and the ECO's setup repair must keep the buffers it finds.
+
 Not done or not checked
 -----------------------
 

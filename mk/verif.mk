@@ -86,7 +86,7 @@ scan-shift-fails: $(VERIF_DIR)/bank/layout.v $(CELL_MODELS)
 # Equivalence of each level's netlist with its RTL, in functional mode
 equiv-bank: $(VERIF_DIR)/bank/layout.v
 	@mkdir -p $(VERIF_DIR)/equiv
-	$(call equiv_run,$(VERIF_DIR)/equiv/bank,fwc_bank,$<,$(BANK)/stages,core_clk,,$(TOP_RTL)) 2>&1 | tee $(VERIF_DIR)/equiv/bank.log
+	$(call equiv_run,$(VERIF_DIR)/equiv/bank,fwc_bank,$<,$(BANK)/stages,core_clk,rst=1,$(TOP_RTL)) 2>&1 | tee $(VERIF_DIR)/equiv/bank.log
 
 TOP_CLOCKS := core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk
 TOP_RESETS := core_rst_n=0 rx_rst_n0=0 rx_rst_n1=0 rx_rst_n2=0 rx_rst_n3=0 tx_rst_n=0
@@ -102,7 +102,7 @@ equiv-fails: $(VERIF_DIR)/bank/layout.v
 	sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $< > $(VERIF_DIR)/equiv/changed/layout.v
 	@! cmp -s $< $(VERIF_DIR)/equiv/changed/layout.v
 	@echo "Checking a bank netlist with one gate changed"
-	@$(call equiv_run,$(VERIF_DIR)/equiv/fault,fwc_bank,$(VERIF_DIR)/equiv/changed/layout.v,$(BANK)/stages,core_clk,,$(TOP_RTL)) \
+	@$(call equiv_run,$(VERIF_DIR)/equiv/fault,fwc_bank,$(VERIF_DIR)/equiv/changed/layout.v,$(BANK)/stages,core_clk,rst=1,$(TOP_RTL)) \
 	    > $(VERIF_DIR)/equiv/fault.log 2>&1; status=$$?; \
 	tail -2 $(VERIF_DIR)/equiv/fault.log; \
 	if [ $$status -ne 1 ]; then echo "Expected a difference (exit 1), got exit $$status"; exit 1; fi

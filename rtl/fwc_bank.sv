@@ -544,32 +544,44 @@ module fwc_bank (
         end
     endgenerate
 
+`ifndef SYNTHESIS
+    // Hold every check until the first reset, because a random or unknown
+    // start state is not one the design can reach
+    reg checks_on = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (rst === 1'b1) begin
+            checks_on <= 1'b1;
+        end
+    end
+`endif
+
     // Pipeline rules
-    bank_start_spacing: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    bank_start_spacing: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         issue |=> !issue);
-    bank_start_even: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    bank_start_even: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         issue |-> even);
-    bank_store_rate: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    bank_store_rate: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         (even && stat_clear_done && head_valid && head_store && head_complete && !store_blocked
          && !fill_pick_valid && !answer_ready) |-> take_store);
-    bank_read_write_apart: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    bank_read_write_apart: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         !(issue && write_valid));
-    bank_drain_apart: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    bank_drain_apart: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         (drain_read & (pipeline_read | pipeline_write)) == 4'd0);
-    bank_drain_mask_apart: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    bank_drain_mask_apart: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         !(drain_mask_read && issue) && !(drain_mask_clear && write_valid));
-    bank_answer_full: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    bank_answer_full: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         (merge_cycle && operation_answer) |-> line_full);
-    bank_response_credits: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    bank_response_credits: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         response_credits <= 3'd4);
     // Read-hit latency: a read that finds the bank idle has its first beat in the
     // output register, or parks, three or four cycles after its input register
-    bank_read_latency: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    bank_read_latency: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         ($past(req_valid && req_op == 3'd1 && !head_valid && !operation_valid && !fill_valid && !fill_pick_valid
                && fill_slot_busy == 4'd0 && !park_pick_valid && response_credits == 3'd4 && !stat_park_full
                && stat_clear_done, 5) && $past(!fill_valid, 4))
         |-> (rsp_valid || stat_parked_read || $past(rsp_valid) || $past(stat_parked_read)));
-    bank_requests_after_clear: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    bank_requests_after_clear: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         (req_valid || fill_valid) |-> stat_clear_done);
 
 endmodule

@@ -203,14 +203,26 @@ module fwc_bank_drain (
 
     assign drain_data = beat_data;
 
+`ifndef SYNTHESIS
+    // Hold every check until the first reset, because a random or unknown
+    // start state is not one the design can reach
+    reg checks_on = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (rst === 1'b1) begin
+            checks_on <= 1'b1;
+        end
+    end
+`endif
+
     // Drain limits
-    drain_credit_range: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    drain_credit_range: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         credits <= 4'd8);
-    drain_push_room: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    drain_push_room: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         push |-> accept);
-    drain_clear_even: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    drain_clear_even: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         mask_clear |-> !phase);
-    drain_mask_in_group: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    drain_mask_in_group: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         mask_read |-> word_position[5:2] == line_position[5:2] - {3'd0, lines_full});
 
 endmodule

@@ -183,10 +183,22 @@ module fwc_bank_fill (
         end
     end
 
+`ifndef SYNTHESIS
+    // Hold every check until the first reset, because a random or unknown
+    // start state is not one the design can reach
+    reg checks_on = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (rst === 1'b1) begin
+            checks_on <= 1'b1;
+        end
+    end
+`endif
+
     // Buffer limits
-    fill_no_overflow: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    fill_no_overflow: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         fill_valid |-> full != 4'hf);
-    fill_release_issued: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    fill_release_issued: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         release_beats |-> (release_mask & ~issued) == 4'd0 && release_mask != 4'd0);
 
 endmodule

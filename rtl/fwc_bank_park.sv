@@ -142,10 +142,22 @@ module fwc_bank_park (
         pick_line <= entry_line[ready_index];
     end
 
+`ifndef SYNTHESIS
+    // Hold every check until the first reset, because a random or unknown
+    // start state is not one the design can reach
+    reg checks_on = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (rst === 1'b1) begin
+            checks_on <= 1'b1;
+        end
+    end
+`endif
+
     // Table limits
-    park_no_overflow: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    park_no_overflow: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         park |-> valid != 8'hff);
-    park_release_valid: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    park_release_valid: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         release_entry |-> valid[release_index]);
 
 endmodule

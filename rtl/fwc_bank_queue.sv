@@ -232,14 +232,26 @@ module fwc_bank_queue (
         end
     end
 
+`ifndef SYNTHESIS
+    // Hold every check until the first reset, because a random or unknown
+    // start state is not one the design can reach
+    reg checks_on = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (rst === 1'b1) begin
+            checks_on <= 1'b1;
+        end
+    end
+`endif
+
     // Queue limits
-    queue_no_overflow: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    queue_no_overflow: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         new_entry |-> (count != 4'd8) || head_pop);
-    queue_store_halves: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    queue_store_halves: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         finish_entry |-> (count != 4'd0) && !entry_complete[last_pointer] && entry_store[last_pointer]);
-    queue_pop_valid: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    queue_pop_valid: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         head_pop |-> head_valid);
-    queue_head_matches: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    queue_head_matches: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         head_valid |-> head_store == entry_store[read_pointer]
                        && head_complete == entry_complete[read_pointer] && head_slot == entry_slot[read_pointer]
                        && head_line == entry_line[read_pointer] && head_id == entry_id[read_pointer]);

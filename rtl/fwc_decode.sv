@@ -281,13 +281,25 @@ module fwc_decode (
         end
     end
 
+`ifndef SYNTHESIS
+    // Hold every check until the first reset, because a random or unknown
+    // start state is not one the design can reach
+    reg checks_on = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (rst === 1'b1) begin
+            checks_on <= 1'b1;
+        end
+    end
+`endif
+
     // Check the copies against the state they stand for
-    select_copies: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    select_copies: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         (read_select[9:0] == walk_select) & (busy_copy[0] == ~idle) & ~(idle & store_second)
         & (held_command_select[14:0] == (store_second ? store_slot : pick_held)));
 
     // Check that a beat waits unchanged for the directory
-    beat_held: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    beat_held: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         (dec_valid & ~dec_ready) |=> (dec_valid & $stable(dec_op) & $stable(dec_id) & $stable(dec_half) & $stable(dec_data)));
 
 endmodule

@@ -494,22 +494,34 @@ module fwc_directory #(
         end
     end
 
+`ifndef SYNTHESIS
+    // Hold every check until the first reset, because a random or unknown
+    // start state is not one the design can reach
+    reg checks_on = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (rst === 1'b1) begin
+            checks_on <= 1'b1;
+        end
+    end
+`endif
+
     // at most one open slot holds a page
-    assert property (@(posedge core_clk) disable iff (rst !== 1'b0) dec_valid |-> $onehot0(match));
+    assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0) dec_valid |-> $onehot0(match));
 
     // credits stay within the bank's queue
     generate
         for (b = 0; b < BANKS; b = b + 1) begin : credit_check
-            assert property (@(posedge core_clk) disable iff (rst !== 1'b0) credit[b] <= 4'd8);
+            assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0) credit[b] <= 4'd8);
         end
         for (s = 0; s < SLOTS; s = s + 1) begin : count_check
-            assert property (@(posedge core_clk) disable iff (rst !== 1'b0) slot[s].retire_here |-> in_flight[s] != 7'd0);
-            assert property (@(posedge core_clk) disable iff (rst !== 1'b0) slot[s].fetch_done_here |-> fetch_running[s]);
-            assert property (@(posedge core_clk) disable iff (rst !== 1'b0) released[s] |-> slot_draining[s]);
+            assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0) slot[s].retire_here |-> in_flight[s] != 7'd0);
+            assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0) slot[s].fetch_done_here |-> fetch_running[s]);
+            assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0) released[s] |-> slot_draining[s]);
         end
     endgenerate
 
     // a drain and a request beat never share a cycle, nor split a store
-    assert property (@(posedge core_clk) disable iff (rst !== 1'b0) drain_start |-> !take && !store_open);
+    assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0) drain_start |-> !take && !store_open);
 
 endmodule

@@ -369,16 +369,28 @@ module fwc_flash_port #(
         drain_accepted_slot <= drain_slot;
     end
 
+`ifndef SYNTHESIS
+    // Hold every check until the first reset, because a random or unknown
+    // start state is not one the design can reach
+    reg checks_on = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (rst === 1'b1) begin
+            checks_on <= 1'b1;
+        end
+    end
+`endif
+
     // one drain at a time, from one bank, within its credits
-    assert property (@(posedge core_clk) disable iff (rst !== 1'b0) $onehot0(drain_valid));
-    assert property (@(posedge core_clk) disable iff (rst !== 1'b0) command_take && cmd_drain |-> !drain_pending);
-    assert property (@(posedge core_clk) disable iff (rst !== 1'b0) buffer_push |-> buffer_count != 3'd7 || buffer_pop);
+    assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0) $onehot0(drain_valid));
+    assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0) command_take && cmd_drain |-> !drain_pending);
+    assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0) buffer_push |-> buffer_count != 3'd7 || buffer_pop);
 
     // every fetch is 128 beats with the last marked
-    assert property (@(posedge core_clk) disable iff (rst !== 1'b0) fill_send |-> head_last == (head_beat == 7'd127));
+    assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0) fill_send |-> head_last == (head_beat == 7'd127));
 
     // valid holds its beat until the back end takes it
-    assert property (@(posedge core_clk) disable iff (rst !== 1'b0 || port_reset !== 1'b0) fb_cmd_valid && !fb_cmd_ready |=> fb_cmd_valid && $stable({fb_cmd_drain, fb_cmd_page, fb_cmd_slot}));
-    assert property (@(posedge core_clk) disable iff (rst !== 1'b0 || port_reset !== 1'b0) fb_wr_valid && !fb_wr_ready |=> fb_wr_valid && $stable({fb_wr_data, fb_wr_last}));
+    assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0 || port_reset !== 1'b0) fb_cmd_valid && !fb_cmd_ready |=> fb_cmd_valid && $stable({fb_cmd_drain, fb_cmd_page, fb_cmd_slot}));
+    assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0 || port_reset !== 1'b0) fb_wr_valid && !fb_wr_ready |=> fb_wr_valid && $stable({fb_wr_data, fb_wr_last}));
 
 endmodule

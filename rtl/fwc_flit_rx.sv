@@ -435,12 +435,24 @@ module fwc_flit_rx (
         end
     end
 
+`ifndef SYNTHESIS
+    // Hold every check until the first reset, because a random or unknown
+    // start state is not one the design can reach
+    reg checks_on = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (rst === 1'b1) begin
+            checks_on <= 1'b1;
+        end
+    end
+`endif
+
     // Check that only a first beat arrives in a check cycle
-    check_meets_first_beat: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    check_meets_first_beat: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         (flit_accept & beat_valid) |-> beat_first);
 
     // Check the buffer count
-    twelve_buffers: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    twelve_buffers: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         held <= BUFFERS);
 
 endmodule

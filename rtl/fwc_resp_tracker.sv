@@ -547,12 +547,24 @@ module fwc_resp_tracker #(
         end
     end
 
+`ifndef SYNTHESIS
+    // Hold every check until the first reset, because a random or unknown
+    // start state is not one the design can reach
+    reg checks_on = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (rst === 1'b1) begin
+            checks_on <= 1'b1;
+        end
+    end
+`endif
+
     // Check the bypass and the queues
-    bypass_next_cycle: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    bypass_next_cycle: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         bypass |=> (offer_valid & (offer_id == $past(bypass_id))));
-    output_queue_room: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    output_queue_room: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         incoming |-> ~(out0_valid & ~out0_free & out1_valid));
-    bank_credits_kept: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    bank_credits_kept: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         (queue_count[0] <= 3'd4) & (queue_count[1] <= 3'd4) & (queue_count[2] <= 3'd4) & (queue_count[3] <= 3'd4));
 
 endmodule

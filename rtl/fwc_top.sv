@@ -645,6 +645,18 @@ module fwc_top #(
         .scan_en     (scan_en)
     );
 
+`ifndef SYNTHESIS
+    // Hold every check until the first reset, because a random or unknown
+    // start state is not one the design can reach
+    reg checks_on = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (core_reset_stage === 1'b1) begin
+            checks_on <= 1'b1;
+        end
+    end
+`endif
+
     // Read-hit latency. A read counts as uncontended when it is the only
     // request of its flit, no accepted flit waits for dispatch, no read is in
     // flight and no DATA flit is unacknowledged, no parked read is held, no
@@ -658,7 +670,7 @@ module fwc_top #(
     // The limit test names the flit buffer count, and a wrong count leaves the
     // check vacuous, so it must follow the count in flit receive.
     /* verilator lint_off TICKCOUNT */
-    read_hit_latency: assert property (@(posedge core_clk) disable iff (core_reset_stage !== 1'b0 || packer_reset !== 1'b0)
+    read_hit_latency: assert property (@(posedge core_clk) disable iff (!checks_on || core_reset_stage !== 1'b0 || packer_reset !== 1'b0)
         ($past(beat_valid && beat_last && !link_restart && !dec_valid && !read_pending, 10)
          && $past(rx_limit - rx_expected == 8'd10 && unacked_flits == 7'd0 && bank_parked == {BANKS*4{1'b0}}, 10)
          && $past(dec_valid && dec_ready && dec_op == 3'd1 && dec_buffer_last, 8)

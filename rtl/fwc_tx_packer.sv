@@ -544,14 +544,26 @@ module fwc_tx_packer (
     assign write_valid = ((out_valid & (out_index != 3'd7)) | last_pending) & ~tx_reset;
     assign write_data = last_pending ? {crc_final, out_beat[223:0]} : out_beat;
 
+`ifndef SYNTHESIS
+    // Hold every check until the first reset, because a random or unknown
+    // start state is not one the design can reach
+    reg checks_on = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (rst === 1'b1) begin
+            checks_on <= 1'b1;
+        end
+    end
+`endif
+
     // Check the flit rules
-    control_waits_for_reads: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    control_waits_for_reads: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         (commit & (start_kind == KIND_CONTROL)) |-> ~read_pending);
-    eight_unacknowledged: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    eight_unacknowledged: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         unacked <= 4'd8);
-    first_beat_next_cycle: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    first_beat_next_cycle: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         (commit & (start_kind == KIND_DATA)) |=> (out_valid & (out_index == 3'd0)));
-    read_fits: assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+    read_fits: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         (emit & header_a & ~header_config) |-> (slot_a <= 4'd10));
 
 endmodule

@@ -64,12 +64,6 @@ from = ["core_rst_n", "rx_rst_n*", "tx_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through fwc_reset_sync in each domain that they reach"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "rx_rst_n*", "tx_rst_n"]
-modes = ["shift"]
-reason = "scan_mode holds every reset synchronizer released in scan shift"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

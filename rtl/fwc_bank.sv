@@ -544,7 +544,6 @@ module fwc_bank (
         end
     endgenerate
 
-`ifndef SYNTHESIS
     // Hold every check until the first reset, because a random or unknown
     // start state is not one the design can reach
     reg checks_on = 1'b0;
@@ -554,7 +553,6 @@ module fwc_bank (
             checks_on <= 1'b1;
         end
     end
-`endif
 
     // Pipeline rules
     bank_start_spacing: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)

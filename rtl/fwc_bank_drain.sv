@@ -203,7 +203,6 @@ module fwc_bank_drain (
 
     assign drain_data = beat_data;
 
-`ifndef SYNTHESIS
     // Hold every check until the first reset, because a random or unknown
     // start state is not one the design can reach
     reg checks_on = 1'b0;
@@ -213,7 +212,6 @@ module fwc_bank_drain (
             checks_on <= 1'b1;
         end
     end
-`endif
 
     // Drain limits
     drain_credit_range: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)

@@ -183,7 +183,6 @@ module fwc_bank_fill (
         end
     end
 
-`ifndef SYNTHESIS
     // Hold every check until the first reset, because a random or unknown
     // start state is not one the design can reach
     reg checks_on = 1'b0;
@@ -193,7 +192,6 @@ module fwc_bank_fill (
             checks_on <= 1'b1;
         end
     end
-`endif
 
     // Buffer limits
     fill_no_overflow: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)

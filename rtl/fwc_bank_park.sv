@@ -142,7 +142,6 @@ module fwc_bank_park (
         pick_line <= entry_line[ready_index];
     end
 
-`ifndef SYNTHESIS
     // Hold every check until the first reset, because a random or unknown
     // start state is not one the design can reach
     reg checks_on = 1'b0;
@@ -152,7 +151,6 @@ module fwc_bank_park (
             checks_on <= 1'b1;
         end
     end
-`endif
 
     // Table limits
     park_no_overflow: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)

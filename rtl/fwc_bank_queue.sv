@@ -232,7 +232,6 @@ module fwc_bank_queue (
         end
     end
 
-`ifndef SYNTHESIS
     // Hold every check until the first reset, because a random or unknown
     // start state is not one the design can reach
     reg checks_on = 1'b0;
@@ -242,7 +241,6 @@ module fwc_bank_queue (
             checks_on <= 1'b1;
         end
     end
-`endif
 
     // Queue limits
     queue_no_overflow: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)

@@ -281,7 +281,6 @@ module fwc_decode (
         end
     end
 
-`ifndef SYNTHESIS
     // Hold every check until the first reset, because a random or unknown
     // start state is not one the design can reach
     reg checks_on = 1'b0;
@@ -291,7 +290,6 @@ module fwc_decode (
             checks_on <= 1'b1;
         end
     end
-`endif
 
     // Check the copies against the state they stand for
     select_copies: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)

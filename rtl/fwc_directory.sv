@@ -494,7 +494,6 @@ module fwc_directory #(
         end
     end
 
-`ifndef SYNTHESIS
     // Hold every check until the first reset, because a random or unknown
     // start state is not one the design can reach
     reg checks_on = 1'b0;
@@ -504,7 +503,6 @@ module fwc_directory #(
             checks_on <= 1'b1;
         end
     end
-`endif
 
     // at most one open slot holds a page
     assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0) dec_valid |-> $onehot0(match));

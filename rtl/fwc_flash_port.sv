@@ -369,7 +369,6 @@ module fwc_flash_port #(
         drain_accepted_slot <= drain_slot;
     end
 
-`ifndef SYNTHESIS
     // Hold every check until the first reset, because a random or unknown
     // start state is not one the design can reach
     reg checks_on = 1'b0;
@@ -379,7 +378,6 @@ module fwc_flash_port #(
             checks_on <= 1'b1;
         end
     end
-`endif
 
     // one drain at a time, from one bank, within its credits
     assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0) $onehot0(drain_valid));

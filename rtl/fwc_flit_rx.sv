@@ -435,7 +435,6 @@ module fwc_flit_rx (
         end
     end
 
-`ifndef SYNTHESIS
     // Hold every check until the first reset, because a random or unknown
     // start state is not one the design can reach
     reg checks_on = 1'b0;
@@ -445,7 +444,6 @@ module fwc_flit_rx (
             checks_on <= 1'b1;
         end
     end
-`endif
 
     // Check that only a first beat arrives in a check cycle
     check_meets_first_beat: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)

@@ -547,7 +547,6 @@ module fwc_resp_tracker #(
         end
     end
 
-`ifndef SYNTHESIS
     // Hold every check until the first reset, because a random or unknown
     // start state is not one the design can reach
     reg checks_on = 1'b0;
@@ -557,7 +556,6 @@ module fwc_resp_tracker #(
             checks_on <= 1'b1;
         end
     end
-`endif
 
     // Check the bypass and the queues
     bypass_next_cycle: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)

@@ -645,7 +645,6 @@ module fwc_top #(
         .scan_en     (scan_en)
     );
 
-`ifndef SYNTHESIS
     // Hold every check until the first reset, because a random or unknown
     // start state is not one the design can reach
     reg checks_on = 1'b0;
@@ -655,7 +654,6 @@ module fwc_top #(
             checks_on <= 1'b1;
         end
     end
-`endif
 
     // Read-hit latency. A read counts as uncontended when it is the only
     // request of its flit, no accepted flit waits for dispatch, no read is in

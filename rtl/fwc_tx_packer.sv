@@ -544,7 +544,6 @@ module fwc_tx_packer (
     assign write_valid = ((out_valid & (out_index != 3'd7)) | last_pending) & ~tx_reset;
     assign write_data = last_pending ? {crc_final, out_beat[223:0]} : out_beat;
 
-`ifndef SYNTHESIS
     // Hold every check until the first reset, because a random or unknown
     // start state is not one the design can reach
     reg checks_on = 1'b0;
@@ -554,7 +553,6 @@ module fwc_tx_packer (
             checks_on <= 1'b1;
         end
     end
-`endif
 
     // Check the flit rules
     control_waits_for_reads: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)

@@ -353,11 +353,13 @@ Floorplan and clocking
 The top is 304.7 um wide and 234.9 um tall (1.30:1, 71,566 um2), with a
 1.08 um core margin. The outline is set so that the placed cells of both
 levels and the 12 macros fill 62% of the top's core. The bank is hardened as
-a 122.0 x 200.1 um block and hangs
-below a 6.5 um north band that holds the flash port's registers. The link
-logic fills the south band and both sides of the bank, and the two response
-RAMs flank the bank's south end with their pins towards the tracker between
-them.
+a 122.0 x 200.1 um block. It stands against the east side, below a 13.5 um
+north band that holds the flash port's registers and carries the bank's fill
+and drain buses from the west, with a 10 um corridor to its east. The top's
+own logic fills the west of the die and the south band, and the two response
+RAMs stand west of the bank's south end with their pins facing east. With the
+bank in the middle of the die, the top's logic fell into two halves whose
+buses all crossed the south band, and global routing overflowed.
 
 .. list-table::
    :header-rows: 1

@@ -236,7 +236,12 @@ changed the design.
        until decode frees its buffer. The packer holds CONTROL flits on that
        mark and on the dispatch register, as well as on reads in flight.
      - read-hit latency assertion in the RTL, which no longer excuses a
-       CONTROL flit that starts after the flit's last beat
+       CONTROL flit that starts after the flit's last beat, and +test=latency,
+       which sweeps 60 read hits across the point where a CONTROL flit falls
+       due. The sweep did not fail on the RTL before the fix either, so it
+       does not show the case on its own. A sweep with a shorter interval in
+       a copy of the bench fired the assertion before the fix and passed
+       after it.
 
 Protocol model findings
 -----------------------
@@ -269,7 +274,8 @@ as it then stood. Each counterexample is a scenario in ``tests/cases``.
      - Already held in the RTL: the bank starts a drain only when no fill line
        of the slot is in its fill buffer or pipeline. Written into the
        specification.
-     - model_fetch_done_before_last_fill (scenario not yet in the testbench)
+     - model_fetch_done_before_last_fill, +test=drains (a drain right after
+       a fetch)
    * - M3
      - Interleaved fetches fill the fill buffer with first halves, and no line
        completes.
@@ -285,4 +291,5 @@ as it then stood. Each counterexample is a scenario in ``tests/cases``.
      - Already held in the RTL: RESTART_ACK is dropped until the first
        RESTART has been sent, which is 128 cycles after the reset. Written
        into the specification with the timing bound.
-     - model_restart_stale_ack (scenario not yet in the testbench)
+     - model_restart_stale_ack, +test=resets (a stale RESTART_ACK after a
+       core reset)

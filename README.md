@@ -10,52 +10,83 @@ read needs bytes that were never written, and drains pages back over a
 hardened once, and the top `fwc_top`. This build has four open pages
 (OPEN_PAGES = 4), so one bank and 12 SRAM macros.
 
-![Placed top level](doc/images/fwc_top_placed.png)
+![Routed top level](doc/images/fwc_top_routed.png)
 
-The design is **not signed off**. It is synthesized and placed at both
-levels. Clock trees, routing, GDS and the whole sign-off run are still to
-come, and the figures below are from placement.
+The design is **not signed off**. Both levels are routed and have a GDS and
+hand-off views. The bank routes clean and meets timing within 0.2 ps. The
+top still misses setup, its core_clk insertion cap and skew, and leaves
+router violations. The RTL is frozen (see "RTL freeze" below).
 
 ## Targets and results
 
-Figures come from the runs named in `runs/README.rst`, on commit 442eea8.
+Each figure names the run it comes from. Run records are in `runs/`; the
+commit of each run is in `runs/README.rst`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Link utilization, sustained workload | 100% | 100% (+test=workload) | met in simulation |
-| Read-hit latency to the transmit FIFOs | 11 core cycles | 10 cycles (RTL assertion, every run) | met in simulation |
+| Link utilization, sustained workload | 100% | 100% (+test=workload, commit 4064d6a) | met in simulation |
+| Read-hit latency to the transmit FIFOs | 11 core cycles | 10 cycles (RTL assertion in every run; a 9-cycle probe fails) | met in simulation |
 | Bank merge rate | one store every 2 cycles | RTL assertion, every run | met in simulation |
-| core_clk setup at placement, top | WNS no worse than -37 ps | -92.8 ps on the 300 x 231 um outline (-36 ps on a smaller first outline) | open |
-| core_clk setup at placement, bank | WNS no worse than -37 ps | +33.2 ps | met at placement |
-| Setup and hold at SS and FF with OCV, both modes | no negative slack | not measured: no routed layout | open |
-| core_clk skew and insertion from the corner pin | 60 ps, 380 ps | 456 to 699 ps insertion, 242 ps skew, on the 16-page trial (tree trial, stock builder) | open |
-| rx_clk and tx_clk skew and insertion | 60 ps, 380 ps | not measured | open |
-| Gray bus spread and delay | 200 ps, 600 ps | not measured: no routed layout | open |
-| SLVT share | 28% or less | 0.4% top, 3.5% bank | met at placement |
-| Flat utilization | 62% at RTL freeze | top outline sized from synthesis for 62% | outline sized for it, not yet measured on the final layout |
-| Static IR drop | 2.5% (1.0% bank, 1.5% top) | not measured | open |
-| Sign-off | SIGNOFF PASS at both levels | `--only lock,design,bench` and `--early` | open |
+| core_clk setup at placement, top | WNS no worse than -37 ps | -19.2 ps (placement of the frozen RTL, commit 3561cf5) | met |
+| core_clk setup at placement, bank | WNS no worse than -37 ps | +39.1 ps (r02) | met |
+| Setup and hold, bank, routed | no negative slack | SS setup -0.2 ps in the flow, +1.6 ps in sign-off; hold +4.9 ps (r04) | open (-0.2 ps in the flow) |
+| Setup and hold, top, routed | no negative slack | core_clk WNS -148.6 ps after detailed routing, -397.4 ps after the ECO; hold -43.6 / +4.1 ps (r03) | open |
+| core_clk insertion and skew, flat | 380 ps, 60 ps | 382.6 to 493.9 ps, 111.3 ps skew at the top's tree stage; bank alone 143.9 to 200.4 ps, 56.5 ps (r03, r04) | open |
+| rx_clk and tx_clk insertion and skew | 380 ps, 60 ps | 159.6 to 228.0 ps, skew 29.9 to 38.4 ps (r03, tree stage) | met at the tree stage, not measured routed |
+| Gray bus spread and delay | 200 ps, 600 ps | worst 71.7 ps spread, 178.9 ps delay, on the clock-tree trial copies (doc/signoff.rst) | not measured on the routed top |
+| SLVT share | 28% or less | bank 4.7% (r04), top 2.8% (r03) | met |
+| Flat utilization | 62% at RTL freeze | 61.3% on the frozen outline after placement (own check, commit 4f0e307) | met |
+| Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 1.64% VDD, 1.71% VSS (r04); top not measured | open |
+| Router DRC | 0 | bank 0 (r04), top 66 after the ECO (r03) | open at the top |
+| Coverage | 90% of lines and branches | top 99.7% / 99.3%, bank 100% / 100% | met |
+| Mutants | sign-off's bar | top 29 of 30, bank 25 of 30 (26 needed) | open at the bank |
+| Equivalence of the CI flow's netlists with the RTL | proved | bank proved; top undecided within 2,400 s | open at the top |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF FAIL, misses listed (r04); top see `runs/` | open |
+
+## RTL freeze
+
+The RTL is frozen at commit 3561cf5, with the top's outline fixed at
+304.7 x 234.9 um (71,566 um2, 1.30:1), where the placed cells of both levels
+and the 12 macros fill 62% of the core. `doc/plan.rst` gives the derivation.
+After the freeze, an RTL change needs a reason from a report, a review row or
+a failing test. One change followed: commit 57e0dc1 (with 4064d6a) holds the
+RTL assertions until the first reset, because the netlist simulations from a
+random start fired them at time 0. Synthesis removes that flag, so the
+netlists are unchanged.
 
 ## Closed and open
 
 Closed: the interface specification and plan, the protocol models, the full
-RTL at OPEN_PAGES = 4, the testbench and its reference model, the constraints
-of both modes at both levels, the flow through placement at both levels, and
-CI.
+RTL at OPEN_PAGES = 4, the testbench and reference model, the constraints of
+both modes at both levels, the flow through routing, ECO, fill, GDS and
+hand-off views at both levels, scan chains with a scan shift simulation
+through every chain, the four-state reset simulation, the project's own
+sign-off scripts (`make signoff-scripts`, see `doc/signoff.rst`), the bank's
+equivalence with its RTL, coverage and mutants in CI, and RTL freeze.
 
-Open: the designed clock trees, routing, GDS and
-hand-off views, the whole sign-off run, the project's own sign-off scripts
-(flat timing, skew and insertion, Gray bus report, SLVT share, scan shift
-and four-state reset simulations), and RTL freeze. Every open sign-off item
-is listed in `signoff/pending`, and the design review's open rows are in
-`doc/design_review.rst`.
+Open:
+
+- the top's timing after routing, its core_clk insertion and skew, and the
+  router violations it leaves;
+- the bank's IR drop over the mask macros and its 0.2 ps setup miss;
+- the top's equivalence proof, which ends undecided;
+- the bank's mutant score (five survivors, listed with their reasons);
+- the whole sign-off of the top and a repeat of the bank's after its last
+  changes.
+
+Every open sign-off item is in `signoff/pending` with its figure, and the
+design review's rows are in `doc/design_review.rst`.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench at both levels through sign-off, the flow through placement at both levels, the early sign-off runs and the floorplan check |
+| `make ci` | The test command: the bench, coverage and mutants at both levels through sign-off, the flow at full size through detailed routing at both levels, the route, floorplan, SLVT and utilization checks, the early sign-off runs, scan shift, equivalence and four-state reset checks, and each check's failing case |
 | `make flow` | Synthesis, floorplan, power grid, scan and placement, bank first |
+| `make routed` | Both levels through clock trees and detailed routing |
+| `make gds-top views-top` | Both levels through the ECO, fill, GDS and hand-off views (`mk/bank.mk`, `mk/top.mk` list each stage) |
+| `make signoff` | The sign-off command in full at both levels, then the own checks |
+| `make signoff-scripts` | The own checks alone, on the built layouts |
 | `make model` | The protocol models (outside CI) |
 | `tb/run.sh verilator` | Every testbench run |
 
@@ -72,6 +103,7 @@ step. `make model` needs the rumur package.
 - `doc/interface.rst`: the interface specification, ports, link, registers and resets
 - `doc/integration.rst`: integration notes for the chip top
 - `doc/constraints.rst`: the constraints and the bank's port budgets
+- `doc/signoff.rst`: the project's own sign-off checks
 - `doc/models.rst`: the protocol models
 - `doc/design_review.rst`: the design review table
 - `runs/README.rst`: the run table and records

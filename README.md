@@ -30,10 +30,10 @@ commit of each run is in `runs/README.rst`.
 | core_clk setup at placement, top | WNS no worse than -37 ps | -19.2 ps (placement of the frozen RTL, commit 3561cf5) | met |
 | core_clk setup at placement, bank | WNS no worse than -37 ps | +39.1 ps (r02) | met |
 | Setup and hold, bank, routed | no negative slack | SS setup -0.2 ps in the flow, +1.6 ps in sign-off; hold +4.9 ps (r04) | open (-0.2 ps in the flow) |
-| Setup and hold, top, routed | no negative slack | core_clk WNS -148.6 ps after detailed routing, -397.4 ps after the ECO; hold -43.6 / +4.1 ps (r03) | open |
-| core_clk insertion and skew, flat | 380 ps, 60 ps | 382.6 to 493.9 ps, 111.3 ps skew at the top's tree stage; bank alone 143.9 to 200.4 ps, 56.5 ps (r03, r04) | open |
-| rx_clk and tx_clk insertion and skew | 380 ps, 60 ps | 159.6 to 228.0 ps, skew 29.9 to 38.4 ps (r03, tree stage) | met at the tree stage, not measured routed |
-| Gray bus spread and delay | 200 ps, 600 ps | worst 71.7 ps spread, 178.9 ps delay, on the clock-tree trial copies (doc/signoff.rst) | not measured on the routed top |
+| Setup and hold, top, routed | no negative slack | core_clk WNS -148.6 ps after detailed routing, -397.4 ps after the ECO; hold -43.6 / +4.1 ps (r03). Flat over both levels: SS setup -397.9 ps, FF hold -19.1 ps (own check) | open |
+| core_clk insertion and skew, flat | 380 ps, 60 ps | 460.1 ps insertion, 54.6 ps skew at SS, flat over both routed levels (own check, r03 and r04) | insertion open, skew met |
+| rx_clk and tx_clk insertion and skew | 380 ps, 60 ps | at most 210.8 ps insertion and 14.8 ps skew at SS, routed (own check, r03) | met |
+| Gray bus spread and delay | 200 ps, 600 ps | all 16 buses within limits at SS, TT and FF, worst 81.3 ps spread and 220.7 ps delay (own check on the routed levels of r03 and r04, `doc/reports/gray_bus_report.rst`) | met |
 | SLVT share | 28% or less | bank 4.7% (r04), top 2.8% (r03) | met |
 | Flat utilization | 62% at RTL freeze | 61.3% on the frozen outline after placement (own check, commit 4f0e307) | met |
 | Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 1.64% VDD, 1.71% VSS (r04); top not measured | open |
@@ -104,6 +104,7 @@ step. `make model` needs the rumur package.
 - `doc/integration.rst`: integration notes for the chip top
 - `doc/constraints.rst`: the constraints and the bank's port budgets
 - `doc/signoff.rst`: the project's own sign-off checks
+- `doc/reports/gray_bus_report.rst`: every Gray bus with its spread and delay (generated)
 - `doc/models.rst`: the protocol models
 - `doc/design_review.rst`: the design review table
 - `runs/README.rst`: the run table and records

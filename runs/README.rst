@@ -119,3 +119,4 @@ Records
    r02_placement_after_cleanup
    r03_top_clock_tree_and_routing
    r04_bank_routed
+   r05_own_checks_and_top_signoff

@@ -119,67 +119,13 @@ Gray bus report
 
 ``make signoff-scripts`` writes the report of every Gray bus to
 build/ownchecks/gray_bus_report.rst, with scripts/gray_bus_table.tcl, from the
-tables that scripts/gray_bus.tcl writes at each corner. The rows below are an
-excerpt of that file, generated on the clock-tree trial databases of both
-levels. No routed layout existed yet, so the parasitics were estimated from
-placement, and the SS estimate also served at TT and FF. The figures are in
-ps and are estimates.
+tables that scripts/gray_bus.tcl writes at each corner. The report of the
+routed levels (the top of run r03 and the bank of run r04) is committed as
+doc/reports/gray_bus_report.rst, with a line that names its generator.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Bus
-     - Clocks
-     - SS spread
-     - SS delay
-     - TT spread
-     - TT delay
-     - FF spread
-     - FF delay
-   * - g_lane[0].u_lane_rx.write_pointer_sync
-     - rx_clk0 to core_clk
-     - 10.8
-     - 136.1
-     - 7.4
-     - 89.6
-     - 4.7
-     - 63.1
-   * - g_lane[1].u_lane_rx.write_pointer_sync
-     - rx_clk1 to core_clk
-     - 5.2
-     - 132.4
-     - 4.1
-     - 87.6
-     - 2.9
-     - 61.9
-   * - g_lane[2].u_lane_rx.write_pointer_sync
-     - rx_clk2 to core_clk
-     - 36.4
-     - 136.2
-     - 21.4
-     - 89.4
-     - 12.6
-     - 63.1
-   * - g_lane[3].u_lane_rx.write_pointer_sync
-     - rx_clk3 to core_clk
-     - 9.9
-     - 128.7
-     - 7.6
-     - 85.6
-     - 7.1
-     - 62.7
-   * - u_lane_tx.lanes[1].fifo.write_pointer_sync
-     - core_clk to tx_clk
-     - 71.7
-     - 178.9
-     - 52.4
-     - 119.7
-     - 44.0
-     - 87.1
-
-On that trial every bus met both limits at every corner. The largest spread
-was 71.7 ps and the largest delay 178.9 ps, both on the write pointer of lane
-FIFO 1 at SS.
+On the routed levels all 16 buses met both limits at every corner. The
+largest spread was 81.3 ps and the largest delay 220.7 ps, both on the write
+pointer of lane FIFO 2 at SS.
 
 Open items
 ----------

@@ -38,9 +38,9 @@ commit of each run is in `runs/README.rst`.
 | Flat utilization | 62% at RTL freeze | 61.3% on the frozen outline after placement (own check, commit 4f0e307) | met |
 | Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 1.64% VDD, 1.71% VSS (r04); top not measured | open |
 | Router DRC | 0 | bank 0 (r04), top 66 after the ECO (r03) | open at the top |
-| Coverage | 90% of lines and branches | top 99.7% / 99.3%, bank 100% / 100% | met |
-| Mutants | sign-off's bar | top 29 of 30, bank 25 of 30 (26 needed) | open at the bank |
-| Equivalence of the CI flow's netlists with the RTL | proved | bank proved; top undecided within 2,400 s | open at the top |
+| Coverage | 90% of lines and branches | top 99.7% / 99.3%, bank 100% / 100%; passes in CI (commit 5bb7c36) | met |
+| Mutants | sign-off's bar | top passes; bank 24 of 30 caught, 26 needed (CI run of commit 5bb7c36) | open at the bank |
+| Equivalence of the CI flow's netlists with the RTL | proved | bank proved in 134 s; routed top undecided within its 2,400 s budget (CI run of commit 5bb7c36) | open at the top |
 | Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF FAIL, misses listed (r04); top see `runs/` | open |
 
 ## RTL freeze

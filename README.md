@@ -70,7 +70,7 @@ Open:
   router violations it leaves;
 - the bank's IR drop over the mask macros and its 0.2 ps setup miss;
 - the top's equivalence proof, which ends undecided;
-- the bank's mutant score (five survivors, listed with their reasons);
+- the bank's mutant score (six survivors, listed with their reasons, one of which the bench should catch);
 - the whole sign-off of the top and a repeat of the bank's after its last
   changes.
 

@@ -66,3 +66,34 @@ not finished.
 The top's setup and hold misses are the same ones that the flow's own
 reports give for the layout after its ECO (runs/r03). They are listed in the
 pending file, and the top's timing stays open.
+
+Whole sign-off of the top
+-------------------------
+
+`signoff run signoff/fwc_top.toml` ran in full (two jobs) on the same layout,
+with the bank's final views. The lines below are from its report, as far as
+it had come when this record was written::
+
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  placement    4 of 4 items passed
+    OPEN  lvs          6 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    OPEN  electrical   6 of 13 items passed
+    OPEN  slack        29 of 39 items passed
+            fail setup/func/SS: -0.37065 ns (at least 0), g_lane[3].u_lane_rx.head_valid$_DFFE_PP_/QN
+                 to g_lane[3].u_lane_rx.head_word[1]$_DFFE_PP_/D; 1448 of 88106 endpoints miss
+            fail hold/func/FF: -0.024573 ns (at least 0), u_tracker.out1_low[125]$_DFFE_PP_/QN
+                 to u_tracker.queues[0].slots[0].present.fields[2]$_DFF_P_/SI; 981 of 88026 endpoints miss
+
+Crossings, parasitics and corners failed only on pending rows that nothing
+fails under any more, and those rows are removed. Power and IR stopped on a
+configuration error: the top's [power] table named the mask macros, which sit
+inside the bank. That entry is taken out, and neither check has run since, so
+the IR sum of the two levels is still missing. The electrical misses are 177
+pins over the slew limit at SS, with the worst at the bank's rsp_data[223]
+pin, and 85 ports that reach logic without a buffer. The checks that the run
+had not finished (gatesim, rtl, drc, routing, macros, clocks, sdc,
+constrained, exceptions) are listed as such in the pending file.

@@ -71,5 +71,5 @@ stage = "layout"
 reason = "the chains are stitched after placement, and the RTL ties the top's own scan_out bits low"
 
 [power]
+# The mask macros sit inside the bank, whose own run takes their power
 macro_mw.fakeram7_64x256 = 2.5
-macro_mw.fakeregfile_128x64 = 1.5

@@ -41,7 +41,7 @@ commit of each run is in `runs/README.rst`.
 | Coverage | 90% of lines and branches | top 99.7% / 99.3%, bank 100% / 100%; passes in CI (commit 5bb7c36) | met |
 | Mutants | sign-off's bar | top passes; bank 24 of 30 caught, 26 needed (CI run of commit 5bb7c36) | open at the bank |
 | Equivalence of the CI flow's netlists with the RTL | proved | bank proved in 134 s; routed top undecided within its 2,400 s budget (CI run of commit 5bb7c36) | open at the top |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF FAIL, misses listed (r04); top see `runs/` | open |
+| Sign-off | SIGNOFF PASS at both levels | bank: whole run SIGNOFF FAIL, misses listed (r04); top: whole run on the r03 layout had passed size, structure, design, equiv, placement, grid, crossings, parasitics and corners, with slack, electrical and lvs open, and had not finished the rest when this was written (r05) | open |
 
 ## RTL freeze
 
@@ -71,8 +71,9 @@ Open:
 - the bank's IR drop over the mask macros and its 0.2 ps setup miss;
 - the top's equivalence proof, which ends undecided;
 - the bank's mutant score (six survivors, listed with their reasons, one of which the bench should catch);
-- the whole sign-off of the top and a repeat of the bank's after its last
-  changes.
+- the rest of the top's whole sign-off (power and IR stopped on a
+  configuration error that is now corrected, and several checks had not
+  finished), and a repeat of the bank's after its last changes.
 
 Every open sign-off item is in `signoff/pending` with its figure, and the
 design review's rows are in `doc/design_review.rst`.

@@ -19,8 +19,12 @@ router violations. The RTL is frozen (see "RTL freeze" below).
 
 ## Targets and results
 
-Each figure names the run it comes from. Run records are in `runs/`; the
-commit of each run is in `runs/README.rst`.
+Each figure names the run it comes from. The routed top is from commit
+4bbf0fc (r03), the routed bank from commit b11a3fa (r04), the own checks and
+the top's whole sign-off ran on those two layouts (r05), and the CI figures
+are from a clean-clone `make ci` of commit 5bb7c36, which passed every step in
+62 minutes. Run records are in `runs/`, with their commits in
+`runs/README.rst`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|

@@ -71,5 +71,9 @@ set bottom_route_layer M2
 set top_route_layer M7
 set route_layer_adjustment 0.05
 
+# Routed repair. An RVT port buffer took 46 ps of a 370 ps input budget and
+# left a 0.2 ps miss (runs/r04).
+set port_buffer_cell BUFx4_ASAP7_75t_L
+
 # Fill
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -115,6 +115,9 @@ set grt_adjustment 0.2
 set route_seconds 480
 set eco_route_seconds 180
 
+# Routed repair, with LVT port buffers as in the bank
+set port_buffer_cell BUFx4_ASAP7_75t_L
+
 # Fill, in every flavour, since the placer fills a gap with the flavour of
 # its neighbours
 set fill_cells {}

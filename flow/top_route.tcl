@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir report.tcl]
+source [file join $flow_dir eco.tcl]
 set ::clock_tree_built 1
 load_stage grt
 
@@ -16,14 +17,8 @@ puts "Router DRC violations: $violations"
 
 write_db $build_dir/route.odb
 
-# Report timing on the extracted routes. Extraction refuses a layout with
-# shorts, and the estimate of the global routes then stands in.
-if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
-    puts "Extraction failed ($message), timing on the estimate of the global routes"
-    if {[catch {estimate_parasitics -global_routing}]} {
-        estimate_parasitics -placement
-    }
-}
+# Report timing on the extracted routes
+read_extracted $build_dir/route.spef
 write_timing_report $build_dir/route
 set summary [open $build_dir/route.summary a]
 puts $summary "drc $violations"

@@ -32,7 +32,7 @@ views-bank: $(BANK_HANDOFF)
 # Layout stages
 $(eval $(call stage_rules,bank,cts,$(BANK)/place.odb,cts.odb,$(BANK_SDC),$(BANK_SESSION)))
 $(eval $(call stage_rules,bank,route,$(BANK)/cts.odb,route.odb,$(BANK_SDC),$(BANK_SESSION)))
-$(eval $(call stage_rules,bank,eco,$(BANK)/route.odb,eco.odb,$(BANK_SDC),$(BANK_SESSION)))
+$(eval $(call stage_rules,bank,eco,$(BANK)/route.odb,eco.odb,$(BANK_SDC),$(BANK_SESSION) flow/eco.tcl))
 $(eval $(call stage_rules,bank,final,$(BANK)/eco.odb,final.odb,$(BANK_SDC),$(BANK_SESSION)))
 $(filter-out %.odb,$(BANK_FINAL)): $(BANK)/final.odb
 

@@ -26,9 +26,9 @@ routed: $(if $(wildcard mk/bank.mk),route-bank) route-top
 
 $(eval $(call stage_rules,top,cts,$(TOP)/place.odb,cts.odb,$(TOP_SDC),$(BANK_VIEWS) flow/scan.tcl))
 $(eval $(call stage_rules,top,grt,$(TOP)/cts.odb,grt.odb,$(TOP_SDC),$(BANK_VIEWS)))
-$(eval $(call stage_rules,top,route,$(TOP)/grt.odb,route.odb,$(TOP_SDC),$(BANK_VIEWS)))
-$(eval $(call stage_rules,top,eco,$(TOP)/route.odb,eco.odb,$(TOP_SDC),$(BANK_VIEWS)))
-$(eval $(call stage_rules,top,final,$(TOP)/eco.odb,final.odb,$(TOP_SDC),$(BANK_VIEWS)))
+$(eval $(call stage_rules,top,route,$(TOP)/grt.odb,route.odb,$(TOP_SDC),$(BANK_VIEWS) flow/eco.tcl))
+$(eval $(call stage_rules,top,eco,$(TOP)/route.odb,eco.odb,$(TOP_SDC),$(BANK_VIEWS) flow/eco.tcl))
+$(eval $(call stage_rules,top,final,$(TOP)/eco.odb,final.odb,$(TOP_SDC),$(BANK_VIEWS) flow/eco.tcl))
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final_ss.spef $(TOP)/final_tt.spef $(TOP)/final_ff.spef: $(TOP)/final.odb
 
 # Merge the cells' and the bank's layouts into the top's DEF

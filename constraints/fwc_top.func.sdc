@@ -60,16 +60,17 @@ set_output_delay {*}$core_outside -max 370 $flash_outputs
 set_output_delay {*}$core_outside -min 0 $flash_outputs
 
 # Scan chains, by clock and budget
-# The chains do not shift in this mode. Half a period keeps their ports timed
-# without shaping the logic around them.
+# The chains do not shift in this mode, and shift mode times them at 2.0 ns.
+# A budget of 100 ps keeps their ports timed here without pulling the
+# bank's chain ends, at its south edge, across the die to the west edge.
 set chains {
-    core_clk 370 {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20
+    core_clk 100 {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20
                   21 22 23 24 25 26 27 28 29 30 31 32 33 34 35 36 37 38 39 40 41 42}
-    rx_clk0 500 43
-    rx_clk1 500 44
-    rx_clk2 500 45
-    rx_clk3 500 46
-    tx_clk 500 47
+    rx_clk0 100 43
+    rx_clk1 100 44
+    rx_clk2 100 45
+    rx_clk3 100 46
+    tx_clk 100 47
 }
 foreach {clock budget indexes} $chains {
     set outside [at_mean_arrival $clock]

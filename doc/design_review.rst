@@ -96,8 +96,8 @@ First review
    * - R11
      - The bank channel needs M7 for its vertical buses.
      - medium
-     - The bank routes on M2 to M7. The top crosses the bank band only in the
-       corridor and the die margins.
+     - The bank routes on M2 to M7. The bank row stands against the core's
+       east edge, and the top's nets pass it only to its west.
      - bank global route overflow
    * - R12
      - 62% utilization could not be measured at either level.

@@ -18,9 +18,9 @@ by the neighbour they face.
    * - North
      - fb_* (flash back end), core_clk and core_rst_n at the east end
    * - South
-     - Lanes 0 to 3 from west to east, each lane's rx_clkN, rx_rst_nN,
-       rx_dataN and tx_dataN together, tx_clk and tx_rst_n between lanes 1
-       and 2
+     - Lanes 0 to 3 from west to east over the west 55% of the edge, each
+       lane's rx_clkN, rx_rst_nN, rx_dataN and tx_dataN together, tx_clk and
+       tx_rst_n between lanes 1 and 2
    * - West
      - scan_mode, scan_en, scan_in, scan_out
 

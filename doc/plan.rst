@@ -353,13 +353,17 @@ Floorplan and clocking
 The top is 304.7 um wide and 234.9 um tall (1.30:1, 71,566 um2), with a
 1.08 um core margin. The outline is set so that the placed cells of both
 levels and the 12 macros fill 62% of the top's core. The bank is hardened as
-a 122.0 x 200.1 um block. It stands against the east side, below a 13.5 um
-north band that holds the flash port's registers and carries the bank's fill
-and drain buses from the west, with a 10 um corridor to its east. The top's
-own logic fills the west of the die and the south band, and the two response
-RAMs stand west of the bank's south end with their pins facing east. With the
-bank in the middle of the die, the top's logic fell into two halves whose
-buses all crossed the south band, and global routing overflowed.
+a 122.0 x 200.1 um block. It stands against the core's east edge, below a
+13.5 um north band that holds the flash port's registers and carries the
+bank's fill and drain buses from the west. The top's own logic fills the west
+of the die and the south band, and the two response RAMs stand west of the
+bank's south end with their pins facing east. The four lanes' pins lie on the
+south edge west of the bank row, at least 10 um clear of it, so that each
+lane's logic stays beside the deskew. With the bank in the middle of the die,
+the top's logic fell into two halves whose buses all crossed the south band,
+and global routing overflowed. A corridor east of the bank row did the same
+on a smaller scale, since the placer filled it with logic that joined the
+bank's north and south pins.
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +381,7 @@ buses all crossed the south band, and global routing overflowed.
      - fb_*, core_clk and core_rst_n at the east end
      - fill_*, drain_*, core_clk in the middle
    * - South edge
-     - lanes 0 to 3 west to east, tx_clk and tx_rst_n between lanes 1 and 2
+     - lanes 0 to 3 west to east, west of the bank row, tx_clk and tx_rst_n between lanes 1 and 2
      - req_*, rsp_*, stat_*, rst, scan_*
    * - West edge
      - scan_*

@@ -29,8 +29,10 @@ set core_margin 1.08
 # west, which need its 13.5 um.
 set north_band 13.5
 set bank_gap 2.0
-# A corridor east of the bank row joins the north and south bands
-set east_corridor 10.0
+# The bank row stands against the core's east edge. A 10 um corridor east
+# of it drew 6,000 cells that joined its north and south pins, and their
+# wires overflowed both bands (runs/r06).
+set east_corridor 0.0
 # Global routing found up to 13 times the tracks it had in the bands beside
 # the bank row, so they stay free of placement up to 30 um west of it
 set band_reserve_reach 30.0
@@ -50,6 +52,10 @@ set north_ports {fb_*}
 set west_ports {scan_*}
 set lane_count 4
 set tx_clock_ports {tx_clk tx_rst_n}
+# The lanes stay west of the bank row. Spread over the whole south edge,
+# lane 3 stood under the bank, and its core_clk side crossed 300 um to the
+# deskew and back in one cycle (-483 ps, runs/r06).
+set lane_bank_clearance 10.0
 set corner_ports {core_rst_n core_clk}
 
 # Power grid

@@ -48,6 +48,15 @@ foreach inst $banks {
     set index [index_of $inst $bank_regexp]
     set x [expr {$row_x + [snap [expr {$index * ($bank_width + $bank_gap)}] $site_width]}]
     place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation R0
+
+    # Step west while the placer's alignment leaves the bank past the core's edge
+    for {set step 1} {[ord::dbu_to_microns [[$inst getBBox] xMax]] > $core_urx + 1e-6} {incr step} {
+        if {$step > 10} {
+            error "[$inst getName] stays past the core's east edge"
+        }
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list [expr {$x - $step * $site_width}] $bank_y] -orientation R0
+    }
 }
 puts [format "Bank row %.3f um wide at y %.3f um, south band %.3f um, north band %.3f um" \
     $row_width $bank_y [expr {$bank_y - $core_lly}] [expr {$core_ury - $bank_y - $bank_height}]]
@@ -111,15 +120,18 @@ foreach port $corner_ports {
     set x [expr {$x - 2.0}]
 }
 
-# Place each lane's pins together along the south edge, tx_clk between lanes 1 and 2
-set lane_span [expr {($die_width - 8.0) / $lane_count}]
-set x [expr {$die_width / 2 - 1.0}]
+# Place each lane's pins together along the south edge west of the bank
+# row, tx_clk between lanes 1 and 2
+set lane_west 4.0
+set lane_east [expr {$row_x - $lane_bank_clearance}]
+set lane_span [expr {($lane_east - $lane_west - 8.0) / $lane_count}]
+set x [expr {$lane_west + 2 * $lane_span + 3.0}]
 foreach port $tx_clock_ports {
     place_pin -pin_name $port -layer $pin_layer_ns -location [list $x 0] -force_to_die_boundary
     set x [expr {$x + 2.0}]
 }
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-    set start [expr {$lane * $lane_span + ($lane >= $lane_count / 2 ? 8.0 : 0.0) + 1.0}]
+    set start [expr {$lane_west + $lane * $lane_span + ($lane >= $lane_count / 2 ? 8.0 : 0.0) + 1.0}]
     set end [expr {$start + $lane_span - 2.0}]
     place_pin -pin_name rx_clk$lane -layer $pin_layer_ns \
         -location [list [expr {($start + $end) / 2}] 0] -force_to_die_boundary

@@ -10,7 +10,7 @@
 # make ci-early-top          constraints and taps of the placed top
 # make ci-floorplan-bank     floorplan and scan targets of the placed bank
 # make ci-floorplan-top      floorplan and scan targets of the placed top
-# make ci-floorplan-fails    the floorplan check on a faulty bank, which must fail
+# make ci-floorplan-fails    the floorplan check on a faulty bank and top, which must fail
 # make ci-function-start     coverage and mutants of both levels, in the background
 # make ci-function-wait      their results, once they are done
 # make ci-scan-shift-*       scan shift through every chain of each placed level, and on a broken chain
@@ -94,6 +94,7 @@ ci-floorplan-top:
 
 # The faults in tests/cases/floorplan_bad.tcl must each fail their item
 FLOORPLAN_FAULTS := page_buffer_orientation clock_pin keep_outs supplies chains_traced flops_chained
+FLOORPLAN_TOP_FAULTS := lanes_west_of_bank
 
 ci-floorplan-fails:
 	@mkdir -p $(CI_DIR)
@@ -108,6 +109,16 @@ ci-floorplan-fails:
 	    grep -q "^FAIL  $$item " $(CI_DIR)/floorplan_bad.log || { echo "No failure of $$item"; exit 1; }; \
 	done
 	@echo "The check failed each of the $(words $(FLOORPLAN_FAULTS)) faults"
+	@echo "Checking a top floorplan with the faults of tests/cases/floorplan_bad_top.tcl"
+	@if $(call floorplan_check,top,$(PLACED_TOP),FIGURES_FILE=$(CI_DIR)/floorplan_bad_top.figures \
+	    FLOORPLAN_EDITS=tests/cases/floorplan_bad_top.tcl) \
+	    > $(CI_DIR)/floorplan_bad_top.log 2>&1; then \
+	    echo "The check passed a faulty top floorplan"; exit 1; \
+	fi
+	@for item in $(FLOORPLAN_TOP_FAULTS); do \
+	    grep -q "^FAIL  $$item " $(CI_DIR)/floorplan_bad_top.log || { echo "No failure of $$item"; exit 1; }; \
+	done
+	@echo "The check failed each of the $(words $(FLOORPLAN_TOP_FAULTS)) top faults"
 
 # Coverage and mutants need only the sources, so they run beside the flow.
 # The wait step fails if they have not ended within 150 minutes.

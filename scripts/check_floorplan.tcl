@@ -291,6 +291,21 @@ if {$level eq "bank"} {
     lassign [check_edge tx_clock_pins south {tx_clk tx_rst_n}] low high
     report tx_clock_between [expr {$low > [lindex $spans 1 1] && $high < [lindex $spans 2 0]}] \
         "tx_clk and tx_rst_n between lanes 1 and 2"
+
+    # Lanes clear of the bank row to their east
+    set bank_west ""
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq "fwc_bank"} {
+            set x [[$inst getBBox] xMin]
+            if {$bank_west eq "" || $x < $bank_west} { set bank_west $x }
+        }
+    }
+    set lanes_east [lindex $spans end 1]
+    report lanes_west_of_bank [expr {$bank_west ne "" && $lanes_east ne ""
+        && [microns $lanes_east] <= [microns $bank_west] - $lane_bank_clearance + 0.5}] \
+        [format "last lane pin at %s um, bank row from %s um, clearance %.1f um" \
+            [expr {$lanes_east eq "" ? "none" : [format %.1f [microns $lanes_east]]}] \
+            [expr {$bank_west eq "" ? "none" : [format %.1f [microns $bank_west]]}] $lane_bank_clearance]
 }
 
 # Macro orientation and order

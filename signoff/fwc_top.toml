@@ -36,16 +36,16 @@ lef = "$bank_views/fwc_bank.lef"
 gds = "build/flow/bank/final.gds"
 lib = { slow = "$bank_views/fwc_bank_$bank_slow.lib", typical = "$bank_views/fwc_bank_$bank_typical.lib", fast = "$bank_views/fwc_bank_$bank_fast.lib" }
 
-# Scan ports in functional mode, at half of their chain's period
+# Scan ports in functional mode, where the chains do not shift
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.37]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.37]
+output_ns = [0.0, 0.1]
 
 [[crossing]]
 scheme = "synchroniser"

@@ -61,8 +61,9 @@ set corner_ports {core_rst_n core_clk}
 # Power grid
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set strap_m8 {width 1.6 spacing 0.8 pitch 20.0 offset 5.0}
-set strap_m9 {width 1.6 spacing 0.8 pitch 20.0 offset 5.0}
+# Straps 1.6 um wide need 1.0 um to a long parallel neighbour on M8 and M9
+set strap_m8 {width 1.6 spacing 1.0 pitch 20.0 offset 5.0}
+set strap_m9 {width 1.6 spacing 1.0 pitch 20.0 offset 5.0}
 set supply_pin_layer M9
 set v6_cut_pitch {0.08 0.08}
 set v8_cut_pitch {0.114 0.114}

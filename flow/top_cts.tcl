@@ -95,6 +95,11 @@ lassign [pin_centre [lindex [[lindex [$port getBPins] 0] getBoxes] 0]] pin_x pin
 set root_xy [list [expr {$pin_x - 2.0}] [expr {$pin_y - 3.0}]]
 set root_net [buffer_loads $clock_net [$clock_net getITerms] $cts_root_buffer ${clock_port}_root {*}$root_xy]
 
+# Fix the root in place, because the tree builder otherwise moves it 160 um
+# to the registers and leaves the port's driver to carry that wire
+detailed_placement
+[$block findInst ${clock_port}_root] setPlacementStatus FIRM
+
 # Sort the root's loads into bank clock pins, SRAM clock pins and the rest
 set bank_pins {}
 set sram_pins {}
@@ -127,7 +132,7 @@ foreach bank_pin $bank_pins {
     set name ${clock_port}_bank[regsub -all {\D+} [[$bank_pin getInst] getName] {}]
     lassign [run_trunk $root_net [list $bank_pin] $root_xy [list $bank_x [expr {$bank_y + 2.0}]] $name] net stages
     for {set stage 1} {$stage <= $stages} {incr stage} {
-        lappend bank_trunk_nets [[[$block findInst ${name}_$stage] findITerm Y] getNet] getName]
+        lappend bank_trunk_nets [[[[$block findInst ${name}_$stage] findITerm Y] getNet] getName]
     }
     lappend bank_trunk_inputs [[$block findInst ${name}_1] findITerm A]
 }
@@ -135,9 +140,13 @@ foreach bank_pin $bank_pins {
 # Build the rest from the root net: the register tree, the trees behind
 # the clock gates and the lane clocks' trees. The builder balances the
 # gated branches only when it builds every net itself, so the bank trunk is
-# kept out of its work by name rather than the other nets named to it.
+# kept out of its work by name rather than the other nets named to it. The
+# port net is kept out too, because the builder otherwise puts two buffers
+# between the pin and the root buffer beside it, 90 ps on every path.
 detailed_placement
-set_cts_config -skip_nets $bank_trunk_nets
+set skip_nets [concat $bank_trunk_nets [list [$clock_net getName]]]
+puts "Tree builder skips [llength $skip_nets] nets: $skip_nets"
+set_cts_config -skip_nets $skip_nets
 unset_dont_use $cts_buffers
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew {*}$cts_options
 set_dont_use $dont_use_cells

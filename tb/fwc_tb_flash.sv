@@ -31,10 +31,10 @@ module fwc_tb_flash
   int wr_ready_percent = 85;
   int rd_valid_percent = 80;
 
-  // Interleave two fetches that start together as B A A B for each line, so
-  // that both low halves of a line wait when the first high half arrives
-  bit lockstep = 0;
-  int lockstep_count = 0;
+  // Fixed order of fetch streams, repeated while it is set, so that a test can
+  // place the halves of one line from several slots in the fill buffer together
+  int schedule [$];
+  int schedule_step = 0;
   int queue_depth = 4;
   int fetch_streams = 2;
   logic [63:0] random_state = 64'h1234_5678_9ABC_DEF1;
@@ -51,12 +51,13 @@ module fwc_tb_flash
   int drain_beat_count = 0;
   int drains_ready = 0;
 
-  // Fetch streams being returned
-  bit stream_active [2];
-  logic [3:0] stream_slot [2];
-  logic [27:0] stream_page [2];
-  int stream_beat [2];
-  logic [511:0] stream_lines [2][64];
+  // Fetch streams being returned, up to one per slot of a bank
+  localparam int STREAMS = 4;
+  bit stream_active [STREAMS];
+  logic [3:0] stream_slot [STREAMS];
+  logic [27:0] stream_page [STREAMS];
+  int stream_beat [STREAMS];
+  logic [511:0] stream_lines [STREAMS][64];
   int stream_current = 0;
   bit fetch_taken = 0;
   bit reset_seen = 0;
@@ -118,7 +119,7 @@ module fwc_tb_flash
     foreach (command_slot[i]) begin
       if (!command_drain[i] && command_slot[i] == slot) return 1;
     end
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < STREAMS; s++) begin
       if (stream_active[s] && stream_slot[s] == slot) return 1;
     end
     return 0;
@@ -190,8 +191,7 @@ module fwc_tb_flash
     drain_beat_count = 0;
     drains_ready = 0;
     fetch_taken = 0;
-    stream_active[0] = 0;
-    stream_active[1] = 0;
+    foreach (stream_active[s]) stream_active[s] = 0;
   endfunction
 
   initial begin
@@ -306,6 +306,9 @@ module fwc_tb_flash
   always @(negedge core_clk) begin
     int beat;
     int choice;
+    int active;
+    int position;
+    int next_step;
     if (core_rst_n !== 1'b1) begin
       fb_cmd_ready <= 0;
       fb_wr_ready <= 0;
@@ -326,17 +329,34 @@ module fwc_tb_flash
       if (!fb_rd_valid || fetch_taken) begin
         fetch_taken = 0;
         choice = -1;
-        if (stream_active[0] && stream_active[1]) begin
-          choice = lockstep ? int'(lockstep_count % 4 == 0 || lockstep_count % 4 == 3) : int'(random64() % 2);
-        end else if (stream_active[0]) begin
-          choice = 0;
-        end else if (stream_active[1]) begin
-          choice = 1;
+        next_step = schedule_step;
+        active = 0;
+        foreach (stream_active[s]) active += stream_active[s];
+
+        // Follow the schedule, skipping streams that have ended
+        for (int k = 0; k < schedule.size() && choice < 0; k++) begin
+          position = (schedule_step + k) % schedule.size();
+          if (stream_active[schedule[position]]) begin
+            choice = schedule[position];
+            next_step = (position + 1) % schedule.size();
+          end
         end
+
+        // Otherwise take an active stream at random
+        if (choice < 0 && active > 0) begin
+          position = active > 1 ? int'(random64() % 64'(active)) : 0;
+          foreach (stream_active[s]) begin
+            if (stream_active[s] && choice < 0) begin
+              if (position == 0) choice = s;
+              position--;
+            end
+          end
+        end
+
         if (choice >= 0 && chance(rd_valid_percent)) begin
           beat = stream_beat[choice];
           stream_current = choice;
-          if (lockstep) lockstep_count++;
+          schedule_step = next_step;
           fb_rd_valid <= 1;
           fb_rd_data <= stream_lines[choice][beat/2][256*(beat%2) +: 256];
           fb_rd_slot <= stream_slot[choice];

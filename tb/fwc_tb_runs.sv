@@ -578,17 +578,54 @@ module fwc_tb_runs;
       #1.0;
       if ($realtime - start > 5000.0) fail("the two fetches never ran together");
     end
-    fwc_tb.flash.lockstep = 1;
+    fwc_tb.flash.schedule = '{1, 0, 0, 1};
+    fwc_tb.flash.schedule_step = 0;
     fwc_tb.flash.rd_valid_percent = 100;
     wait_quiet();
     for (int p = 0; p < 2; p++) begin
       for (int l = 0; l < 64; l++) fwc_tb.host.read(address_of(pages[p], l), -1);
     end
     wait_quiet();
-    fwc_tb.flash.lockstep = 0;
+    fwc_tb.flash.schedule.delete();
     fwc_tb.flash.rd_valid_percent = 80;
     $display("check ok: the halves of one line from two fetches were kept to their own slots");
     flush_and_compare("alternating fetches");
+
+    // Start a fetch in every slot of the bank, with background drains off so
+    // that none of the four pages is taken back while the fetches wait
+    $display("reads: four fetches in one bank, low halves of a line from every slot before the high halves");
+    fwc_tb.host.config_write(REGISTER_CONTROL, 64'h0);
+    fwc_tb.flash.fetch_streams = 4;
+    fwc_tb.flash.rd_valid_percent = 0;
+    for (int p = 0; p < 4; p++) begin
+      pages[p] = new_page();
+      fwc_tb.host.store(address_of(pages[p], 5), random64(), random_line());
+      fwc_tb.host.read(address_of(pages[p], 0), -1);
+    end
+    start = $realtime;
+    while (!(fwc_tb.flash.stream_active[0] && fwc_tb.flash.stream_active[1] &&
+             fwc_tb.flash.stream_active[2] && fwc_tb.flash.stream_active[3])) begin
+      #1.0;
+      if ($realtime - start > 5000.0) fail("the four fetches never ran together");
+    end
+
+    // Send each line as A B C D low halves, then D B A C high halves. The four
+    // low halves fill the buffer, so the first goes alone, and A's high half
+    // then arrives beside C's waiting low half of the same line.
+    fwc_tb.flash.schedule = '{0, 1, 2, 3, 3, 1, 0, 2};
+    fwc_tb.flash.schedule_step = 0;
+    fwc_tb.flash.rd_valid_percent = 100;
+    wait_quiet();
+    for (int p = 0; p < 4; p++) begin
+      for (int l = 0; l < 64; l++) fwc_tb.host.read(address_of(pages[p], l), -1);
+    end
+    wait_quiet();
+    fwc_tb.flash.schedule.delete();
+    fwc_tb.flash.fetch_streams = 2;
+    fwc_tb.flash.rd_valid_percent = 80;
+    fwc_tb.host.config_write(REGISTER_CONTROL, 64'h1);
+    $display("check ok: a high half whose low half went alone was not paired with another slot's low half");
+    flush_and_compare("four fetches");
   endtask
 
   // Drains

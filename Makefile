@@ -3,8 +3,8 @@
 # make synth-bank      synthesize the merge bank, with its cell count
 # make place-bank      floorplan, power grid, scan and placement of the bank
 # make cts-trial-bank  first clock-tree trial of the bank
-# make abstract-bank   bank LEF and SS timing model for the top, with that tree
-# make synth-top       synthesize the top, with the bank as a block
+# make abstract-bank   bank LEF and SS timing model after that tree trial
+# make synth-top       synthesize the top, with the routed bank as a block
 # make place-top       floorplan, power grid, scan and placement of the top
 # make flow            both levels through placement, bank first
 # make cts-trial-top   first clock-tree trial of core_clk at the top
@@ -30,7 +30,7 @@ TOP_SDC ?= constraints/fwc_top.func.sdc
 
 BANK := $(FLOW_DIR)/bank
 TOP := $(FLOW_DIR)/top
-BANK_VIEWS := $(BANK)/abstract/fwc_bank.lef $(BANK)/abstract/fwc_bank_ss.lib
+BANK_VIEWS := $(BANK)/views/fwc_bank.lef $(BANK)/views/fwc_bank_ss.lib
 LAYOUT_SCRIPTS := flow/kit.tcl flow/setup.tcl flow/scan.tcl flow/report.tcl
 
 .PHONY: flow synth-bank place-bank cts-trial-bank abstract-bank synth-top place-top cts-trial-top pictures clean-flow FORCE
@@ -39,7 +39,7 @@ flow: place-bank place-top
 synth-bank: $(BANK)/synth.v
 place-bank: $(BANK)/place.odb
 cts-trial-bank: $(BANK)/cts_trial.odb
-abstract-bank: $(BANK_VIEWS)
+abstract-bank: $(BANK)/abstract/fwc_bank.lef $(BANK)/abstract/fwc_bank_ss.lib
 synth-top: $(TOP)/synth.v
 place-top: $(TOP)/place.odb
 cts-trial-top: $(TOP)/cts_trial.odb

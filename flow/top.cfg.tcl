@@ -2,7 +2,8 @@
 
 set design fwc_top
 set sdc_file $::env(SDC_FILE)
-set bank_views [file join $::env(BUILD_DIR) .. bank abstract]
+# The routed bank's views, its LEF and a Liberty view at each corner
+set bank_views [file join $::env(BUILD_DIR) .. bank views]
 set block_lefs [list $bank_views/fwc_bank.lef]
 set block_libs [list $bank_views/fwc_bank_ss.lib]
 
@@ -122,8 +123,13 @@ set grt_adjustment 0.2
 set route_seconds 480
 set eco_route_seconds 180
 
-# Routed repair, with LVT port buffers as in the bank
+# Routed repair at SS and FF, with LVT port buffers as in the bank. Hold is
+# padded to 2 ps, since at 5 ps the repair put 4,371 buffers in at SS alone
+# and their new wires cost setup (runs/r06).
 set port_buffer_cell BUFx4_ASAP7_75t_L
+set eco_hold_margin 2
+set eco_setup_margin 5
+set eco_passes 3
 
 # Fill, in every flavour, since the placer fills a gap with the flavour of
 # its neighbours

@@ -1,6 +1,7 @@
 # Top clock trees
 
-source [file join [file dirname [info script]] setup.tcl]
+set corners {ss ff}
+source [file join [file dirname [info script]] top_session.tcl]
 source [file join $flow_dir report.tcl]
 source [file join $flow_dir scan.tcl]
 load_stage place

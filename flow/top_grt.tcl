@@ -1,6 +1,7 @@
 # Top global route
 
-source [file join [file dirname [info script]] setup.tcl]
+set corners {ss ff}
+source [file join [file dirname [info script]] top_session.tcl]
 source [file join $flow_dir report.tcl]
 set ::clock_tree_built 1
 load_stage cts

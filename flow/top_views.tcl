@@ -14,8 +14,7 @@ foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
 }
 set bank_lib $bank_views/fwc_bank_$corner.lib
 if {![file exists $bank_lib]} {
-    puts "Warning: no $bank_lib, the bank is timed with its SS view"
-    set bank_lib [lindex $block_libs 0]
+    error "no $bank_lib: the bank's views must be built first"
 }
 foreach lib [concat [kit_cell_libs [string toupper $corner]] $macro_libs $bank_lib] {
     read_liberty $lib

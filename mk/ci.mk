@@ -29,7 +29,7 @@ SIGNOFF_RUN = signoff run -j $(CI_THREADS)
 CHECK_RUN = openroad -threads 4 -no_init -no_splash -exit
 PLACED_BANK := build/flow/bank/place.def
 PLACED_TOP := build/flow/top/place.def
-BANK_VIEWS_PLACED := build/flow/bank/abstract
+BANK_VIEWS_ROUTED := build/flow/bank/views
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -74,11 +74,10 @@ ci-route-fails:
 ci-early-bank:
 	$(SIGNOFF_RUN) signoff/fwc_bank.toml --early $(PLACED_BANK) --out $(CI_DIR)/bank_early
 
-# The placed bank has an SS view only. The early run judges no slack, so that
-# view stands in at every corner.
+# The placed top takes the routed bank's views, as its flow does
 ci-early-top:
-	$(SIGNOFF_RUN) signoff/fwc_top.toml --early $(PLACED_TOP) -D bank_views=$(BANK_VIEWS_PLACED) \
-	    -D bank_typical=ss -D bank_fast=ss --out $(CI_DIR)/top_early
+	$(SIGNOFF_RUN) signoff/fwc_top.toml --early $(PLACED_TOP) -D bank_views=$(BANK_VIEWS_ROUTED) \
+	    --out $(CI_DIR)/top_early
 
 # Floorplan and scan targets. An illegal macro or an unconnected supply fails here.
 floorplan_check = LEVEL=$(1) PLACED_DEF=$(2) FIGURES_FILE=$(CI_DIR)/floorplan_$(1).figures \

@@ -24,11 +24,13 @@ gds-top: $(TOP)/final.gds
 views-top: $(TOP_VIEWS)/fwc_top.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/fwc_top_$(corner).lib)
 routed: $(if $(wildcard mk/bank.mk),route-bank) route-top
 
-$(eval $(call stage_rules,top,cts,$(TOP)/place.odb,cts.odb,$(TOP_SDC),$(BANK_VIEWS) flow/scan.tcl))
-$(eval $(call stage_rules,top,grt,$(TOP)/cts.odb,grt.odb,$(TOP_SDC),$(BANK_VIEWS)))
-$(eval $(call stage_rules,top,route,$(TOP)/grt.odb,route.odb,$(TOP_SDC),$(BANK_VIEWS) flow/eco.tcl))
-$(eval $(call stage_rules,top,eco,$(TOP)/route.odb,eco.odb,$(TOP_SDC),$(BANK_VIEWS) flow/eco.tcl))
-$(eval $(call stage_rules,top,final,$(TOP)/eco.odb,final.odb,$(TOP_SDC),$(BANK_VIEWS) flow/eco.tcl))
+# The stages from the tree on time SS and FF, with the bank's view of each
+TOP_CORNER_INPUTS := $(BANK_VIEWS) $(BANK)/views/fwc_bank_ff.lib flow/top_session.tcl
+$(eval $(call stage_rules,top,cts,$(TOP)/place.odb,cts.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS) flow/scan.tcl))
+$(eval $(call stage_rules,top,grt,$(TOP)/cts.odb,grt.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS)))
+$(eval $(call stage_rules,top,route,$(TOP)/grt.odb,route.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS) flow/eco.tcl))
+$(eval $(call stage_rules,top,eco,$(TOP)/route.odb,eco.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS) flow/eco.tcl))
+$(eval $(call stage_rules,top,final,$(TOP)/eco.odb,final.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS) flow/eco.tcl))
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final_ss.spef $(TOP)/final_tt.spef $(TOP)/final_ff.spef: $(TOP)/final.odb
 
 # Merge the cells' and the bank's layouts into the top's DEF
@@ -49,7 +51,8 @@ $(TOP_VIEWS)/fwc_top.func.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(TOP_VIEWS)/fwc_top_%.lib: $(TOP)/final.odb $(TOP_VIEWS)/fwc_top.func.sdc flow/top_views.tcl flow/top.cfg.tcl $(BANK_VIEWS)
+$(TOP_VIEWS)/fwc_top_%.lib: $(TOP)/final.odb $(TOP_VIEWS)/fwc_top.func.sdc flow/top_views.tcl flow/top.cfg.tcl \
+    $(BANK_VIEWS) $(BANK)/views/fwc_bank_%.lib
 	@echo "Writing the $* timing view of the top"
 	LEVEL=top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_VIEWS)/fwc_top.func.sdc CORNER=$* \
 	$(PNR_RUN) flow/top_views.tcl 2>&1 | tee $(TOP)/views_$*.log

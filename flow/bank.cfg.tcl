@@ -41,6 +41,7 @@ set pin_corner_avoidance 5.0
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+set strap_mask {width 0.12 spacing 0.42 pitch 1.08 offset 0.3}
 set supply_pin_layer M7
 set v6_cut_pitch {0.08 0.08}
 
@@ -74,6 +75,13 @@ set route_layer_adjustment 0.05
 # Routed repair. An RVT port buffer took 46 ps of a 370 ps input budget and
 # left a 0.2 ps miss (runs/r04).
 set port_buffer_cell BUFx4_ASAP7_75t_L
+# Sign-off's slews came out up to 0.6% above the flow's (runs/r06), so the
+# routed repair keeps them 5% under the limit
+set eco_slew_margin 5
+set eco_setup_margin 0
+set eco_hold_margin 2
+set eco_passes 3
+set eco_route_seconds 900
 
 # Fill
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

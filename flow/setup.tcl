@@ -18,15 +18,4 @@ set_dont_use $dont_use_cells
 # Time recovery and removal too, as sign-off does
 set sta_recovery_removal_checks_enabled 1
 
-# Snap a length in um down to a grid
-proc snap {value grid} {
-    return [expr {floor($value / $grid + 1e-6) * $grid}]
-}
-
-# Load the database of the stage before, with the constraints
-proc load_stage {name} {
-    global build_dir sdc_file rc_file
-    read_db $build_dir/$name.odb
-    read_sdc $sdc_file
-    source $rc_file
-}
+source $flow_dir/session.tcl

@@ -129,6 +129,9 @@ set eco_route_seconds 180
 set port_buffer_cell BUFx4_ASAP7_75t_L
 set eco_hold_margin 2
 set eco_setup_margin 5
+# Sign-off's slews came out up to 0.6% above the flow's (runs/r06), so the
+# routed repair keeps them 5% under the limit
+set eco_slew_margin 5
 set eco_passes 3
 
 # Fill, in every flavour, since the placer fills a gap with the flavour of

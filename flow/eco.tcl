@@ -136,17 +136,23 @@ proc repair_routed {block} {
             set_dont_touch [get_cells [$inst getName]]
         }
 
-        # Repair on the extracted wires
-        repair_design -slew_margin $eco_slew_margin
+        # Repair on the extracted wires. After the first pass only sizes
+        # change, since new buffers on the bank's pin nets came back as
+        # longer detours with every reroute.
+        if {$pass == 1 || $electrical > 0} {
+            repair_design -slew_margin $eco_slew_margin
+        }
         if {$pass == 1} {
             repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
         } else {
-            repair_timing -setup -setup_margin $eco_setup_margin
+            repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
         }
         if {$hold_slack < $eco_hold_margin} {
             repair_timing -hold -hold_margin $eco_hold_margin
         }
-        repair_slew_unheld $eco_slew_margin
+        if {$pass == 1 || $electrical > 0} {
+            repair_slew_unheld $eco_slew_margin
+        }
         detailed_placement
 
         # Route the changed nets again

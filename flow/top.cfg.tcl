@@ -113,7 +113,10 @@ set cts_balance_step 15.0
 set cts_balance_rounds 12
 set hold_margin 5
 
-# Routing
+# Routing. Detailed routing took up to 10 ps of hold at FF from the global
+# routes' estimate, mostly on scan inputs, and padding it back after routing
+# rerouted 11,800 nets (runs/r06), so global routing pads hold further.
+set grt_hold_margin 12
 # Signals and clocks route on M2 to M7, and M8 and M9 carry the grid.
 set signal_layers M2-M7
 set clock_layers M2-M7
@@ -124,10 +127,11 @@ set route_seconds 480
 set eco_route_seconds 180
 
 # Routed repair at SS and FF, with LVT port buffers as in the bank. Hold is
-# padded to 2 ps, since at 5 ps the repair put 4,371 buffers in at SS alone
-# and their new wires cost setup (runs/r06).
+# repaired without a margin, since a margin of 2 ps put 3,856 buffers in
+# for 10 failing endpoints, and their new wires cost 120 ps of setup
+# (runs/r06).
 set port_buffer_cell BUFx4_ASAP7_75t_L
-set eco_hold_margin 2
+set eco_hold_margin 0
 set eco_setup_margin 5
 # Sign-off's slews came out up to 0.6% above the flow's (runs/r06), so the
 # routed repair keeps them 5% under the limit

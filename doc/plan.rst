@@ -394,7 +394,14 @@ macro inputs.
 
 Signals route on M1 to M7. Both levels have M5 and M6 straps over the
 rails. The bank's grid ends in M7 straps, which are its supply pins, and the
-top's in M8 and M9 straps, which the chip's grid joins.
+top's in M8 and M9 straps, 1.6 um wide and 1.0 um apart, which the chip's
+grid joins. The bank's mask macros take M5 straps of their own at a 1.08 um
+pitch, since at the core's 5.4 um pitch only one or two straps crossed each
+macro and the bank's static drop reached 1.7%.
+
+The bank is hardened first. The top's flow reads the routed bank's LEF and
+its Liberty view at each corner, and from the clock tree on it times SS and
+FF together, so that hold is repaired at both.
 
 RTL freeze
 ~~~~~~~~~~

@@ -82,3 +82,8 @@ pictures: $(TOP)/final.png
 $(TOP)/final.png: $(TOP)/final.def flow/picture.tcl
 	PICTURE_DEF=$(TOP)/final.def PICTURE_LEFS="$(filter %.lef,$(BANK_VIEWS))" PICTURE_FILE=$@ PICTURE_RESOLUTION=0.12 \
 	$(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(TOP)/final_picture.log
+
+# The README's picture, the routed top's scaled down
+.PHONY: readme-picture
+readme-picture: $(TOP)/final.png
+	convert $< -resize 640x -colors 256 doc/images/fwc_top_routed.png

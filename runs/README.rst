@@ -5,7 +5,8 @@ One row for each flow run that decided something. Timing is at SS with the
 func constraints, 5% OCV and uncertainty, from the flow's own reports (ideal
 clocks before the clock tree). Area is the placed standard-cell area with the
 macros left out. Overflow and DRC are empty until a run reaches global and
-detailed routing.
+detailed routing. The routed figures of r03 were timed without wire delay,
+which r06 found and corrected. From r06 on, hold is the worse of SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +110,28 @@ detailed routing.
      - 66
      - 119,698
      - 73.9%
+   * - r06
+     - 2d16064
+     - fwc_bank
+     - final, GDS, views, sign-off
+     - +2.0
+     - 0.0
+     - +5.8 (FF)
+     - 3
+     - 0
+     - 20,652
+     - 70.6%
+   * - r06
+     - 3110d57
+     - fwc_top
+     - ECO after detailed route, final, GDS, views
+     - +0.6
+     - 0.0
+     - +10.0 (FF)
+     - 19
+     - 0
+     - 154,753
+     - 78.1%
 
 Records
 -------
@@ -120,3 +143,4 @@ Records
    r03_top_clock_tree_and_routing
    r04_bank_routed
    r05_own_checks_and_top_signoff
+   r06_top_timing_on_real_wires

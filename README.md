@@ -13,39 +13,41 @@ hardened once, and the top `fwc_top`. This build has four open pages
 ![Routed top level](doc/images/fwc_top_routed.png)
 
 The design is **not signed off**. Both levels are routed and have a GDS and
-hand-off views. The bank routes clean and meets timing within 0.2 ps. The
-top still misses setup, its core_clk insertion cap and skew, and leaves
-router violations. The RTL is frozen (see "RTL freeze" below).
+hand-off views. The bank routes clean, meets setup and hold at every corner
+and passes every check of its whole sign-off. The top routes clean and
+meets setup and hold at SS and FF in its own flow, and still misses its
+core_clk insertion cap, flat setup by 5.3 ps on one input, and the flat
+utilization after routing. The RTL is frozen (see "RTL freeze" below).
 
 ## Targets and results
 
-Each figure names the run it comes from. The routed top is from commit
-4bbf0fc (r03), the routed bank from commit b11a3fa (r04), the own checks and
-the top's whole sign-off ran on those two layouts (r05), and the CI figures
-are from a clean-clone `make ci` of commit 5bb7c36, which passed every step in
-62 minutes. Run records are in `runs/`, with their commits in
-`runs/README.rst`.
+Each figure names the run it comes from. The routed bank is from commit
+2d16064 and the routed top from commit 3110d57 (r06, both rebuilt by `make`
+from an empty build folder), and the own checks ran on those two layouts.
+The CI figures are from a clean-clone `make ci` of commit 5bb7c36, which
+passed every step in 62 minutes. Run records are in `runs/`, with their
+commits in `runs/README.rst`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Link utilization, sustained workload | 100% | 100% (+test=workload, commit 4064d6a) | met in simulation |
+| Link utilization, sustained workload | 100% | 100% (+test=workload, commit 9ac8deb) | met in simulation |
 | Read-hit latency to the transmit FIFOs | 11 core cycles | 10 cycles (RTL assertion in every run; a 9-cycle probe fails) | met in simulation |
 | Bank merge rate | one store every 2 cycles | RTL assertion, every run | met in simulation |
-| core_clk setup at placement, top | WNS no worse than -37 ps | -19.2 ps (placement of the frozen RTL, commit 3561cf5) | met |
-| core_clk setup at placement, bank | WNS no worse than -37 ps | +39.1 ps (r02) | met |
-| Setup and hold, bank, routed | no negative slack | SS setup -0.2 ps in the flow, +1.6 ps in sign-off; hold +4.9 ps (r04) | open (-0.2 ps in the flow) |
-| Setup and hold, top, routed | no negative slack | core_clk WNS -148.6 ps after detailed routing, -397.4 ps after the ECO; hold -43.6 / +4.1 ps (r03). Flat over both levels: SS setup -397.9 ps, FF hold -19.1 ps (own check) | open |
-| core_clk insertion and skew, flat | 380 ps, 60 ps | 460.1 ps insertion, 54.6 ps skew at SS, flat over both routed levels (own check, r03 and r04) | insertion open, skew met |
-| rx_clk and tx_clk insertion and skew | 380 ps, 60 ps | at most 210.8 ps insertion and 14.8 ps skew at SS, routed (own check, r03) | met |
-| Gray bus spread and delay | 200 ps, 600 ps | all 16 buses within limits at SS, TT and FF, worst 81.3 ps spread and 220.7 ps delay (own check on the routed levels of r03 and r04, `doc/reports/gray_bus_report.rst`) | met |
-| SLVT share | 28% or less | bank 4.7% (r04), top 2.8% (r03) | met |
-| Flat utilization | 62% at RTL freeze | 61.3% on the frozen outline after placement (own check, commit 4f0e307) | met |
-| Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 1.64% VDD, 1.71% VSS (r04); top not measured | open |
-| Router DRC | 0 | bank 0 (r04), top 66 after the ECO (r03) | open at the top |
-| Coverage | 90% of lines and branches | top 99.7% / 99.3%, bank 100% / 100%; passes in CI (commit 5bb7c36) | met |
-| Mutants | sign-off's bar | top passes; bank 24 of 30 caught, 26 needed (CI run of commit 5bb7c36) | open at the bank |
-| Equivalence of the CI flow's netlists with the RTL | proved | bank proved in 134 s; routed top undecided within its 2,400 s budget (CI run of commit 5bb7c36) | open at the top |
-| Sign-off | SIGNOFF PASS at both levels | bank: whole run SIGNOFF FAIL, misses listed (r04); top: whole run on the r03 layout had passed size, structure, design, equiv, placement, grid, crossings, parasitics and corners, with slack, electrical and lvs open, and had not finished the rest when this was written (r05) | open |
+| core_clk setup at placement, top | WNS no worse than -37 ps | +20.8 ps (r06) | met |
+| core_clk setup at placement, bank | WNS no worse than -37 ps | +46.2 ps (r06) | met |
+| Setup and hold, bank, routed | no negative slack | flow: SS setup +2.0 ps, FF hold +5.8 ps; sign-off: setup +4.1 ps, hold +5.5 ps (r06) | met |
+| Setup and hold, top, routed | no negative slack | flow after the ECO: SS setup +0.6 ps, FF hold +10.0 ps (r06). Flat over both levels (own check): every clock, mode and corner met but func core_clk setup at SS, -5.3 ps on 5 endpoints from fb_wr_ready | open (flat, 5.3 ps) |
+| core_clk insertion and skew, flat | 380 ps, 60 ps | 413.0 ps insertion and 54.2 ps skew at SS, 326.0 / 47.1 ps at TT, 281.0 / 45.3 ps at FF (own check, r06) | insertion open at SS, skew met |
+| rx_clk and tx_clk insertion and skew | 380 ps, 60 ps | at most 188.4 ps insertion and 12.5 ps skew at SS (own check, r06) | met |
+| Gray bus spread and delay | 200 ps, 600 ps | all 16 buses within limits at SS, TT and FF, worst 39.5 ps spread and 164.4 ps delay (own check, r06, `doc/reports/gray_bus_report.rst`) | met |
+| SLVT share | 28% or less | bank 3.0%, top 2.3%, flat 2.4% (own check, r06) | met |
+| Flat utilization | 62% at RTL freeze | 61.1% of the frozen outline after placement (CI check, r06); 67.2% after routing, with the clock trees, repairs and hold padding (own check, r06) | met at placement, over after routing |
+| Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 0.68% VDD, 0.97% VSS (sign-off, r06); top not measured on this layout | open at the top |
+| Router DRC | 0 | bank 0, top 0 (r06) | met |
+| Coverage | 90% of lines and branches | top 99.7% / 99.3% (CI, commit 5bb7c36), bank passes in its whole sign-off (r06) | met |
+| Mutants | sign-off's bar | bank 26 of 30 caught, bar 26 (whole sign-off, r06); top passes (CI, commit 5bb7c36) | met |
+| Equivalence of the CI flow's netlists with the RTL | proved | bank proved; routed top undecided within its 2,400 s budget (CI run of commit 5bb7c36) | open at the top |
+| Sign-off | SIGNOFF PASS at both levels | bank: every check passed in the whole run of r06 but the record, whose stale pending row failed it; top: whole run not yet made on the layout of r06 | open |
 
 ## RTL freeze
 
@@ -66,18 +68,30 @@ both modes at both levels, the flow through routing, ECO, fill, GDS and
 hand-off views at both levels, scan chains with a scan shift simulation
 through every chain, the four-state reset simulation, the project's own
 sign-off scripts (`make signoff-scripts`, see `doc/signoff.rst`), the bank's
-equivalence with its RTL, coverage and mutants in CI, and RTL freeze.
+equivalence with its RTL, coverage and mutants in CI, the bank's timing,
+slews, static drop and routing, the top's routing and its timing in its
+own flow, and RTL freeze.
 
 Open:
 
-- the top's timing after routing, its core_clk insertion and skew, and the
-  router violations it leaves;
-- the bank's IR drop over the mask macros and its 0.2 ps setup miss;
+- the top's core_clk insertion, 413 ps against 380 ps at SS, where the tree
+  builder takes 13 to 16 buffer levels from the northeast corner;
+- the flat setup miss of 5.3 ps from fb_wr_ready, whose input delay follows
+  the mean register clock of both levels in the flat analysis;
+- the flat utilization after routing (67.2%), where the top's repairs add
+  about 43,000 cells;
 - the top's equivalence proof, which ends undecided;
-- the bank's mutant score (six survivors, listed with their reasons, one of which the bench should catch);
-- the rest of the top's whole sign-off (power and IR stopped on a
-  configuration error that is now corrected, and several checks had not
-  finished), and a repeat of the bank's after its last changes.
+- the top's whole sign-off on the layout of r06, and its static drop.
+
+Four bank mutants survive the bench, and the bank's score still meets the
+bar: the parked-read table's full flag (`fwc_bank_park.sv:137`), which the
+top leaves unread; the fill buffer's ready condition in the pairing search
+(`fwc_bank_fill.sv:126`), which changes only how fast halves are paired; a
+bit of the parked-slot report (`fwc_bank_park.sv:79`), whose error only
+moves a drain that the bank holds until the slot's fill lines are written;
+and the response credit threshold (`fwc_bank.sv:239`), which changes only
+the response rate. From their place in the logic they change only a rate
+or an output that the top leaves unread; no test for them was written.
 
 Every open sign-off item is in `signoff/pending` with its figure, and the
 design review's rows are in `doc/design_review.rst`.
@@ -92,6 +106,7 @@ design review's rows are in `doc/design_review.rst`.
 | `make gds-top views-top` | Both levels through the ECO, fill, GDS and hand-off views (`mk/bank.mk`, `mk/top.mk` list each stage) |
 | `make signoff` | The sign-off command in full at both levels, then the own checks |
 | `make signoff-scripts` | The own checks alone, on the built layouts |
+| `make readme-picture` | The picture above, from the routed top |
 | `make model` | The protocol models (outside CI) |
 | `tb/run.sh verilator` | Every testbench run |
 

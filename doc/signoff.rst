@@ -120,12 +120,13 @@ Gray bus report
 ``make signoff-scripts`` writes the report of every Gray bus to
 build/ownchecks/gray_bus_report.rst, with scripts/gray_bus_table.tcl, from the
 tables that scripts/gray_bus.tcl writes at each corner. The report of the
-routed levels (the top of run r03 and the bank of run r04) is committed as
+routed levels (the top and the bank of run r06) is committed as
 doc/reports/gray_bus_report.rst, with a line that names its generator.
 
-On the routed levels all 16 buses met both limits at every corner. The
-largest spread was 81.3 ps and the largest delay 220.7 ps, both on the write
-pointer of lane FIFO 2 at SS.
+On the routed levels of run r06 all 16 buses met both limits at every
+corner. The largest spread was 39.5 ps, on the read pointer of lane FIFO 2,
+and the largest delay 164.4 ps, on the read pointer of lane FIFO 0, both at
+SS.
 
 Open items
 ----------

@@ -238,9 +238,18 @@ The bank of commit 2d16064 and the top of commit 3110d57, each built by
      - 3
      - 0
 
-The bank's whole sign-off on this layout (recorded in ``runs/signoff.csv``)
-passed every check but the record, whose pending row had been left in; its
-setup slack is 4.1 ps and its hold slack 5.5 ps.
+The bank's whole sign-off on this layout, recorded in ``runs/signoff.csv``,
+first failed only on the record, whose pending row had been left in. With
+the row taken out, the next whole run passed (signoff 1.6d, 4 cores,
+1,797 s)::
+
+    PASS  electrical   13 of 13 items passed, 678 s
+    PASS  slack        36 of 36 items passed, 678 s
+    PASS  ir           2 of 2 items passed, 1368 s
+    PASS  drc          3 of 3 items passed, 1678 s
+    PASS  mutants      2 of 2 items passed, 1797 s
+    SIGNOFF PASS fwc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    figures: ... power_mw=79.677 period_ns=0.7407 setup_slack_ns=0.004105 hold_slack_ns=0.005512
 
 core_clk insertion at the top stays open. After the tree the registers'
 mean arrival is 413.9 ps and the bank's 415.1 ps at SS on estimated wires,

@@ -12,9 +12,9 @@ hardened once, and the top `fwc_top`. This build has four open pages
 
 ![Routed top level](doc/images/fwc_top_routed.png)
 
-The design is **not signed off**. Both levels are routed and have a GDS and
-hand-off views. The bank routes clean, meets setup and hold at every corner
-and passes every check of its whole sign-off. The top routes clean and
+The design is **not signed off** as a whole. Both levels are routed and
+have a GDS and hand-off views. The bank is signed off: its whole sign-off
+run ends in SIGNOFF PASS (r06). The top routes clean and
 meets setup and hold at SS and FF in its own flow, and still misses its
 core_clk insertion cap, flat setup by 5.3 ps on one input, and the flat
 utilization after routing. The RTL is frozen (see "RTL freeze" below).
@@ -47,7 +47,7 @@ commits in `runs/README.rst`.
 | Coverage | 90% of lines and branches | top 99.7% / 99.3% (CI, commit 5bb7c36), bank passes in its whole sign-off (r06) | met |
 | Mutants | sign-off's bar | bank 26 of 30 caught, bar 26 (whole sign-off, r06); top passes (CI, commit 5bb7c36) | met |
 | Equivalence of the CI flow's netlists with the RTL | proved | bank proved; routed top undecided within its 2,400 s budget (CI run of commit 5bb7c36) | open at the top |
-| Sign-off | SIGNOFF PASS at both levels | bank: every check passed in the whole run of r06 but the record, whose stale pending row failed it; top: whole run not yet made on the layout of r06 | open |
+| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks passed (whole run, r06, commit 680dffe); top: whole run not yet made on the layout of r06 | bank met, top open |
 
 ## RTL freeze
 
@@ -68,9 +68,8 @@ both modes at both levels, the flow through routing, ECO, fill, GDS and
 hand-off views at both levels, scan chains with a scan shift simulation
 through every chain, the four-state reset simulation, the project's own
 sign-off scripts (`make signoff-scripts`, see `doc/signoff.rst`), the bank's
-equivalence with its RTL, coverage and mutants in CI, the bank's timing,
-slews, static drop and routing, the top's routing and its timing in its
-own flow, and RTL freeze.
+equivalence with its RTL, coverage and mutants in CI, the bank's sign-off,
+the top's routing and its timing in its own flow, and RTL freeze.
 
 Open:
 

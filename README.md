@@ -47,7 +47,7 @@ commits in `runs/README.rst`.
 | Coverage | 90% of lines and branches | top 99.7% / 99.3% (CI, commit 5bb7c36), bank passes in its whole sign-off (r06) | met |
 | Mutants | sign-off's bar | bank 26 of 30 caught, bar 26 (whole sign-off, r06); top passes (CI, commit 5bb7c36) | met |
 | Equivalence of the CI flow's netlists with the RTL | proved | bank proved; routed top undecided within its 2,400 s budget (CI run of commit 5bb7c36) | open at the top |
-| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks passed (whole run, r06, commit 680dffe); top: whole run not yet made on the layout of r06 | bank met, top open |
+| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks passed (whole run of r06 on the layout of commit 2d16064); top: whole run not yet made on the layout of r06 | bank met, top open |
 
 ## RTL freeze
 

@@ -24,8 +24,8 @@ utilization after routing. The RTL is frozen (see "RTL freeze" below).
 Each figure names the run it comes from. The routed bank is from commit
 2d16064 and the routed top from commit 3110d57 (r06, both rebuilt by `make`
 from an empty build folder), and the own checks ran on those two layouts.
-The CI figures are from a clean-clone `make ci` of commit 5bb7c36, which
-passed every step in 62 minutes. Run records are in `runs/`, with their
+The CI figures are from a clean-clone `make ci` of commit a9d9552, which
+passed all 24 steps in 53 minutes. Run records are in `runs/`, with their
 commits in `runs/README.rst`.
 
 | Target | Specification | Measured | Status |
@@ -44,9 +44,9 @@ commits in `runs/README.rst`.
 | Flat utilization | 62% at RTL freeze | 61.1% of the frozen outline after placement (CI check, r06); 67.2% after routing, with the clock trees, repairs and hold padding (own check, r06) | met at placement, over after routing |
 | Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 0.68% VDD, 0.97% VSS (sign-off, r06); top not measured on this layout | open at the top |
 | Router DRC | 0 | bank 0, top 0 (r06) | met |
-| Coverage | 90% of lines and branches | top 99.7% / 99.3% (CI, commit 5bb7c36), bank passes in its whole sign-off (r06) | met |
-| Mutants | sign-off's bar | bank 26 of 30 caught, bar 26 (whole sign-off, r06); top passes (CI, commit 5bb7c36) | met |
-| Equivalence of the CI flow's netlists with the RTL | proved | bank proved; routed top undecided within its 2,400 s budget (CI run of commit 5bb7c36) | open at the top |
+| Coverage | 90% of lines and branches | top 99.8% / 99.4%, bank 100% / 100% (CI, commit a9d9552) | met |
+| Mutants | sign-off's bar (85%, 70% in control logic) | top 29 of 30 and 19 of 20 in control logic, bank 26 of 30 and 20 of 20 (CI, commit a9d9552) | met |
+| Equivalence of the CI flow's netlists with the RTL | proved | bank proved; routed top undecided within its 2,400 s budget (CI, commit a9d9552) | open at the top |
 | Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks passed (whole run of r06 on the layout of commit 2d16064); top: whole run not yet made on the layout of r06 | bank met, top open |
 
 ## RTL freeze
@@ -82,8 +82,11 @@ Open:
 - the top's equivalence proof, which ends undecided;
 - the top's whole sign-off on the layout of r06, and its static drop.
 
-Four bank mutants survive the bench, and the bank's score still meets the
-bar: the parked-read table's full flag (`fwc_bank_park.sv:137`), which the
+Two top mutants survive the bench in CI: the decoder's `~last_pending` term
+in its malformed-flit step (`fwc_decode.sv:147`) stuck at 0, and lane 2's
+core-side reset synchronizer with its second stage never reset
+(`fwc_reset_sync.sv:17`). No test for them has been written yet. Four bank
+mutants survive, and the bank's score still meets the bar: the parked-read table's full flag (`fwc_bank_park.sv:137`), which the
 top leaves unread; the fill buffer's ready condition in the pairing search
 (`fwc_bank_fill.sv:126`), which changes only how fast halves are paired; a
 bit of the parked-slot report (`fwc_bank_park.sv:79`), whose error only

@@ -243,6 +243,58 @@ changed the design.
        a copy of the bench fired the assertion before the fix and passed
        after it.
 
+Findings during layout
+----------------------
+
+These cases came up while both levels were taken to a routed layout, and
+each changed the flow. The runs named are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The top's routed stages extracted the wires but timed without them,
+       so the routed figures of r03 held no wire delay (-148.6 ps reported,
+       -482.7 ps with the wires).
+     - high
+     - Every routed stage of both levels reads its extraction back through
+       SPEF before it times or repairs.
+     - route, ECO and final reports of r06
+   * - L2
+     - The top's 1.6 um M8 and M9 straps stood 0.8 um apart, where the deck
+       asks 1.0 um beside a long parallel run, which left 27 router
+       violations in every routed top.
+     - medium
+     - The straps stand 1.0 um apart.
+     - router DRC of r06 (none)
+   * - L3
+     - The top timed the bank with its placement-based SS abstract, which
+       did not charge for the bank's port buffers and routed wires (-56.9 ps
+       against -5.3 ps on one layout), and no top stage repaired hold at FF.
+     - high
+     - The top reads the routed bank's views and times SS and FF together
+       from the clock tree on.
+     - ECO report of r06, top whole sign-off
+   * - L4
+     - Both modes hold scan_en constant, so timing saw no slew on the scan
+       enable tree, and sign-off found 13 of its pins at 0.345 ns against the
+       0.32 ns limit.
+     - medium
+     - The routed repair also repairs slews with scan_en and scan_mode free.
+     - bank whole sign-off (electrical)
+   * - L5
+     - One or two M5 straps crossed each mask macro, and the bank's static
+       drop reached 1.7% against its 1.0% share.
+     - medium
+     - The mask macros have M5 straps of their own at 1.08 um.
+     - bank whole sign-off (ir), 0.97%
+
 Protocol model findings
 -----------------------
 

@@ -136,6 +136,23 @@ module fwc_tb_runs;
     end
   endtask
 
+  // Wait for the limit to come back to 10 ahead of the acknowledge
+  task automatic expect_buffers_free(input string label);
+    real start;
+    start = $realtime;
+    while (!fwc_tb.host.quiet() ||
+           fwc_tb.host.last_limit != 8'(fwc_tb.host.last_ack + FLIT_BUFFERS)) begin
+      #10.0;
+      if ($realtime - start > 2000.0) begin
+        fail($sformatf("%s: limit %0d stays %0d ahead of acknowledge %0d with no flit held, not %0d", label,
+                       fwc_tb.host.last_limit, 8'(fwc_tb.host.last_limit - fwc_tb.host.last_ack),
+                       fwc_tb.host.last_ack, FLIT_BUFFERS));
+      end
+    end
+    $display("  limit %0d ahead of acknowledge %0d, every flit buffer free (%s)", FLIT_BUFFERS,
+             fwc_tb.host.last_ack, label);
+  endtask
+
   task automatic wait_ns(input real length_ns);
     #(length_ns);
   endtask
@@ -171,6 +188,7 @@ module fwc_tb_runs;
     end while (value[0]);
     wait_settled();
     expect_register(REGISTER_STATUS, {41'h0, 7'd0, 3'h0, 5'(OPEN_PAGES), 3'h0, 5'd0}, 64'hFFFF_FFFF_FFFF_FFFF);
+    expect_buffers_free(label);
     compare_flash(label);
   endtask
 
@@ -1016,6 +1034,17 @@ module fwc_tb_runs;
     fwc_tb.host.late_store(12);
     fwc_tb.host.read(address_of(page, 2), -1);
     wait_quiet();
+
+    // Send a flit of 15 configuration writes, then one whose only slot is
+    // malformed. That slot is decoded while the last write is being
+    // dispatched, and both buffers must be freed.
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 15; i++) fwc_tb.host.config_write(REGISTER_SCRATCH, random64());
+      fwc_tb.host.unknown_slot(8'h05 + 8'(round));
+      fwc_tb.host.flit_break();
+    end
+    wait_quiet();
+    expect_buffers_free("malformed flit behind a full one");
 
     // Flits that start with empty slots, each decoded as it arrives. A write
     // and a read of SCRATCH show whether the first request went first.

@@ -42,7 +42,7 @@ commits in `runs/README.rst`.
 | Gray bus spread and delay | 200 ps, 600 ps | all 16 buses within limits at SS, TT and FF, worst 39.5 ps spread and 164.4 ps delay (own check, r06, `doc/reports/gray_bus_report.rst`) | met |
 | SLVT share | 28% or less | bank 3.0%, top 2.3%, flat 2.4% (own check, r06) | met |
 | Flat utilization | 62% at RTL freeze | 61.1% of the frozen outline after placement (CI check, r06); 67.2% after routing, with the clock trees, repairs and hold padding (own check, r06) | met at placement, over after routing |
-| Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 0.68% VDD, 0.97% VSS (sign-off, r06); top not measured on this layout | open at the top |
+| Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 0.68% VDD, 0.97% VSS; top 5.39% VDD, 8.98% VSS, in the band under the bank, where no M6 strap reaches an M8 strap (sign-off, r06) | met at the bank, open at the top |
 | Router DRC | 0 | bank 0, top 0 (r06) | met |
 | Coverage | 90% of lines and branches | top 99.8% / 99.4%, bank 100% / 100% (CI, commit a9d9552) | met |
 | Mutants | sign-off's bar (85%, 70% in control logic) | top 29 of 30 and 19 of 20 in control logic, bank 26 of 30 and 20 of 20 (CI, commit a9d9552) | met |
@@ -80,12 +80,19 @@ Open:
 - the flat utilization after routing (67.2%), where the top's repairs add
   about 43,000 cells;
 - the top's equivalence proof, which ends undecided;
-- the top's whole sign-off on the layout of r06, and its static drop.
+- the top's static drop, 5.4% on VDD and 9.0% on VSS under the bank: the
+  top's M6 straps (5.4 um pitch) and M8 straps (20 um pitch) run the same
+  way, so they join only where they overlap, and in the band under the
+  bank none of them do. An M8 pitch of four M6 pitches, with each M8 pair
+  over an M6 pair, would join them everywhere; it has not been run yet;
+- the rest of the top's whole sign-off on the layout of r06.
 
-Two top mutants survive the bench in CI: the decoder's `~last_pending` term
-in its malformed-flit step (`fwc_decode.sv:147`) stuck at 0, and lane 2's
-core-side reset synchronizer with its second stage never reset
-(`fwc_reset_sync.sv:17`). No test for them has been written yet. Four bank
+One top mutant survives the bench: lane 2's core-side reset synchronizer
+with its second stage never reset (`fwc_reset_sync.sv:17`). It only delays
+by one core cycle the effect of an rx_rst_n2 assertion on the lane's read
+side, which the interface specification leaves open. The decoder mutant that
+survived the CI run of commit a9d9552 (`fwc_decode.sv:147`) is caught since
+commit 617d59e (sign-off mutation check of the top, 30 of 30). Four bank
 mutants survive, and the bank's score still meets the bar: the parked-read table's full flag (`fwc_bank_park.sv:137`), which the
 top leaves unread; the fill buffer's ready condition in the pairing search
 (`fwc_bank_fill.sv:126`), which changes only how fast halves are paired; a

@@ -83,8 +83,9 @@ Open:
 - the top's static drop, 5.4% on VDD and 9.0% on VSS under the bank: the
   top's M6 straps (5.4 um pitch) and M8 straps (20 um pitch) run the same
   way, so they join only where they overlap, and in the band under the
-  bank none of them do. An M8 pitch of four M6 pitches, with each M8 pair
-  over an M6 pair, would join them everywhere; it has not been run yet;
+  bank none of them do. M8 straps at four M6 pitches, each laid over an M6
+  strap of its own net, would join them everywhere; that has not been run
+  yet;
 - the rest of the top's whole sign-off on the layout of r06.
 
 One top mutant survives the bench: lane 2's core-side reset synchronizer

@@ -254,3 +254,30 @@ the row taken out, the next whole run passed (signoff 1.6d, 4 cores,
 core_clk insertion at the top stays open. After the tree the registers'
 mean arrival is 413.9 ps and the bank's 415.1 ps at SS on estimated wires,
 against the cap of 380 ps.
+
+The top's whole sign-off
+------------------------
+
+The whole sign-off of the top on the layout of commit 3110d57, with the
+routed bank's views, ran with 2 cores beside other work. These are its
+lines for the checks that had ended when this was written::
+
+    OPEN  ir           0 of 2 items passed, 4066 s
+            fail drop/VDD: 5.3909 % (at most 1.5), 37.7 mV at load_slew14467 (251.235, 18.63)
+            fail drop/VSS: 8.9791 % (at most 1.5), 62.9 mV at load_slew42635 (252.342, 18.9)
+    OPEN  slack        38 of 39 items passed, 4922 s
+            fail setup/func/SS: -0.001224 ns (at least 0), g_bank[0].u_bank/rsp_data[156] to u_tracker.out0_high[156]$_DFFE_PP_/D; 1 of 88106 endpoints miss
+    PASS  corners      11 of 11 items passed, 4922 s
+
+LVS, RTL, macros, power and electrical failed only on pending rows left
+from r03 and r05, with no item under them failing, and those rows are
+removed. Size, structure, design, grid, placement, crossings, equivalence,
+parasitics, bench and coverage passed. The slew check passes, where r05
+found 177 pins over the limit.
+
+The worst drop lies in the band under the bank. The top's M6 straps, at a
+5.4 um pitch, and its M8 straps, at 20 um, both run east to west, so they
+join only where they overlap. The drop analysis has no M6-to-M8 via in the
+band under the bank on either net, so the cells there draw their current
+along the M6 and M2 straps from the west of the bank row. The grid has not
+been reworked on this layout.

@@ -15,9 +15,10 @@ hardened once, and the top `fwc_top`. This build has four open pages
 The design is **not signed off** as a whole. Both levels are routed and
 have a GDS and hand-off views. The bank is signed off: its whole sign-off
 run ends in SIGNOFF PASS (r06). The top routes clean and
-meets setup and hold at SS and FF in its own flow, and still misses its
-core_clk insertion cap, flat setup by 5.3 ps on one input, and the flat
-utilization after routing. The RTL is frozen (see "RTL freeze" below).
+meets setup and hold at SS and FF in its own flow. Its whole sign-off
+misses setup by 1.2 ps on one endpoint and its static drop, and the own
+checks miss its core_clk insertion cap, flat setup by 5.3 ps on one input,
+and the flat utilization after routing. The RTL is frozen (see "RTL freeze" below).
 
 ## Targets and results
 
@@ -47,7 +48,7 @@ commits in `runs/README.rst`.
 | Coverage | 90% of lines and branches | top 99.8% / 99.4%, bank 100% / 100% (CI, commit a9d9552) | met |
 | Mutants | sign-off's bar (85%, 70% in control logic) | top 29 of 30 and 19 of 20 in control logic, bank 26 of 30 and 20 of 20 (CI, commit a9d9552) | met |
 | Equivalence of the CI flow's netlists with the RTL | proved | bank proved; routed top undecided within its 2,400 s budget (CI, commit a9d9552) | open at the top |
-| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks passed (whole run of r06 on the layout of commit 2d16064); top: whole run not yet made on the layout of r06 | bank met, top open |
+| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks passed (whole run of r06 on the layout of commit 2d16064); top: the whole run of r06 misses setup by 1.2 ps on one endpoint and the static drop (5.4% and 9.0%), and its other checks that had ended pass (r06) | bank met, top open |
 
 ## RTL freeze
 
@@ -86,7 +87,11 @@ Open:
   bank none of them do. M8 straps at four M6 pitches, each laid over an M6
   strap of its own net, would join them everywhere; that has not been run
   yet;
-- the rest of the top's whole sign-off on the layout of r06.
+- the top's sign-off setup, 1.2 ps short on one endpoint from the bank's
+  rsp_data[156], where the flow's own timing gives +0.6 ps;
+- the checks of the top's whole sign-off that had not ended when this was
+  written (routing, DRC, clocks, SDC, gate-level simulation, mutants and
+  the record).
 
 One top mutant survives the bench: lane 2's core-side reset synchronizer
 with its second stage never reset (`fwc_reset_sync.sv:17`). It only delays

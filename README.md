@@ -25,7 +25,7 @@ and the flat utilization after routing. The RTL is frozen (see "RTL freeze" belo
 Each figure names the run it comes from. The routed bank is from commit
 2d16064 and the routed top from commit 3110d57 (r06, both rebuilt by `make`
 from an empty build folder), and the own checks ran on those two layouts.
-The CI figures are from a clean-clone `make ci` of commit a9d9552, which
+The CI figures are from a clean-clone `make ci` of commit 617d59e, which
 passed all 24 steps in 53 minutes. Run records are in `runs/`, with their
 commits in `runs/README.rst`.
 
@@ -45,9 +45,9 @@ commits in `runs/README.rst`.
 | Flat utilization | 62% at RTL freeze | 61.1% of the frozen outline after placement (CI check, r06); 67.2% after routing, with the clock trees, repairs and hold padding (own check, r06) | met at placement, over after routing |
 | Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 0.68% VDD, 0.97% VSS; top 5.39% VDD, 8.98% VSS, in the band under the bank, where no M6 strap reaches an M8 strap (sign-off, r06) | met at the bank, open at the top |
 | Router DRC | 0 | bank 0, top 0 (r06) | met |
-| Coverage | 90% of lines and branches | top 99.8% / 99.4%, bank 100% / 100% (CI, commit a9d9552) | met |
-| Mutants | sign-off's bar (85%, 70% in control logic) | top 29 of 30 and 19 of 20 in control logic, bank 26 of 30 and 20 of 20 (CI, commit a9d9552) | met |
-| Equivalence of the CI flow's netlists with the RTL | proved | bank proved; routed top undecided within its 2,400 s budget (CI, commit a9d9552) | open at the top |
+| Coverage | 90% of lines and branches | top 99.8% / 99.4%, bank 100% / 100% (CI, commit 617d59e) | met |
+| Mutants | sign-off's bar (85%, 70% in control logic) | top 30 of 30 and 19 of 20 in control logic, bank 26 of 30 and 20 of 20 (CI, commit 617d59e) | met |
+| Equivalence of the CI flow's netlists with the RTL | proved | bank proved; routed top undecided within its 2,400 s budget (CI, commit 617d59e) | open at the top |
 | Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks passed (whole run of r06 on the layout of commit 2d16064); top: the whole run of r06 misses setup by 1.2 ps on one endpoint and the static drop (5.4% and 9.0%), and its other checks that had ended pass (r06) | bank met, top open |
 
 ## RTL freeze
@@ -98,7 +98,7 @@ with its second stage never reset (`fwc_reset_sync.sv:17`). It only delays
 by one core cycle the effect of an rx_rst_n2 assertion on the lane's read
 side, which the interface specification leaves open. The decoder mutant that
 survived the CI run of commit a9d9552 (`fwc_decode.sv:147`) is caught since
-commit 617d59e (sign-off mutation check of the top, 30 of 30). Four bank
+commit 617d59e (CI, 30 of 30). Four bank
 mutants survive, and the bank's score still meets the bar: the parked-read table's full flag (`fwc_bank_park.sv:137`), which the
 top leaves unread; the fill buffer's ready condition in the pairing search
 (`fwc_bank_fill.sv:126`), which changes only how fast halves are paired; a

@@ -275,6 +275,10 @@ removed. Size, structure, design, grid, placement, crossings, equivalence,
 parasitics, bench and coverage passed. The slew check passes, where r05
 found 177 pins over the limit.
 
+The run had not finished routing, DRC, clocks, SDC, constrained,
+exceptions, gate-level simulation and mutants when this was written. Its DRC
+had run 31 of its 149 windows after two hours, at 4 to 5 minutes a window.
+
 The worst drop lies in the band under the bank. The top's M6 straps, at a
 5.4 um pitch, and its M8 straps, at 20 um, both run east to west, so they
 join only where they overlap. The drop analysis has no M6-to-M8 via in the

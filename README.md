@@ -92,8 +92,8 @@ Open:
 - the checks of the top's whole sign-off that had not ended when this was
   written (routing, DRC, clocks, SDC, gate-level simulation, mutants and
   the record). Its DRC takes 149 windows of 4 to 5 minutes each, so the
-  whole run needs about six hours with 2 cores; with the whole machine
-  free it can take more.
+  whole run needs about six hours with 2 cores, and more cores shorten
+  it.
 
 One top mutant survives the bench: lane 2's core-side reset synchronizer
 with its second stage never reset (`fwc_reset_sync.sv:17`). It only delays

@@ -88,7 +88,7 @@ $(eval $(call stage_rules,bank,scan,$(BANK)/pdn.odb,scan.odb,$(BANK_SDC),))
 $(eval $(call stage_rules,bank,place,$(BANK)/scan.odb,place.odb,$(BANK_SDC),))
 $(eval $(call stage_rules,bank,cts_trial,$(BANK)/place.odb,cts_trial.odb,$(BANK_SDC),))
 $(eval $(call stage_rules,bank,abstract,$(BANK)/cts_trial.odb,abstract/fwc_bank.lef,$(BANK_SDC),))
-$(BANK)/abstract/fwc_bank_ss.lib: $(BANK)/abstract/fwc_bank.lef
+$(BANK)/abstract/fwc_bank_ss.lib: $(BANK)/abstract/fwc_bank.lef ;
 
 # Top, with the bank's views
 $(eval $(call synthesis_rules,top,fwc_top,$(TOP_SDC),$(BANK_VIEWS)))

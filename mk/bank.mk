@@ -34,7 +34,9 @@ $(eval $(call stage_rules,bank,cts,$(BANK)/place.odb,cts.odb,$(BANK_SDC),$(BANK_
 $(eval $(call stage_rules,bank,route,$(BANK)/cts.odb,route.odb,$(BANK_SDC),$(BANK_SESSION)))
 $(eval $(call stage_rules,bank,eco,$(BANK)/route.odb,eco.odb,$(BANK_SDC),$(BANK_SESSION) flow/eco.tcl))
 $(eval $(call stage_rules,bank,final,$(BANK)/eco.odb,final.odb,$(BANK_SDC),$(BANK_SESSION)))
-$(filter-out %.odb,$(BANK_FINAL)): $(BANK)/final.odb
+# Written by the stage that writes final.odb. The empty recipe makes make
+# read their dates again after that stage, so that what they feed reruns.
+$(filter-out %.odb,$(BANK_FINAL)): $(BANK)/final.odb ;
 
 # GDS, with the cells' own layouts
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
@@ -64,7 +66,7 @@ $(BANK_VIEWS_DIR)/fwc_bank.lef: $(BANK)/views.sig
 	    $(PNR_RUN) flow/bank_views.tcl 2>&1 | tee $(BANK)/views_$$corner.log || exit 1; \
 	done
 
-$(addprefix $(BANK_VIEWS_DIR)/,fwc_bank_ss.lib fwc_bank_tt.lib fwc_bank_ff.lib): $(BANK_VIEWS_DIR)/fwc_bank.lef
+$(addprefix $(BANK_VIEWS_DIR)/,fwc_bank_ss.lib fwc_bank_tt.lib fwc_bank_ff.lib): $(BANK_VIEWS_DIR)/fwc_bank.lef ;
 
 $(BANK_VIEWS_DIR)/final%: $(BANK)/final%
 	@mkdir -p $(@D)

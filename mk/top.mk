@@ -31,7 +31,9 @@ $(eval $(call stage_rules,top,grt,$(TOP)/cts.odb,grt.odb,$(TOP_SDC),$(TOP_CORNER
 $(eval $(call stage_rules,top,route,$(TOP)/grt.odb,route.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS) flow/eco.tcl))
 $(eval $(call stage_rules,top,eco,$(TOP)/route.odb,eco.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS) flow/eco.tcl))
 $(eval $(call stage_rules,top,final,$(TOP)/eco.odb,final.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS) flow/eco.tcl))
-$(TOP)/final.def $(TOP)/final.v $(TOP)/final_ss.spef $(TOP)/final_tt.spef $(TOP)/final_ff.spef: $(TOP)/final.odb
+# Written by the stage that writes final.odb. The empty recipe makes make
+# read their dates again after that stage, so that what they feed reruns.
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final_ss.spef $(TOP)/final_tt.spef $(TOP)/final_ff.spef: $(TOP)/final.odb ;
 
 # Merge the cells' and the bank's layouts into the top's DEF
 TOP_GDS_ARGS := --tech $(KIT_DIR)/KLayout/asap7.lyt \
@@ -58,7 +60,7 @@ $(TOP_VIEWS)/fwc_top_%.lib: $(TOP)/final.odb $(TOP_VIEWS)/fwc_top.func.sdc flow/
 	$(PNR_RUN) flow/top_views.tcl 2>&1 | tee $(TOP)/views_$*.log
 
 # The SS session writes the LEF too
-$(TOP_VIEWS)/fwc_top.lef: $(TOP_VIEWS)/fwc_top_ss.lib
+$(TOP_VIEWS)/fwc_top.lef: $(TOP_VIEWS)/fwc_top_ss.lib ;
 
 # Copy the layout, netlist, parasitics and both modes' constraints beside them
 TOP_VIEW_COPIES := final.gds final.v final_ss.spef final_tt.spef final_ff.spef

@@ -152,7 +152,35 @@ unset_dont_use $cts_buffers
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew {*}$cts_options
 set_dont_use $dont_use_cells
 
-# Hang each SRAM on the register tree's leaf buffer nearest its clock pin
+# Whether a buffer's input comes from a net through buffers alone, with no
+# clock gate between
+proc buffered_from {inst net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set input [[$inst findITerm A] getNet]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        if {$input eq $net} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set inst $driver
+    }
+    return 0
+}
+
+# Hang each SRAM on the register tree's leaf buffer nearest its clock pin.
+# A leaf behind a clock gate doesn't serve: one SRAM went on a gated
+# branch, which stops its clock whenever that gate's registers idle, and
+# sign-off's workload on the netlist read wrong data (runs/r07).
 set leaf_buffers {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -170,9 +198,12 @@ foreach inst [$block getInsts] {
             break
         }
     }
-    if {$register ne "" && [clock_port_of $register] eq $clock_port} {
+    if {$register ne "" && [buffered_from $inst $root_net]} {
         lappend leaf_buffers $inst
     }
+}
+if {![llength $leaf_buffers]} {
+    error "no leaf buffer of the ungated register tree to hang the SRAMs on"
 }
 foreach iterm $sram_pins {
     lassign [$iterm getAvgXY] ok sram_x sram_y

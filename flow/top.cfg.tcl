@@ -62,8 +62,16 @@ set corner_ports {core_rst_n core_clk}
 # Power grid
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-# Straps 1.6 um wide need 1.0 um to a long parallel neighbour on M8 and M9
-set strap_m8 {width 1.6 spacing 1.0 pitch 20.0 offset 5.0}
+# Straps 1.6 um wide need 1.0 um to a long parallel neighbour on M8 and M9.
+# M6 and M8 both run east to west and join only where a strap of one lies
+# over a strap of the same net on the other. At a 20 um pitch against M6's
+# 5.4, no M8 strap lay over an M6 strap of its own net in the band under
+# the bank, and the static drop there reached 5.39% on VDD and 8.98% on VSS
+# (sign-off of runs/r06). Each M8 strap is now centred on an M6 strap of
+# its net, at three M6 pitches (pdngen wants twice the width and spacing):
+# VSS at 1.08 + 5.9 = 6.98 um (M6 VSS at 6.993), VDD 5.8 um higher at
+# 12.78 um (M6 VDD at 12.777).
+set strap_m8 {width 1.6 spacing 4.2 pitch 16.2 offset 5.9}
 set strap_m9 {width 1.6 spacing 1.0 pitch 20.0 offset 5.0}
 set supply_pin_layer M9
 set v6_cut_pitch {0.08 0.08}

@@ -294,6 +294,34 @@ each changed the flow. The runs named are in ``runs/``.
      - medium
      - The mask macros have M5 straps of their own at 1.08 um.
      - bank whole sign-off (ir), 0.97%
+   * - L6
+     - The top's clock tree stage hung each response RAM on the nearest
+       leaf buffer whose registers reach core_clk, which may lie behind a
+       clock gate. On one layout the low-half RAM went on the branch of a
+       tracker slot's gate, stopped whenever that slot idled, and sign-off's
+       workload on the netlist read a wrong high half of a line. The
+       top's equivalence proof, which would have found it, gives no answer.
+     - high
+     - A leaf qualifies only if buffers alone join it to the root net; the
+       stage stops if none does.
+     - sign-off workload, gatesim and power on the layout of r07
+   * - L7
+     - Repair drove 462 of the bank's 541 outputs from cells 40 to 140 um
+       inside it. The bank's timing view gave those pins the inner wire's
+       capacitance (up to 21 fF), so the top saw slews of 150 ps at the
+       bank's pins and sign-off missed setup by 1.2 ps on one of them.
+     - medium
+     - Each bank port has a BUFx4 at its pin from placement on, held
+       against repair.
+     - bank views and top sign-off (slack) of r07
+   * - L8
+     - The top's M6 and M8 straps run the same way and join only where
+       they overlap; at pitches of 5.4 and 20 um none did in the band under
+       the bank, and the top's static drop read 5.39% (VDD) and 8.98% (VSS).
+     - high
+     - Each M8 strap is centred on an M6 strap of its net, at three M6
+       pitches.
+     - top sign-off (ir) of r07, 1.24% and 0.83%
 
 Protocol model findings
 -----------------------

@@ -31,7 +31,7 @@ TOP_SDC ?= constraints/fwc_top.func.sdc
 BANK := $(FLOW_DIR)/bank
 TOP := $(FLOW_DIR)/top
 BANK_VIEWS := $(BANK)/views/fwc_bank.lef $(BANK)/views/fwc_bank_ss.lib
-LAYOUT_SCRIPTS := flow/kit.tcl flow/setup.tcl flow/session.tcl flow/scan.tcl flow/report.tcl
+LAYOUT_SCRIPTS := flow/kit.tcl flow/setup.tcl flow/session.tcl flow/scan.tcl flow/report.tcl tools/layout_options.tcl
 
 .PHONY: flow synth-bank place-bank cts-trial-bank abstract-bank synth-top place-top cts-trial-top pictures clean-flow FORCE
 

@@ -47,7 +47,7 @@ detailed_placement
 # with the registers. Hung on leaf nets after the tree, they came 90 to
 # 150 ps away from the registers.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -max_skew $cts_max_skew -clone_clock_gates -sink_clustering_size $cts_cluster_size
+    {*}[tree_options $cts_max_skew 1] -sink_clustering_size $cts_cluster_size
 
 # Give the spine wire double width and spacing
 create_ndr -name clock_spine -width {M5:M7 0.144} -spacing {M5:M7 0.144}

@@ -23,7 +23,7 @@ check_placement
 # Extract the routed wires, and time at SS and FF on the written SPEF, as
 # the views and sign-off read it. Shorts that routing may leave are kept,
 # since the router's DRC report and sign-off count them.
-extract_parasitics -ext_model_file $extraction_rules -allow_connection_faults
+extract_parasitics -ext_model_file $extraction_rules {*}[extraction_options]
 write_spef $build_dir/final_ss.spef
 read_spef $build_dir/final_ss.spef
 write_timing_report $build_dir/final

@@ -6,7 +6,7 @@
 # are kept, since the router's DRC report and sign-off count them.
 proc read_extracted {file} {
     global extraction_rules
-    extract_parasitics -ext_model_file $extraction_rules -allow_connection_faults
+    extract_parasitics -ext_model_file $extraction_rules {*}[extraction_options]
     write_spef $file
     read_spef $file
 }
@@ -161,7 +161,7 @@ proc repair_routed {block} {
         global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt -allow_congestion
         lassign [split $eco_route_layers -] bottom top
         detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
-            -droute_time_limit $eco_route_seconds -verbose 0
+            {*}[route_time_options $eco_route_seconds] -verbose 0
         puts "Router DRC violations after ECO pass $pass: [drc_count $build_dir/eco_drc.rpt]"
         read_extracted $build_dir/eco_pass$pass.spef
     }

@@ -1,5 +1,8 @@
 # Session helpers
 
+# Options that the layout program takes beyond OpenROAD's
+source [file join [file dirname [file normalize [info script]]] .. tools layout_options.tcl]
+
 # Snap a length in um down to a grid
 proc snap {value grid} {
     return [expr {floor($value / $grid + 1e-6) * $grid}]

@@ -149,7 +149,7 @@ set skip_nets [concat $bank_trunk_nets [list [$clock_net getName]]]
 puts "Tree builder skips [llength $skip_nets] nets: $skip_nets"
 set_cts_config -skip_nets $skip_nets
 unset_dont_use $cts_buffers
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew {*}$cts_options
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}[tree_options $cts_max_skew 0] {*}$cts_options
 set_dont_use $dont_use_cells
 
 # Whether a buffer's input comes from a net through buffers alone, with no

@@ -9,7 +9,7 @@ load_stage grt
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] -droute_time_limit $route_seconds -verbose 1
+    -top_routing_layer [lindex [split $signal_layers -] 1] {*}[route_time_options $route_seconds] -verbose 1
 
 # Count the router's violations
 set violations [llength [regexp -all -inline -line {^violation type} [read [set file [open $build_dir/route_drc.rpt]]]]]

@@ -24,6 +24,11 @@ set core_margin 1.08
 set channel_width 52.0
 set page_row_gap 1.08
 set macro_halo 1.0
+# The core's M5 straps stop this far from a mask macro. At the macro halo,
+# the strap 1.0 um east of mask[0] stopped too, and the rows beside the
+# macro took their VSS from one strap 5.4 um away: 1.07% of static drop
+# against the bank's 1.0% (sign-off of runs/r07).
+set mask_grid_halo 0.0
 
 # Page buffers by instance name: page number, then low or high half
 set page_macro_regexp {page\[(\d+)\]\.(low|high)_ram\.macro}

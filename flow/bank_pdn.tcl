@@ -33,7 +33,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 # Give the mask macros M5 straps of their own at a finer pitch. Under the
 # core's straps, one or two of them crossed each 8.4 um macro, and their
 # vias to M6 carried the macro's whole current.
-define_pdn_grid -name masks -macro -cells {fakeregfile_128x64} -halo $macro_halo
+define_pdn_grid -name masks -macro -cells {fakeregfile_128x64} -halo $mask_grid_halo
 add_pdn_stripe -grid masks -layer M5 -width [dict get $strap_mask width] -spacing [dict get $strap_mask spacing] \
     -pitch [dict get $strap_mask pitch] -offset [dict get $strap_mask offset]
 add_pdn_connect -grid masks -layers {M4 M5}

@@ -1,14 +1,14 @@
 name,figure,value
 fwc_bank,bench_link_utilization_pct,100
-fwc_bank,cell_area_um2,3671.68
+fwc_bank,cell_area_um2,3708.89
 fwc_bank,core_area_um2,23725.5
 fwc_bank,die_area_um2,24416.5
 fwc_bank,excepted_endpoints,0
 fwc_bank,exceptions,4
-fwc_bank,hold_slack_ns,0.005512
+fwc_bank,hold_slack_ns,0.010868
 fwc_bank,period_ns,0.7407
-fwc_bank,power_mw,79.6767
-fwc_bank,setup_slack_ns,0.004105
+fwc_bank,power_mw,79.8943
+fwc_bank,setup_slack_ns,0.007896
 fwc_bank,synth_cells,14885
-fwc_bank,timed_endpoints,28950
-fwc_bank,wire_length_um,547532
+fwc_bank,timed_endpoints,28954
+fwc_bank,wire_length_um,528225

@@ -217,8 +217,18 @@ foreach iterm $sram_pins {
             set best_distance $distance
         }
     }
-    $iterm connect [[$best findITerm Y] getNet]
-    puts [format "SRAM %s on %s, %.1f um away" [[$iterm getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    # A buffer of its own beside the leaf, on the leaf's input: hung on the
+    # leaf itself, the SRAM's clock pin raised the slew at the leaf's
+    # registers to 75.8 ps at TT, against 60 (sign-off of runs/r07)
+    set sram_buffer [odb::dbInst_create $block [$best getMaster] [$best getName]_sram]
+    set sram_net [odb::dbNet_create $block [$best getName]_sram_net]
+    $sram_net setSigType CLOCK
+    [$sram_buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$sram_buffer findITerm Y] connect $sram_net
+    $iterm connect $sram_net
+    $sram_buffer setLocation {*}[$best getLocation]
+    $sram_buffer setPlacementStatus PLACED
+    puts [format "SRAM %s on a copy of %s, %.1f um away" [[$iterm getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
 # Propagate the clocks for the balance below

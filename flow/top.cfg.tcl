@@ -62,16 +62,18 @@ set corner_ports {core_rst_n core_clk}
 # Power grid
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+# M6 and M8 both run east to west. Joined directly where they overlap, they
+# met nowhere in the band under the bank at first (5.39% and 8.98% of
+# static drop, runs/r06), and once laid over each other their long via
+# stacks broke the deck's V6 spacing and M7 width rules (21,473 and 29
+# markers, runs/r07). M7 straps, as in the bank, now join them at every
+# crossing, at a pitch that leaves most M7 tracks to signals.
+set strap_m7 {width 0.544 spacing 0.256 pitch 21.6 offset 2.0}
 # Straps 1.6 um wide need 1.0 um to a long parallel neighbour on M8 and M9.
-# M6 and M8 both run east to west and join only where a strap of one lies
-# over a strap of the same net on the other. At a 20 um pitch against M6's
-# 5.4, no M8 strap lay over an M6 strap of its own net in the band under
-# the bank, and the static drop there reached 5.39% on VDD and 8.98% on VSS
-# (sign-off of runs/r06). Each M8 strap is now centred on an M6 strap of
-# its net, at three M6 pitches (pdngen wants twice the width and spacing):
-# VSS at 1.08 + 5.9 = 6.98 um (M6 VSS at 6.993), VDD 5.8 um higher at
-# 12.78 um (M6 VDD at 12.777).
-set strap_m8 {width 1.6 spacing 4.2 pitch 16.2 offset 5.9}
+# Sign-off feeds the bank's 80 mW into the top's grid at one point of its
+# supply pins, so M8 lies over the bank at 10.8 um (runs/r07: 2.56% on VDD
+# at that point with M8 at 16.2 um).
+set strap_m8 {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
 set strap_m9 {width 1.6 spacing 1.0 pitch 20.0 offset 5.0}
 set supply_pin_layer M9
 set v6_cut_pitch {0.08 0.08}

@@ -9,12 +9,12 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# Rails and M5 and M6 straps for the top's own cells, M8 and M9 over the whole die
+# Rails and M5 to M7 straps for the top's own cells, M8 and M9 over the whole die
 define_pdn_grid -name core -pins $supply_pin_layer
 add_pdn_stripe -layer M1 -width 0.018 -followpins
 add_pdn_stripe -layer M2 -width 0.018 -followpins
-# Keep M5 and M6 inside the core, clear of the signal pins at the edge
-foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6] {
+# Keep M5 to M7 inside the core, clear of the signal pins at the edge
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7] {
     add_pdn_stripe -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
         -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
@@ -25,8 +25,10 @@ foreach {layer strap} [list M8 $strap_m8 M9 $strap_m9] {
 add_pdn_connect -layers {M1 M2}
 add_pdn_connect -layers {M2 M5}
 add_pdn_connect -layers {M5 M6}
-# Spread the V6 and V8 cuts, which the deck's spacing rules reject at their defaults
-add_pdn_connect -layers {M6 M8} -cut_pitch $v6_cut_pitch
+# Spread the V6, V7 and V8 cuts, which the deck's spacing rules reject at
+# their defaults. M6 and M8 run the same way and join only through M7.
+add_pdn_connect -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -layers {M7 M8} -cut_pitch $v6_cut_pitch
 add_pdn_connect -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # Join the banks' M7 supply pins to M8

@@ -321,7 +321,34 @@ each changed the flow. The runs named are in ``runs/``.
      - high
      - Each M8 strap is centred on an M6 strap of its net, at three M6
        pitches.
-     - top sign-off (ir) of r07, 1.24% and 0.83%
+     - top sign-off (ir) of r07: 1.24% and 0.83% on that layout; see L9
+       and L11
+   * - L9
+     - Laid over each other, the top's M6 and M8 straps were joined by via
+       stacks along their whole overlap, whose V6 arrays broke the deck's
+       V6 spacing (21,473 markers) and whose M7 pads ran east to west
+       against M7's width rule (29 markers).
+     - high
+     - M7 straps as in the bank join M6 and M8 at their crossings; M6 and
+       M8 are not joined directly.
+     - top sign-off (drc) of r07 on commit f43d023: no marker outside the
+       stock rules
+   * - L10
+     - Each response RAM's clock pin, hung on a BUFx4 leaf of the register
+       tree, raised the slew at that leaf's 42 registers to 75.8 ps at TT,
+       against the kit's 60.
+     - medium
+     - Each RAM takes a copy of its leaf buffer on the leaf's input net.
+     - top sign-off (clocks) of r07 on commit f43d023
+   * - L11
+     - Sign-off feeds the bank's 80 mW into the top's grid at one node of
+       the bank's VDD pins, and reads 2.56% of drop there against the
+       top's 1.5% (1.87% with M8 at 10.8 um, 1.61% with M8 2.0 um wide
+       and M9 at 10 um).
+     - medium
+     - none yet; the bank's M7 pins, which carry that current to the M8
+       crossings, are the next change to try
+     - top sign-off (ir) of r07, listed as pending
 
 Protocol model findings
 -----------------------

@@ -132,6 +132,39 @@ which r06 found and corrected. From r06 on, hold is the worse of SS and FF.
      - 0
      - 154,753
      - 78.1%
+   * - r07
+     - 199e2bc
+     - fwc_bank
+     - final, GDS, views, sign-off
+     - +8.4
+     - 0.0
+     - +10.4 (FF)
+     - 3
+     - 0
+     - 20,824
+     - 70.7%
+   * - r07
+     - 199e2bc
+     - fwc_top
+     - ECO after detailed route, final, GDS, views, sign-off
+     - +5.1
+     - 0.0
+     - +3.3 (FF)
+     - 92
+     - 0
+     - 152,256
+     - 77.7%
+   * - r07
+     - f43d023
+     - fwc_top
+     - ECO after detailed route, final, GDS, views, sign-off
+     - +4.8
+     - 0.0
+     - +3.2 (FF)
+     - 36
+     - 0
+     - 150,563
+     - 77.6%
 
 Records
 -------
@@ -144,3 +177,4 @@ Records
    r04_bank_routed
    r05_own_checks_and_top_signoff
    r06_top_timing_on_real_wires
+   r07_port_buffers_grid_and_ram_clock

@@ -14,41 +14,51 @@ hardened once, and the top `fwc_top`. This build has four open pages
 
 The design is **not signed off** as a whole. Both levels are routed and
 have a GDS and hand-off views. The bank is signed off: its whole sign-off
-run ends in SIGNOFF PASS (r06). The top routes clean and
-meets setup and hold at SS and FF in its own flow. Its whole sign-off
-misses setup by 1.2 ps on one endpoint and its static drop, and the own
-checks miss its core_clk insertion cap, flat setup by 5.3 ps on one input,
-and the flat utilization after routing. The RTL is frozen (see "RTL freeze" below).
+run ends in SIGNOFF PASS (r07). The top's whole sign-off on the layout of
+commit f43d023 had passed 22 checks when this was written, slack, clocks, power, LVS and
+equivalence among them, and its ir check is open: 1.87% on VDD against the
+top's 1.5%, at the one node where sign-off feeds the bank's 80 mW into the
+top's grid. Its drc, routing, gate-level simulation and mutant checks had
+not ended; a drc run of its own on the same layout passed. The whole run on
+the layout before, commit 199e2bc, failed ir, drc and clocks (r07), and
+this commit changed the top's grid and the response RAMs' clock buffers for
+them. The own checks miss the core_clk insertion
+cap, the drop summed over both levels, and the flat utilization after
+routing.
 
 ## Targets and results
 
 Each figure names the run it comes from. The routed bank is from commit
-2d16064 and the routed top from commit 3110d57 (r06, both rebuilt by `make`
-from an empty build folder), and the own checks ran on those two layouts.
-The CI figures are from a clean-clone `make ci` of commit 617d59e, which
-passed all 24 steps in 53 minutes. Run records are in `runs/`, with their
-commits in `runs/README.rst`.
+199e2bc and the routed top from the same commit (r07, both rebuilt by
+`make`), and the own checks ran on those two layouts unless a row names
+commit f43d023, whose top is rebuilt from the same bank and is the one
+that `make` builds now. The CI figures are from
+clean-clone `make ci` runs of commits 199e2bc and f43d023, which passed all
+24 steps in 49 and 52 minutes. Run records are in `runs/`, with their commits in
+`runs/README.rst`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Link utilization, sustained workload | 100% | 100% (+test=workload, commit 9ac8deb) | met in simulation |
 | Read-hit latency to the transmit FIFOs | 11 core cycles | 10 cycles (RTL assertion in every run; a 9-cycle probe fails) | met in simulation |
 | Bank merge rate | one store every 2 cycles | RTL assertion, every run | met in simulation |
-| core_clk setup at placement, top | WNS no worse than -37 ps | +20.8 ps (r06) | met |
-| core_clk setup at placement, bank | WNS no worse than -37 ps | +46.2 ps (r06) | met |
-| Setup and hold, bank, routed | no negative slack | flow: SS setup +2.0 ps, FF hold +5.8 ps; sign-off: setup +4.1 ps, hold +5.5 ps (r06) | met |
-| Setup and hold, top, routed | no negative slack | flow after the ECO: SS setup +0.6 ps, FF hold +10.0 ps (r06). Flat over both levels (own check): every clock, mode and corner met but func core_clk setup at SS, -5.3 ps on 5 endpoints from fb_wr_ready | open (flat, 5.3 ps) |
-| core_clk insertion and skew, flat | 380 ps, 60 ps | 413.0 ps insertion and 54.2 ps skew at SS, 326.0 / 47.1 ps at TT, 281.0 / 45.3 ps at FF (own check, r06) | insertion open at SS, skew met |
-| rx_clk and tx_clk insertion and skew | 380 ps, 60 ps | at most 188.4 ps insertion and 12.5 ps skew at SS (own check, r06) | met |
-| Gray bus spread and delay | 200 ps, 600 ps | all 16 buses within limits at SS, TT and FF, worst 39.5 ps spread and 164.4 ps delay (own check, r06, `doc/reports/gray_bus_report.rst`) | met |
-| SLVT share | 28% or less | bank 3.0%, top 2.3%, flat 2.4% (own check, r06) | met |
-| Flat utilization | 62% at RTL freeze | 61.1% of the frozen outline after placement (CI check, r06); 67.2% after routing, with the clock trees, repairs and hold padding (own check, r06) | met at placement, over after routing |
-| Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 0.68% VDD, 0.97% VSS; top 5.39% VDD, 8.98% VSS, in the band under the bank, where no M6 strap reaches an M8 strap (sign-off, r06) | met at the bank, open at the top |
-| Router DRC | 0 | bank 0, top 0 (r06) | met |
-| Coverage | 90% of lines and branches | top 99.8% / 99.4%, bank 100% / 100% (CI, commit 617d59e) | met |
-| Mutants | sign-off's bar (85%, 70% in control logic) | top 30 of 30 and 19 of 20 in control logic, bank 26 of 30 and 20 of 20 (CI, commit 617d59e) | met |
-| Equivalence of the CI flow's netlists with the RTL | proved | bank proved; routed top undecided within its 2,400 s budget (CI, commit 617d59e) | open at the top |
-| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 28 checks passed (whole run of r06 on the layout of commit 2d16064); top: the whole run of r06 misses setup by 1.2 ps on one endpoint and the static drop (5.4% and 9.0%), and its other checks that had ended pass (r06) | bank met, top open |
+| core_clk setup at placement, top | WNS no worse than -37 ps | +34.2 ps (r07, commit f43d023) | met |
+| core_clk setup at placement, bank | WNS no worse than -37 ps | +31.8 ps (r07) | met |
+| Setup and hold, bank, routed | no negative slack | flow: SS setup +8.4 ps, FF hold +10.4 ps; sign-off: setup +7.9 ps, hold +10.9 ps (r07) | met |
+| Setup and hold, top, routed | no negative slack | commit f43d023: flow after the ECO SS setup +4.8 ps, FF hold +3.2 ps; sign-off +3.5 ps setup, +3.2 ps hold; flat over both levels (own check) every clock, mode and corner met but func core_clk setup at SS, -0.2 ps on 1 endpoint from fb_rd_data[242]. Commit 199e2bc: sign-off setup +11.8 ps, hold +3.1 ps, flat all met (r07) | met in the flow and sign-off, open flat (0.2 ps) |
+| core_clk insertion and skew, flat | 380 ps, 60 ps | 447.2 ps insertion and 58.8 ps skew at SS, 352.8 / 49.6 ps at TT, 303.6 / 47.5 ps at FF (own check, r07, commit f43d023; 425.4 ps at SS on commit 199e2bc) | insertion open at SS, skew met |
+| rx_clk and tx_clk insertion and skew | 380 ps, 60 ps | at most 180.5 ps insertion and 8.9 ps skew at SS (own check, r07, commit f43d023) | met |
+| Gray bus spread and delay | 200 ps, 600 ps | all 16 buses within limits at SS, TT and FF, worst 25.9 ps spread and 144.7 ps delay (own check, r07, commit f43d023, `doc/reports/gray_bus_report.rst`) | met |
+| SLVT share | 28% or less | bank 6.0%, top 2.2%, flat 2.7% (own check, r07, commit f43d023) | met |
+| Flat utilization | 62% at RTL freeze | 61.2% of the frozen outline after placement (CI, commits 199e2bc and f43d023); 66.7% after routing, with the clock trees, repairs and hold padding (own check, r07, commit f43d023) | met at placement, over after routing |
+| Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 0.68% VDD, 0.70% VSS (sign-off, r07); top 2.56% VDD, 0.89% VSS (sign-off, r07, commit 199e2bc); summed 3.24% VDD, 1.59% VSS (own check); top on commit f43d023: 1.87% VDD (sign-off, r07), summed with the bank 2.55% (over 2.5%) | met at the bank, open at the top |
+| Router DRC | 0 | bank 0, top 0 (r07, both commits) | met |
+| Deck DRC (sign-off) | no marker outside the stock rules | bank none (r07); top on commit 199e2bc: V6.S.1-2-3 21,473 and M7.W.2 29 markers; on commit f43d023: none outside the stock rules (drc run of its own, r07) | met on commit f43d023 |
+| Clock pin slew at TT | 60 ps (kit) | top on commit 199e2bc: 75.8 ps on 42 pins (sign-off); on commit f43d023: passes (sign-off clocks check, whole run of r07); 40.5 ps worst in the flow's timing | met on commit f43d023 |
+| Coverage | 90% of lines and branches | top 99.8% / 99.4%, bank 100% / 100% (CI, commits 199e2bc and f43d023) | met |
+| Mutants | sign-off's bar (85%, 70% in control logic) | top 30 of 30 and 19 of 20 in control logic, bank 26 of 30 and 20 of 20 (CI, commits 199e2bc and f43d023) | met |
+| Equivalence of the CI flow's netlists with the RTL | proved | bank proved; routed top undecided within its 2,400 s budget (CI, commits 199e2bc and f43d023) | open at the top |
+| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 27 checks passed (whole run of r07 on the layout of commit 199e2bc); top: 22 checks passed and ir open (1.87%) when this was written, with drc, routing, gate-level simulation and mutants still running (whole run of r07 on the layout of commit f43d023); on commit 199e2bc: SIGNOFF FAIL, 26 checks passed, ir, drc and clocks failed | bank met, top open |
 
 ## RTL freeze
 
@@ -70,30 +80,39 @@ hand-off views at both levels, scan chains with a scan shift simulation
 through every chain, the four-state reset simulation, the project's own
 sign-off scripts (`make signoff-scripts`, see `doc/signoff.rst`), the bank's
 equivalence with its RTL, coverage and mutants in CI, the bank's sign-off,
-the top's routing and its timing in its own flow, and RTL freeze.
+a whole sign-off report of the top with every miss listed, the top's
+routing and its timing in its own flow and in sign-off, and RTL freeze.
 
 Open:
 
-- the top's core_clk insertion, 413 ps against 380 ps at SS, where the tree
-  builder takes 13 to 16 buffer levels from the northeast corner;
-- the flat setup miss of 5.3 ps from fb_wr_ready, whose input delay follows
-  the mean register clock of both levels in the flat analysis;
-- the flat utilization after routing (67.2%), where the top's repairs add
-  about 43,000 cells;
-- the top's equivalence proof, which ends undecided;
-- the top's static drop, 5.4% on VDD and 9.0% on VSS under the bank: the
-  top's M6 straps (5.4 um pitch) and M8 straps (20 um pitch) run the same
-  way, so they join only where they overlap, and in the band under the
-  bank none of them do. M8 straps at four M6 pitches, each laid over an M6
-  strap of its own net, would join them everywhere; that has not been run
-  yet;
-- the top's sign-off setup, 1.2 ps short on one endpoint from the bank's
-  rsp_data[156], where the flow's own timing gives +0.6 ps;
-- the checks of the top's whole sign-off that had not ended when this was
-  written (routing, DRC, clocks, SDC, gate-level simulation, mutants and
-  the record). Its DRC takes 149 windows of 4 to 5 minutes each, so the
-  whole run needs about six hours with 2 cores, and more cores shorten
-  it.
+- the top's whole sign-off, which fails three checks on the layout of
+  commit 199e2bc (r07): the static drop on VDD, 2.56% against the top's
+  1.5%, at the one point where sign-off feeds the bank's 80 mW into the
+  top's grid; the deck's rules V6.S.1-2-3 (21,473 markers) and M7.W.2 (29)
+  at the via stacks that joined the top's M6 and M8 straps where they lay
+  over each other; and the clock pin slew at TT, 75.8 ps against 60 on 42
+  registers, whose leaf buffer also drove a response RAM. Commit f43d023
+  joins M6 and M8 through M7 straps, puts M8 at 10.8 um and gives each RAM
+  a clock buffer of its own. On that layout clocks passes in
+  the whole run and drc in a run of its own, and the drop is 1.87%, still
+  over the top's 1.5%; a grid with 2.0 um M8 straps and M9 at 10 um read
+  1.61% (r07). The whole run of commit f43d023 had not ended its drc,
+  routing, gate-level simulation and mutant checks when this was written;
+- the flat setup at SS, -0.2 ps on one endpoint from the flash port's
+  fb_rd_data[242] on the layout of commit f43d023, whose input delay follows
+  the mean register clock of both levels in the flat analysis (the top's
+  flow and sign-off, which time the bank by its view, meet);
+- the top's core_clk insertion, 447.2 ps against 380 ps at SS, where the
+  tree builder reaches the 276 clock gates about 160 ps before the last
+  register and delays the rest to match; five kinds of attempt are
+  recorded in `runs/`;
+- the drop summed over both levels on VDD, 3.24% against 2.5% by the own
+  check on commit 199e2bc (r07), and 2.55% from the two sign-off figures of
+  commit f43d023, added by hand since the own check needs the top's whole
+  report, which had not been written;
+- the flat utilization after routing (66.7%), where the top's clock trees,
+  repairs and hold padding add about 40,000 cells;
+- the top's equivalence proof, which ends undecided within its budget.
 
 One top mutant survives the bench: lane 2's core-side reset synchronizer
 with its second stage never reset (`fwc_reset_sync.sv:17`). It only delays

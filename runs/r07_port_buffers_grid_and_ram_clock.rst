@@ -250,9 +250,9 @@ the ECO, with 150,563 cells. The flat core_clk insertion at SS came out at
 447.2 ps (skew 58.8 ps) in the own check on this layout. A rebuild by make
 from the commit gave the same DEF and netlist as the experiment.
 
-Before its whole run, sign-off's drc check on this layout passed (no
-marker outside the stock rules on its 149 windows), and its ir check read
-1.87% on VDD at the same bank node, against 1.5%.
+Runs of sign-off's drc and ir checks alone on this layout, before its
+whole run, gave the same results as the whole run below: drc passed, and
+the drop read 1.87% on VDD at the same bank node, against 1.5%.
 
 One further grid, tried outside the flow at 4 threads (experiment expY):
 M8 straps 2.0 um wide (pdngen's largest) and M9 at 10 um instead of 20.
@@ -260,3 +260,27 @@ Sign-off's ir check read 1.61% on VDD at the same node. The drop at that
 node falls with every strap added near it, and none of the three grids
 brought it under 1.5%; the bank's own M7 pins, which carry the current
 from the node to the M8 crossings, are not changed yet.
+
+The top's whole sign-off on commit f43d023
+------------------------------------------
+
+The whole sign-off of the top on the layout of commit f43d023, with 8 cores
+beside a clean-clone CI run and the experiment above, took 78 minutes and
+ended::
+
+    PASS  slack        39 of 39 items passed, 1386 s
+    OPEN  ir           1 of 2 items passed, 3734 s
+            fail drop/VDD: 1.8693 % (at most 1.5), 13.1 mV at g_bank[0].u_bank (239.416, 120.285) [open: ...]
+    PASS  clocks       40 of 40 items passed, 3933 s
+    PASS  routing      5 of 5 items passed, 4296 s
+    PASS  gatesim      22 of 22 items passed, 4413 s
+    PASS  mutants      2 of 2 items passed, 4677 s
+    PASS  drc          3 of 3 items passed, 4685 s
+    SIGNOFF OPEN fwc_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... power_mw=146.06 period_ns=0.7407 setup_slack_ns=0.003515 hold_slack_ns=0.003168
+
+runs/signoff.csv now holds this run's figures. The own checks on these
+layouts (``make signoff-scripts``) passed with every miss listed: core_clk
+insertion 447.2 ps at SS, flat setup -0.2 ps at SS on fb_rd_data[242],
+the drop summed over both levels 2.553% on VDD (1.525% on VSS), and flat
+utilization 66.7%.

@@ -15,16 +15,15 @@ hardened once, and the top `fwc_top`. This build has four open pages
 The design is **not signed off** as a whole. Both levels are routed and
 have a GDS and hand-off views. The bank is signed off: its whole sign-off
 run ends in SIGNOFF PASS (r07). The top's whole sign-off on the layout of
-commit f43d023 had passed 22 checks when this was written, slack, clocks, power, LVS and
-equivalence among them, and its ir check is open: 1.87% on VDD against the
-top's 1.5%, at the one node where sign-off feeds the bank's 80 mW into the
-top's grid. Its drc, routing, gate-level simulation and mutant checks had
-not ended; a drc run of its own on the same layout passed. The whole run on
-the layout before, commit 199e2bc, failed ir, drc and clocks (r07), and
-this commit changed the top's grid and the response RAMs' clock buffers for
-them. The own checks miss the core_clk insertion
-cap, the drop summed over both levels, and the flat utilization after
-routing.
+commit f43d023 ends in SIGNOFF OPEN: 28 checks pass, and the one open item,
+on the pending list, is the static drop on VDD, 1.87% against the top's
+1.5%, at the one node where sign-off feeds the bank's 80 mW into the top's
+grid (r07). The whole run on the layout before, commit 199e2bc, failed ir,
+drc and clocks, and commit f43d023 changed the top's grid and the response
+RAMs' clock buffers for them. The own checks miss the core_clk insertion
+cap, the drop summed over both levels (2.55% against 2.5%), the flat setup
+by 0.2 ps on one flash port input, and the flat utilization after routing;
+each is on the pending list.
 
 ## Targets and results
 
@@ -51,14 +50,14 @@ clean-clone `make ci` runs of commits 199e2bc and f43d023, which passed all
 | Gray bus spread and delay | 200 ps, 600 ps | all 16 buses within limits at SS, TT and FF, worst 25.9 ps spread and 144.7 ps delay (own check, r07, commit f43d023, `doc/reports/gray_bus_report.rst`) | met |
 | SLVT share | 28% or less | bank 6.0%, top 2.2%, flat 2.7% (own check, r07, commit f43d023) | met |
 | Flat utilization | 62% at RTL freeze | 61.2% of the frozen outline after placement (CI, commits 199e2bc and f43d023); 66.7% after routing, with the clock trees, repairs and hold padding (own check, r07, commit f43d023) | met at placement, over after routing |
-| Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 0.68% VDD, 0.70% VSS (sign-off, r07); top 2.56% VDD, 0.89% VSS (sign-off, r07, commit 199e2bc); summed 3.24% VDD, 1.59% VSS (own check); top on commit f43d023: 1.87% VDD (sign-off, r07), summed with the bank 2.55% (over 2.5%) | met at the bank, open at the top |
+| Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 0.68% VDD, 0.70% VSS (sign-off, r07); top 2.56% VDD, 0.89% VSS (sign-off, r07, commit 199e2bc); summed 3.24% VDD, 1.59% VSS (own check); top on commit f43d023: 1.87% VDD (sign-off, r07), summed with the bank 2.55% VDD and 1.53% VSS (own check) | met at the bank, open at the top |
 | Router DRC | 0 | bank 0, top 0 (r07, both commits) | met |
-| Deck DRC (sign-off) | no marker outside the stock rules | bank none (r07); top on commit 199e2bc: V6.S.1-2-3 21,473 and M7.W.2 29 markers; on commit f43d023: none outside the stock rules (drc run of its own, r07) | met on commit f43d023 |
+| Deck DRC (sign-off) | no marker outside the stock rules | bank none (r07); top on commit 199e2bc: V6.S.1-2-3 21,473 and M7.W.2 29 markers; on commit f43d023: none outside the stock rules (whole run, r07) | met on commit f43d023 |
 | Clock pin slew at TT | 60 ps (kit) | top on commit 199e2bc: 75.8 ps on 42 pins (sign-off); on commit f43d023: passes (sign-off clocks check, whole run of r07); 40.5 ps worst in the flow's timing | met on commit f43d023 |
 | Coverage | 90% of lines and branches | top 99.8% / 99.4%, bank 100% / 100% (CI, commits 199e2bc and f43d023) | met |
 | Mutants | sign-off's bar (85%, 70% in control logic) | top 30 of 30 and 19 of 20 in control logic, bank 26 of 30 and 20 of 20 (CI, commits 199e2bc and f43d023) | met |
 | Equivalence of the CI flow's netlists with the RTL | proved | bank proved; routed top undecided within its 2,400 s budget (CI, commits 199e2bc and f43d023) | open at the top |
-| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 27 checks passed (whole run of r07 on the layout of commit 199e2bc); top: 22 checks passed and ir open (1.87%) when this was written, with drc, routing, gate-level simulation and mutants still running (whole run of r07 on the layout of commit f43d023); on commit 199e2bc: SIGNOFF FAIL, 26 checks passed, ir, drc and clocks failed | bank met, top open |
+| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 27 checks passed (whole run of r07 on the layout of commit 199e2bc); top: SIGNOFF OPEN, 28 checks passed, ir open at 1.87% and listed as pending (whole run of r07 on the layout of commit f43d023); on commit 199e2bc: SIGNOFF FAIL, 26 checks passed, ir, drc and clocks failed | bank met, top open |
 
 ## RTL freeze
 
@@ -85,7 +84,8 @@ routing and its timing in its own flow and in sign-off, and RTL freeze.
 
 Open:
 
-- the top's whole sign-off, which fails three checks on the layout of
+- the top's whole sign-off, SIGNOFF OPEN on commit f43d023 with the
+  static drop as its one open item. It failed three checks on the layout of
   commit 199e2bc (r07): the static drop on VDD, 2.56% against the top's
   1.5%, at the one point where sign-off feeds the bank's 80 mW into the
   top's grid; the deck's rules V6.S.1-2-3 (21,473 markers) and M7.W.2 (29)
@@ -93,11 +93,9 @@ Open:
   over each other; and the clock pin slew at TT, 75.8 ps against 60 on 42
   registers, whose leaf buffer also drove a response RAM. Commit f43d023
   joins M6 and M8 through M7 straps, puts M8 at 10.8 um and gives each RAM
-  a clock buffer of its own. On that layout clocks passes in
-  the whole run and drc in a run of its own, and the drop is 1.87%, still
-  over the top's 1.5%; a grid with 2.0 um M8 straps and M9 at 10 um read
-  1.61% (r07). The whole run of commit f43d023 had not ended its drc,
-  routing, gate-level simulation and mutant checks when this was written;
+  a clock buffer of its own. On that layout clocks and drc pass, and the
+  drop is 1.87%, still over the top's 1.5%; a grid with 2.0 um M8 straps
+  and M9 at 10 um read 1.61% (r07);
 - the flat setup at SS, -0.2 ps on one endpoint from the flash port's
   fb_rd_data[242] on the layout of commit f43d023, whose input delay follows
   the mean register clock of both levels in the flat analysis (the top's
@@ -106,10 +104,9 @@ Open:
   tree builder reaches the 276 clock gates about 160 ps before the last
   register and delays the rest to match; five kinds of attempt are
   recorded in `runs/`;
-- the drop summed over both levels on VDD, 3.24% against 2.5% by the own
-  check on commit 199e2bc (r07), and 2.55% from the two sign-off figures of
-  commit f43d023, added by hand since the own check needs the top's whole
-  report, which had not been written;
+- the drop summed over both levels on VDD, 2.55% against 2.5% (own check,
+  r07, commit f43d023; 3.24% on commit 199e2bc), which follows the top's
+  figure above;
 - the flat utilization after routing (66.7%), where the top's clock trees,
   repairs and hold padding add about 40,000 cells;
 - the top's equivalence proof, which ends undecided within its budget.

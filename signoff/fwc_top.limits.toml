@@ -68,3 +68,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_link_utilization_pct"
 min = 100
+
+# Outline fixed at RTL freeze: 62% flat utilization of the frozen RTL's
+# placed cells and macros, 304.7 x 234.9 um
+[[goal]]
+figure = "die_area_um2"
+max = 71570

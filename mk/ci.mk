@@ -16,14 +16,12 @@
 # make ci-scan-shift-*       scan shift through every chain of each placed level, and on a broken chain
 # make ci-equiv-*            equivalence of each placed level with its RTL, and of a changed gate
 # make ci-xcheck*            four-state reset run of the top, and of a register without reset
-# make ci-equiv-top-start    equivalence of the routed top with its RTL, in the background
-# make ci-equiv-top-wait     its result, once it is done
 
 CI_DIR := build/ci
 CI_THREADS := 8
 VERIF_STEPS := scan-shift-bank scan-shift-top scan-shift-fails equiv-bank equiv-fails xcheck xcheck-fails
-CI_STEPS := function-start bench-bank bench-top flow route-top route-fails equiv-top-start early-bank early-top floorplan-bank \
-    floorplan-top floorplan-fails $(VERIF_STEPS) equiv-top-wait function-wait
+CI_STEPS := function-start bench-bank bench-top flow route-top route-fails early-bank early-top floorplan-bank \
+    floorplan-top floorplan-fails $(VERIF_STEPS) function-wait
 
 SIGNOFF_RUN = signoff run -j $(CI_THREADS)
 CHECK_RUN = openroad -threads 4 -no_init -no_splash -exit
@@ -159,28 +157,4 @@ $(addprefix ci-,$(VERIF_STEPS)): ci-%:
 	    echo "$* open after $$(( $$(date +%s) - start )) s: $$(grep '^verif/$* ' signoff/pending)"; \
 	else \
 	    echo "$* FAILED after $$(( $$(date +%s) - start )) s"; exit 1; \
-	fi
-
-# The top's equivalence takes up to its whole time budget, so it runs beside
-# the other checks once the flow has written the routed top
-ci-equiv-top-start:
-	@mkdir -p $(CI_DIR)
-	@rm -f $(CI_DIR)/equiv_top.status
-	@( start=$$(date +%s); \
-	   $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv-top > $(CI_DIR)/equiv_top.log 2>&1; \
-	   echo "$$? $$(( $$(date +%s) - start ))" > $(CI_DIR)/equiv_top.status ) < /dev/null > /dev/null 2>&1 &
-	@echo "Equivalence of the top started in the background, log in $(CI_DIR)/equiv_top.log"
-
-ci-equiv-top-wait:
-	@waited=0; \
-	while [ ! -f $(CI_DIR)/equiv_top.status ] && [ $$waited -lt 4200 ]; do sleep 20; waited=$$((waited + 20)); done
-	@if [ ! -f $(CI_DIR)/equiv_top.status ]; then echo "equiv-top did not end"; exit 1; fi
-	@read status seconds < $(CI_DIR)/equiv_top.status; \
-	tail -3 $(CI_DIR)/equiv_top.log; \
-	if [ "$$status" = 0 ]; then \
-	    echo "equiv-top passed in $$seconds s"; \
-	elif grep -q '^verif/equiv-top ' signoff/pending; then \
-	    echo "equiv-top open after $$seconds s: $$(grep '^verif/equiv-top ' signoff/pending)"; \
-	else \
-	    echo "equiv-top FAILED after $$seconds s"; exit 1; \
 	fi

@@ -63,12 +63,17 @@ signoff-scripts:
 	    RESULTS_FILE=$(OWN_DIR)/results/$${script}_$${mode}_$$corner.txt \
 	    $(PNR_RUN) scripts/$$script.tcl 2>&1 | tee $(OWN_DIR)/logs/$${script}_$${mode}_$$corner.log || true; \
 	done
-	@for script in slvt_share:slvt flat_utilization:utilization ir_drop_sum:ir_drop; do \
+	@for script in slvt_share:slvt ir_drop_sum:ir_drop; do \
 	    IFS=: read file name <<< "$$script"; \
 	    echo "=== $$name"; \
 	    $(OWN_LAYOUTS) PENDING_FILE=$(PENDING) RESULTS_FILE=$(OWN_DIR)/results/$$name.txt \
 	    $(TCL_RUN) scripts/$$file.tcl 2>&1 | tee $(OWN_DIR)/logs/$$name.log || true; \
 	done
+	@echo "=== utilization"
+	@$(OWN_LAYOUTS) BANK_DEF=$(OWN_BANK_DIR)/place.def TOP_DEF=$(OWN_TOP_DIR)/place.def \
+	    ROUTED_BANK_DEF=$(OWN_BANK_DIR)/final.def ROUTED_TOP_DEF=$(OWN_TOP_DIR)/final.def \
+	    PENDING_FILE=$(PENDING) RESULTS_FILE=$(OWN_DIR)/results/utilization.txt \
+	    $(TCL_RUN) scripts/flat_utilization.tcl 2>&1 | tee $(OWN_DIR)/logs/utilization.log || true
 	@echo "=== Gray bus report"
 	@if $(TCL_RUN) scripts/gray_bus_table.tcl $(OWN_DIR)/gray_bus_report.rst "$(OWN_TOP_DIR) and $(OWN_BANK_DIR)" \
 	    $(foreach corner,$(OWN_CORNERS),$(OWN_DIR)/results/gray_bus_$(corner).tsv); then \

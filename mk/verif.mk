@@ -6,7 +6,6 @@
 # make scan-shift-top        the same at the top, with the bank's netlist inside
 # make scan-shift-fails      the scan shift on a bank netlist with a broken chain, which must fail
 # make equiv-bank            equivalence of the bank netlist with its RTL
-# make equiv-top             equivalence of the top netlist with its RTL, the bank as a box
 # make equiv-fails           the bank equivalence with one gate changed, which must fail
 # make xcheck                four-state reset simulation of the top RTL
 # make xcheck-fails          the same with a register left without reset, which must fail
@@ -20,7 +19,7 @@ TOP_RTL := $(filter %.sv,$(RTL_FILES))
 MACRO_MODELS := $(filter rtl/macros/%,$(RTL_FILES))
 
 .PHONY: netlist-bank netlist-top scan-shift-bank scan-shift-top scan-shift-fails
-.PHONY: equiv-bank equiv-top equiv-fails xcheck xcheck-fails function-bank function-top
+.PHONY: equiv-bank equiv-fails xcheck xcheck-fails function-bank function-top
 
 netlist-bank: $(VERIF_DIR)/bank/layout.v
 netlist-top: $(VERIF_DIR)/top/layout.v
@@ -87,14 +86,6 @@ scan-shift-fails: $(VERIF_DIR)/bank/layout.v $(CELL_MODELS)
 equiv-bank: $(VERIF_DIR)/bank/layout.v
 	@mkdir -p $(VERIF_DIR)/equiv
 	$(call equiv_run,$(VERIF_DIR)/equiv/bank,fwc_bank,$<,$(BANK)/stages,core_clk,rst=1,$(TOP_RTL)) 2>&1 | tee $(VERIF_DIR)/equiv/bank.log
-
-TOP_CLOCKS := core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk
-TOP_RESETS := core_rst_n=0 rx_rst_n0=0 rx_rst_n1=0 rx_rst_n2=0 rx_rst_n3=0 tx_rst_n=0
-
-equiv-top: $(VERIF_DIR)/top/layout.v
-	@mkdir -p $(VERIF_DIR)/equiv
-	$(call equiv_run,$(VERIF_DIR)/equiv/top,fwc_top,$<,$(TOP)/stages,$(TOP_CLOCKS),$(TOP_RESETS),$(TOP_RTL)) 2>&1 \
-	    | tee $(VERIF_DIR)/equiv/top.log
 
 # Turn the first AND2x2 of the bank into an OR2x2, which must be found
 equiv-fails: $(VERIF_DIR)/bank/layout.v

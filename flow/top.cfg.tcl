@@ -71,9 +71,11 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.256 pitch 21.6 offset 2.0}
 # Straps 1.6 um wide need 1.0 um to a long parallel neighbour on M8 and M9.
 # Sign-off feeds the bank's 80 mW into the top's grid at one point of its
-# supply pins, so M8 lies over the bank at 10.8 um (runs/r07: 2.56% on VDD
-# at that point with M8 at 16.2 um).
-set strap_m8 {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
+# M7 supply pins, and the drop there is nearly all along that 0.544 um pin
+# (the widest that M7 allows) to the next M8 strap. M8 carries no signals,
+# so it crosses the pins every 5.4 um (runs/r08: 1.87% at 10.8 um, 2.56%
+# at 16.2 um).
+set strap_m8 {width 1.2 spacing 1.5 pitch 5.4 offset 2.0}
 set strap_m9 {width 1.6 spacing 1.0 pitch 20.0 offset 5.0}
 set supply_pin_layer M9
 set v6_cut_pitch {0.08 0.08}

@@ -1,34 +1,121 @@
 Integration notes
 =================
 
-These notes are for the chip top that places fwc_top. They cover what the
-block needs from its neighbours and what it gives them.
+fwc_top is delivered as a hard macro for the chip top. It holds one
+hardened merge bank (fwc_bank) and 12 SRAM macros, and its outline is
+304.668 x 234.9 um, fixed at RTL freeze. Signals route on M1 to M7 inside
+it, and its power grid ends in M9 straps, which are its supply pins. Ports,
+registers and the behaviour at each port are specified in the interface
+specification.
 
-Placement and pins
-------------------
+Figures taken from a layout name the commit of that layout. The tables
+marked as generated come from ``make integration-tables`` and name the
+layouts that they were read from in the line above them. They are refreshed
+on the final layouts at release, so read their figures with that header.
 
-The block is a rectangle about 1.3:1, wider than tall. Its pins are grouped
-by the neighbour they face.
+Hand-off files
+--------------
+
+``make handoff`` builds every file in build/handoff from the final layouts
+of both levels. It builds the layouts first where their inputs changed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - North
-     - fb_* (flash back end), core_clk and core_rst_n at the east end
-   * - South
-     - Lanes 0 to 3 from west to east over the west 55% of the edge, each
-       lane's rx_clkN, rx_rst_nN, rx_dataN and tx_dataN together, tx_clk and
-       tx_rst_n between lanes 1 and 2
-   * - West
-     - scan_mode, scan_en, scan_in, scan_out
+   * - File
+     - Content
+   * - fwc_top.gds
+     - Layout of the top, with the bank's layout and the cells' own layouts
+       merged in. make checks that it places fwc_bank before copying it
+   * - fwc_top.v, fwc_bank.v
+     - Final netlists of both levels. The top instantiates fwc_bank as
+       g_bank[0].u_bank
+   * - fwc_top_ss.spef, fwc_top_tt.spef, fwc_top_ff.spef and the same for
+       fwc_bank
+     - Parasitics of each level at each corner. ASAP7 has one set of
+       extraction rules, so the three files of a level are equal
+   * - fwc_top.lef
+     - Abstract of the top
+   * - fwc_top_ss.lib, fwc_top_tt.lib, fwc_top_ff.lib
+     - Timing model of the top at each corner, in the functional mode
+   * - fwc_top.MODE.CORNER.sdc
+     - Stand-alone constraints of each mode (func, shift) at each corner
+   * - fwc_top.manifest
+     - Size and SHA-256 of every file, and the commit that they were built
+       from
 
-Signals route on M1 to M7 inside the block. M8 and M9 carry its power grid,
-and the chip's grid connects to them.
+The manifest is written only when every tracked file that the layout
+stages read, and every input of the hand-off itself, equals its copy in
+the commit. Otherwise make stops and lists the files that differ. Give
+``HANDOFF_LOCAL=allow`` to build a trial hand-off anyway; its manifest then
+lists those files on its ``local`` line.
+
+The text views (LEF, Liberty, SDC and the manifest) are also committed in
+handoff/, by ``make handoff-views``. Sign-off compares the committed LEF,
+Liberty and SDC files with a fresh build, so they must be written again
+whenever a layout changes. The manifest is not compared, because it names
+the commit that it was built from, which is never the commit that holds
+it. The netlists, parasitics and GDS stay in build/handoff only, since they
+are too large to keep in the repository (20 MB, 200 MB and 270 MB for the
+top).
+
+Placement and pins
+------------------
+
+The block is a rectangle wider than tall. Its pins are grouped by the
+neighbour that they face: the flash back end on the north edge, the SerDes
+lanes on the south edge in lane order with each lane's receive pins beside
+its transmit pins, and the test pins on the west edge. core_clk and
+core_rst_n enter at the north-east corner. Positions are measured from the
+west end of the north and south edges and from the south end of the west
+edge.
+
+.. include:: reports/integration/pins.rst
+
+Power
+-----
+
+VDD and VSS are pins on M9 straps that run north to south over the whole
+block. Your grid must connect to every strap. The block's own grid runs
+from the M1 rails through straps on M6, M7 and M8 up to these.
+
+.. include:: reports/integration/supply_pins.rst
+
+At the sign-off workload the top draws 146.1 mW, the bank included, of
+which 0.48 mW is leakage (whole sign-off of the top, commit f43d023). The
+bank's own run gives 79.9 mW (whole sign-off of the bank, commit 199e2bc).
+The static drop limit of 2.5% is shared between the levels, 1.0% for the
+bank and 1.5% for the top, because their drops add.
+
+.. list-table:: Static drop (own check on the layouts of commit f43d023)
+   :header-rows: 1
+
+   * - Rail
+     - Bank
+     - Top
+     - Sum
+     - Limit
+   * - VDD
+     - 0.684%
+     - 1.869%
+     - 2.553%
+     - 2.5%, missed
+   * - VSS
+     - 0.703%
+     - 0.822%
+     - 1.525%
+     - 2.5%, met
+
+The drop is computed with the block's grid fed over its M9 straps, so your
+grid adds its own drop to these figures.
 
 Clocks
 ------
+
+The six clocks are asynchronous to each other. core_clk enters at the
+north-east corner and reaches the 12 SRAMs and every register of both
+levels from that one pin. Each rx_clkN enters beside its lane, and tx_clk
+between lanes 1 and 2.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +125,7 @@ Clocks
      - Insertion delay from the pin
      - Skew
    * - core_clk
-     - 1.35 GHz
+     - 1.35 GHz (740.7 ps)
      - 380 ps or less
      - 60 ps or less
    * - rx_clk0 to rx_clk3
@@ -50,19 +137,123 @@ Clocks
      - 380 ps or less
      - 60 ps or less
 
-The six clocks are asynchronous to each other. The flash back end's budget
-on core_clk (370 ps input and output delay) assumes the block's core_clk
-insertion cap, so the back end can meet it without adjusting its own tree.
-The measured insertion delays are in the timing model and the README.
+The flash back end's budgets on core_clk assume the 380 ps insertion cap,
+so that the back end can meet them without adjusting its own tree. The
+table below gives the insertion and skew measured flat over both levels at
+each corner, from the clock pin to every register clock pin and SRAM clock
+pin, with late arrivals. At SS the core_clk insertion misses its cap (see
+Open misses). To meet the budgets below, the back end's registers must
+then be clocked at the block's mean register arrival, which each
+stand-alone SDC gives in its header (339.4 ps early and 395.0 ps late at
+SS on the layouts of commit 8e84cd2).
+
+.. include:: reports/integration/clocks.rst
+
+Port budgets
+------------
+
+The SerDes budgets count from the clock edge at the block's pin: 400 ps of
+input delay on rx_clkN and 400 ps of output delay on tx_clk, because the
+PHY is adjacent. The flash back end's budgets, 370 ps of input and output
+delay on core_clk, and the scan ports' budgets count from the mean
+arrival of the clock at the block's registers. The back end's registers
+are meant to be clocked at that same point in time, which the insertion
+cap bounds.
+
+The stand-alone SDC files write every budget as a plain value from the
+clock edge at the pin, one file for each corner, since the mean arrival
+differs by corner. ``scripts/handoff_sdc.tcl`` reads the project's SDC on
+the final layout with that corner's views alone, as sign-off does, and
+takes the register that the project's SDC picks as nearest the mean
+arrival. Each plain value is then:
+
+- an input's maximum delay: the budget plus that register's late clock
+  arrival;
+- an input's minimum delay: the budget plus its early clock arrival;
+- an output's maximum delay: the budget minus its early clock arrival;
+- an output's minimum delay: the budget minus its late clock arrival.
+
+The register and its early and late arrivals are listed in the header of
+each file. This is how the timer reads the project's ``-reference_pin``
+delays, so inputs time as in sign-off, within the 0.05 ps of rounding.
+Outputs time worse, because the project's timing credits the clock path
+that the launching register shares with the reference register, and a
+value from the pin cannot carry that credit. On the layouts of commit
+8e84cd2 the flash outputs lose 25.9 ps at SS and the scan outputs up to
+29.5 ps. ``make handoff-check`` compares both on the top at every mode and
+corner, and fails if an input differs by more than 0.1 ps or an output is
+more optimistic than in the project's timing.
+
+.. include:: reports/integration/budgets_func.rst
+
+In scan shift every port has 2000 ps of input and output delay on the
+clock of its interface, counted from the mean register arrival.
+
+.. include:: reports/integration/budgets_shift.rst
+
+Every input is driven by a BUFx4_ASAP7_75t_L and every output has a load
+of 10 fF in these files, and cells and nets are derated by 5%, early and
+late.
+
+Timing model and abstract
+-------------------------
+
+The Liberty files are written one corner to a session, from the
+functional constraints without the driving cells, so that no corner's
+delays leak into another and the clock pin's driver is not counted into
+every arc. Read them with the same 5% early and late cell derate as the
+SDC files. The model's output arcs carry no derate of their own, while its
+input checks already include it, and the model matches flat timing only
+with that derate applied.
+
+``make handoff-check`` places fwc_top in a wrapper (handoff/check) from
+its LEF and Liberty alone, times the wrapper with the port constraints of
+the stand-alone SDC files, and compares each port's worst setup and hold
+slack with flat timing of both netlists with their parasitics and the same
+SDC. It does so in both modes at SS, TT and FF. In the functional mode the
+model must agree with flat timing within 10 ps either way. In scan shift
+the functional model keeps paths that shift's case analysis cuts, so it
+may only be pessimistic there. It is so by up to 149.8 ps on the transmit
+data and 48.8 ps on the flash outputs at SS. The asynchronous resets are
+left out of the comparison, because the model holds their 600 ps bound
+against the clock pin, where the flat timing leaves the clock latency out.
+``make handoff-check-fails`` shows the check failing on a model with one
+slowed arc and on an SDC whose flash input delay lacks the clock arrival.
+
+.. list-table:: Wrapper against flat timing (handoff-check on the layouts of commit 8e84cd2)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup gap (ps)
+     - Worst hold gap (ps)
+     - Worst port slack in the wrapper, setup and hold (ps)
+   * - func
+     - SS
+     - -6.7 (rx_data0[38])
+     - +5.4 (scan_in[21])
+     - 6.78 (fb_rd_data[219]), 51.73 (scan_in[41])
+   * - func
+     - TT
+     - -6.0 (rx_data1[44])
+     - +5.0 (scan_in[21])
+     - 109.65 (fb_wr_ready), 30.48 (scan_in[41])
+   * - func
+     - FF
+     - -4.5 (scan_in[21])
+     - +4.0 (scan_in[21])
+     - 160.69 (fb_wr_ready), 16.65 (scan_in[47])
+
+A gap is the model's slack minus the flat slack. The top's layout of this
+run was built with a change to its grid that was not yet committed.
 
 Link
 ----
 
-The SerDes sits next to the south edge. rx_dataN is captured on rx_clkN
-with a budget of 400 ps of input delay, and tx_dataN is launched on tx_clk
-with 400 ps of output delay, both against the clock edge at the block's pin.
-All four receive lanes must come from one transmitter, so that they share
-one long-term rate. Their skew may be up to four words.
+The SerDes sits next to the south edge. rx_dataN is captured on rx_clkN,
+and tx_dataN is launched on tx_clk, with the budgets above. All four
+receive lanes must come from one transmitter, so that they share one
+long-term rate. Their skew may be up to four words.
 
 Flash back end
 --------------
@@ -82,22 +273,98 @@ The back end must:
 Resets
 ------
 
-Each reset input is asynchronous and active low, and must be held for at
-least 24 ns with every clock running. The block synchronizes each release,
-and the assertion too where a reset reaches a running domain. The interface
-specification gives the effect of each reset alone.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+   * - core_rst_n
+     - core_clk, and every elastic buffer and transmit FIFO at both ends
+     - 24 ns
+   * - rx_rst_n0 to rx_rst_n3
+     - rx_clkN, and lane N's elastic buffer at both ends
+     - 24 ns
+   * - tx_rst_n
+     - tx_clk, and the transmit FIFOs at both ends
+     - 24 ns
+
+Each reset input is asynchronous and active low. It must be held low for at
+least 24 ns with every clock running, which covers the two-stage
+synchronizers and the reset pipelines in every domain that it reaches. The
+block synchronizes each release, and the assertion too where a reset
+reaches a running domain. Each path from a reset pin to its synchronizers
+is bounded at 600 ps without clock latency. While a reset is asserted, the
+ports behind it accept no transfer. The interface specification gives the
+effect of each reset alone.
 
 Scan
 ----
 
-Scan is mux-D with chains by clock domain. In shift mode, scan_mode and
-scan_en are 1 and every clock runs at 250 MHz. scan_mode holds the internal
-resets released and turns the clock gates on. The chain list, with each
-chain's clock and length, is written by the flow next to the netlist.
+Scan is mux-D with 48 chains, each on one clock, from scan_in[n] to
+scan_out[n]. Four chains run through the bank and 44 through the top. In
+shift mode, scan_mode and scan_en are 1 and every clock runs at 250 MHz.
+scan_mode holds the internal resets released and turns every clock gate on.
+The scan flops have only an inverting output, so a chain's output is its
+input after its length, inverted for an odd number of stages.
 
-Hand-off views
---------------
+.. include:: reports/integration/scan.rst
 
-make builds the GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC
-of both modes. The Liberty views are written one corner to a session, from
-an SDC without the driving-cell lines.
+The chain list of each level, with the first and last flop of every chain,
+is written by the flow next to its netlist (scan_chains.txt).
+
+Gray buses
+----------
+
+Every elastic-buffer and transmit-FIFO pointer crosses as a five-bit Gray
+bus into a two-stage synchronizer: the write and read pointer of each
+lane's elastic buffer and of each lane's transmit FIFO, 16 buses in all.
+The Gray bus report lists each with its source and capture registers and
+its bit-to-bit spread and launch-to-capture delay at SS, TT and FF,
+against 200 ps and 600 ps. On the layouts of commit 8e84cd2 every bus
+meets both limits, with at most 28.6 ps of spread and 148.2 ps of delay at
+SS. The buses need nothing from outside the block.
+
+Open misses
+-----------
+
+The block is not signed off. These items stand on the project's pending
+list, with the figure of the run named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+     - Source
+   * - core_clk insertion delay at SS
+     - 435.5 ps at the bank's latest register (447.2 ps on commit f43d023)
+     - 380 ps
+     - Flat clock check on the layouts of commit 8e84cd2
+   * - Static drop of the top on VDD
+     - 1.869%
+     - 1.5% (the top's share)
+     - Whole sign-off of the top, commit f43d023
+   * - Static drop on VDD, both levels summed
+     - 2.553%
+     - 2.5%
+     - Own check on the layouts of commit f43d023
+   * - Flat setup at SS, functional mode
+     - -0.2 ps at fb_rd_data[242]
+     - 0 ps
+     - Own flat timing on the layouts of commit f43d023
+   * - Flat utilization after routing
+     - 66.7%
+     - 62%
+     - Own check on the layouts of commit f43d023
+   * - Equivalence of the routed top with its RTL
+     - No answer within the 2,400 s budget
+     - A proof
+     - CI runs of commits 199e2bc and f43d023
+
+The flat setup miss is on a flash back-end input, against the budget
+counted from the mean register arrival of both levels. In the stand-alone
+SDC, which counts from the top's own registers as the top's sign-off does,
+the worst flash input has 6.78 ps of slack at SS on the layouts of commit
+8e84cd2.

@@ -642,6 +642,22 @@ All resets together act as core_rst_n. The first cycle after a reset ends can
 carry a transfer on every port. The block accepts a request again only after
 the restart handshake.
 
+Lane reset and a flit in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read side of lane N's elastic buffer is held from the second core_clk
+rising edge after rx_rst_nN falls, on every lane alike. The beat that leaves
+alignment at that edge is the last one taken, so a flit whose last beat has
+not left alignment by then is dropped.
+
+You can place a lane reset against a flit from the lane timing. A word is
+written into its lane's elastic buffer at the rx_clkN rising edge after the
+one that samples it. While the lanes are aligned, a beat leaves alignment at
+the fifth core_clk rising edge after the last of its four words was written.
+A flit is therefore kept when rx_rst_nN falls after the third core_clk rising
+edge that follows the write of its last word, and dropped when it falls
+before that edge.
+
 Scan
 ----
 

@@ -87,3 +87,10 @@ reason = "the chains are stitched after placement, and the RTL ties scan_out low
 [power]
 macro_mw.fakeram7_64x256 = 2.5
 macro_mw.fakeregfile_128x64 = 1.5
+
+# The bank's own testbench, for the status outputs that the top does not read
+[[extra_bench]]
+top = "fwc_bank_tb"
+files = ["tb/fwc_bank_tb.sv"]
+plusargs = ["+test=parked"]
+timescale = "1ns/1ps"

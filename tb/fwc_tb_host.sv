@@ -112,6 +112,10 @@ module fwc_tb_host
   int force_marker_beats = 4;
   int max_skew = 0;
 
+  // Time each lane drives one chosen beat
+  longint watch_beat = -1;
+  real watch_time [4] = '{-1.0, -1.0, -1.0, -1.0};
+
   // Traffic counts
   longint data_flit_beats [$];
   int data_flits_sent = 0;
@@ -629,6 +633,7 @@ module fwc_tb_host
     longint index;
     index = lane_count[lane] - longint'(skew[lane]);
     lane_count[lane]++;
+    if (index == watch_beat) watch_time[lane] = $realtime;
     if (index < 0) return IDLE_WORD;
     make_beats(index);
     return beat_ring[index % 64][64*lane +: 64];

@@ -514,7 +514,67 @@ module fwc_tb_runs;
     $display("  %0d read hits, %0d with a CONTROL flit between release and response, worst %0.2f ns",
              D4_STEPS, adjacent, worst);
     $display("check D4 ok: no read hit waited behind a CONTROL flit that fell due as it arrived");
+    read_mix_rate();
     flush_and_compare("latency");
+  endtask
+
+  // Two full-line stores and two read hits in every flit, which keeps within
+  // both limits outside the merge path, so the block must take every flit at
+  // the link rate
+  localparam int MIX_WINDOW_FLITS = 400;
+
+  bit mix_on = 0;
+
+  task automatic read_mix_source();
+    logic [27:0] page;
+    int line;
+    page = new_page();
+    line = 0;
+    while (mix_on) begin
+      if (fwc_tb.host.requests.size() > 45) begin
+        #2.0;
+        continue;
+      end
+      for (int i = 0; i < 2; i++) begin
+        fwc_tb.host.store(address_of(page, line + i), 64'hFFFF_FFFF_FFFF_FFFF, random_line());
+      end
+      for (int i = 0; i < 2; i++) fwc_tb.host.read(address_of(page, line + i), -1);
+      fwc_tb.host.flit_break();
+      line += 2;
+      if (line == 64) begin
+        page = new_page();
+        line = 0;
+      end
+    end
+  endtask
+
+  task automatic read_mix_rate();
+    longint window_start;
+    longint window_end;
+    int flits;
+    $display("latency: two stores and two read hits in every flit, at the link rate");
+    wait_settled();
+    mix_on = 1;
+    fork
+      read_mix_source();
+    join_none
+    window_start = fwc_tb.host.beats_made + 800;
+    while (fwc_tb.host.beats_made < window_start) #10.0;
+    window_start = fwc_tb.host.data_flit_beats[$];
+    window_end = window_start + 8 * MIX_WINDOW_FLITS;
+    while (fwc_tb.host.beats_made < window_end) #10.0;
+    flits = 0;
+    foreach (fwc_tb.host.data_flit_beats[i]) begin
+      if (fwc_tb.host.data_flit_beats[i] >= window_start && fwc_tb.host.data_flit_beats[i] < window_end) flits++;
+    end
+    mix_on = 0;
+    wait_quiet();
+    $display("  %0d DATA flits in %0d flit slots", flits, MIX_WINDOW_FLITS);
+    if (flits < MIX_WINDOW_FLITS) begin
+      fail($sformatf("stores with read hits: %0d DATA flits in %0d slots, below the link rate", flits,
+                     MIX_WINDOW_FLITS));
+    end
+    $display("check ok: stores with two read hits a flit kept the full link rate");
   endtask
 
   task automatic run_reads();
@@ -1294,6 +1354,81 @@ module fwc_tb_runs;
     wait_quiet();
   endtask
 
+  // Lane resets placed between the core_clk edges that follow the write of a
+  // flit's last word into the elastic buffers. A flit is kept when rx_rst_nN
+  // falls after the third of these edges.
+  localparam int HOLD_EDGES = 5;
+  localparam int HOLD_KEEP_EDGE = 3;
+
+  function automatic real core_edge_after(input real moment);
+    real edge_time;
+    edge_time = ($floor(moment / fwc_tb.core_period - 0.5) + 1.5) * fwc_tb.core_period;
+    if (edge_time <= moment) edge_time += fwc_tb.core_period;
+    return edge_time;
+  endfunction
+
+  task automatic lane_hold_point(input int lane, input int edge_count, output bit kept);
+    logic [27:0] page;
+    int seq;
+    int replays;
+    real written;
+    real reference;
+    page = new_page();
+    fwc_tb.host.store(address_of(page, 0), 64'hFFFF_FFFF_FFFF_FFFF, random_line());
+    wait_quiet();
+    seq = fwc_tb.host.new_flits_sent;
+    replays = fwc_tb.host.host_replays;
+    fwc_tb.host.watch_beat = -1;
+    for (int k = 0; k < 4; k++) fwc_tb.host.watch_time[k] = -1.0;
+    fwc_tb.host.read(address_of(page, 0), -1);
+    fwc_tb.host.store(address_of(page, 1), random64(), random_line());
+    while (fwc_tb.host.new_flits_sent == seq) #0.25;
+    fwc_tb.host.watch_beat = fwc_tb.host.data_flit_beats[$] + 7;
+
+    // Each lane samples its last word half a period after driving it and
+    // writes it one period later
+    reference = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      while (fwc_tb.host.watch_time[k] < 0.0) #0.25;
+      written = fwc_tb.host.watch_time[k] + 1.5 * fwc_tb.rx_period;
+      if (core_edge_after(written) > reference) reference = core_edge_after(written);
+    end
+    #(reference + (edge_count - 0.5) * fwc_tb.core_period - $realtime);
+    pulse_resets(1'b0, 1'b0, 4'h1 << lane, 24.0);
+    wait_quiet();
+    kept = fwc_tb.host.host_replays == replays;
+    if (kept) $display("  rx_rst_n%0d after core_clk edge %0d from the write of the last word: flit kept", lane, edge_count);
+    else $display("  rx_rst_n%0d after core_clk edge %0d from the write of the last word: flit dropped", lane, edge_count);
+  endtask
+
+  task automatic lane_hold_sweep();
+    bit kept;
+    int boundary;
+    boundary = -1;
+    $display("reset_min: rx_rst_n0 swept a core cycle at a time across the last word of a flit");
+    for (int edge_count = 1; edge_count <= HOLD_EDGES; edge_count++) begin
+      lane_hold_point(0, edge_count, kept);
+      if (kept && boundary < 0) boundary = edge_count;
+      if (!kept && boundary >= 0) begin
+        fail($sformatf("rx_rst_n0 after edge %0d dropped the flit, after edge %0d it was kept", edge_count, boundary));
+      end
+    end
+    if (boundary != HOLD_KEEP_EDGE) begin
+      fail($sformatf("rx_rst_n0 kept the flit from core_clk edge %0d after the write of its last word, not %0d",
+                     boundary, HOLD_KEEP_EDGE));
+    end
+    for (int lane = 1; lane < 4; lane++) begin
+      $display("reset_min: rx_rst_n%0d either side of core_clk edge %0d", lane, HOLD_KEEP_EDGE);
+      lane_hold_point(lane, HOLD_KEEP_EDGE - 1, kept);
+      if (kept) fail($sformatf("rx_rst_n%0d after edge %0d kept the flit, its read side held a cycle late", lane,
+                               HOLD_KEEP_EDGE - 1));
+      lane_hold_point(lane, HOLD_KEEP_EDGE, kept);
+      if (!kept) fail($sformatf("rx_rst_n%0d after edge %0d dropped the flit, its read side held a cycle early", lane,
+                                HOLD_KEEP_EDGE));
+    end
+    $display("check ok: every lane's read side held from the second core_clk edge after its reset");
+  endtask
+
   task automatic run_reset_min();
     int combination;
     bit core;
@@ -1333,6 +1468,7 @@ module fwc_tb_runs;
       $display("reset_min: core_rst_n %0d core cycles after a flit", 2 * offset);
       sweep_point(2, 2 * offset);
     end
+    lane_hold_sweep();
     flush_and_compare("reset_min");
     $display("check S5 ok: minimum-length resets alone, together and swept across crossings");
   endtask

@@ -4,18 +4,20 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# Each entry names its bench's top, then the plusargs
 runs=(
-  "+test=workload"
-  "+test=reads"
-  "+test=latency"
-  "+test=drains"
-  "+test=config"
-  "+test=crc_errors"
-  "+test=replay"
-  "+test=resets"
-  "+test=reset_min"
-  "+test=link +ppm=300"
-  "+test=link +ppm=-300"
+  "fwc_tb +test=workload"
+  "fwc_tb +test=reads"
+  "fwc_tb +test=latency"
+  "fwc_tb +test=drains"
+  "fwc_tb +test=config"
+  "fwc_tb +test=crc_errors"
+  "fwc_tb +test=replay"
+  "fwc_tb +test=resets"
+  "fwc_tb +test=reset_min"
+  "fwc_tb +test=link +ppm=300"
+  "fwc_tb +test=link +ppm=-300"
+  "fwc_bank_tb +test=parked"
 )
 period="+period_ns=0.7407"
 simulator="${1:-verilator}"
@@ -24,30 +26,37 @@ if [ $# -gt 0 ]; then
   selected=()
   for name in "$@"; do
     case "$name" in
-      +*) selected+=("$name") ;;
+      +*) selected+=("fwc_tb $name") ;;
       *) for entry in "${runs[@]}"; do
-           case "$entry" in "+test=$name"|"+test=$name "*) selected+=("$entry") ;; esac
+           case "${entry#* }" in "+test=$name"|"+test=$name "*) selected+=("$entry") ;; esac
          done ;;
     esac
   done
   runs=("${selected[@]}")
 fi
 
-bench=(tb/fwc_tb_pkg.sv tb/fwc_ref_model.sv tb/fwc_tb_flash.sv tb/fwc_tb_host.sv tb/fwc_tb_runs.sv tb/fwc_tb.sv)
+# Bench files of each top
+declare -A bench
+bench[fwc_tb]="tb/fwc_tb_pkg.sv tb/fwc_ref_model.sv tb/fwc_tb_flash.sv tb/fwc_tb_host.sv tb/fwc_tb_runs.sv tb/fwc_tb.sv"
+bench[fwc_bank_tb]="tb/fwc_bank_tb.sv"
 design=($(ls rtl/*.sv) $(ls rtl/macros/*.v))
 build=build/tb/$simulator
 mkdir -p "$build/logs"
+tops=$(for entry in "${runs[@]}"; do echo "${entry%% *}"; done | sort -u)
 
-# Build once
+# Build each bench once
 case "$simulator" in
   verilator)
-    echo "building the testbench in $build"
-    if ! verilator --binary --timing -j 4 --output-split 8000 --output-split-cfuncs 2000 --top-module fwc_tb -Mdir "$build/obj" -Wno-fatal -Wno-lint -Wno-style \
-         "${bench[@]}" "${design[@]}" > "$build/build.log" 2>&1; then
-      tail -20 "$build/build.log"
-      echo "BUILD FAILED"
-      exit 1
-    fi
+    for top in $tops; do
+      echo "building $top in $build/obj_$top"
+      # shellcheck disable=SC2086
+      if ! verilator --binary --timing -j 4 --output-split 8000 --output-split-cfuncs 2000 --top-module "$top" -Mdir "$build/obj_$top" -Wno-fatal -Wno-lint -Wno-style \
+           ${bench[$top]} "${design[@]}" > "$build/build_$top.log" 2>&1; then
+        tail -20 "$build/build_$top.log"
+        echo "BUILD FAILED"
+        exit 1
+      fi
+    done
     ;;
   four-state)
     echo "the four-state simulator builds each run itself (tools/sim.mk)"
@@ -62,15 +71,17 @@ esac
 failed=0
 total=0
 for entry in "${runs[@]}"; do
-  name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
+  top=${entry%% *}
+  args=${entry#* }
+  name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
   log="$build/logs/$name.log"
   start=$(date +%s.%N)
   if [ "$simulator" = verilator ]; then
     # shellcheck disable=SC2086
-    "$build/obj/Vfwc_tb" $entry $period > "$log" 2>&1
+    "$build/obj_$top/V$top" $args $period > "$log" 2>&1
   else
-    make -s -f tools/sim.mk bench-run BENCH_FILES="${bench[*]}" DESIGN_FILES="${design[*]}" \
-      RUN_ARGS="$entry $period" > "$log" 2>&1
+    make -s -f tools/sim.mk bench-run BENCH_TOP="$top" BENCH_FILES="${bench[$top]}" DESIGN_FILES="${design[*]}" \
+      RUN_ARGS="$args $period" > "$log" 2>&1
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)

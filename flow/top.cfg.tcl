@@ -124,11 +124,60 @@ set cts_delay_buffer BUFx4_ASAP7_75t_SL
 set cts_balance_step 15.0
 set cts_balance_rounds 12
 set hold_margin 5
+# Once the tree stands, the chains are stitched again leaf by leaf. A chain
+# steps to a leaf that the clock reaches more than 5 ps later only where no
+# other leaf is near, since each ps beyond that counts as 10 um of wire.
+set scan_leaf_skew 5.0
+set scan_skew_distance 10.0
 
-# Routing. Detailed routing took up to 10 ps of hold at FF from the global
-# routes' estimate, mostly on scan inputs, and padding it back after routing
-# rerouted 11,800 nets (runs/r06), so global routing pads hold further.
-set grt_hold_margin 12
+# core_clk runs from the root through a trunk to an H-tree over the top's
+# registers, which lie west of the bank. The trunk and H-tree take about
+# 470 um from the pin to each tap, and a BUFx24 stage about 40 ps with its
+# wire, so the trunk has one repeater and the H-tree two levels.
+set cts_grid_columns 4
+set cts_grid_rows 4
+set cts_grid_trim 0.005
+set cts_htree_buffer BUFx24_ASAP7_75t_SL
+set cts_htree_step 170.0
+set cts_htree_layers M6-M7
+set cts_ndr_width {M6 0.16 M7 0.16}
+set cts_ndr_spacing {M6 0.08 M7 0.08}
+# Under each tap, branches drive leaf buffers and clock gate copies, and
+# these drive the registers
+set cts_tap_buffer BUFx24_ASAP7_75t_SL
+set cts_branch_buffer BUFx24_ASAP7_75t_SL
+set cts_branch_size 10
+set cts_leaf_buffer BUFx8_ASAP7_75t_SL
+set cts_leaf_size 20
+set cts_gate_cell ICGx8DC_ASAP7_75t_SL
+set cts_small_gate_cell ICGx2_ASAP7_75t_SL
+set cts_gate_cluster_size 24
+# The local trees are evened out by cell size, a step at a time
+set cts_even_rounds 3
+set cts_even_tolerance 5.0
+# A resize that lets the slew at its loads pass 65 ps on estimated wires is
+# not taken. That leaves room to the clock pins' 60 ps at TT once routed,
+# where SS slews read 1.32 times those at TT.
+set cts_even_max_slew 65.0
+set cts_leaf_ladders {
+    {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+    {ICGx8DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL ICGx4DC_ASAP7_75t_SL ICGx2p67DC_ASAP7_75t_SL}
+    {ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL}
+}
+set cts_branch_ladder {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set cts_tap_ladder $cts_branch_ladder
+
+# Routing. Global routing pads hold to 5 ps, the 99th percentile of the
+# hold that detailed routing took at FF from endpoints within 20 ps of it
+# on the global routes. That was 2.2 to 5.3 ps in four runs with the
+# chains stitched by leaf, and 7.4 ps with the chains stitched by place,
+# where nearly all such endpoints were scan inputs (runs/r08). The repair
+# pads most endpoints well past its margin, and the few that routing takes
+# below zero are left to the routed repair.
+set grt_hold_margin 5
+# A hold buffer is taken out after the repair only where every endpoint
+# after it keeps the margin and 3 ps more
+set grt_hold_guard 3
 # Signals and clocks route on M2 to M7, and M8 and M9 carry the grid.
 set signal_layers M2-M7
 set clock_layers M2-M7

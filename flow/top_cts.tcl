@@ -4,6 +4,7 @@ set corners {ss ff}
 source [file join [file dirname [info script]] top_session.tcl]
 source [file join $flow_dir report.tcl]
 source [file join $flow_dir scan.tcl]
+source [file join $flow_dir scan_leaf.tcl]
 load_stage place
 set cts_buffers $cts_tree_buffers
 set cts_root_buffer $cts_tree_root_buffer
@@ -118,14 +119,281 @@ foreach iterm [$root_net getITerms] {
 }
 puts "core_clk loads: [llength $bank_pins] bank pins, [llength $sram_pins] SRAM pins, [llength $register_loads] registers and gates"
 
-# Take the SRAMs off the clock so that the tree builder does not put them on
-# a macro tree of their own, early against the registers. They are hung on
-# the register tree once it stands.
+# Take the SRAMs off the clock. They are hung on the register tree once it
+# stands.
 foreach iterm $sram_pins {
     $iterm disconnect
 }
 
-# Run the trunk west along the north band to each bank's clock pin
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Gather the registers that core_clk reaches, through the clock gates too
+set register_pins {}
+set gates {}
+foreach iterm $register_loads {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend register_pins $load
+            }
+        }
+    } else {
+        lappend register_pins $iterm
+    }
+}
+
+# Span the tap grid over the registers, a few outliers aside
+proc percentile {values share} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]]
+}
+set xs {}
+set ys {}
+foreach iterm $register_pins {
+    lassign [iterm_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+}
+set grid_x0 [percentile $xs $cts_grid_trim]
+set grid_x1 [percentile $xs [expr {1.0 - $cts_grid_trim}]]
+set grid_y0 [percentile $ys $cts_grid_trim]
+set grid_y1 [percentile $ys [expr {1.0 - $cts_grid_trim}]]
+set cell_width [expr {($grid_x1 - $grid_x0) / $cts_grid_columns}]
+set cell_height [expr {($grid_y1 - $grid_y0) / $cts_grid_rows}]
+puts [format "Tap grid %d x %d over %.1f %.1f to %.1f %.1f, cells %.1f x %.1f um" $cts_grid_columns $cts_grid_rows \
+    $grid_x0 $grid_y0 $grid_x1 $grid_y1 $cell_width $cell_height]
+
+proc grid_cell {x y} {
+    global grid_x0 grid_y0 cell_width cell_height cts_grid_columns cts_grid_rows
+    set column [expr {min($cts_grid_columns - 1, max(0, int(floor(($x - $grid_x0) / $cell_width))))}]
+    set row [expr {min($cts_grid_rows - 1, max(0, int(floor(($y - $grid_y0) / $cell_height))))}]
+    return [list $column $row]
+}
+
+proc cell_centre {column row} {
+    global grid_x0 grid_y0 cell_width cell_height
+    return [list [expr {$grid_x0 + ($column + 0.5) * $cell_width}] [expr {$grid_y0 + ($row + 0.5) * $cell_height}]]
+}
+
+# Split pins in halves along the longer side until each part is small enough
+proc split_cluster {pins size} {
+    if {![llength $pins]} {
+        return {}
+    }
+    if {[llength $pins] <= $size} {
+        return [list $pins]
+    }
+    set points [lmap iterm $pins {concat [iterm_xy $iterm] [list $iterm]}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set points [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+    set half [expr {[llength $points] / 2}]
+    set first [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 2}]
+    set second [lmap point [lrange $points $half end] {lindex $point 2}]
+    return [concat [split_cluster $first $size] [split_cluster $second $size]]
+}
+
+proc centroid {pins} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $pins {
+        lassign [iterm_xy $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+# Copy each clock gate for every cluster of its registers, so that each copy
+# stands beside the registers it drives and takes the place of a leaf
+# buffer. A gate drove up to 256 registers across the die, and the tree
+# behind it cost about 160 ps (runs/r06). A copy with under half a cluster
+# is a smaller gate, to keep its delay near the others'.
+set gate_master [[ord::get_db] findMaster $cts_gate_cell]
+set small_gate_master [[ord::get_db] findMaster $cts_small_gate_cell]
+set gate_instances {}
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set loads [lmap load [$gated_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    set index 0
+    foreach pins [split_cluster $loads $cts_gate_cluster_size] {
+        set master [expr {[llength $pins] * 2 >= $cts_gate_cluster_size ? $gate_master : $small_gate_master}]
+        if {$index == 0} {
+            set copy $gate
+            $gate swapMaster $master
+        } else {
+            set name [$gate getName]_copy$index
+            set copy [odb::dbInst_create $block $master $name]
+            foreach pin {CLK ENA SE} {
+                set net [[$gate findITerm $pin] getNet]
+                if {$net ne "NULL"} {
+                    [$copy findITerm $pin] connect $net
+                }
+            }
+            set out [odb::dbNet_create $block ${name}_clock]
+            $out setSigType CLOCK
+            [$copy findITerm GCLK] connect $out
+            foreach iterm $pins {
+                $iterm disconnect
+                $iterm connect $out
+            }
+        }
+        lassign [centroid $pins] x y
+        $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $copy setPlacementStatus PLACED
+        lappend gate_instances $copy
+        incr index
+    }
+}
+global_connect
+puts "Clock gates: [llength $gates] copied to [llength $gate_instances]"
+
+# Make a clock buffer at x, y with an output net of its own
+proc clock_buffer {master name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set out [odb::dbNet_create $block ${name}_clock]
+    $out setSigType CLOCK
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc drive {buffer loads} {
+    set out [[$buffer findITerm Y] getNet]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out
+    }
+}
+
+# Build the H-tree over a range of grid cells and return its top buffer. A
+# range splits into quarters, or halves where it is one cell wide, and a
+# single cell holds a tap.
+set htree_buffers {}
+set tap_buffers {}
+proc build_htree {column0 column1 row0 row1 name} {
+    global cts_htree_buffer cts_tap_buffer htree_buffers tap_buffers
+    lassign [cell_centre $column0 $row0] x0 y0
+    lassign [cell_centre [expr {$column1 - 1}] [expr {$row1 - 1}]] x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    if {$column1 - $column0 == 1 && $row1 - $row0 == 1} {
+        set buffer [clock_buffer $cts_tap_buffer $name $x $y]
+        dict set tap_buffers $column0,$row0 $buffer
+        return $buffer
+    }
+    set columns [expr {$column1 - $column0 > 1 ? [list $column0 [expr {($column0 + $column1) / 2}] $column1] : [list $column0 $column1]}]
+    set rows [expr {$row1 - $row0 > 1 ? [list $row0 [expr {($row0 + $row1) / 2}] $row1] : [list $row0 $row1]}]
+    set children {}
+    for {set i 0} {$i < [llength $columns] - 1} {incr i} {
+        for {set j 0} {$j < [llength $rows] - 1} {incr j} {
+            lappend children [build_htree [lindex $columns $i] [lindex $columns [expr {$i + 1}]] \
+                [lindex $rows $j] [lindex $rows [expr {$j + 1}]] ${name}$i$j]
+        }
+    }
+    set buffer [clock_buffer $cts_htree_buffer $name $x $y]
+    drive $buffer [lmap child $children {$child findITerm A}]
+    lappend htree_buffers $buffer
+    return $buffer
+}
+set htree_top [build_htree 0 $cts_grid_columns 0 $cts_grid_rows ${clock_port}_h]
+puts "H-tree: [llength $htree_buffers] buffers, [dict size $tap_buffers] taps"
+
+# Sort the registers and gates by the cell that they stand in
+set cell_loads {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ni $bank_pins} {
+        lassign [grid_cell {*}[iterm_xy $iterm]] column row
+        dict lappend cell_loads $column,$row $iterm
+    }
+}
+
+# In each cell, give every cluster of ungated registers a leaf buffer, and
+# every group of leaves and gates a branch buffer, which the tap drives
+set leaf_drivers $gate_instances
+set branch_buffers {}
+dict for {key loads} $cell_loads {
+    set cell [string map {, _} $key]
+    set registers {}
+    set leaf_inputs {}
+    foreach iterm $loads {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaf_inputs $iterm
+        } else {
+            lappend registers $iterm
+        }
+    }
+    set index 0
+    foreach pins [split_cluster $registers $cts_leaf_size] {
+        set leaf [clock_buffer $cts_leaf_buffer leaf_${clock_port}_${cell}_$index {*}[centroid $pins]]
+        drive $leaf $pins
+        lappend leaf_inputs [$leaf findITerm A]
+        lappend leaf_drivers $leaf
+        incr index
+    }
+    set branch_inputs {}
+    set index 0
+    foreach pins [split_cluster $leaf_inputs $cts_branch_size] {
+        set branch [clock_buffer $cts_branch_buffer branch_${clock_port}_${cell}_$index {*}[centroid $pins]]
+        drive $branch $pins
+        lappend branch_inputs [$branch findITerm A]
+        lappend branch_buffers $branch
+        incr index
+    }
+    drive [dict get $tap_buffers $key] $branch_inputs
+}
+puts "Local trees: [llength $leaf_drivers] leaves and gates, [llength $branch_buffers] branches"
+
+# Run the trunk from the root west along the north band, then south to the
+# H-tree's top, with a repeater every trunk step
+proc trunk_points {from to step} {
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set west [expr {abs($to_x - $from_x)}]
+    set length [expr {$west + abs($to_y - $from_y)}]
+    set count [expr {int(ceil($length / $step)) - 1}]
+    set points {}
+    for {set k 1} {$k <= $count} {incr k} {
+        set along [expr {$length * $k / ($count + 1)}]
+        if {$along <= $west} {
+            lappend points [list [expr {$from_x + ($to_x > $from_x ? $along : -$along)}] $from_y]
+        } else {
+            set down [expr {$along - $west}]
+            lappend points [list $to_x [expr {$from_y + ($to_y > $from_y ? $down : -$down)}]]
+        }
+    }
+    return $points
+}
+lassign [$htree_top getLocation] top_x top_y
+set top_xy [list [ord::dbu_to_microns $top_x] [ord::dbu_to_microns $top_y]]
+set trunk_from [list [lindex $root_xy 0] [expr {[lindex $root_xy 1] - 4.0}]]
+set load [$htree_top findITerm A]
+set points [lreverse [trunk_points $trunk_from $top_xy $cts_htree_step]]
+set index [llength $points]
+foreach point $points {
+    set repeater [clock_buffer $cts_htree_buffer ${clock_port}_trunk$index {*}$point]
+    drive $repeater [list $load]
+    lappend htree_buffers $repeater
+    set load [$repeater findITerm A]
+    incr index -1
+}
+$load connect $root_net
+puts [format "Trunk to the H-tree: %.1f um with %d repeaters" \
+    [expr {abs([lindex $top_xy 0] - [lindex $trunk_from 0]) + abs([lindex $top_xy 1] - [lindex $trunk_from 1])}] [llength $points]]
+
+# Run a trunk west along the north band to each bank's clock pin
 set bank_trunk_nets {}
 set bank_trunk_inputs {}
 foreach bank_pin $bank_pins {
@@ -138,18 +406,41 @@ foreach bank_pin $bank_pins {
     lappend bank_trunk_inputs [[$block findInst ${name}_1] findITerm A]
 }
 
-# Build the rest from the root net: the register tree, the trees behind
-# the clock gates and the lane clocks' trees. The builder balances the
-# gated branches only when it builds every net itself, so the bank trunk is
-# kept out of its work by name rather than the other nets named to it. The
-# port net is kept out too, because the builder otherwise puts two buffers
-# between the pin and the root buffer beside it, 90 ps on every path.
+# Route the root, trunk, H-tree and tap nets on the upper layers under a
+# wide rule
+create_ndr -name clock_trunk -width $cts_ndr_width -spacing $cts_ndr_spacing
+set tap_list [dict values $tap_buffers]
+set upper_nets [list [$root_net getName]]
+foreach buffer [concat $htree_buffers $tap_list] {
+    lappend upper_nets [[[$buffer findITerm Y] getNet] getName]
+}
+foreach net $upper_nets {
+    assign_ndr -ndr clock_trunk -net $net
+}
+set_net_routing -layers $cts_htree_layers [lmap net $upper_nets {get_nets $net}]
+
+# Legalize, then hold the designed tree against later steps
 detailed_placement
-set skip_nets [concat $bank_trunk_nets [list [$clock_net getName]]]
-puts "Tree builder skips [llength $skip_nets] nets: $skip_nets"
+foreach buffer [concat $htree_buffers $tap_list] {
+    $buffer setPlacementStatus FIRM
+}
+foreach inst [concat $htree_buffers $leaf_drivers $branch_buffers] {
+    set_dont_touch [get_cells [string map {\\ {}} [$inst getName]]]
+}
+foreach buffer $htree_buffers {
+    set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
+}
+
+# Build the lane clocks' trees, with every core_clk net left out
+set local_nets {}
+foreach inst [concat $tap_list $leaf_drivers $branch_buffers] {
+    set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+    lappend local_nets [[[$inst findITerm $output] getNet] getName]
+}
+set skip_nets [concat $bank_trunk_nets $upper_nets $local_nets [list [$clock_net getName]]]
 set_cts_config -skip_nets $skip_nets
 unset_dont_use $cts_buffers
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}[tree_options $cts_max_skew 0] {*}$cts_options
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}[tree_options $cts_max_skew 0] -no_gate_clones {*}$cts_options
 set_dont_use $dont_use_cells
 
 # Whether a buffer's input comes from a net through buffers alone, with no
@@ -261,6 +552,195 @@ proc bank_mean_arrival {bank_pins lib_file} {
     return [expr {$sum / [llength $bank_pins]}]
 }
 
+# Arrival at SS over pins: least, mean and most
+proc arrival_range {pins} {
+    set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [format "%.1f to %.1f, mean %.1f (%d pins)" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean [llength $values]]
+}
+
+proc iterm_pins {iterms} {
+    return [lmap iterm $iterms {get_pins [bank_pin_name $iterm]}]
+}
+
+# Write core_clk's arrival at each level of the tree at SS, the registers'
+# spread, the path to the latest register, and the bank's sinks from its view
+proc write_budget {channel} {
+    global block clock_port htree_top tap_buffers bank_pins block_libs
+    set taps [dict values $tap_buffers]
+    puts $channel "Budget of core_clk at SS"
+    puts $channel "  root buffer output: [arrival_range [iterm_pins [list [[$block findInst ${clock_port}_root] findITerm Y]]]]"
+    puts $channel "  H-tree top input: [arrival_range [iterm_pins [list [$htree_top findITerm A]]]]"
+    puts $channel "  tap inputs: [arrival_range [iterm_pins [lmap tap $taps {$tap findITerm A}]]]"
+    puts $channel "  tap outputs: [arrival_range [iterm_pins [lmap tap $taps {$tap findITerm Y}]]]"
+    set top_sinks {}
+    foreach pin [all_registers -clock $clock_port -clock_pins] {
+        if {![regexp {^(ICG|fwc_bank)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend top_sinks $pin
+        }
+    }
+    puts $channel "  top sinks: [arrival_range $top_sinks]"
+    set top_values [lmap pin $top_sinks {get_property $pin arrival_max_rise}]
+    set sorted [lsort -real $top_values]
+    set count [llength $sorted]
+    puts $channel [format "  top sinks at 1%%, 50%%, 99%%: %.1f %.1f %.1f" [lindex $sorted [expr {$count / 100}]] \
+        [lindex $sorted [expr {$count / 2}]] [lindex $sorted [expr {$count * 99 / 100}]]]
+
+    # Trace the latest register's clock back to the root
+    set pin [lindex $top_sinks [lsearch -exact $top_values [lindex $sorted end]]]
+    puts $channel "  latest top sink [get_full_name $pin]:"
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {![llength $driver]} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        set input [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+        foreach candidate [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $candidate is_clock]} {
+                set input $candidate
+            }
+        }
+        lassign [[$block findInst [string map {\\ {}} [get_full_name $cell]]] getLocation] x y
+        puts $channel [format "    %-40s %-24s in %6.1f out %6.1f at %.0f %.0f" [get_full_name $cell] [get_property $cell ref_name] \
+            [get_property $input arrival_max_rise] [get_property $driver arrival_max_rise] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set pin $input
+    }
+
+    # Add the view's least and most tree delay to each bank pin's arrival
+    set file [open [lindex $block_libs 0]]
+    set text [read $file]
+    close $file
+    set earliest [lindex $sorted 0]
+    set latest [lindex $sorted end]
+    foreach bank_pin $bank_pins {
+        set pin [get_pins [bank_pin_name $bank_pin]]
+        set arrival [get_property $pin arrival_max_rise]
+        set slew [get_property $pin slew_max_rise]
+        set range {}
+        foreach kind {min max} {
+            regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\)\\s*.\\s*values\\(\"(\[^\"\]*)\"" $text -> template values
+            regexp "lu_table_template\\($template\\)\\s*.\\s*variable_1 : input_net_transition;\\s*index_1\\(\"(\[^\"\]*)\"" $text -> slews
+            lappend range [expr {$arrival + [interpolate [split $slews ,] [split $values ,] $slew]}]
+        }
+        puts $channel [format "  bank pin %.1f, its sinks %.1f to %.1f" $arrival {*}$range]
+        set earliest [expr {min($earliest, [lindex $range 0])}]
+        set latest [expr {max($latest, [lindex $range 1])}]
+    }
+    puts $channel [format "  insertion %.1f ps, skew %.1f ps" $latest [expr {$latest - $earliest}]]
+}
+
+# Registers that a tree cell drives, through buffers and gates below it
+proc driven_registers {inst} {
+    set pins {}
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        set out [[$current findITerm [expr {[string match ICG* [[$current getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+        foreach iterm [$out getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^(BUF|ICG)} $master]} {
+                lappend queue [$iterm getInst]
+            } else {
+                lappend pins [get_pins [bank_pin_name $iterm]]
+            }
+        }
+    }
+    return $pins
+}
+
+proc register_median {} {
+    set values {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        if {![regexp {^(ICG|fwc_bank)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend values [get_property $pin arrival_max_rise]
+        }
+    }
+    return [lindex [lsort -real $values] [expr {[llength $values] / 2}]]
+}
+
+# Size each cell one step down its ladder where its registers are early
+# against the median, and one step up where they are late
+# Worst slew at the loads of a cell's output
+proc output_slew {inst} {
+    set worst 0.0
+    set net ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+    }
+    return $worst
+}
+
+proc even_out {insts ladders tolerance} {
+    global cts_even_max_slew
+    set registers {}
+    foreach inst $insts {
+        dict set registers $inst [driven_registers $inst]
+    }
+    set median [register_median]
+    set changed 0
+    foreach inst $insts {
+        set master [[$inst getMaster] getName]
+        foreach ladder $ladders {
+            set step [lsearch -exact $ladder $master]
+            if {$step >= 0} {
+                break
+            }
+        }
+        set pins [dict get $registers $inst]
+        if {$step < 0 || ![llength $pins]} {
+            continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
+        if {$mean < $median - $tolerance && $step < [llength $ladder] - 1} {
+            incr step
+        } elseif {$mean > $median + $tolerance && $step > 0} {
+            incr step -1
+        } else {
+            continue
+        }
+        set cell [get_cells [string map {\\ {}} [$inst getName]]]
+        unset_dont_touch $cell
+        set old_master [$inst getMaster]
+        $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $step]]
+        # Keep the larger cell where the smaller one's loads would see a slew
+        # over the aim, since the clock pins' limit of 60 ps at TT was broken
+        # at 18 gate copies behind BUFx8 branches (runs/r08)
+        if {[output_slew $inst] > $cts_even_max_slew} {
+            $inst swapMaster $old_master
+            set_dont_touch $cell
+            continue
+        }
+        set_dont_touch $cell
+        incr changed
+    }
+    puts [format "Evened out: median %.1f ps, %d of %d drivers resized" $median $changed [llength $insts]]
+}
+
+# Even out the local trees: leaves and gates, then branches, then taps
+for {set round 1} {$round <= $cts_even_rounds} {incr round} {
+    even_out $leaf_drivers $cts_leaf_ladders $cts_even_tolerance
+    estimate_parasitics -placement
+    even_out $branch_buffers [list $cts_branch_ladder] $cts_even_tolerance
+    estimate_parasitics -placement
+    even_out [dict values $tap_buffers] [list $cts_tap_ladder] $cts_even_tolerance
+    estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+write_budget stdout
+
 # Balance the registers against the banks' mean by delay buffers: in front
 # of the register tree next to the root, or in front of each bank trunk
 set bank_lib [lindex $block_libs 0]
@@ -291,6 +771,10 @@ for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
     estimate_parasitics -placement
 }
 
+# Stitch the chains again by leaf, on the propagated clocks
+restitch_by_leaf $scan_chains scan_in scan_out $sync_first_patterns $build_dir/scan_chains.txt
+estimate_parasitics -placement
+
 # Repair setup and hold with the port budgets that follow the tree
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -309,6 +793,8 @@ foreach bank_pin $bank_pins {
     puts $report [format "Arrival at %s %.1f ps, slew %.1f ps" [get_full_name $pin] \
         [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
 }
+
+write_budget $report
 close $report
 puts [exec cat $build_dir/cts.rpt]
 write_timing_report $build_dir/cts

@@ -26,7 +26,7 @@ routed: $(if $(wildcard mk/bank.mk),route-bank) route-top
 
 # The stages from the tree on time SS and FF, with the bank's view of each
 TOP_CORNER_INPUTS := $(BANK_VIEWS) $(BANK)/views/fwc_bank_ff.lib flow/top_session.tcl
-$(eval $(call stage_rules,top,cts,$(TOP)/place.odb,cts.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS) flow/scan.tcl))
+$(eval $(call stage_rules,top,cts,$(TOP)/place.odb,cts.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS) flow/scan.tcl flow/scan_leaf.tcl))
 $(eval $(call stage_rules,top,grt,$(TOP)/cts.odb,grt.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS)))
 $(eval $(call stage_rules,top,route,$(TOP)/grt.odb,route.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS) flow/eco.tcl))
 $(eval $(call stage_rules,top,eco,$(TOP)/route.odb,eco.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS) flow/eco.tcl))

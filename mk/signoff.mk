@@ -39,7 +39,9 @@ signoff:
 signoff-bank: $(OWN_BANK_DIR)/final.def $(OWN_BANK_DIR)/final.gds
 	flock $(SIGNOFF_LOCK) signoff run -j $(OWN_THREADS) signoff/fwc_bank.toml
 
-signoff-top: $(OWN_TOP_DIR)/final.def $(OWN_TOP_DIR)/final.gds $(OWN_BANK_DIR)/views/fwc_bank.lef
+# The top's run compares the committed hand-off views with fresh ones
+signoff-top: $(OWN_TOP_DIR)/final.def $(OWN_TOP_DIR)/final.gds $(OWN_BANK_DIR)/views/fwc_bank.lef \
+    $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT))
 	flock $(SIGNOFF_LOCK) signoff run -j $(OWN_THREADS) signoff/fwc_top.toml -D bank_views=$(OWN_BANK_DIR)/views
 
 # Own checks

@@ -73,3 +73,18 @@ reason = "the chains are stitched after placement, and the RTL ties the top's ow
 [power]
 # The mask macros sit inside the bank, whose own run takes their power
 macro_mw.fakeram7_64x256 = 2.5
+
+# Committed hand-off views against those that make handoff builds. The
+# manifest is left out: it names the commit that it was built from, which
+# is never the commit that holds it.
+[[rebuilt]]
+committed = "handoff/fwc_top.lef"
+built = "build/handoff/fwc_top.lef"
+
+[[rebuilt]]
+committed = "handoff/fwc_top_*.lib"
+built = "build/handoff/fwc_top_*.lib"
+
+[[rebuilt]]
+committed = "handoff/fwc_top.*.sdc"
+built = "build/handoff/fwc_top.*.sdc"

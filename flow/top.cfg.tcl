@@ -192,6 +192,16 @@ set eco_route_seconds 180
 # for 10 failing endpoints, and their new wires cost 120 ps of setup
 # (runs/r06).
 set port_buffer_cell BUFx4_ASAP7_75t_L
+
+# Scan inputs padded at FF alone, in BUFx2 steps of about 12 ps. Sign-off's
+# extraction gave the 0.16 um clock trunk about 50% more delay than the
+# flow's, so on the layout of runs/r08 the first scan flops' clocks came
+# 23 ps later against the port reference there, and six scan inputs that
+# met by 10.9 ps here missed by up to 12 ps in sign-off. The margin covers
+# that and 12 ps more.
+set scan_hold_buffer BUFx2_ASAP7_75t_R
+set scan_hold_margin 35.0
+set scan_hold_most 8
 set eco_hold_margin 0
 set eco_setup_margin 5
 # Sign-off's slews came out up to 0.6% above the flow's (runs/r06), so the

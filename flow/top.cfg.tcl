@@ -193,14 +193,16 @@ set eco_route_seconds 180
 # (runs/r06).
 set port_buffer_cell BUFx4_ASAP7_75t_L
 
-# Scan inputs padded at FF alone, in BUFx2 steps of about 12 ps. Sign-off's
-# extraction gave the 0.16 um clock trunk about 50% more delay than the
-# flow's, so on the layout of runs/r08 the first scan flops' clocks came
-# 23 ps later against the port reference there, and six scan inputs that
-# met by 10.9 ps here missed by up to 12 ps in sign-off. The margin covers
-# that and 12 ps more.
+# Scan inputs padded at FF alone, with the kit's via resistances, in BUFx2
+# steps of about 12 ps. On the layouts of runs/r08 sign-off read the clock
+# trunk's 0.16 um stages about 50% slower than the flow does, with less
+# capacitance and more resistance, and found hold misses of up to 12 ps at
+# the first flops behind scan_in ports (23 ps below the flow's figure) and
+# of 5 ps at a shift link between two leaves (11 ps below). The margins
+# cover those gaps. Links within one leaf share their whole clock path.
 set scan_hold_buffer BUFx2_ASAP7_75t_R
-set scan_hold_margin 35.0
+set scan_hold_margin 25.0
+set scan_hold_port_margin 35.0
 set scan_hold_most 8
 set eco_hold_margin 0
 set eco_setup_margin 5

@@ -13,29 +13,52 @@ set ::clock_tree_built 1
 load_stage eco
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_extracted $build_dir/scan_hold_before.spef
 
-# Scan flop inputs that a scan_in port reaches through buffers alone
-proc scan_inputs {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-            lappend pins $iterm
-        } elseif {[string match BUF* $master]} {
-            lappend pins {*}[scan_inputs [[$inst findITerm Y] getNet]]
+# Give the cut layers the kit's via resistances, which the technology LEF
+# leaves out and sign-off's extraction sets. Without them the clock trunk's
+# stages read about a third faster than in sign-off.
+proc set_via_resistances {rc_file} {
+    set file [open $rc_file]
+    foreach line [split [read $file] \n] {
+        if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+            puts "Via $layer: [expr {$kilohms * 1000.0}] ohm a cut"
         }
     }
-    return $pins
+    close $file
 }
+set_via_resistances $rc_file
+read_extracted $build_dir/scan_hold_before.spef
 
 proc hold_slack {iterm} {
     set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     return [expr {[get_property [get_pins $name] slack_min] * 1.0}]
+}
+
+# Clock net of the flop that drives an input through buffers, or the port's
+# name where a port drives it. A shift link within one leaf sees no skew
+# from the trunk, so only links across leaves and from the ports count.
+proc launch_leaf {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match SDF* [[$driver getMaster] getName]]} {
+            return [[[$driver findITerm CLK] getNet] getName]
+        }
+        set net [[lindex [lmap term [$driver getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+    }
+    return ""
 }
 
 # Put a buffer in front of one input pin, beside its cell
@@ -52,27 +75,38 @@ proc buffer_input {block iterm master name} {
     return $inst
 }
 
-# Pad each scan input short of the margin, a buffer at a time
+# Pad each scan input short of its margin, a buffer at a time: the first
+# flops behind the scan_in ports, and the links of the chains that cross
+# from one clock leaf to another
 set before [net_pins $block]
 set master [[ord::get_db] findMaster $scan_hold_buffer]
+set short {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        set iterm [$inst findITerm SI]
+        if {[$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set launch [launch_leaf $iterm]
+        set margin [expr {[string match scan_in* $launch] ? $scan_hold_port_margin : $scan_hold_margin}]
+        if {$launch ne [[[$inst findITerm CLK] getNet] getName] && [hold_slack $iterm] < $margin} {
+            lappend short [list $iterm $margin]
+        }
+    }
+}
+puts "Scan inputs short of their margin at FF: [llength $short]"
 set count 0
-foreach bterm [$block getBTerms] {
-    if {![string match {scan_in*} [$bterm getName]]} {
-        continue
+foreach item $short {
+    lassign $item iterm margin
+    set start [hold_slack $iterm]
+    set added 0
+    while {[hold_slack $iterm] < $margin && $added < $scan_hold_most} {
+        buffer_input $block $iterm $master scan_hold_$count
+        incr count
+        incr added
     }
-    foreach iterm [scan_inputs [$bterm getNet]] {
-        set start [hold_slack $iterm]
-        set added 0
-        while {[hold_slack $iterm] < $scan_hold_margin && $added < $scan_hold_most} {
-            buffer_input $block $iterm $master scan_hold_$count
-            incr count
-            incr added
-        }
-        if {$added} {
-            puts [format "%s: hold %.1f ps at FF, %d buffers, %.1f ps before routing" [$bterm getName] \
-                $start $added [hold_slack $iterm]]
-        }
-    }
+    puts [format "%s/SI: hold %.1f ps at FF, %d buffers, %.1f ps before routing" [[$iterm getInst] getName] \
+        $start $added [hold_slack $iterm]]
 }
 puts "Scan input hold buffers: $count"
 
@@ -91,13 +125,10 @@ if {$count} {
 } else {
     file copy -force $build_dir/eco_drc.rpt $build_dir/scan_hold_drc.rpt
 }
-foreach bterm [$block getBTerms] {
-    if {[string match {scan_in*} [$bterm getName]]} {
-        foreach iterm [scan_inputs [$bterm getNet]] {
-            if {[hold_slack $iterm] < 0} {
-                puts [format "Hold still short at %s: %.1f ps" [$bterm getName] [hold_slack $iterm]]
-            }
-        }
+foreach item $short {
+    set iterm [lindex $item 0]
+    if {[hold_slack $iterm] < 0} {
+        puts [format "Hold still short at %s/SI: %.1f ps" [[$iterm getInst] getName] [hold_slack $iterm]]
     }
 }
 write_db $build_dir/scan_hold.odb

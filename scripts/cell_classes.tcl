@@ -14,7 +14,7 @@ set hold_ends {scan data macro crossing other}
 set class_patterns {
     clock {clkbuf_* clkinv_* clkload* core_clk_* rx_clk*_* tx_clk_* leaf_* branch_* *_tap_* *_sram *_copy[0-9]*}
     synthesis {*.* *$* _* tie*}
-    hold {hold*}
+    hold {hold* scan_hold_*}
     design {load_slew* max_length* max_cap* fanout* wire* port_buffer_* input* output*}
     setup {rebuffer* split* remap* clone* gate_clone*}
 }

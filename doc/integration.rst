@@ -81,13 +81,13 @@ from the M1 rails through straps on M6, M7 and M8 up to these.
 
 .. include:: reports/integration/supply_pins.rst
 
-At the sign-off workload the top draws 146.1 mW, the bank included, of
-which 0.48 mW is leakage (whole sign-off of the top, commit f43d023). The
-bank's own run gives 79.9 mW (whole sign-off of the bank, commit 199e2bc).
-The static drop limit of 2.5% is shared between the levels, 1.0% for the
-bank and 1.5% for the top, because their drops add.
+At the sign-off workload the top draws 165.9 mW, the bank included (whole
+sign-off of the top, run r08, layout of commit 57f6e25). The bank's own run
+gives 79.9 mW (whole sign-off of the bank, run r08, layout of commit
+199e2bc). The static drop limit of 2.5% is shared between the levels, 1.0%
+for the bank and 1.5% for the top, because their drops add.
 
-.. list-table:: Static drop (own check on the layouts of commit f43d023)
+.. list-table:: Static drop (sign-off's ir check of each level, summed by the own check, run r08)
    :header-rows: 1
 
    * - Rail
@@ -97,13 +97,13 @@ bank and 1.5% for the top, because their drops add.
      - Limit
    * - VDD
      - 0.684%
-     - 1.869%
-     - 2.553%
-     - 2.5%, missed
+     - 1.191%
+     - 1.875%
+     - 2.5%, met
    * - VSS
      - 0.703%
-     - 0.822%
-     - 1.525%
+     - 1.371%
+     - 2.073%
      - 2.5%, met
 
 The drop is computed with the block's grid fed over its M9 straps, so your
@@ -141,11 +141,13 @@ The flash back end's budgets on core_clk assume the 380 ps insertion cap,
 so that the back end can meet them without adjusting its own tree. The
 table below gives the insertion and skew measured flat over both levels at
 each corner, from the clock pin to every register clock pin and SRAM clock
-pin, with late arrivals. At SS the core_clk insertion misses its cap (see
-Open misses). To meet the budgets below, the back end's registers must
-then be clocked at the block's mean register arrival, which each
-stand-alone SDC gives in its header (339.4 ps early and 395.0 ps late at
-SS on the layouts of commit 8e84cd2).
+pin, with late arrivals, on the flow's extraction. At SS the core_clk
+insertion is 357.6 ps with 43.5 ps of skew (run r08). On sign-off's own
+extraction, which reads the trunk's 0.16 um wires as slower, the same check
+gave 382.8 ps and 62.5 ps on the layouts of commit 1c7eab8, so keep a
+margin in the back end's budget (see Open items). Each stand-alone SDC
+gives the block's mean register arrival in its header (290.0 ps early and
+336.1 ps late at SS on the layouts of commit 57f6e25).
 
 .. include:: reports/integration/clocks.rst
 
@@ -321,50 +323,21 @@ bus into a two-stage synchronizer: the write and read pointer of each
 lane's elastic buffer and of each lane's transmit FIFO, 16 buses in all.
 The Gray bus report lists each with its source and capture registers and
 its bit-to-bit spread and launch-to-capture delay at SS, TT and FF,
-against 200 ps and 600 ps. On the layouts of commit 8e84cd2 every bus
-meets both limits, with at most 28.6 ps of spread and 148.2 ps of delay at
-SS. The buses need nothing from outside the block.
+against 200 ps and 600 ps. On the layouts of run r08 every bus meets both
+limits, with at most 41.6 ps of spread and 151.5 ps of delay at SS. The buses need nothing from outside the block.
 
-Open misses
------------
+Open items
+----------
 
-The block is not signed off. These items stand on the project's pending
-list, with the figure of the run named.
+Both levels end in SIGNOFF PASS in their whole sign-off runs (run r08), and
+the project's own checks pass. Two items remain open:
 
-.. list-table::
-   :header-rows: 1
+- Sign-off's extraction and the flow's differ on the core_clk trunk's
+  0.16 um wires. By sign-off's SPEF the flat core_clk insertion and skew at
+  SS read 382.8 ps and 62.5 ps (layouts of commit 1c7eab8), over the
+  380 ps and 60 ps limits, against 357.6 ps and 43.5 ps by the flow's.
+- The scan inputs are padded for hold at FF with margins set from that
+  difference on two layouts, not from a measured bound.
 
-   * - Item
-     - Figure
-     - Limit
-     - Source
-   * - core_clk insertion delay at SS
-     - 435.5 ps at the bank's latest register (447.2 ps on commit f43d023)
-     - 380 ps
-     - Flat clock check on the layouts of commit 8e84cd2
-   * - Static drop of the top on VDD
-     - 1.869%
-     - 1.5% (the top's share)
-     - Whole sign-off of the top, commit f43d023
-   * - Static drop on VDD, both levels summed
-     - 2.553%
-     - 2.5%
-     - Own check on the layouts of commit f43d023
-   * - Flat setup at SS, functional mode
-     - -0.2 ps at fb_rd_data[242]
-     - 0 ps
-     - Own flat timing on the layouts of commit f43d023
-   * - Flat utilization after routing
-     - 66.7%
-     - 62%
-     - Own check on the layouts of commit f43d023
-   * - Equivalence of the routed top with its RTL
-     - No answer within the 2,400 s budget
-     - A proof
-     - CI runs of commits 199e2bc and f43d023
-
-The flat setup miss is on a flash back-end input, against the budget
-counted from the mean register arrival of both levels. In the stand-alone
-SDC, which counts from the top's own registers as the top's sign-off does,
-the worst flash input has 6.78 ps of slack at SS on the layouts of commit
-8e84cd2.
+The wrapper and stand-alone SDC figures above were measured on the layouts
+of commit 8e84cd2 and were not measured again on those of run r08.

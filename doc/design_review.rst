@@ -346,9 +346,82 @@ each changed the flow. The runs named are in ``runs/``.
        top's 1.5% (1.87% with M8 at 10.8 um, 1.61% with M8 2.0 um wide
        and M9 at 10 um).
      - medium
-     - none yet; the bank's M7 pins, which carry that current to the M8
-       crossings, are the next change to try
-     - top sign-off (ir) of r07, listed as pending
+     - With each layer's resistance set to zero in turn, only M7 moved the
+       figure (to 0.04%): the current runs along the 0.544 um pin, the
+       widest that M7 allows, to the next M8 strap. The top's M8 straps,
+       which carry no signals, now cross the pins every 5.4 um (1.2 um
+       wide)
+     - top sign-off (ir): 0.98% on VDD and 0.86% on VSS with this change
+       alone; 1.19% and 1.37% in the whole run of r08
+   * - L12
+     - The tree builder took core_clk from the north-east pin through 8
+       levels to 212 clock gates, each ahead of a subtree of up to 256
+       registers spread across the die, and the flow delayed the bank's pin
+       to the registers' mean. The routed insertion was 435.5 ps against
+       380 ps, with every top register 470 to 527 um from the pin.
+     - high
+     - A designed distribution: one trunk repeater, a 4 x 4 H-tree of taps
+       on 0.16 um M6 and M7 wires, branches and leaves at their registers'
+       centroids, and a copy of each clock gate for each cluster of about
+       24 registers in the last level. Resizing toward the median arrival
+       stops where the slew at the loads would pass 65 ps.
+     - own clock check of r08: 357.4 ps insertion, 43.6 ps skew at SS;
+       top whole sign-off (clocks)
+   * - L13
+     - The chains were stitched by place before the tree, so 34,335 of
+       43,310 shift links crossed clock leaves, and global routing put
+       25,076 hold buffers on scan inputs with a flat 12 ps margin.
+     - medium
+     - The chains are stitched again by leaf once the clocks propagate,
+       with the same ports, lengths and domains. Global routing pads hold
+       to 5 ps, the 99th percentile of what detailed routing took, and
+       hold buffers that their endpoints can spare are taken out.
+     - make cell-classes on r08: 754 hold buffers on scan inputs, 128,041
+       cells after placement against 151,646; scan shift in CI
+   * - L14
+     - Flat timing at SS missed by 0.2 ps from fb_rd_data[242] to
+       u_flash_port.head_data[242], whose input delay follows the mean
+       register clock of both levels, while the flow and sign-off met.
+     - low
+     - No change aimed at the path. With the designed clock distribution
+       the mean arrival and the capture clock moved together, and the
+       flat setup at SS is +7.8 ps.
+     - own flat timing check of r08
+   * - L15
+     - Four bank mutants and one top mutant survived the bench, each
+       changing only a rate or an output that the top leaves unread.
+     - medium
+     - A link-rate run with read hits in every flit, a bench of the bank
+       alone for its status outputs, and a lane reset timing written into
+       the interface specification and tested.
+     - sign-off mutants of r08: bank 29 of 30, top 30 of 30
+   * - L16
+     - The own equivalence run of the routed top repeated sign-off's equiv
+       check and never decided within 2,400 s.
+     - low
+     - Taken out of CI. Sign-off's equiv check proves the top; the bank's
+       own proof of its last netlist stays in CI.
+     - top whole sign-off (equiv)
+   * - L17
+     - The own utilization check judged the routed levels (66.7%) against
+       the specification's 62%, which holds at RTL freeze.
+     - low
+     - It judges the placed levels and reports the routed figure beside.
+     - own utilization check of r08
+   * - L18
+     - With the clock trunk on 0.16 um wires, sign-off's extraction gave
+       those wires less capacitance and about 50% more delay than the
+       flow's, and the top's sign-off failed hold at FF at six scan inputs
+       (-12 ps) and then at a shift link between two leaves (-5.1 ps),
+       where the flow read +10.9 and +5.6 ps.
+     - high
+     - A stage after the routed repair times FF alone with the kit's via
+       resistances and pads the first flops behind scan_in to 35 ps and
+       every shift link between leaves to 25 ps (2,286 BUFx2). The two
+       extractions are not reconciled, and by sign-off's SPEF the flat
+       core_clk insertion and skew read 382.8 and 62.5 ps
+     - top whole sign-off of r08 (slack, SIGNOFF PASS); listed as open in
+       the README
 
 Protocol model findings
 -----------------------

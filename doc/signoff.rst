@@ -58,6 +58,13 @@ clocks and 5% OCV. Each runs in one session for each mode and corner, with
 the kit's Liberty of that corner. The SRAMs have a typical view only, so
 every figure that rests on their timing is an estimate.
 
+The SPEF files are the flow's extraction. Sign-off extracts again with its
+own via resistances (17.2 ohm a cut on V1 to V3, down to 6.3 on V8 and V9),
+which the flow's extraction leaves out, and reads the clock trunk's stages
+about 50% slower. The clock check run by hand on sign-off's SPEF files of
+the layouts of commit 1c7eab8 read 382.8 ps of core_clk insertion and
+62.5 ps of skew at SS, against 357.4 ps and 43.6 ps on the flow's.
+
 .. list-table::
    :header-rows: 1
 
@@ -88,9 +95,11 @@ every figure that rests on their timing is an estimate.
      - From final.def
    * - scripts/flat_utilization.tcl
      - Cells, taps and SRAMs of both levels over the top's core, with the
-       core outline and the die's width, height and area
+       core outline and the die's width, height and area. The placed levels
+       are judged, since the figure holds at RTL freeze, and the routed
+       figure is printed beside it
      - 62%, within 1 point
-     - From final.def
+     - From place.def, and final.def for the routed figure
    * - scripts/ir_drop_sum.tcl
      - The worst static drop of each supply net at the bank plus that at the
        top, from each level's build/signoff/NAME/report.json
@@ -120,13 +129,8 @@ Gray bus report
 ``make signoff-scripts`` writes the report of every Gray bus to
 build/ownchecks/gray_bus_report.rst, with scripts/gray_bus_table.tcl, from the
 tables that scripts/gray_bus.tcl writes at each corner. The report of the
-routed levels (the top and the bank of run r06) is committed as
-doc/reports/gray_bus_report.rst, with a line that names its generator.
-
-On the routed levels of run r06 all 16 buses met both limits at every
-corner. The largest spread was 39.5 ps, on the read pointer of lane FIFO 2,
-and the largest delay 164.4 ps, on the read pointer of lane FIFO 0, both at
-SS.
+routed levels is committed as doc/reports/gray_bus_report.rst, with a line
+that names its generator and the layouts that it was measured on.
 
 Open items
 ----------
@@ -140,8 +144,6 @@ The key is the item as the check prints it, and ``*`` matches any part:
    flat_timing/func/ss/core_clk/setup    WNS and the cause
    clock_tree/*/ss/core_clk/insertion    the figure and the cause
    gray_bus/ss/g_lane[1].u_lane_rx.write_pointer_sync/spread
-   slvt/flat
-   utilization/flat
    ir_drop/VDD
 
 Faulty cases

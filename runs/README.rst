@@ -165,6 +165,39 @@ which r06 found and corrected. From r06 on, hold is the worse of SS and FF.
      - 0
      - 150,563
      - 77.6%
+   * - r08
+     - 1c7eab8
+     - fwc_top
+     - global route, designed core_clk tree, chains by leaf
+     - +10.7
+     - 0.0
+     - +10.1 (FF)
+     - 14
+     -
+     - 127,567
+     - 76.3%
+   * - r08
+     - 1c7eab8
+     - fwc_top
+     - ECO after detailed route, final, GDS, views, sign-off (failed hold)
+     - +11.8
+     - 0.0
+     - +5.4 (FF)
+     - 14
+     - 0
+     - 128,041
+     - 76.4%
+   * - r08
+     - 57f6e25
+     - fwc_top
+     - scan input hold at FF after the ECO, final, GDS, views, sign-off
+     - +12.1
+     - 0.0
+     - +7.5 (FF)
+     - 14
+     - 0
+     - 130,327
+     - 76.6%
 
 Records
 -------
@@ -178,3 +211,4 @@ Records
    r05_own_checks_and_top_signoff
    r06_top_timing_on_real_wires
    r07_port_buffers_grid_and_ram_clock
+   r08_designed_clock_grid_and_scan_by_leaf

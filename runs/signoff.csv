@@ -13,16 +13,16 @@ fwc_bank,synth_cells,14885
 fwc_bank,timed_endpoints,28954
 fwc_bank,wire_length_um,528225
 fwc_top,bench_link_utilization_pct,100
-fwc_top,cell_area_um2,26938.2
+fwc_top,cell_area_um2,26261.2
 fwc_top,core_area_um2,70405.7
 fwc_top,die_area_um2,71566.5
 fwc_top,excepted_endpoints,2466
 fwc_top,exceptions,24
-fwc_top,hold_slack_ns,0.003168
+fwc_top,hold_slack_ns,0.001668
 fwc_top,max_delays_ns,0.6
 fwc_top,period_ns,0.7407
-fwc_top,power_mw,146.058
-fwc_top,setup_slack_ns,0.003515
+fwc_top,power_mw,165.87
+fwc_top,setup_slack_ns,0.004451
 fwc_top,synth_cells,99016
-fwc_top,timed_endpoints,177428
-fwc_top,wire_length_um,1.25365e+06
+fwc_top,timed_endpoints,180556
+fwc_top,wire_length_um,1.2509e+06

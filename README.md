@@ -12,52 +12,49 @@ hardened once, and the top `fwc_top`. This build has four open pages
 
 ![Routed top level](doc/images/fwc_top_routed.png)
 
-The design is **not signed off** as a whole. Both levels are routed and
-have a GDS and hand-off views. The bank is signed off: its whole sign-off
-run ends in SIGNOFF PASS (r07). The top's whole sign-off on the layout of
-commit f43d023 ends in SIGNOFF OPEN: 28 checks pass, and the one open item,
-on the pending list, is the static drop on VDD, 1.87% against the top's
-1.5%, at the one node where sign-off feeds the bank's 80 mW into the top's
-grid (r07). The whole run on the layout before, commit 199e2bc, failed ir,
-drc and clocks, and commit f43d023 changed the top's grid and the response
-RAMs' clock buffers for them. The own checks miss the core_clk insertion
-cap, the drop summed over both levels (2.55% against 2.5%), the flat setup
-by 0.2 ps on one flash port input, and the flat utilization after routing;
-each is on the pending list.
+The design is signed off at both levels on one layout set, with the
+sign-off command's whole runs: SIGNOFF PASS at fwc_bank (27 checks) and at
+fwc_top (30 checks) in run r08, and the project's own checks pass with
+nothing on the pending list. The layouts are the bank of commit 199e2bc,
+unchanged since, and the top of commit 57f6e25, both rebuilt by `make`.
+Two weaknesses stand beside that verdict and are listed under Open below:
+sign-off's extraction and the flow's disagree on the core_clk trunk's wide
+wires, which by sign-off's parasitics would put the flat core_clk
+insertion and skew over their limits, and release 1.0 has not been made.
 
 ## Targets and results
 
-Each figure names the run it comes from. The routed bank is from commit
-199e2bc and the routed top from the same commit (r07, both rebuilt by
-`make`), and the own checks ran on those two layouts unless a row names
-commit f43d023, whose top is rebuilt from the same bank and is the one
-that `make` builds now. The CI figures are from
-clean-clone `make ci` runs of commits 199e2bc and f43d023, which passed all
-24 steps in 49 and 52 minutes. Run records are in `runs/`, with their commits in
-`runs/README.rst`.
+Each figure names the run it comes from. The layouts are those of run r08:
+the bank of commit 199e2bc, unchanged since, and the top of commit 57f6e25,
+both rebuilt by `make`. The bank's whole sign-off ran on commit e97d3c8, the
+top's on commit d9b5f60, and the own checks on commit a961669, whose flow
+files equal those of 57f6e25; the own drop sum was run again once the top's
+whole run had written its report. The CI figures are from the clean-clone
+`make ci` run of commit d9b5f60, which passed all 22 steps in 22 minutes.
+Run records are in `runs/`, with their commits in `runs/README.rst`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Link utilization, sustained workload | 100% | 100% (+test=workload, commit 9ac8deb) | met in simulation |
+| Link utilization, sustained workload | 100% | 100% (+test=workload; sign-off bench, r08) | met in simulation |
 | Read-hit latency to the transmit FIFOs | 11 core cycles | 10 cycles (RTL assertion in every run; a 9-cycle probe fails) | met in simulation |
 | Bank merge rate | one store every 2 cycles | RTL assertion, every run | met in simulation |
-| core_clk setup at placement, top | WNS no worse than -37 ps | +34.2 ps (r07, commit f43d023) | met |
-| core_clk setup at placement, bank | WNS no worse than -37 ps | +31.8 ps (r07) | met |
-| Setup and hold, bank, routed | no negative slack | flow: SS setup +8.4 ps, FF hold +10.4 ps; sign-off: setup +7.9 ps, hold +10.9 ps (r07) | met |
-| Setup and hold, top, routed | no negative slack | commit f43d023: flow after the ECO SS setup +4.8 ps, FF hold +3.2 ps; sign-off +3.5 ps setup, +3.2 ps hold; flat over both levels (own check) every clock, mode and corner met but func core_clk setup at SS, -0.2 ps on 1 endpoint from fb_rd_data[242]. Commit 199e2bc: sign-off setup +11.8 ps, hold +3.1 ps, flat all met (r07) | met in the flow and sign-off, open flat (0.2 ps) |
-| core_clk insertion and skew, flat | 380 ps, 60 ps | 447.2 ps insertion and 58.8 ps skew at SS, 352.8 / 49.6 ps at TT, 303.6 / 47.5 ps at FF (own check, r07, commit f43d023; 425.4 ps at SS on commit 199e2bc) | insertion open at SS, skew met |
-| rx_clk and tx_clk insertion and skew | 380 ps, 60 ps | at most 180.5 ps insertion and 8.9 ps skew at SS (own check, r07, commit f43d023) | met |
-| Gray bus spread and delay | 200 ps, 600 ps | all 16 buses within limits at SS, TT and FF, worst 25.9 ps spread and 144.7 ps delay (own check, r07, commit f43d023, `doc/reports/gray_bus_report.rst`) | met |
-| SLVT share | 28% or less | bank 6.0%, top 2.2%, flat 2.7% (own check, r07, commit f43d023) | met |
-| Flat utilization | 62% at RTL freeze | 61.2% of the frozen outline after placement (CI, commits 199e2bc and f43d023); 66.7% after routing, with the clock trees, repairs and hold padding (own check, r07, commit f43d023) | met at placement, over after routing |
-| Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 0.68% VDD, 0.70% VSS (sign-off, r07); top 2.56% VDD, 0.89% VSS (sign-off, r07, commit 199e2bc); summed 3.24% VDD, 1.59% VSS (own check); top on commit f43d023: 1.87% VDD (sign-off, r07), summed with the bank 2.55% VDD and 1.53% VSS (own check) | met at the bank, open at the top |
-| Router DRC | 0 | bank 0, top 0 (r07, both commits) | met |
-| Deck DRC (sign-off) | no marker outside the stock rules | bank none (r07); top on commit 199e2bc: V6.S.1-2-3 21,473 and M7.W.2 29 markers; on commit f43d023: none outside the stock rules (whole run, r07) | met on commit f43d023 |
-| Clock pin slew at TT | 60 ps (kit) | top on commit 199e2bc: 75.8 ps on 42 pins (sign-off); on commit f43d023: passes (sign-off clocks check, whole run of r07); 40.5 ps worst in the flow's timing | met on commit f43d023 |
-| Coverage | 90% of lines and branches | top 99.8% / 99.4%, bank 100% / 100% (CI, commits 199e2bc and f43d023) | met |
-| Mutants | sign-off's bar (85%, 70% in control logic) | top 30 of 30 and 19 of 20 in control logic, bank 26 of 30 and 20 of 20 (CI, commits 199e2bc and f43d023) | met |
-| Equivalence of the CI flow's netlists with the RTL | proved | bank proved; routed top undecided within its 2,400 s budget (CI, commits 199e2bc and f43d023) | open at the top |
-| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 27 checks passed (whole run of r07 on the layout of commit 199e2bc); top: SIGNOFF OPEN, 28 checks passed, ir open at 1.87% and listed as pending (whole run of r07 on the layout of commit f43d023); on commit 199e2bc: SIGNOFF FAIL, 26 checks passed, ir, drc and clocks failed | bank met, top open |
+| core_clk setup at placement | WNS no worse than -37 ps | top +34.2 ps, bank +31.8 ps (r07; placement unchanged in r08) | met |
+| Setup and hold, bank, routed | no negative slack | flow: SS setup +8.4 ps, FF hold +10.4 ps; sign-off: setup +7.9 ps, hold +10.9 ps (r08) | met |
+| Setup and hold, top, routed | no negative slack | flow after the scan input stage: SS setup +11.8 ps, FF hold +5.6 ps; sign-off +4.5 ps setup, +1.7 ps hold (whole run, r08); flat over both levels (own check) met at every clock, mode and corner, worst +6.1 ps setup (func, SS) and +7.3 ps hold (FF) | met |
+| core_clk insertion and skew, flat | 380 ps, 60 ps | 357.6 ps insertion and 43.5 ps skew at SS, 282.8 / 40.4 ps at TT, 244.6 / 41.5 ps at FF (own check on the flow's SPEF, r08; 447.2 ps at SS in r07). On sign-off's SPEF of the layouts of commit 1c7eab8: 382.8 ps and 62.5 ps at SS | met on the flow's extraction, see Open |
+| rx_clk and tx_clk insertion and skew | 380 ps, 60 ps | at most 184.6 ps insertion and 12.0 ps skew at SS (own check, r08) | met |
+| Gray bus spread and delay | 200 ps, 600 ps | all 16 buses within limits at SS, TT and FF, worst 41.6 ps spread and 151.5 ps delay at SS (own check, r08, `doc/reports/gray_bus_report.rst`) | met |
+| SLVT share | 28% or less | bank 6.0%, top 2.8%, flat 3.2% (own check, r08) | met |
+| Flat utilization | 62% at RTL freeze | 61.2% of the frozen outline with the placed levels (own check and CI, r08); 65.8% after routing | met at placement |
+| Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 0.68% VDD, 0.70% VSS; top 1.19% VDD, 1.37% VSS (sign-off, r08); summed 1.88% VDD, 2.07% VSS (own check, r08). 1.87% VDD at the top in r07 | met |
+| Router DRC | 0 | bank 0, top 0 (r08) | met |
+| Deck DRC (sign-off) | no marker outside the stock rules | no marker outside the stock rules at either level (whole runs, r08) | met |
+| Clock pin slew at TT | 60 ps (kit) | passes at both levels (sign-off clocks check, r08); 50.9 ps worst at the top in the flow's timing of commit 1c7eab8 | met |
+| Coverage | 90% of lines and branches | top 99.8% lines and 99.4% branches, bank 100% and 100% (whole runs, r08) | met |
+| Mutants | sign-off's bar (85%, 70% in control logic) | bank 29 of 30 and 20 of 20 in control logic (whole run, r08); top 30 of 30 and 20 of 20 (whole run, r08) | met |
+| Equivalence | proved | bank netlist proved in CI and by sign-off; top proved by sign-off's equiv check (whole run, r08) | met |
+| Cells added after placement, top | (none given) | 128,041 after the routed repair against 110,365 placed, 4,473 of them hold buffers (`make cell-classes`, r08); 151,646 and 29,917 in r07 | |
+| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 27 checks (whole run of r08); top: SIGNOFF PASS, 30 checks passed (whole run of r08); the rebuilt check compares the committed hand-off views | met |
 
 ## RTL freeze
 
@@ -75,56 +72,35 @@ netlists are unchanged.
 Closed: the interface specification and plan, the protocol models, the full
 RTL at OPEN_PAGES = 4, the testbench and reference model, the constraints of
 both modes at both levels, the flow through routing, ECO, fill, GDS and
-hand-off views at both levels, scan chains with a scan shift simulation
-through every chain, the four-state reset simulation, the project's own
-sign-off scripts (`make signoff-scripts`, see `doc/signoff.rst`), the bank's
-equivalence with its RTL, coverage and mutants in CI, the bank's sign-off,
-a whole sign-off report of the top with every miss listed, the top's
-routing and its timing in its own flow and in sign-off, and RTL freeze.
+hand-off views at both levels, a designed core_clk distribution, scan chains
+stitched by clock leaf with a scan shift simulation through every chain, the
+four-state reset simulation, the project's own sign-off scripts (`make
+signoff-scripts`, see `doc/signoff.rst`), the hand-off set with its wrapper
+check (`make handoff handoff-check`, see `doc/integration.rst`), the bank's
+equivalence with its RTL, coverage and mutants in CI, both levels' whole sign-off (SIGNOFF PASS, r08), the static drop, the core_clk insertion and skew on the flow's extraction, flat timing, and RTL freeze.
 
 Open:
 
-- the top's whole sign-off, SIGNOFF OPEN on commit f43d023 with the
-  static drop as its one open item. It failed three checks on the layout of
-  commit 199e2bc (r07): the static drop on VDD, 2.56% against the top's
-  1.5%, at the one point where sign-off feeds the bank's 80 mW into the
-  top's grid; the deck's rules V6.S.1-2-3 (21,473 markers) and M7.W.2 (29)
-  at the via stacks that joined the top's M6 and M8 straps where they lay
-  over each other; and the clock pin slew at TT, 75.8 ps against 60 on 42
-  registers, whose leaf buffer also drove a response RAM. Commit f43d023
-  joins M6 and M8 through M7 straps, puts M8 at 10.8 um and gives each RAM
-  a clock buffer of its own. On that layout clocks and drc pass, and the
-  drop is 1.87%, still over the top's 1.5%; a grid with 2.0 um M8 straps
-  and M9 at 10 um read 1.61% (r07);
-- the flat setup at SS, -0.2 ps on one endpoint from the flash port's
-  fb_rd_data[242] on the layout of commit f43d023, whose input delay follows
-  the mean register clock of both levels in the flat analysis (the top's
-  flow and sign-off, which time the bank by its view, meet);
-- the top's core_clk insertion, 447.2 ps against 380 ps at SS, where the
-  tree builder reaches the 276 clock gates about 160 ps before the last
-  register and delays the rest to match; five kinds of attempt are
-  recorded in `runs/`;
-- the drop summed over both levels on VDD, 2.55% against 2.5% (own check,
-  r07, commit f43d023; 3.24% on commit 199e2bc), which follows the top's
-  figure above;
-- the flat utilization after routing (66.7%), where the top's clock trees,
-  repairs and hold padding add about 40,000 cells;
-- the top's equivalence proof, which ends undecided within its budget.
+- Sign-off's extraction reads the 0.16 um wires of the core_clk trunk and
+  H-tree with less capacitance and more delay than the flow's, as for a
+  narrower wire. The own clock check, run by hand on sign-off's SPEF files
+  of the layouts of commit 1c7eab8, read 382.8 ps of insertion and 62.5 ps
+  of skew at SS, over both limits, against 357.4 ps and 43.6 ps on the
+  flow's (r08). The own checks read the flow's extraction, which follows
+  the wires' drawn width. The two were not reconciled.
+- The scan input stage pads the shift links that cross clock leaves and
+  the first flops behind the scan_in ports with margins (25 and 35 ps) set
+  from the gap between the two extractions on two layouts (r08), not from
+  a measured bound.
+- Release 1.0 has not been made: no clean-clone `make signoff` of a
+  release commit, no `--release` run of the sign-off command, no tag.
 
-One top mutant survives the bench: lane 2's core-side reset synchronizer
-with its second stage never reset (`fwc_reset_sync.sv:17`). It only delays
-by one core cycle the effect of an rx_rst_n2 assertion on the lane's read
-side, which the interface specification leaves open. The decoder mutant that
-survived the CI run of commit a9d9552 (`fwc_decode.sv:147`) is caught since
-commit 617d59e (CI, 30 of 30). Four bank
-mutants survive, and the bank's score still meets the bar: the parked-read table's full flag (`fwc_bank_park.sv:137`), which the
-top leaves unread; the fill buffer's ready condition in the pairing search
-(`fwc_bank_fill.sv:126`), which changes only how fast halves are paired; a
-bit of the parked-slot report (`fwc_bank_park.sv:79`), whose error only
-moves a drain that the bank holds until the slot's fill lines are written;
-and the response credit threshold (`fwc_bank.sv:239`), which changes only
-the response rate. From their place in the logic they change only a rate
-or an output that the top leaves unread; no test for them was written.
+One bank mutant survives the bench, in the fill buffer's pairing search
+(`fwc_bank_fill.sv:126`). It changes the result only when one fetched beat
+arrives twice, which the flash back end's rules exclude, so no legal input
+reaches it. A bank takes read hits at about one every four core cycles,
+bound by its four response credits, two to a read; the specification gives
+no read rate, and the link rate is met.
 
 Every open sign-off item is in `signoff/pending` with its figure, and the
 design review's rows are in `doc/design_review.rst`.
@@ -133,12 +109,14 @@ design review's rows are in `doc/design_review.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench, coverage and mutants at both levels through sign-off, the flow at full size through detailed routing at both levels, the route, floorplan, SLVT and utilization checks, the early sign-off runs, scan shift, equivalence and four-state reset checks, and each check's failing case |
+| `make ci` | The test command: the bench, coverage and mutants at both levels through sign-off, the flow at full size through detailed routing at both levels, the route, floorplan, SLVT and utilization checks, the early sign-off runs, scan shift, the bank's equivalence and four-state reset checks, and each check's failing case |
 | `make flow` | Synthesis, floorplan, power grid, scan and placement, bank first |
 | `make routed` | Both levels through clock trees and detailed routing |
 | `make gds-top views-top` | Both levels through the ECO, fill, GDS and hand-off views (`mk/bank.mk`, `mk/top.mk` list each stage) |
 | `make signoff` | The sign-off command in full at both levels, then the own checks |
 | `make signoff-scripts` | The own checks alone, on the built layouts |
+| `make handoff` | The hand-off set in build/handoff, and `make handoff-check` its wrapper check |
+| `make cell-classes` | The top's cells by class and stage |
 | `make readme-picture` | The picture above, from the routed top |
 | `make model` | The protocol models (outside CI) |
 | `tb/run.sh verilator` | Every testbench run |

@@ -40,7 +40,7 @@ Run records are in `runs/`, with their commits in `runs/README.rst`.
 | Bank merge rate | one store every 2 cycles | RTL assertion, every run | met in simulation |
 | core_clk setup at placement | WNS no worse than -37 ps | top +34.2 ps, bank +31.8 ps (r07; placement unchanged in r08) | met |
 | Setup and hold, bank, routed | no negative slack | flow: SS setup +8.4 ps, FF hold +10.4 ps; sign-off: setup +7.9 ps, hold +10.9 ps (r08) | met |
-| Setup and hold, top, routed | no negative slack | flow after the scan input stage: SS setup +11.8 ps, FF hold +5.6 ps; sign-off +4.5 ps setup, +1.7 ps hold (whole run, r08); flat over both levels (own check) met at every clock, mode and corner, worst +6.1 ps setup (func, SS) and +7.3 ps hold (FF) | met |
+| Setup and hold, top, routed | no negative slack | flow after the scan input stage: SS setup +12.1 ps, FF hold +7.5 ps; sign-off +4.5 ps setup, +1.7 ps hold (whole run, r08); flat over both levels (own check) met at every clock, mode and corner, worst +6.1 ps setup (func, SS) and +7.3 ps hold (FF) | met |
 | core_clk insertion and skew, flat | 380 ps, 60 ps | 357.6 ps insertion and 43.5 ps skew at SS, 282.8 / 40.4 ps at TT, 244.6 / 41.5 ps at FF (own check on the flow's SPEF, r08; 447.2 ps at SS in r07). On sign-off's SPEF of the layouts of commit 1c7eab8: 382.8 ps and 62.5 ps at SS | met on the flow's extraction, see Open |
 | rx_clk and tx_clk insertion and skew | 380 ps, 60 ps | at most 184.6 ps insertion and 12.0 ps skew at SS (own check, r08) | met |
 | Gray bus spread and delay | 200 ps, 600 ps | all 16 buses within limits at SS, TT and FF, worst 41.6 ps spread and 151.5 ps delay at SS (own check, r08, `doc/reports/gray_bus_report.rst`) | met |
@@ -53,7 +53,7 @@ Run records are in `runs/`, with their commits in `runs/README.rst`.
 | Coverage | 90% of lines and branches | top 99.8% lines and 99.4% branches, bank 100% and 100% (whole runs, r08) | met |
 | Mutants | sign-off's bar (85%, 70% in control logic) | bank 29 of 30 and 20 of 20 in control logic (whole run, r08); top 30 of 30 and 20 of 20 (whole run, r08) | met |
 | Equivalence | proved | bank netlist proved in CI and by sign-off; top proved by sign-off's equiv check (whole run, r08) | met |
-| Cells added after placement, top | (none given) | 128,041 after the routed repair against 110,365 placed, 4,473 of them hold buffers (`make cell-classes`, r08); 151,646 and 29,917 in r07 | |
+| Cells added after placement, top | (none given) | 130,327 in the final layout against 110,365 placed, 6,759 of them hold buffers, 2,286 of those from the scan input stage (`make cell-classes`, r08); 151,646 and 29,917 in r07 | |
 | Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 27 checks (whole run of r08); top: SIGNOFF PASS, 30 checks passed (whole run of r08); the rebuilt check compares the committed hand-off views | met |
 
 ## RTL freeze

@@ -422,6 +422,17 @@ each changed the flow. The runs named are in ``runs/``.
        core_clk insertion and skew read 382.8 and 62.5 ps
      - top whole sign-off of r08 (slack, SIGNOFF PASS); listed as open in
        the README
+   * - L19
+     - The own flat checks read the flow's extraction. On the parasitics of
+       the r08 whole runs, the router's extractor and sign-off's differ by
+       a factor of three in the trunk wires' resistance (core_clk_h_clock:
+       1397 against 4398 ohm), and the core_clk insertion (382.9 ps at SS),
+       skew (62.4 to 81.3 ps) and flat hold at FF (-5.4 ps) miss.
+     - high
+     - The own flat checks read sign-off's parasitics, and the three misses
+       stand in signoff/pending with their figures. The tree is not yet
+       rebuilt for it.
+     - own checks of release 1.0 (OPEN, 10 items in 3 rows)
 
 Protocol model findings
 -----------------------

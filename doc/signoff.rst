@@ -35,11 +35,14 @@ and the target fails if any step failed.
    * - ``make ci-own-fails``
      - The faulty cases that need no layout, in CI
 
-The checks read the final files of each level in build/flow/LEVEL: final.v,
-final.def and final_ss.spef, final_tt.spef and final_ff.spef. Set
-``OWN_BANK_DIR`` and ``OWN_TOP_DIR`` to run them on other copies, for example
-``make signoff-scripts OWN_TOP_DIR=build/mytrial/top``. Results, logs and the
-Gray bus report go to build/ownchecks.
+The checks read the final files of each level in build/flow/LEVEL (final.v
+and final.def), and the parasitics that the whole sign-off runs extracted
+from those layouts (build/signoff/NAME/parasitics/SS.spef, TT.spef and
+FF.spef), so ``make signoff-scripts`` follows the whole runs, as ``make
+signoff`` orders them. Set ``OWN_BANK_DIR`` and ``OWN_TOP_DIR`` to run them
+on other copies, for example ``make signoff-scripts
+OWN_TOP_DIR=build/mytrial/top``. Results, logs and the Gray bus report go
+to build/ownchecks.
 
 Each check prints its figures as it runs, one line for each item, and ends
 with a line that says PASSED, OPEN or FAILED. It exits with 1 on a miss that
@@ -58,12 +61,17 @@ clocks and 5% OCV. Each runs in one session for each mode and corner, with
 the kit's Liberty of that corner. The SRAMs have a typical view only, so
 every figure that rests on their timing is an estimate.
 
-The SPEF files are the flow's extraction. Sign-off extracts again with its
-own via resistances (17.2 ohm a cut on V1 to V3, down to 6.3 on V8 and V9),
-which the flow's extraction leaves out, and reads the clock trunk's stages
-about 50% slower. The clock check run by hand on sign-off's SPEF files of
-the layouts of commit 1c7eab8 read 382.8 ps of core_clk insertion and
-62.5 ps of skew at SS, against 357.4 ps and 43.6 ps on the flow's.
+The SPEF files are sign-off's extraction. The flow's own extraction, which
+the layout was built and balanced on, differs from it on the 0.16 um wires
+of the core_clk trunk and H-tree: sign-off's reads them with about three
+times the resistance and 0.58 times the capacitance (core_clk_h_clock:
+4398 ohm and 45.0 fF, against 1397 ohm and 77.4 fF in the flow, and
+1906 ohm and 77.4 fF when the router's extractor reads the same DEF), as
+for a wire of the default width. It also sets its own via resistances
+(17.2 ohm a cut on V1 to V3, down to 6.3 on V8 and V9). On the layouts of
+run r08, the flow's extraction gives 357.6 ps of core_clk insertion and
+43.5 ps of skew at SS, and sign-off's 382.9 ps and 62.4 ps; the misses on
+sign-off's are listed in signoff/pending.
 
 .. list-table::
    :header-rows: 1

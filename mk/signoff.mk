@@ -2,6 +2,7 @@
 #
 # make signoff            the sign-off command in full on the bank, then the top, then the own checks
 # make signoff-scripts    the own checks alone, on the layouts already built
+# make release            the sign-off command with the release bars, bank then top, each in build/signoff_release
 # make signoff-fails      each own check on a faulty case, which must fail
 # make ci-slvt            SLVT share of the placed levels
 # make ci-utilization     flat utilization of the placed levels
@@ -9,6 +10,11 @@
 
 OWN_DIR := build/ownchecks
 OWN_THREADS := 4
+# The whole runs use the thread counts of the recorded runs: four for the
+# bank, eight for the top
+SIGNOFF_BANK_THREADS := 4
+SIGNOFF_TOP_THREADS := 8
+RELEASE_DIR := build/signoff_release
 SIGNOFF_LOCK := /var/cache/fwc/signoff.lock
 OWN_BANK_DIR ?= build/flow/bank
 OWN_TOP_DIR ?= build/flow/top
@@ -16,7 +22,7 @@ OWN_CORNERS := ss tt ff
 OWN_MODES := func shift
 PENDING := signoff/pending
 
-.PHONY: signoff signoff-bank signoff-top signoff-scripts signoff-fails ci-slvt ci-utilization ci-own-fails
+.PHONY: signoff signoff-bank signoff-top release release-bank release-top signoff-scripts signoff-fails ci-slvt ci-utilization ci-own-fails
 
 # Every own check runs with four threads
 signoff-scripts signoff-fails: THREADS = $(OWN_THREADS)
@@ -37,12 +43,35 @@ signoff:
 
 # One whole run at a time on the machine, under its lock
 signoff-bank: $(OWN_BANK_DIR)/final.def $(OWN_BANK_DIR)/final.gds
-	flock $(SIGNOFF_LOCK) signoff run -j $(OWN_THREADS) signoff/fwc_bank.toml
+	mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK) signoff run -j $(SIGNOFF_BANK_THREADS) signoff/fwc_bank.toml
 
 # The top's run compares the committed hand-off views with fresh ones
 signoff-top: $(OWN_TOP_DIR)/final.def $(OWN_TOP_DIR)/final.gds $(OWN_BANK_DIR)/views/fwc_bank.lef \
     $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT))
-	flock $(SIGNOFF_LOCK) signoff run -j $(OWN_THREADS) signoff/fwc_top.toml -D bank_views=$(OWN_BANK_DIR)/views
+	mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK) signoff run -j $(SIGNOFF_TOP_THREADS) signoff/fwc_top.toml -D bank_views=$(OWN_BANK_DIR)/views
+
+# The release bars on the same layouts, each level in a folder of its own so
+# that the whole runs' reports stay in build/signoff. The top's levels check
+# reads the bank's whole run there.
+release:
+	@failed=0; \
+	for step in release-bank release-top; do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step; then \
+	        echo "=== $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
+
+release-bank: $(OWN_BANK_DIR)/final.def $(OWN_BANK_DIR)/final.gds
+	mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK) signoff run -j $(SIGNOFF_BANK_THREADS) signoff/fwc_bank.toml --release --out $(RELEASE_DIR)/fwc_bank
+
+release-top: $(OWN_TOP_DIR)/final.def $(OWN_TOP_DIR)/final.gds $(OWN_BANK_DIR)/views/fwc_bank.lef \
+    $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT))
+	mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK) signoff run -j $(SIGNOFF_TOP_THREADS) signoff/fwc_top.toml -D bank_views=$(OWN_BANK_DIR)/views \
+	    --release --out $(RELEASE_DIR)/fwc_top
 
 # Own checks
 # The flat checks run in one session for each mode and corner. The Gray
@@ -51,7 +80,10 @@ OWN_SESSIONS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),flat
     $(foreach corner,$(OWN_CORNERS),gray_bus:func:$(corner))
 OWN_RESULTS := $(foreach session,$(OWN_SESSIONS),$(OWN_DIR)/results/$(subst :,_,$(session)).txt) \
     $(addprefix $(OWN_DIR)/results/,slvt.txt utilization.txt ir_drop.txt gray_bus_report.txt)
+# The flat checks read the final netlists with the parasitics that the
+# whole sign-off runs extracted, so they follow sign-off's extraction
 OWN_LAYOUTS := BANK_DIR=$(OWN_BANK_DIR) TOP_DIR=$(OWN_TOP_DIR) \
+    TOP_PARASITICS=build/signoff/fwc_top/parasitics BANK_PARASITICS=build/signoff/fwc_bank/parasitics \
     BANK_DEF=$(OWN_BANK_DIR)/final.def TOP_DEF=$(OWN_TOP_DIR)/final.def \
     BANK_REPORT=build/signoff/fwc_bank/report.json TOP_REPORT=build/signoff/fwc_top/report.json
 

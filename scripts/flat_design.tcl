@@ -8,8 +8,15 @@ set sdc_file [file join $project_dir constraints fwc_top.$mode.sdc]
 if {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
     set sdc_file $::env(SDC_FILE)
 }
-foreach path [list $bank_dir/final.v $top_dir/final.v $bank_dir/final_$corner.spef \
-    $top_dir/final_$corner.spef $sdc_file] {
+# Parasitics: the flow's by default, or those of another extraction, such
+# as sign-off's, from folders that hold SS.spef, TT.spef and FF.spef
+set top_spef $top_dir/final_$corner.spef
+set bank_spef $bank_dir/final_$corner.spef
+if {[info exists ::env(TOP_PARASITICS)] && $::env(TOP_PARASITICS) ne ""} {
+    set top_spef $::env(TOP_PARASITICS)/[string toupper $corner].spef
+    set bank_spef [need_setting BANK_PARASITICS]/[string toupper $corner].spef
+}
+foreach path [list $bank_dir/final.v $top_dir/final.v $bank_spef $top_spef $sdc_file] {
     need_file $path
 }
 if {$corner ni {ss tt ff}} {
@@ -44,10 +51,11 @@ if {[llength $banks] == 0} {
 }
 
 # Annotate each level with its own parasitics
-read_spef $top_dir/final_$corner.spef
+puts "Reading $top_spef"
+read_spef $top_spef
 foreach bank $banks {
-    puts "Reading the bank's parasitics for [get_full_name $bank]"
-    read_spef -path [get_full_name $bank] $bank_dir/final_$corner.spef
+    puts "Reading the bank's parasitics $bank_spef for [get_full_name $bank]"
+    read_spef -path [get_full_name $bank] $bank_spef
 }
 
 # Time with the tree built, recovery and removal included

@@ -71,4 +71,9 @@ if {$failed} {
     puts "Own sign-off checks FAILED: $failed misses not listed in $pending_file"
     exit 1
 }
-puts "Own sign-off checks PASSED, with every miss listed in $pending_file"
+set open_items [llength [lsearch -all -index 0 $items open]]
+if {$open_items} {
+    puts "Own sign-off checks OPEN: $open_items items missed, each listed in $pending_file"
+} else {
+    puts "Own sign-off checks PASSED, with nothing open"
+}

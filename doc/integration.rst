@@ -141,13 +141,14 @@ The flash back end's budgets on core_clk assume the 380 ps insertion cap,
 so that the back end can meet them without adjusting its own tree. The
 table below gives the insertion and skew measured flat over both levels at
 each corner, from the clock pin to every register clock pin and SRAM clock
-pin, with late arrivals, on the flow's extraction. At SS the core_clk
-insertion is 357.6 ps with 43.5 ps of skew (run r08). On sign-off's own
-extraction, which reads the trunk's 0.16 um wires as slower, the same check
-gave 382.8 ps and 62.5 ps on the layouts of commit 1c7eab8, so keep a
-margin in the back end's budget (see Open items). Each stand-alone SDC
+pin, with late arrivals, on the parasitics that sign-off extracted. On
+those, core_clk misses the cap at SS by 2.9 ps and the skew limit at every
+corner (see Open items). The flow's extraction, which reads the trunk's
+0.16 um wires as wider and faster, gives 357.6 ps and 43.5 ps at SS on the
+same layouts. Keep a margin in the back end's budget. Each stand-alone SDC
 gives the block's mean register arrival in its header (290.0 ps early and
-336.1 ps late at SS on the layouts of commit 57f6e25).
+336.1 ps late at SS on the layouts of commit 57f6e25, on the flow's
+extraction).
 
 .. include:: reports/integration/clocks.rst
 
@@ -180,11 +181,11 @@ each file. This is how the timer reads the project's ``-reference_pin``
 delays, so inputs time as in sign-off, within the 0.05 ps of rounding.
 Outputs time worse, because the project's timing credits the clock path
 that the launching register shares with the reference register, and a
-value from the pin cannot carry that credit. On the layouts of commit
-8e84cd2 the flash outputs lose 25.9 ps at SS and the scan outputs up to
-29.5 ps. ``make handoff-check`` compares both on the top at every mode and
-corner, and fails if an input differs by more than 0.1 ps or an output is
-more optimistic than in the project's timing.
+value from the pin cannot carry that credit: the last column of the
+wrapper table below gives the largest such loss at each mode and corner
+(40.1 ps at SS, on a scan output). ``make handoff-check`` compares both on
+the top at every mode and corner, and fails if an input differs by more
+than 0.1 ps or an output is more optimistic than in the project's timing.
 
 .. include:: reports/integration/budgets_func.rst
 
@@ -215,39 +216,17 @@ slack with flat timing of both netlists with their parasitics and the same
 SDC. It does so in both modes at SS, TT and FF. In the functional mode the
 model must agree with flat timing within 10 ps either way. In scan shift
 the functional model keeps paths that shift's case analysis cuts, so it
-may only be pessimistic there. It is so by up to 149.8 ps on the transmit
-data and 48.8 ps on the flash outputs at SS. The asynchronous resets are
+may only be pessimistic there (the check allows 10 ps of optimism, and
+found at most 1.3 ps on setup and 5.8 ps on hold). The asynchronous resets are
 left out of the comparison, because the model holds their 600 ps bound
 against the clock pin, where the flat timing leaves the clock latency out.
 ``make handoff-check-fails`` shows the check failing on a model with one
 slowed arc and on an SDC whose flash input delay lacks the clock arrival.
 
-.. list-table:: Wrapper against flat timing (handoff-check on the layouts of commit 8e84cd2)
-   :header-rows: 1
+.. include:: reports/integration/wrapper.rst
 
-   * - Mode
-     - Corner
-     - Worst setup gap (ps)
-     - Worst hold gap (ps)
-     - Worst port slack in the wrapper, setup and hold (ps)
-   * - func
-     - SS
-     - -6.7 (rx_data0[38])
-     - +5.4 (scan_in[21])
-     - 6.78 (fb_rd_data[219]), 51.73 (scan_in[41])
-   * - func
-     - TT
-     - -6.0 (rx_data1[44])
-     - +5.0 (scan_in[21])
-     - 109.65 (fb_wr_ready), 30.48 (scan_in[41])
-   * - func
-     - FF
-     - -4.5 (scan_in[21])
-     - +4.0 (scan_in[21])
-     - 160.69 (fb_wr_ready), 16.65 (scan_in[47])
-
-A gap is the model's slack minus the flat slack. The top's layout of this
-run was built with a change to its grid that was not yet committed.
+A gap is the model's slack minus the flat slack. In scan shift the gap
+column gives the most the model is more optimistic than flat timing.
 
 Link
 ----
@@ -329,15 +308,19 @@ limits, with at most 41.6 ps of spread and 151.5 ps of delay at SS. The buses ne
 Open items
 ----------
 
-Both levels end in SIGNOFF PASS in their whole sign-off runs (run r08), and
-the project's own checks pass. Two items remain open:
+Both levels end in SIGNOFF PASS in their whole sign-off runs (run r08).
+The project's own flat checks, on sign-off's parasitics, leave three items
+open, all from one cause: sign-off's extraction reads the 0.16 um wires of
+the core_clk trunk and H-tree with about three times the resistance that
+the flow's gives them, and the tree was balanced on the flow's figures.
 
-- Sign-off's extraction and the flow's differ on the core_clk trunk's
-  0.16 um wires. By sign-off's SPEF the flat core_clk insertion and skew at
-  SS read 382.8 ps and 62.5 ps (layouts of commit 1c7eab8), over the
-  380 ps and 60 ps limits, against 357.6 ps and 43.5 ps by the flow's.
-- The scan inputs are padded for hold at FF with margins set from that
-  difference on two layouts, not from a measured bound.
+- core_clk insertion 382.9 ps at SS, over the 380 ps cap (357.6 ps on the
+  flow's extraction).
+- core_clk skew 62.4 ps at SS, 72.2 ps at TT and 81.3 ps at FF, over
+  60 ps; the bank's registers are the earliest.
+- Flat hold at FF: -5.4 ps on 13 flash read data inputs, whose input
+  delays count from the mean register arrival. Sign-off's top run, which
+  times the bank by its model, passes them.
 
-The wrapper and stand-alone SDC figures above were measured on the layouts
-of commit 8e84cd2 and were not measured again on those of run r08.
+The scan inputs are padded for hold at FF with margins set from the gap
+between the two extractions on two layouts, not from a measured bound.

@@ -84,8 +84,7 @@ handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT) fwc_top.manifest)
 # The stand-alone SDCs against the project's on the top alone, and a wrapper
 # around the top's abstract and model against flat timing of both levels
 # with the same SDC. 10 ps covers the model's table interpolation and the
-# bank's own model inside it (6.7 ps at most on the layouts of commit
-# 8e84cd2).
+# bank's own model inside it (7.1 ps at most on the layouts of run r08).
 HANDOFF_TOLERANCE_PS := 10
 HANDOFF_ASYNC_PORTS := core_rst_n rx_rst_n* tx_rst_n
 HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
@@ -152,22 +151,14 @@ handoff-check-fails: $(HANDOFF_CHECK)/flat_func.ss.tsv $(HANDOFF_CHECK)/ports_fu
 
 # Figures for the integration notes: pins and supply straps from the
 # abstract, budgets from the stand-alone SDCs, clock trees from the own
-# flat check at each corner, and scan chains as the flow stitched them
+# flat checks of make signoff-scripts (on sign-off's parasitics), the
+# wrapper from a fresh make handoff-check, and scan chains as the flow
+# stitched them
 INTEGRATION_TABLES := doc/reports/integration
-INTEGRATION_CLOCKS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/clock_tree_func_$(corner).txt)
 
-$(HANDOFF_CHECK)/clock_tree_func_%.txt: $(TOP)/final.v $(BANK)/final.v $(TOP)/final_%.spef $(BANK)/final_%.spef \
-    scripts/clock_tree.tcl scripts/flat_design.tcl constraints/fwc_top.func.sdc
-	@mkdir -p $(@D)
-	@echo "Measuring the clock trees flat at $*"
-	-MODE=func CORNER=$* BANK_DIR=$(BANK) TOP_DIR=$(TOP) PENDING_FILE=$(PENDING) RESULTS_FILE=$@ \
-	$(PNR_RUN) scripts/clock_tree.tcl 2>&1 | tee $(HANDOFF_CHECK)/clock_tree_func_$*.log
-	@test -s $@
-
-integration-tables: $(HANDOFF)/fwc_top.lef $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_CHECK)/delays_$(session).tsv) \
-    $(INTEGRATION_CLOCKS) \
+integration-tables: handoff-check $(HANDOFF)/fwc_top.lef $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_CHECK)/delays_$(session).tsv) \
     $(TOP)/scan_chains.txt $(BANK)/scan_chains.txt scripts/handoff_tables.tcl
-	LEF_FILE=$(HANDOFF)/fwc_top.lef DELAYS_DIR=$(HANDOFF_CHECK) CLOCK_DIR=$(HANDOFF_CHECK) \
+	LEF_FILE=$(HANDOFF)/fwc_top.lef DELAYS_DIR=$(HANDOFF_CHECK) CLOCK_DIR=$(OWN_DIR)/results CHECK_DIR=$(HANDOFF_CHECK)/results \
 	CHAIN_FILES="$(BANK)/scan_chains.txt $(TOP)/scan_chains.txt" OUT_DIR=$(INTEGRATION_TABLES) \
 	LAYOUTS="the layouts in $(TOP) and $(BANK) of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl flow constraints || echo ', with local changes')" \
 	$(TCL_RUN) scripts/handoff_tables.tcl

@@ -6,6 +6,7 @@ set clock_dir $::env(CLOCK_DIR)
 set chain_files $::env(CHAIN_FILES)
 set out_dir $::env(OUT_DIR)
 set layouts $::env(LAYOUTS)
+set check_dir $::env(CHECK_DIR)
 set corners {ss tt ff}
 
 proc fail {message} {
@@ -230,7 +231,7 @@ foreach clock [lsort -dictionary [dict keys $figures]] {
             "[expr {$insertion_state eq "pass" ? "met" : "missed"}] (380)" $skew "[expr {$skew_state eq "pass" ? "met" : "missed"}] (60)"]
     }
 }
-write_table clocks "Clock insertion and skew" \
+write_table clocks "Clock insertion and skew, flat, on sign-off's parasitics" \
     [list Clock Corner "Earliest register (ps)" "Latest register (ps)" "Insertion limit (ps)" "Skew (ps)" "Skew limit (ps)"] $rows
 
 # Scan chains by clock, with their lengths
@@ -253,3 +254,52 @@ foreach path $chain_files {
 }
 write_table scan "Scan chains" \
     [list Level Clock Chains "Scan inputs" "Flops in a chain" "Shift of the longest chain at 250 MHz (us)"] $rows
+
+# The wrapper check's figures at each mode and corner, from the results of
+# make handoff-check
+set rows {}
+foreach mode {func shift} {
+    foreach corner $corners {
+        set row [list $mode [string toupper $corner]]
+        set figures {}
+        foreach role {wrapper constraints} {
+            foreach line [read_lines [file join $check_dir ${role}_$mode.$corner.txt]] {
+                lassign [split $line \t] state key message
+                if {$state ne "pass"} {
+                    fail "$key is not a pass: $message"
+                }
+                dict set figures [lindex [split $key /] end-1]/[lindex [split $key /] end] $message
+            }
+        }
+        foreach check {arcs/setup arcs/hold} {
+            if {![dict exists $figures $check]} {
+                fail "no $check at $mode $corner"
+            }
+            set message [dict get $figures $check]
+            if {[regexp {^model minus flat ([-+][\d.]+) ps at (\S+)} $message -> gap port]} {
+                lappend row "$gap ($port)"
+            } elseif {[regexp {^model at most ([-+][\d.]+) ps more optimistic than flat, at (\S+)} $message -> gap port]} {
+                lappend row "at most $gap more optimistic ($port)"
+            } else {
+                fail "unread $check at $mode $corner: $message"
+            }
+        }
+        foreach check {budget/setup budget/hold} {
+            if {![dict exists $figures $check] || \
+                ![regexp {^worst port slack ([-\d.]+) ps at (\S+)} [dict get $figures $check] -> slack port]} {
+                fail "no $check at $mode $corner"
+            }
+            lappend row "$slack ($port)"
+        }
+        if {![dict exists $figures constraints/outputs] || \
+            ![regexp {down to ([-\d.]+) ps pessimistic at (\S+)} [dict get $figures constraints/outputs] -> loss port]} {
+            fail "no constraints/outputs at $mode $corner"
+        }
+        lappend row "$loss ($port)"
+        lappend rows $row
+    }
+}
+write_table wrapper "Wrapper against flat timing, and the stand-alone SDC against the project's" \
+    [list Mode Corner "Setup gap, model minus flat (ps)" "Hold gap, model minus flat (ps)" \
+        "Worst setup slack in the wrapper (ps)" "Worst hold slack in the wrapper (ps)" \
+        "Output slack lost by the stand-alone SDC (ps)"] $rows

@@ -14,24 +14,31 @@ hardened once, and the top `fwc_top`. This build has four open pages
 
 The design is signed off at both levels on one layout set, with the
 sign-off command's whole runs: SIGNOFF PASS at fwc_bank (27 checks) and at
-fwc_top (30 checks) in run r08, and the project's own checks pass with
-nothing on the pending list. The layouts are the bank of commit 199e2bc,
+fwc_top (30 checks) in run r08. The layouts are the bank of commit 199e2bc,
 unchanged since, and the top of commit 57f6e25, both rebuilt by `make`.
-Two weaknesses stand beside that verdict and are listed under Open below:
-sign-off's extraction and the flow's disagree on the core_clk trunk's wide
-wires, which by sign-off's parasitics would put the flat core_clk
-insertion and skew over their limits, and release 1.0 has not been made.
+This commit is release 1.0 (tag v1.0; see Release 1.0 below).
+
+The project's own flat checks read the parasitics that sign-off extracts,
+and on those three targets are missed and listed in `signoff/pending`:
+core_clk insertion at SS (382.9 ps against 380), core_clk skew at every
+corner (62.4 to 81.3 ps against 60), and flat hold at FF (-5.4 ps on 13
+flash read data inputs). All three come from one cause: sign-off's
+extraction reads the 0.16 um wires of the core_clk trunk and H-tree with
+about three times the resistance that the flow's extraction gives them,
+and the tree was built and balanced on the flow's figures, on which all
+three are met. See Open below.
 
 ## Targets and results
 
 Each figure names the run it comes from. The layouts are those of run r08:
 the bank of commit 199e2bc, unchanged since, and the top of commit 57f6e25,
-both rebuilt by `make`. The bank's whole sign-off ran on commit e97d3c8, the
-top's on commit d9b5f60, and the own checks on commit a961669, whose flow
-files equal those of 57f6e25; the own drop sum was run again once the top's
-whole run had written its report. The CI figures are from the clean-clone
-`make ci` run of commit d9b5f60, which passed all 22 steps in 22 minutes.
-Run records are in `runs/`, with their commits in `runs/README.rst`.
+both rebuilt by `make`. The bank's whole sign-off ran on commit e97d3c8 and
+the top's on commit d9b5f60 (run r08). The own checks' figures come from
+`make signoff-scripts` on this commit, on those layouts and the parasitics of
+the r08 whole runs; the flow's own extraction's figures, which r08 recorded,
+stand beside them. The CI figures are from the clean-clone `make ci` run of
+commit d9b5f60, which passed all 22 steps in 22 minutes. Run records are in
+`runs/`, with their commits in `runs/README.rst`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -40,10 +47,10 @@ Run records are in `runs/`, with their commits in `runs/README.rst`.
 | Bank merge rate | one store every 2 cycles | RTL assertion, every run | met in simulation |
 | core_clk setup at placement | WNS no worse than -37 ps | top +34.2 ps, bank +31.8 ps (r07; placement unchanged in r08) | met |
 | Setup and hold, bank, routed | no negative slack | flow: SS setup +8.4 ps, FF hold +10.4 ps; sign-off: setup +7.9 ps, hold +10.9 ps (r08) | met |
-| Setup and hold, top, routed | no negative slack | flow after the scan input stage: SS setup +12.1 ps, FF hold +7.5 ps; sign-off +4.5 ps setup, +1.7 ps hold (whole run, r08); flat over both levels (own check) met at every clock, mode and corner, worst +6.1 ps setup (func, SS) and +7.3 ps hold (FF) | met |
-| core_clk insertion and skew, flat | 380 ps, 60 ps | 357.6 ps insertion and 43.5 ps skew at SS, 282.8 / 40.4 ps at TT, 244.6 / 41.5 ps at FF (own check on the flow's SPEF, r08; 447.2 ps at SS in r07). On sign-off's SPEF of the layouts of commit 1c7eab8: 382.8 ps and 62.5 ps at SS | met on the flow's extraction, see Open |
-| rx_clk and tx_clk insertion and skew | 380 ps, 60 ps | at most 184.6 ps insertion and 12.0 ps skew at SS (own check, r08) | met |
-| Gray bus spread and delay | 200 ps, 600 ps | all 16 buses within limits at SS, TT and FF, worst 41.6 ps spread and 151.5 ps delay at SS (own check, r08, `doc/reports/gray_bus_report.rst`) | met |
+| Setup and hold, top, routed | no negative slack | flow after the scan input stage: SS setup +12.1 ps, FF hold +7.5 ps; sign-off +4.5 ps setup, +1.7 ps hold (whole run, r08). Flat over both levels (own check) on sign-off's parasitics: worst setup +8.8 ps (func, SS), hold -5.4 ps at FF on 13 flash read data inputs (TT +9.2 ps, SS +30.7 ps); on the flow's parasitics +6.1 ps and +7.3 ps (r08) | sign-off met; flat hold at FF missed, see Open |
+| core_clk insertion and skew, flat | 380 ps, 60 ps | on sign-off's parasitics (own check): 382.9 ps and 62.4 ps at SS, 321.1 / 72.2 ps at TT, 290.8 / 81.3 ps at FF. On the flow's parasitics (r08): 357.6 / 43.5 ps at SS, 282.8 / 40.4 ps at TT, 244.6 / 41.5 ps at FF | missed, see Open |
+| rx_clk and tx_clk insertion and skew | 380 ps, 60 ps | at most 185.5 ps insertion and 11.3 ps skew at SS (own check on sign-off's parasitics) | met |
+| Gray bus spread and delay | 200 ps, 600 ps | all 16 buses within limits at SS, TT and FF, worst 41.1 ps spread and 151.7 ps delay at SS (own check on sign-off's parasitics, `doc/reports/gray_bus_report.rst`) | met |
 | SLVT share | 28% or less | bank 6.0%, top 2.8%, flat 3.2% (own check, r08) | met |
 | Flat utilization | 62% at RTL freeze | 61.2% of the frozen outline with the placed levels (own check and CI, r08); 65.8% after routing | met at placement |
 | Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 0.68% VDD, 0.70% VSS; top 1.19% VDD, 1.37% VSS (sign-off, r08); summed 1.88% VDD, 2.07% VSS (own check, r08). 1.87% VDD at the top in r07 | met |
@@ -77,23 +84,32 @@ stitched by clock leaf with a scan shift simulation through every chain, the
 four-state reset simulation, the project's own sign-off scripts (`make
 signoff-scripts`, see `doc/signoff.rst`), the hand-off set with its wrapper
 check (`make handoff handoff-check`, see `doc/integration.rst`), the bank's
-equivalence with its RTL, coverage and mutants in CI, both levels' whole sign-off (SIGNOFF PASS, r08), the static drop, the core_clk insertion and skew on the flow's extraction, flat timing, and RTL freeze.
+equivalence with its RTL, coverage and mutants in CI, both levels' whole
+sign-off (SIGNOFF PASS, r08), the static drop, the Gray buses, the SLVT
+share, flat setup, and RTL freeze.
 
 Open:
 
-- Sign-off's extraction reads the 0.16 um wires of the core_clk trunk and
-  H-tree with less capacitance and more delay than the flow's, as for a
-  narrower wire. The own clock check, run by hand on sign-off's SPEF files
-  of the layouts of commit 1c7eab8, read 382.8 ps of insertion and 62.5 ps
-  of skew at SS, over both limits, against 357.4 ps and 43.6 ps on the
-  flow's (r08). The own checks read the flow's extraction, which follows
-  the wires' drawn width. The two were not reconciled.
+- core_clk insertion and skew, and flat hold at FF, on sign-off's
+  parasitics (the three rows of `signoff/pending`). Sign-off's extraction
+  reads the 0.16 um wires of the core_clk trunk and H-tree with about three
+  times the resistance and 0.58 times the capacitance that the router's
+  extractor gives them (core_clk_h_clock: 4398 ohm and 45.0 fF, against
+  1397 ohm and 77.4 fF in the flow, and 1906 ohm and 77.4 fF when the
+  router's extractor reads the same DEF), as for a wire of the default
+  width. The tree was balanced on the flow's figures, so on sign-off's the
+  top's registers, behind the trunk, arrive late against the bank's: 382.9 ps
+  of insertion at SS, skew 62.4, 72.2 and 81.3 ps at SS, TT and FF, and
+  -5.4 ps of flat hold at FF on 13 flash read data inputs, whose input
+  delays count from the mean register arrival. Sign-off's own runs pass,
+  since they time the bank by its model. The next step is a trunk that both
+  extractions read alike: default-width wires with more repeaters, balanced
+  on sign-off's figures.
+- Hold at sign-off is thin at the top (+1.7 ps, r08).
 - The scan input stage pads the shift links that cross clock leaves and
   the first flops behind the scan_in ports with margins (25 and 35 ps) set
   from the gap between the two extractions on two layouts (r08), not from
   a measured bound.
-- Release 1.0 has not been made: no clean-clone `make signoff` of a
-  release commit, no `--release` run of the sign-off command, no tag.
 
 One bank mutant survives the bench, in the fill buffer's pairing search
 (`fwc_bank_fill.sv:126`). It changes the result only when one fetched beat
@@ -102,8 +118,30 @@ reaches it. A bank takes read hits at about one every four core cycles,
 bound by its four response credits, two to a read; the specification gives
 no read rate, and the link rate is met.
 
-Every open sign-off item is in `signoff/pending` with its figure, and the
-design review's rows are in `doc/design_review.rst`.
+Every open item is in `signoff/pending` with its figure, and the design
+review's rows are in `doc/design_review.rst`.
+
+## Release 1.0
+
+Release 1.0 is this commit, tagged v1.0. It holds the RTL at
+OPEN_PAGES = 4 (one bank, 12 SRAM macros), the testbench, the constraints
+of both modes, the flow that rebuilds both layouts from these files, the
+sign-off configurations, and the hand-off set that `make handoff` builds
+in build/handoff: the top's GDS with the bank merged in, the netlists and
+SPEF of both levels at SS, TT and FF, stand-alone SDC files for each mode
+and corner, the abstract, the timing models at SS, TT and FF, and a
+manifest. The text views are committed in `handoff/`, and sign-off's
+rebuilt check compares them with fresh ones. `doc/integration.rst` gives
+the pin map, clocks, budgets, resets, scan chains, power grid and drop,
+and the Gray bus report.
+
+Signed off: SIGNOFF PASS at both levels in their whole runs (r08). Open:
+the three items above on sign-off's parasitics, the thin hold margin at the
+top, and the scan input margins. The release is checked by a clean clone
+of this commit: `make signoff` (both levels whole, then the own checks) and
+`make release` (the sign-off command with `--release` at both levels). Their
+results are recorded in `runs/` after the tag, since they come from this
+commit.
 
 ## Using the repository
 
@@ -114,6 +152,7 @@ design review's rows are in `doc/design_review.rst`.
 | `make routed` | Both levels through clock trees and detailed routing |
 | `make gds-top views-top` | Both levels through the ECO, fill, GDS and hand-off views (`mk/bank.mk`, `mk/top.mk` list each stage) |
 | `make signoff` | The sign-off command in full at both levels, then the own checks |
+| `make release` | The sign-off command with its release bars at both levels, in build/signoff_release |
 | `make signoff-scripts` | The own checks alone, on the built layouts |
 | `make handoff` | The hand-off set in build/handoff, and `make handoff-check` its wrapper check |
 | `make cell-classes` | The top's cells by class and stage |

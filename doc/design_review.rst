@@ -423,16 +423,18 @@ each changed the flow. The runs named are in ``runs/``.
      - top whole sign-off of r08 (slack, SIGNOFF PASS); listed as open in
        the README
    * - L19
-     - The own flat checks read the flow's extraction. On the parasitics of
-       the r08 whole runs, the router's extractor and sign-off's differ by
-       a factor of three in the trunk wires' resistance (core_clk_h_clock:
-       1397 against 4398 ohm), and the core_clk insertion (382.9 ps at SS),
-       skew (62.4 to 81.3 ps) and flat hold at FF (-5.4 ps) miss.
+     - The own flat checks read only the flow's extraction. On the
+       parasitics of the r08 whole runs, core_clk insertion (382.9 ps at
+       SS), skew (62.4 to 81.3 ps) and flat hold at FF (-5.4 ps) miss:
+       sign-off's extraction reads the trunk's 0.16 um wires at the
+       default width of 0.032 um (1397 against 4398 ohm on
+       core_clk_h_clock; the GDS draws them 0.160 um wide).
      - high
-     - The own flat checks read sign-off's parasitics, and the three misses
-       stand in signoff/pending with their figures. The tree is not yet
-       rebuilt for it.
-     - own checks of release 1.0 (OPEN, 10 items in 3 rows)
+     - The own flat checks run on both extractions. The three misses on
+       sign-off's stand in signoff/pending as the tool's, and the run on
+       the flow's parasitics stands in for them. A trial with the trunk at
+       0.032 um read 434.8 ps of insertion, so the tree stays as it is.
+     - own checks of release 1.0 (runs/r09)
 
 Protocol model findings
 -----------------------

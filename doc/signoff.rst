@@ -35,14 +35,16 @@ and the target fails if any step failed.
    * - ``make ci-own-fails``
      - The faulty cases that need no layout, in CI
 
-The checks read the final files of each level in build/flow/LEVEL (final.v
-and final.def), and the parasitics that the whole sign-off runs extracted
-from those layouts (build/signoff/NAME/parasitics/SS.spef, TT.spef and
-FF.spef), so ``make signoff-scripts`` follows the whole runs, as ``make
-signoff`` orders them. Set ``OWN_BANK_DIR`` and ``OWN_TOP_DIR`` to run them
-on other copies, for example ``make signoff-scripts
-OWN_TOP_DIR=build/mytrial/top``. Results, logs and the Gray bus report go
-to build/ownchecks.
+The checks read the final files of each level in build/flow/LEVEL: final.v,
+final.def and final_ss.spef, final_tt.spef and final_ff.spef. The flat
+checks (timing, clock trees, Gray buses) then run a second time on the
+parasitics that the whole sign-off runs extracted from the same layouts
+(build/signoff/NAME/parasitics/SS.spef, TT.spef and FF.spef), with every
+key tagged ``signoff_spef`` and results in build/ownchecks/results/signoff_spef,
+so ``make signoff-scripts`` follows the whole runs, as ``make signoff``
+orders them. Set ``OWN_BANK_DIR`` and ``OWN_TOP_DIR`` to run them on other
+copies, for example ``make signoff-scripts OWN_TOP_DIR=build/mytrial/top``.
+Results, logs and the Gray bus report go to build/ownchecks.
 
 Each check prints its figures as it runs, one line for each item, and ends
 with a line that says PASSED, OPEN or FAILED. It exits with 1 on a miss that
@@ -61,17 +63,26 @@ clocks and 5% OCV. Each runs in one session for each mode and corner, with
 the kit's Liberty of that corner. The SRAMs have a typical view only, so
 every figure that rests on their timing is an estimate.
 
-The SPEF files are sign-off's extraction. The flow's own extraction, which
-the layout was built and balanced on, differs from it on the 0.16 um wires
-of the core_clk trunk and H-tree: sign-off's reads them with about three
-times the resistance and 0.58 times the capacitance (core_clk_h_clock:
-4398 ohm and 45.0 fF, against 1397 ohm and 77.4 fF in the flow, and
-1906 ohm and 77.4 fF when the router's extractor reads the same DEF), as
-for a wire of the default width. It also sets its own via resistances
-(17.2 ohm a cut on V1 to V3, down to 6.3 on V8 and V9). On the layouts of
-run r08, the flow's extraction gives 357.6 ps of core_clk insertion and
-43.5 ps of skew at SS, and sign-off's 382.9 ps and 62.4 ps; the misses on
-sign-off's are listed in signoff/pending.
+The two extractions agree within a few percent on wires of the default
+width, but not on the 0.16 um wires of the core_clk trunk and H-tree
+(non-default rule clock_trunk): sign-off's extraction reads them at the
+default width of 0.032 um. On the layouts of run r08, core_clk_h_clock
+reads 4398 ohm and 45.0 fF in sign-off's SPEF, against 1397 ohm and
+77.4 fF in the flow's, and 1906 ohm and 77.4 fF when the router's
+extractor reads the same DEF (it then guesses the via resistances, which
+explains the rest). The GDS holds the wire 0.160 um wide. On a trial
+layout with the rule's width set to 0.032 um, the net read 4083 ohm and
+41.0 fF in the flow's SPEF and 4105 ohm and 42.4 fF in sign-off's. Sign-off
+also sets its own via resistances (17.2 ohm a cut on V1 to V3, down to
+6.3 on V8 and V9), which the flow's extraction leaves out.
+
+So the run on sign-off's parasitics moves every clock path behind the
+trunk: on the r08 layouts it reads 382.9 ps of core_clk insertion at SS,
+62.4 to 81.3 ps of skew and -5.4 ps of flat hold at FF, where the flow's
+parasitics give 357.6 ps, 43.5 ps and +7.3 ps. Those items stand in
+signoff/pending as the tool's (rows starting with 'tool:'), and the run on
+the flow's parasitics stands in for them; every other item must pass in
+both runs.
 
 .. list-table::
    :header-rows: 1

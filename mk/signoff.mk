@@ -75,27 +75,37 @@ release-top: $(OWN_TOP_DIR)/final.def $(OWN_TOP_DIR)/final.gds $(OWN_BANK_DIR)/v
 
 # Own checks
 # The flat checks run in one session for each mode and corner. The Gray
-# buses are judged in the functional mode only.
+# buses are judged in the functional mode only. Each flat check runs twice:
+# on the flow's parasitics, and on those that the whole sign-off runs
+# extracted, with keys tagged signoff_spef. Sign-off's extraction reads the
+# clock trunk's 0.16 um wires at the default width (see doc/signoff.rst),
+# so the items that this moves are listed in signoff/pending as the tool's,
+# and the run on the flow's parasitics stands in for them.
 OWN_SESSIONS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),flat_timing:$(mode):$(corner) clock_tree:$(mode):$(corner))) \
     $(foreach corner,$(OWN_CORNERS),gray_bus:func:$(corner))
-OWN_RESULTS := $(foreach session,$(OWN_SESSIONS),$(OWN_DIR)/results/$(subst :,_,$(session)).txt) \
+OWN_SIGNOFF_SPEF := $(OWN_DIR)/results/signoff_spef
+OWN_RESULTS := $(foreach session,$(OWN_SESSIONS),$(OWN_DIR)/results/$(subst :,_,$(session)).txt \
+        $(OWN_SIGNOFF_SPEF)/$(subst :,_,$(session)).txt) \
     $(addprefix $(OWN_DIR)/results/,slvt.txt utilization.txt ir_drop.txt gray_bus_report.txt)
-# The flat checks read the final netlists with the parasitics that the
-# whole sign-off runs extracted, so they follow sign-off's extraction
 OWN_LAYOUTS := BANK_DIR=$(OWN_BANK_DIR) TOP_DIR=$(OWN_TOP_DIR) \
-    TOP_PARASITICS=build/signoff/fwc_top/parasitics BANK_PARASITICS=build/signoff/fwc_bank/parasitics \
     BANK_DEF=$(OWN_BANK_DIR)/final.def TOP_DEF=$(OWN_TOP_DIR)/final.def \
     BANK_REPORT=build/signoff/fwc_bank/report.json TOP_REPORT=build/signoff/fwc_top/report.json
+OWN_PARASITICS := flow:: \
+    signoff_spef:build/signoff/fwc_top/parasitics:build/signoff/fwc_bank/parasitics
 
 signoff-scripts:
 	@rm -rf $(OWN_DIR)/results
-	@mkdir -p $(OWN_DIR)/results $(OWN_DIR)/logs
-	@for session in $(OWN_SESSIONS); do \
-	    IFS=: read script mode corner <<< "$$session"; \
-	    echo "=== $$script, $$mode mode, $$corner corner"; \
-	    MODE=$$mode CORNER=$$corner $(OWN_LAYOUTS) PENDING_FILE=$(PENDING) \
-	    RESULTS_FILE=$(OWN_DIR)/results/$${script}_$${mode}_$$corner.txt \
-	    $(PNR_RUN) scripts/$$script.tcl 2>&1 | tee $(OWN_DIR)/logs/$${script}_$${mode}_$$corner.log || true; \
+	@mkdir -p $(OWN_DIR)/results $(OWN_SIGNOFF_SPEF) $(OWN_DIR)/logs
+	@for parasitics in $(OWN_PARASITICS); do \
+	    IFS=: read tag top_spef bank_spef <<< "$$parasitics"; \
+	    if [ $$tag = flow ]; then tag=; out=$(OWN_DIR)/results; else out=$(OWN_SIGNOFF_SPEF); fi; \
+	    for session in $(OWN_SESSIONS); do \
+	        IFS=: read script mode corner <<< "$$session"; \
+	        echo "=== $$script, $$mode mode, $$corner corner, parasitics: $${top_spef:-flow}"; \
+	        MODE=$$mode CORNER=$$corner $(OWN_LAYOUTS) TOP_PARASITICS=$$top_spef BANK_PARASITICS=$$bank_spef \
+	        KEY_TAG=$$tag PENDING_FILE=$(PENDING) RESULTS_FILE=$$out/$${script}_$${mode}_$$corner.txt \
+	        $(PNR_RUN) scripts/$$script.tcl 2>&1 | tee $(OWN_DIR)/logs/$${tag:-flow}_$${script}_$${mode}_$$corner.log || true; \
+	    done; \
 	done
 	@for script in slvt_share:slvt ir_drop_sum:ir_drop; do \
 	    IFS=: read file name <<< "$$script"; \

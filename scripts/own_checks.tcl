@@ -28,8 +28,13 @@ proc is_pending {key} {
 
 # Judge one item: pass, FAIL, or open when a pending row lists it
 set results {}
+# KEY_TAG, when set, goes after the check's name in every key, so that one
+# check run on another set of inputs has keys of its own
 proc judge {key ok message} {
     global results
+    if {[info exists ::env(KEY_TAG)] && $::env(KEY_TAG) ne ""} {
+        set key [join [linsert [split $key /] 1 $::env(KEY_TAG)] /]
+    }
     if {$ok} {
         set state pass
     } elseif {[is_pending $key]} {

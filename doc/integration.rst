@@ -141,14 +141,15 @@ The flash back end's budgets on core_clk assume the 380 ps insertion cap,
 so that the back end can meet them without adjusting its own tree. The
 table below gives the insertion and skew measured flat over both levels at
 each corner, from the clock pin to every register clock pin and SRAM clock
-pin, with late arrivals, on the parasitics that sign-off extracted. On
-those, core_clk misses the cap at SS by 2.9 ps and the skew limit at every
-corner (see Open items). The flow's extraction, which reads the trunk's
-0.16 um wires as wider and faster, gives 357.6 ps and 43.5 ps at SS on the
-same layouts. Keep a margin in the back end's budget. Each stand-alone SDC
-gives the block's mean register arrival in its header (290.0 ps early and
+pin, with late arrivals, on the flow's parasitics, which read the core_clk
+trunk's 0.16 um wires at their drawn width. Sign-off's extraction reads
+those wires at the default width of 0.032 um, and on its parasitics the
+same check gives 382.9 ps of insertion at SS and 62.4, 72.2 and 81.3 ps of
+skew at SS, TT and FF (see Open items). A timer of the chip top that reads
+the trunk the same way will see those figures. Each stand-alone SDC gives
+the block's mean register arrival in its header (290.0 ps early and
 336.1 ps late at SS on the layouts of commit 57f6e25, on the flow's
-extraction).
+parasitics).
 
 .. include:: reports/integration/clocks.rst
 
@@ -308,19 +309,22 @@ limits, with at most 41.6 ps of spread and 151.5 ps of delay at SS. The buses ne
 Open items
 ----------
 
-Both levels end in SIGNOFF PASS in their whole sign-off runs (run r08).
-The project's own flat checks, on sign-off's parasitics, leave three items
-open, all from one cause: sign-off's extraction reads the 0.16 um wires of
-the core_clk trunk and H-tree with about three times the resistance that
-the flow's gives them, and the tree was balanced on the flow's figures.
+Both levels end in SIGNOFF PASS in their whole sign-off runs (run r08),
+and the project's own checks pass on the flow's parasitics. On the
+parasitics that sign-off extracts, three own items are open, all from one
+cause: sign-off's extraction reads the 0.16 um wires of the core_clk trunk
+and H-tree at the default width of 0.032 um (about three times the
+resistance), while the GDS draws them 0.160 um wide.
 
 - core_clk insertion 382.9 ps at SS, over the 380 ps cap (357.6 ps on the
-  flow's extraction).
+  flow's parasitics).
 - core_clk skew 62.4 ps at SS, 72.2 ps at TT and 81.3 ps at FF, over
-  60 ps; the bank's registers are the earliest.
+  60 ps (43.5, 40.4 and 41.5 ps on the flow's); the bank's registers are
+  the earliest.
 - Flat hold at FF: -5.4 ps on 13 flash read data inputs, whose input
-  delays count from the mean register arrival. Sign-off's top run, which
-  times the bank by its model, passes them.
+  delays count from the mean register arrival (+7.3 ps on the flow's).
+  Sign-off's top run, which times the bank by its model, passes them.
 
-The scan inputs are padded for hold at FF with margins set from the gap
-between the two extractions on two layouts, not from a measured bound.
+Hold at sign-off is thin at the top (+1.7 ps). The scan inputs are padded
+for hold at FF with margins set from the gap between the two extractions
+on two layouts, not from a measured bound.

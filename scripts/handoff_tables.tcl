@@ -231,7 +231,7 @@ foreach clock [lsort -dictionary [dict keys $figures]] {
             "[expr {$insertion_state eq "pass" ? "met" : "missed"}] (380)" $skew "[expr {$skew_state eq "pass" ? "met" : "missed"}] (60)"]
     }
 }
-write_table clocks "Clock insertion and skew, flat, on sign-off's parasitics" \
+write_table clocks "Clock insertion and skew, flat, on the flow's parasitics" \
     [list Clock Corner "Earliest register (ps)" "Latest register (ps)" "Insertion limit (ps)" "Skew (ps)" "Skew limit (ps)"] $rows
 
 # Scan chains by clock, with their lengths

@@ -198,6 +198,17 @@ which r06 found and corrected. From r06 on, hold is the worse of SS and FF.
      - 0
      - 130,327
      - 76.6%
+   * - r09
+     - 5f524df (trial)
+     - fwc_top
+     - trial: trunk rule at the default width, through final (not committed)
+     - +5.7
+     - 0.0
+     - +11.5
+     -
+     - 0
+     - 131,213
+     - 76.7%
 
 Records
 -------
@@ -212,3 +223,4 @@ Records
    r06_top_timing_on_real_wires
    r07_port_buffers_grid_and_ram_clock
    r08_designed_clock_grid_and_scan_by_leaf
+   r09_release_1_0

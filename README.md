@@ -16,7 +16,7 @@ The design is signed off at both levels on one layout set, with the
 sign-off command's whole runs: SIGNOFF PASS at fwc_bank (27 checks) and at
 fwc_top (30 checks) in run r08. The layouts are the bank of commit 199e2bc,
 unchanged since, and the top of commit 57f6e25, both rebuilt by `make`.
-This commit is release 1.0 (tag v1.0; see Release 1.0 below).
+Release 1.0 is commit cc8b931, tagged v1.0 (see Release 1.0 below).
 
 The project's own checks pass on the flow's parasitics. They also run on
 the parasitics that sign-off extracts, and there three items are open as
@@ -34,11 +34,12 @@ Each figure names the run it comes from. The layouts are those of run r08:
 the bank of commit 199e2bc, unchanged since, and the top of commit 57f6e25,
 both rebuilt by `make`. The bank's whole sign-off ran on commit e97d3c8 and
 the top's on commit d9b5f60 (run r08). The own checks' figures come from
-`make signoff-scripts` on this commit, on those layouts, once on the flow's
+`make signoff-scripts` on commit cc8b931 (v1.0), on those layouts, once on the flow's
 parasitics and once on those of the r08 whole runs; they are recorded in
-`runs/r09_release_1_0.rst`. The CI figures are from the clean-clone `make
-ci` run of commit d9b5f60, which passed all 22 steps in 22 minutes. Run
-records are in `runs/`, with their commits in `runs/README.rst`.
+`runs/r09_release_1_0.rst`. A clean clone of v1.0 gave the same figures
+(run r09). The CI figures are from the clean-clone `make ci` run of v1.0,
+which passed all 22 steps in 21 minutes. Run records are in `runs/`, with
+their commits in `runs/README.rst`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -86,7 +87,8 @@ signoff-scripts`, see `doc/signoff.rst`), the hand-off set with its wrapper
 check (`make handoff handoff-check`, see `doc/integration.rst`), the bank's
 equivalence with its RTL, coverage and mutants in CI, both levels' whole
 sign-off (SIGNOFF PASS, r08), the static drop, the Gray buses, the SLVT
-share, flat setup, and RTL freeze.
+share, flat setup, RTL freeze, and release 1.0 (v1.0, checked from a clean
+clone in r09).
 
 Open:
 
@@ -125,7 +127,7 @@ review's rows are in `doc/design_review.rst`.
 
 ## Release 1.0
 
-Release 1.0 is this commit, tagged v1.0. It holds the RTL at
+Release 1.0 is commit cc8b931, tagged v1.0. It holds the RTL at
 OPEN_PAGES = 4 (one bank, 12 SRAM macros), the testbench, the constraints
 of both modes, the flow that rebuilds both layouts from these files, the
 sign-off configurations, and the hand-off set that `make handoff` builds
@@ -140,11 +142,27 @@ and the Gray bus report.
 Signed off: SIGNOFF PASS at both levels in their whole runs (r08), and the
 own checks pass on the flow's parasitics. Open: the three items above on
 sign-off's parasitics, listed as the tool's, the thin hold margin at the
-top, and the scan input margins. The release is checked by a clean clone
-of this commit: `make signoff` (both levels whole, then the own checks) and
-`make release` (the sign-off command with `--release` at both levels). Their
-results are recorded in `runs/` after the tag, since they come from this
-commit.
+top, and the scan input margins.
+
+The release was checked from a clean clone of v1.0 (run r09,
+`runs/r09_release_1_0.rst`), outside the project's usual folder, where the
+sign-off command's lock check has no locked files to compare and says
+N/A; in the project's folder it passes.
+
+- `make signoff`: fwc_bank SIGNOFF PASS (27 checks), fwc_top SIGNOFF PASS
+  (30 checks, the rebuilt check comparing the committed hand-off views, and
+  the record check within 2% of `runs/signoff.csv`), then the own checks:
+  OPEN, 10 items missed on sign-off's parasitics, each in a `tool:` row of
+  `signoff/pending`, none missed on the flow's. Every own result file
+  equals the one behind this README, and the top's figures equal run r08
+  (setup +4.5 ps, hold +1.7 ps, 165.9 mW).
+- `make release` (`signoff run ... --release` at each level): fwc_bank
+  SIGNOFF PASS (27 checks), fwc_top SIGNOFF PASS (30 checks).
+- `make handoff`: the 19 files of the hand-off set; the committed text
+  views are byte for byte the built ones, and the GDS differs from the one
+  behind this README only in the date fields of its library and structure
+  records.
+- `make ci` (`.ci/run`): 22 of 22 steps passed.
 
 ## Using the repository
 

@@ -12,9 +12,12 @@ hardened once, and the top `fwc_top`. This build has four open pages
 
 ![Routed top level](doc/images/fwc_top_routed.png)
 
-The design is signed off at both levels on one layout set, with the
-sign-off command's whole runs: SIGNOFF PASS at fwc_bank (27 checks) and at
-fwc_top (30 checks) in run r08. The layouts are the bank of commit 199e2bc,
+The design is not signed off. The sign-off command's whole runs give
+SIGNOFF PASS at fwc_bank (27 checks) and at fwc_top (30 checks) on one
+layout set (run r08), but the project's own checks are open on the
+parasitics that sign-off extracts, under three `tool:` rows of
+`signoff/pending` (below), and the design counts as signed off only when
+both pass. The layouts are the bank of commit 199e2bc,
 unchanged since, and the top of commit 57f6e25, both rebuilt by `make`.
 Release 1.0 is commit cc8b931, tagged v1.0 (see Release 1.0 below).
 
@@ -139,10 +142,11 @@ rebuilt check compares them with fresh ones. `doc/integration.rst` gives
 the pin map, clocks, budgets, resets, scan chains, power grid and drop,
 and the Gray bus report.
 
-Signed off: SIGNOFF PASS at both levels in their whole runs (r08), and the
-own checks pass on the flow's parasitics. Open: the three items above on
-sign-off's parasitics, listed as the tool's, the thin hold margin at the
-top, and the scan input margins.
+Not signed off: release 1.0 has SIGNOFF PASS at both levels in their
+whole runs (r08), and the own checks pass on the flow's parasitics, but
+they are open on sign-off's parasitics, where three items stand under
+`tool:` rows. Open besides: the thin hold margin at the top, and the scan
+input margins.
 
 The release was checked from a clean clone of v1.0 (run r09,
 `runs/r09_release_1_0.rst`), outside the project's usual folder, where the

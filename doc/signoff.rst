@@ -46,6 +46,17 @@ orders them. Set ``OWN_BANK_DIR`` and ``OWN_TOP_DIR`` to run them on other
 copies, for example ``make signoff-scripts OWN_TOP_DIR=build/mytrial/top``.
 Results, logs and the Gray bus report go to build/ownchecks.
 
+``make signoff-scripts`` also writes the netlists of both final databases
+(build/flow/bank/final.odb and build/flow/top/final.odb, the netlists that
+are handed off) into build/ownchecks/verif and runs three simulations on
+them: the scan shift through every chain of the bank, the same at the top
+with the bank's netlist inside, and the four-state reset simulation of the
+top with the bank's netlist inside (``xcheck-netlist``, the testbench that
+``make xcheck`` runs on the RTL). Each gives one item, scan_shift/bank,
+scan_shift/top or xcheck/netlist, which passes only on the bench's PASS line.
+There is no four-state bench of the bank alone. CI runs the scan shift on
+the routed databases before the ECO, and the four-state bench on the RTL.
+
 Each check prints its figures as it runs, one line for each item, and ends
 with a line that says PASSED, OPEN or FAILED. It exits with 1 on a miss that
 signoff/pending does not list, and also when a file, a report section or a

@@ -86,12 +86,17 @@ OWN_SESSIONS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),flat
 OWN_SIGNOFF_SPEF := $(OWN_DIR)/results/signoff_spef
 OWN_RESULTS := $(foreach session,$(OWN_SESSIONS),$(OWN_DIR)/results/$(subst :,_,$(session)).txt \
         $(OWN_SIGNOFF_SPEF)/$(subst :,_,$(session)).txt) \
-    $(addprefix $(OWN_DIR)/results/,slvt.txt utilization.txt ir_drop.txt gray_bus_report.txt)
+    $(addprefix $(OWN_DIR)/results/,slvt.txt utilization.txt ir_drop.txt gray_bus_report.txt netlists.txt)
 OWN_LAYOUTS := BANK_DIR=$(OWN_BANK_DIR) TOP_DIR=$(OWN_TOP_DIR) \
     BANK_DEF=$(OWN_BANK_DIR)/final.def TOP_DEF=$(OWN_TOP_DIR)/final.def \
     BANK_REPORT=build/signoff/fwc_bank/report.json TOP_REPORT=build/signoff/fwc_top/report.json
 OWN_PARASITICS := flow:: \
     signoff_spef:build/signoff/fwc_top/parasitics:build/signoff/fwc_bank/parasitics
+
+# The netlist simulations read the final databases, which are the netlists
+# handed off, in a folder of their own
+OWN_VERIF_DIR := $(OWN_DIR)/verif
+OWN_NETLISTS := VERIF_DIR=$(OWN_VERIF_DIR) VERIF_BANK_DB=$(OWN_BANK_DIR)/final.odb VERIF_TOP_DB=$(OWN_TOP_DIR)/final.odb
 
 signoff-scripts:
 	@rm -rf $(OWN_DIR)/results
@@ -125,6 +130,15 @@ signoff-scripts:
 	else \
 	    printf 'FAIL\tgray_bus/report\tnot written\n' > $(OWN_DIR)/results/gray_bus_report.txt; \
 	fi
+	@echo "=== Scan shift and four-state reset on the final netlists"
+	@rm -rf $(OWN_VERIF_DIR)
+	@for step in scan_shift/bank:scan-shift-bank scan_shift/top:scan-shift-top xcheck/netlist:xcheck-netlist; do \
+	    IFS=: read key target <<< "$$step"; \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target $(OWN_NETLISTS) \
+	        > $(OWN_DIR)/logs/$$target.log 2>&1; then state=pass; else state=FAIL; fi; \
+	    last=$$(grep -E '^(SCAN|XCHECK) (PASS|FAIL)' $(OWN_DIR)/logs/$$target.log | tail -1); \
+	    printf '%s\t%s\t%s (make %s)\n' $$state $$key "$${last:-no verdict line}" $$target | tee -a $(OWN_DIR)/results/netlists.txt; \
+	done
 	@echo "=== Verdict"
 	@$(TCL_RUN) scripts/own_summary.tcl $(PENDING) $(OWN_RESULTS)
 

@@ -8,6 +8,7 @@
 # make equiv-bank            equivalence of the bank netlist with its RTL
 # make equiv-fails           the bank equivalence with one gate changed, which must fail
 # make xcheck                four-state reset simulation of the top RTL
+# make xcheck-netlist        the same on the netlists of both levels
 # make xcheck-fails          the same with a register left without reset, which must fail
 # make function-bank         sign-off coverage and mutants of the bank
 # make function-top          sign-off coverage and mutants of the top
@@ -19,7 +20,7 @@ TOP_RTL := $(filter %.sv,$(RTL_FILES))
 MACRO_MODELS := $(filter rtl/macros/%,$(RTL_FILES))
 
 .PHONY: netlist-bank netlist-top scan-shift-bank scan-shift-top scan-shift-fails
-.PHONY: equiv-bank equiv-fails xcheck xcheck-fails function-bank function-top
+.PHONY: equiv-bank equiv-fails xcheck xcheck-netlist xcheck-fails function-bank function-top
 
 netlist-bank: $(VERIF_DIR)/bank/layout.v
 netlist-top: $(VERIF_DIR)/top/layout.v
@@ -106,6 +107,14 @@ xcheck:
 	@mkdir -p $(VERIF_DIR)/xcheck
 	$(call xcheck_run,$(TOP_RTL)) 2>&1 | tee $(VERIF_DIR)/xcheck/xcheck.log
 	@grep -q '^XCHECK PASS' $(VERIF_DIR)/xcheck/xcheck.log
+
+# The same on the netlists of both levels, the bank's inside the top's
+xcheck-netlist: $(VERIF_DIR)/top/layout.v $(VERIF_DIR)/bank/layout.v $(CELL_MODELS)
+	@mkdir -p $(VERIF_DIR)/xcheck
+	@echo "Simulating the netlist $< from an unknown state, with the bank's netlist"
+	$(call netlist_run,xcheck_tb,scripts/xcheck_tb.sv $< $(VERIF_DIR)/bank/layout.v $(MACRO_MODELS) $(CELL_MODELS)) 2>&1 \
+	    | tee $(VERIF_DIR)/xcheck/netlist.log
+	@grep -q '^XCHECK PASS' $(VERIF_DIR)/xcheck/netlist.log
 
 # Leave the flash command register without its reset in a copy of the RTL
 xcheck-fails:

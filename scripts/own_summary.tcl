@@ -1,7 +1,7 @@
 # Verdict of the own sign-off checks
 
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
-set groups {flat_timing clock_tree gray_bus slvt utilization ir_drop}
+set groups {flat_timing clock_tree gray_bus slvt utilization ir_drop scan_shift xcheck}
 lassign $argv pending_file
 set result_files [lrange $argv 1 end]
 

@@ -57,6 +57,16 @@ scan_shift/top or xcheck/netlist, which passes only on the bench's PASS line.
 There is no four-state bench of the bank alone. CI runs the scan shift on
 the routed databases before the ECO, and the four-state bench on the RTL.
 
+``make clock-parasitics`` writes a report (build/ownchecks/clock_parasitics.txt)
+for the run records, outside the verdict. It lists each clock net's total
+resistance and capacitance in the flow's SS extraction and in the one of
+the whole run (``scripts/spef_compare.py``, which marks a net that differs
+by more than 5%), and works out the resistance of the top's trunk and
+H-tree nets by hand from the DEF (``scripts/net_resistance.py``): each
+layer's length at its drawn width, at the kit's resistance per micron for
+the default width scaled by width, and each via at the kit's resistance
+for a cut, beside the totals that the two SPEF files give.
+
 Each check prints its figures as it runs, one line for each item, and ends
 with a line that says PASSED, OPEN or FAILED. It exits with 1 on a miss that
 signoff/pending does not list, and also when a file, a report section or a

@@ -4,6 +4,7 @@
 # make signoff-scripts    the own checks alone, on the layouts already built
 # make release            the sign-off command with the release bars, bank then top, each in build/signoff_release
 # make signoff-fails      each own check on a faulty case, which must fail
+# make clock-parasitics   the clock nets in both extractions, a report for the run records
 # make ci-slvt            SLVT share of the placed levels
 # make ci-utilization     flat utilization of the placed levels
 # make ci-own-fails       the own checks that need no layout, on faulty cases
@@ -141,6 +142,29 @@ signoff-scripts:
 	done
 	@echo "=== Verdict"
 	@$(TCL_RUN) scripts/own_summary.tcl $(PENDING) $(OWN_RESULTS)
+
+# The clock nets' resistance and capacitance in the flow's extraction and
+# in sign-off's, at SS, and the hand calculation of the trunk's resistance
+# from the DEF, as a report for the run records. It needs the whole runs'
+# parasitics.
+CLOCK_PARASITICS := $(OWN_DIR)/clock_parasitics.txt
+KIT_RC := $(FLOW_HOME)/platforms/asap7/setRC.tcl
+KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+TRUNK_NETS := core_clk_root_clock core_clk_trunk1_clock core_clk_h_clock core_clk_h01_clock core_clk_h0111_clock
+
+.PHONY: clock-parasitics
+clock-parasitics:
+	@mkdir -p $(OWN_DIR)
+	@{ for level in bank:$(OWN_BANK_DIR):fwc_bank:. top:$(OWN_TOP_DIR):fwc_top:'^(core_clk_|branch_|leaf_)'; do \
+	    IFS=: read name dir run nets <<< "$$level"; \
+	    echo "=== $$name clock nets, flow against sign-off at SS"; \
+	    $(PYTHON_EXE) scripts/spef_compare.py --def $$dir/final.def --nets "$$nets" --show 20 \
+	        flow=$$dir/final_ss.spef signoff=build/signoff/$$run/parasitics/SS.spef || true; \
+	done; \
+	echo "=== Trunk and H-tree nets of the top, from the DEF"; \
+	$(PYTHON_EXE) scripts/net_resistance.py --def $(OWN_TOP_DIR)/final.def --tech-lef $(KIT_TECH_LEF) --rc $(KIT_RC) \
+	    --spef flow=$(OWN_TOP_DIR)/final_ss.spef --spef signoff=build/signoff/fwc_top/parasitics/SS.spef $(TRUNK_NETS) || true; \
+	} 2>&1 | tee $(CLOCK_PARASITICS)
 
 # Faulty cases
 # Each check runs on a case of tests/cases and must end with the failures

@@ -67,6 +67,12 @@ layer's length at its drawn width, at the kit's resistance per micron for
 the default width scaled by width, and each via at the kit's resistance
 for a cut, beside the totals that the two SPEF files give.
 
+``make clock-budget`` writes core_clk's late arrivals at SS, TT and FF on
+both extractions, level by level (root, trunk, H-tree, taps, branches,
+leaves, clock gate copies, the bank's feed, its pin and its own tree, and
+the registers and macro clock pins of each level), into
+build/ownchecks/clock_budget, also as a report outside the verdict.
+
 Each check prints its figures as it runs, one line for each item, and ends
 with a line that says PASSED, OPEN or FAILED. It exits with 1 on a miss that
 signoff/pending does not list, and also when a file, a report section or a

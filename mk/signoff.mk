@@ -5,6 +5,7 @@
 # make release            the sign-off command with the release bars, bank then top, each in build/signoff_release
 # make signoff-fails      each own check on a faulty case, which must fail
 # make clock-parasitics   the clock nets in both extractions, a report for the run records
+# make clock-budget       core_clk's arrivals by tree level on both extractions, a report
 # make ci-slvt            SLVT share of the placed levels
 # make ci-utilization     flat utilization of the placed levels
 # make ci-own-fails       the own checks that need no layout, on faulty cases
@@ -165,6 +166,25 @@ clock-parasitics:
 	$(PYTHON_EXE) scripts/net_resistance.py --def $(OWN_TOP_DIR)/final.def --tech-lef $(KIT_TECH_LEF) --rc $(KIT_RC) \
 	    --spef flow=$(OWN_TOP_DIR)/final_ss.spef --spef signoff=build/signoff/fwc_top/parasitics/SS.spef $(TRUNK_NETS) || true; \
 	} 2>&1 | tee $(CLOCK_PARASITICS)
+
+# The core_clk tree's arrivals level by level, on both extractions at each
+# corner, as a report for the run records
+CLOCK_BUDGET_DIR := $(OWN_DIR)/clock_budget
+
+.PHONY: clock-budget
+clock-budget: THREADS = $(OWN_THREADS)
+clock-budget:
+	@mkdir -p $(CLOCK_BUDGET_DIR)
+	@for parasitics in $(OWN_PARASITICS); do \
+	    IFS=: read tag top_spef bank_spef <<< "$$parasitics"; \
+	    for corner in $(OWN_CORNERS); do \
+	        echo "=== core_clk budget, $$corner corner, parasitics: $${top_spef:-flow}"; \
+	        MODE=func CORNER=$$corner $(OWN_LAYOUTS) TOP_PARASITICS=$$top_spef BANK_PARASITICS=$$bank_spef \
+	        PENDING_FILE=/dev/null RESULTS_FILE=$(CLOCK_BUDGET_DIR)/$${tag:-flow}_$$corner.txt \
+	        $(PNR_RUN) scripts/clock_budget.tcl 2>&1 | tee $(CLOCK_BUDGET_DIR)/$${tag:-flow}_$$corner.log \
+	        | grep -v '^pass' | grep -A13 'core_clk at' || exit 1; \
+	    done; \
+	done
 
 # Faulty cases
 # Each check runs on a case of tests/cases and must end with the failures

@@ -49,8 +49,9 @@ detailed_placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     {*}[tree_options $cts_max_skew 1] -sink_clustering_size $cts_cluster_size
 
-# Give the spine wire double width and spacing
-create_ndr -name clock_spine -width {M5:M7 0.144} -spacing {M5:M7 0.144}
+# Give the spine wire wide spacing at the layers' own width, which
+# sign-off's extraction reads as drawn
+create_ndr -name clock_spine -width {M5 0.024 M6 0.032 M7 0.032} -spacing {M5 0.144 M6 0.144 M7 0.144}
 assign_ndr -ndr clock_spine -net [[[[$block findInst clock_spine] findITerm A] getNet] getName]
 
 # Read the constraints again, so that the port budgets follow the tree

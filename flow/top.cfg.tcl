@@ -114,8 +114,6 @@ set cts_wire_layer M5
 # (about 2% of the cells) with long leaf spans.
 set cts_tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set cts_tree_root_buffer BUFx16f_ASAP7_75t_SL
-set cts_tree_trunk_buffer BUFx16f_ASAP7_75t_SL
-set cts_tree_trunk_step 150.0
 set cts_options {-sink_clustering_size 64 -distance_between_buffers 80}
 set cts_max_skew 40
 # The registers are balanced against the banks' mean arrival, pin and view
@@ -123,6 +121,12 @@ set cts_max_skew 40
 set cts_delay_buffer BUFx4_ASAP7_75t_SL
 set cts_balance_step 15.0
 set cts_balance_rounds 12
+set cts_balance_tolerance 3.0
+# The banks' mean is aimed 18 ps before the registers' on the global
+# routes, which read the registers' path about that much slower, against
+# the bank feed, than sign-off's extraction of the routed layout did
+# (runs/r10)
+set cts_balance_offset -18.0
 set hold_margin 5
 # Once the tree stands, the chains are stitched again leaf by leaf. A chain
 # steps to a leaf that the clock reaches more than 5 ps later only where no
@@ -140,11 +144,22 @@ set cts_grid_trim 0.005
 set cts_htree_buffer BUFx24_ASAP7_75t_SL
 set cts_htree_step 170.0
 set cts_htree_layers M6-M7
-set cts_ndr_width {M6 0.16 M7 0.16}
+# The rule keeps the layers' own width, since sign-off's extraction reads
+# a wider rule's wires at that width (runs/r09), and doubles the spacing
+set cts_ndr_width {M6 0.032 M7 0.032}
 set cts_ndr_spacing {M6 0.08 M7 0.08}
+# Each bank pin is fed by three H-tree buffers on the same wires, west
+# along the north band and back, and the detour past the pin balances the
+# bank against the registers. With the stages fixed, a micron of feed adds
+# about 0.15 ps at SS (runs/r10), until the balance measures the rate.
+set cts_feed_stages 3
+set cts_feed_detour 190.0
+set cts_feed_rate 0.15
+set cts_feed_most_detour 230.0
 # Under each tap, branches drive leaf buffers and clock gate copies, and
 # these drive the registers
 set cts_tap_buffer BUFx24_ASAP7_75t_SL
+set cts_taps_per_cell 3
 set cts_branch_buffer BUFx24_ASAP7_75t_SL
 set cts_branch_size 10
 set cts_leaf_buffer BUFx8_ASAP7_75t_SL
@@ -160,11 +175,11 @@ set cts_even_tolerance 5.0
 # where SS slews read 1.32 times those at TT.
 set cts_even_max_slew 65.0
 set cts_leaf_ladders {
-    {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+    {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
     {ICGx8DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL ICGx4DC_ASAP7_75t_SL ICGx2p67DC_ASAP7_75t_SL}
     {ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL}
 }
-set cts_branch_ladder {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set cts_branch_ladder {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set cts_tap_ladder $cts_branch_ladder
 
 # Routing. Global routing pads hold to 5 ps, the 99th percentile of the
@@ -194,15 +209,15 @@ set eco_route_seconds 180
 set port_buffer_cell BUFx4_ASAP7_75t_L
 
 # Scan inputs padded at FF alone, with the kit's via resistances, in BUFx2
-# steps of about 12 ps. On the layouts of runs/r08 sign-off read the clock
-# trunk's 0.16 um stages about 50% slower than the flow does, with less
-# capacitance and more resistance, and found hold misses of up to 12 ps at
-# the first flops behind scan_in ports (23 ps below the flow's figure) and
-# of 5 ps at a shift link between two leaves (11 ps below). The margins
-# cover those gaps. Links within one leaf share their whole clock path.
+# steps of about 12 ps. The margin covers what the stage's estimate of a
+# padded input loses by the time sign-off times it: on the layout of run
+# r10 (attempt A3, padded to 25 and 35 ps), the stage's slack before
+# routing less sign-off's slack in shift mode was at most 3.6 ps over the
+# 2,464 padded inputs, and 0.3 ps at the 25 first flops behind the
+# scan_in ports. Links within one leaf share their whole clock path.
 set scan_hold_buffer BUFx2_ASAP7_75t_R
-set scan_hold_margin 25.0
-set scan_hold_port_margin 35.0
+set scan_hold_margin 5.0
+set scan_hold_port_margin 5.0
 set scan_hold_most 8
 set eco_hold_margin 0
 set eco_setup_margin 5

@@ -8,10 +8,20 @@ source [file join $flow_dir scan_leaf.tcl]
 load_stage place
 set cts_buffers $cts_tree_buffers
 set cts_root_buffer $cts_tree_root_buffer
-set cts_trunk_buffer $cts_tree_trunk_buffer
-set cts_trunk_step $cts_tree_trunk_step
 set block [ord::get_db_block]
 set_wire_rc -clock -layer $cts_wire_layer
+
+# Estimate the wires from global routes, which price each clock net by the
+# layers that it takes. The placement estimate prices every clock wire at
+# M5's resistance, and read the trunk and H-tree on M6 and M7 about 80 ps
+# slower than routed, so the bank was balanced that much late.
+proc estimate_clock_wires {} {
+    global signal_layers clock_layers grt_adjustment
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers $grt_adjustment
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+}
 
 # Drive the given loads of a net through a new buffer at x, y. The net takes
 # a name of its own, since a netlist cannot give a wire and a cell one name.
@@ -30,26 +40,6 @@ proc buffer_loads {net loads master name x y} {
     $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $buffer setPlacementStatus PLACED
     return $out
-}
-
-# Run a chain of buffers from a net to the loads given, one every trunk step
-proc run_trunk {net loads from to name} {
-    global cts_trunk_buffer cts_trunk_step
-    lassign $from from_x from_y
-    lassign $to to_x to_y
-    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-    set stages [expr {max(1, int(ceil($length / $cts_trunk_step)))}]
-    for {set stage $stages} {$stage >= 1} {incr stage -1} {
-        set x [expr {$from_x + ($to_x - $from_x) * $stage / $stages}]
-        set y [expr {$from_y + ($to_y - $from_y) * $stage / $stages}]
-        set out [buffer_loads $net $loads $cts_trunk_buffer ${name}_$stage $x $y]
-        if {$stage == $stages} {
-            set tap_net $out
-        }
-        set loads [list [[[ord::get_db_block] findInst ${name}_$stage] findITerm A]]
-    }
-    puts [format "Trunk %s: %.1f um in %d stages" $name $length $stages]
-    return [list $tap_net $stages]
 }
 
 proc pin_centre {box} {
@@ -352,7 +342,27 @@ dict for {key loads} $cell_loads {
         lappend branch_buffers $branch
         incr index
     }
-    drive [dict get $tap_buffers $key] $branch_inputs
+    # Split the cell's branches between taps side by side at the cell's
+    # centre, so that each tap net spans part of the cell. One tap for 32
+    # branches over a 44 x 58 um cell took 67 ps to its far branches once
+    # the net was drawn at the default width, against 36 ps for 14. Every
+    # cell gets as many taps, so that the H-tree's loads stay equal.
+    set tap [dict get $tap_buffers $key]
+    set share [expr {int(ceil(double([llength $branch_inputs]) / $cts_taps_per_cell))}]
+    set index 0
+    foreach pins [split_cluster $branch_inputs $share] {
+        if {$index > 0} {
+            lassign [$tap getLocation] x y
+            set extra [clock_buffer [[$tap getMaster] getName] [$tap getName]_$index \
+                [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            [$extra findITerm A] connect [[$tap findITerm A] getNet]
+            dict set tap_buffers $key,$index $extra
+            drive $extra $pins
+        } else {
+            drive $tap $pins
+        }
+        incr index
+    }
 }
 puts "Local trees: [llength $leaf_drivers] leaves and gates, [llength $branch_buffers] branches"
 
@@ -393,22 +403,91 @@ $load connect $root_net
 puts [format "Trunk to the H-tree: %.1f um with %d repeaters" \
     [expr {abs([lindex $top_xy 0] - [lindex $trunk_from 0]) + abs([lindex $top_xy 1] - [lindex $trunk_from 1])}] [llength $points]]
 
-# Run a trunk west along the north band to each bank's clock pin
-set bank_trunk_nets {}
-set bank_trunk_inputs {}
-foreach bank_pin $bank_pins {
-    lassign [pin_centre [$bank_pin getBBox]] bank_x bank_y
-    set name ${clock_port}_bank[regsub -all {\D+} [[$bank_pin getInst] getName] {}]
-    lassign [run_trunk $root_net [list $bank_pin] $root_xy [list $bank_x [expr {$bank_y + 2.0}]] $name] net stages
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-        lappend bank_trunk_nets [[[[$block findInst ${name}_$stage] findITerm Y] getNet] getName]
+# Route the root, trunk, H-tree, tap and bank feed nets on the upper layers
+# under a rule that doubles the spacing and keeps the layers' width
+create_ndr -name clock_trunk -width $cts_ndr_width -spacing $cts_ndr_spacing
+
+# Point at a distance along a path of corner points
+proc path_point {corners along} {
+    set previous [lindex $corners 0]
+    foreach point [lrange $corners 1 end] {
+        lassign $previous x0 y0
+        lassign $point x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$along <= $length || $point eq [lindex $corners end]} {
+            set share [expr {$length > 0 ? min(1.0, $along / $length) : 0.0}]
+            return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+        }
+        set along [expr {$along - $length}]
+        set previous $point
     }
-    lappend bank_trunk_inputs [[$block findInst ${name}_1] findITerm A]
 }
 
-# Route the root, trunk, H-tree and tap nets on the upper layers under a
-# wide rule
-create_ndr -name clock_trunk -width $cts_ndr_width -spacing $cts_ndr_spacing
+# Feed a bank pin through H-tree buffers on the trunk's wires, west along
+# the north band to a turn point and back east, so that its wire class,
+# buffers and stage spacing match the top's path. The detour past the pin
+# sets the feed's delay. An earlier feed of the same name is replaced.
+proc build_bank_feed {bank_pin root_net detour name} {
+    global block root_xy cts_htree_buffer cts_feed_stages cts_htree_layers
+    set old {}
+    for {set index 1} {[set inst [$block findInst ${name}_$index]] ne "NULL"} {incr index} {
+        set out [[$inst findITerm Y] getNet]
+        unset_dont_touch [get_cells [$inst getName]]
+        unset_dont_touch [get_nets [$out getName]]
+        lappend old $inst $out
+    }
+    $bank_pin disconnect
+    $bank_pin connect $root_net
+    foreach {inst out} $old {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+    }
+    lassign [pin_centre [$bank_pin getBBox]] bank_x bank_y
+    lassign $root_xy root_x root_y
+    set turn_x [expr {$bank_x - $detour}]
+    set band_y [expr {$root_y - 2.0}]
+    set corners [list $root_xy [list $turn_x $root_y] [list $turn_x $band_y] [list $bank_x $band_y] \
+        [list $bank_x [expr {$bank_y + 2.0}]]]
+    set length [expr {($root_x - $turn_x) + 2.0 + ($bank_x - $turn_x) + ($band_y - $bank_y - 2.0)}]
+    set stages $cts_feed_stages
+    set load $bank_pin
+    set nets {}
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+        set buffer [clock_buffer $cts_htree_buffer ${name}_$stage {*}[path_point $corners [expr {$length * $stage / $stages}]]]
+        drive $buffer [list $load]
+        set load [$buffer findITerm A]
+        lappend nets [[[$buffer findITerm Y] getNet] getName]
+    }
+    $load connect $root_net
+    global_connect
+    foreach net $nets {
+        assign_ndr -ndr clock_trunk -net $net
+    }
+    set_net_routing -layers $cts_htree_layers [lmap net $nets {get_nets $net}]
+    puts [format "Bank feed %s: %.1f um in %d stages, turning at x %.1f" $name $length $stages $turn_x]
+    return [list $load $nets]
+}
+
+# Hold a bank feed's buffers and nets against later steps
+proc hold_feed {nets} {
+    global block
+    foreach net $nets {
+        set_dont_touch [get_nets $net]
+        set_dont_touch [get_cells [[[[$block findNet $net] getFirstOutput] getInst] getName]]
+    }
+}
+
+set bank_trunk_nets {}
+set bank_trunk_inputs {}
+set bank_feeds {}
+foreach bank_pin $bank_pins {
+    set name ${clock_port}_bank[regsub -all {\D+} [[$bank_pin getInst] getName] {}]
+    lassign [build_bank_feed $bank_pin $root_net $cts_feed_detour $name] input nets
+    lappend bank_trunk_nets {*}$nets
+    lappend bank_trunk_inputs $input
+    lappend bank_feeds [list $bank_pin $name]
+}
+
 set tap_list [dict values $tap_buffers]
 set upper_nets [list [$root_net getName]]
 foreach buffer [concat $htree_buffers $tap_list] {
@@ -430,6 +509,7 @@ foreach inst [concat $htree_buffers $leaf_drivers $branch_buffers] {
 foreach buffer $htree_buffers {
     set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
 }
+hold_feed $bank_trunk_nets
 
 # Build the lane clocks' trees, with every core_clk net left out
 set local_nets {}
@@ -525,7 +605,7 @@ foreach iterm $sram_pins {
 # Propagate the clocks for the balance below
 set ::clock_tree_built 1
 read_sdc $sdc_file
-estimate_parasitics -placement
+estimate_clock_wires
 
 # Mean arrival at the top's own core_clk registers
 proc register_mean_arrival {clock} {
@@ -731,44 +811,59 @@ proc even_out {insts ladders tolerance} {
 # Even out the local trees: leaves and gates, then branches, then taps
 for {set round 1} {$round <= $cts_even_rounds} {incr round} {
     even_out $leaf_drivers $cts_leaf_ladders $cts_even_tolerance
-    estimate_parasitics -placement
+    estimate_clock_wires
     even_out $branch_buffers [list $cts_branch_ladder] $cts_even_tolerance
-    estimate_parasitics -placement
+    estimate_clock_wires
     even_out [dict values $tap_buffers] [list $cts_tap_ladder] $cts_even_tolerance
-    estimate_parasitics -placement
+    estimate_clock_wires
 }
 detailed_placement
-estimate_parasitics -placement
+estimate_clock_wires
 write_budget stdout
 
-# Balance the registers against the banks' mean by delay buffers: in front
-# of the register tree next to the root, or in front of each bank trunk
+# Balance the banks' mean against the registers' by the bank feeds' detour,
+# at the rate that the last change measured, or by delay buffers in front
+# of the register tree next to the root where a feed without detour is late
 set bank_lib [lindex $block_libs 0]
+set detour $cts_feed_detour
+set rate $cts_feed_rate
 set last_gap 0.0
+set last_detour $detour
 for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
     set registers [register_mean_arrival $clock_port]
     set banks [bank_mean_arrival $bank_pins $bank_lib]
-    set gap [expr {$banks - $registers}]
-    puts [format "Balance round %d: registers %.1f ps, banks %.1f ps, gap %.1f ps" $round $registers $banks $gap]
-    if {abs($gap) < $cts_balance_step / 2 || $gap * $last_gap < 0} {
+    set gap [expr {$banks - $registers - $cts_balance_offset}]
+    puts [format "Balance round %d: registers %.1f ps, banks %.1f ps, gap %.1f ps to the aim, detour %.1f um" \
+        $round $registers $banks $gap $detour]
+    if {abs($gap) < $cts_balance_tolerance} {
         break
     }
+    if {$round > 1 && $detour != $last_detour} {
+        set measured [expr {($gap - $last_gap) / (2.0 * ($detour - $last_detour))}]
+        if {$measured > 0.1 && $measured < 1.0} {
+            set rate $measured
+        }
+    }
     set last_gap $gap
-    if {$gap > 0} {
+    set last_detour $detour
+    if {$gap > 0 && $detour == 0} {
         set loads [lmap iterm [$root_net getITerms] {
             expr {[$iterm isInputSignal] && $iterm ni $bank_trunk_inputs ? $iterm : [continue]}
         }]
         set root_net [buffer_loads $root_net $loads $cts_delay_buffer ${clock_port}_delay_$round \
             [lindex $root_xy 0] [expr {[lindex $root_xy 1] - 1.0}]]
     } else {
-        foreach input $bank_trunk_inputs {
-            lassign [[$input getInst] getLocation] x y
-            buffer_loads [$input getNet] [list $input] $cts_delay_buffer \
-                [[$input getInst] getName]_delay_$round [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+        set detour [expr {max(0.0, min($cts_feed_most_detour, $detour - $gap / (2.0 * $rate)))}]
+        set bank_trunk_inputs {}
+        foreach feed $bank_feeds {
+            lassign $feed bank_pin name
+            lassign [build_bank_feed $bank_pin $root_net $detour $name] input nets
+            lappend bank_trunk_inputs $input
+            hold_feed $nets
         }
     }
     detailed_placement
-    estimate_parasitics -placement
+    estimate_clock_wires
 }
 
 # Stitch the chains again by leaf, on the propagated clocks
@@ -783,6 +878,7 @@ check_placement
 estimate_parasitics -placement
 
 # Report insertion delay and skew at SS, the banks' own latency included
+estimate_clock_wires
 report_clock_latency -include_internal_latency -digits 1 > $build_dir/cts.rpt
 report_clock_skew -include_internal_latency -digits 1 >> $build_dir/cts.rpt
 set report [open $build_dir/cts.rpt a]

@@ -9,12 +9,12 @@
 # budget plus the clock arrival at the register nearest that mean, late
 # for an input's -max and an output's -min, early for the others (ps):
 #
-#   core_clk  u_lane_tx.lanes[1].fifo.rows[21].word[49]$_DFF_P_/CLK  early 227.3  late 263.3
-#   rx_clk0  g_lane[0].u_lane_rx.rows[3].word[7]$_DFF_P_/CLK  early 111.0  late 132.2
-#   rx_clk1  g_lane[1].u_lane_rx.rows[13].word[38]$_DFF_P_/CLK  early 118.6  late 139.5
-#   rx_clk2  g_lane[2].u_lane_rx.rows[0].word[39]$_DFF_P_/CLK  early 118.2  late 139.1
-#   rx_clk3  g_lane[3].u_lane_rx.rows[1].word[0]$_DFF_P_/CLK  early 108.7  late 129.5
-#   tx_clk  u_lane_tx.lanes[1].fifo.write_pointer_sync.second_stage[2]$_DFF_P_/CLK  early 73.2  late 85.7
+#   core_clk  u_flit_rx.buffers[9].rows[0].slots[39]$_DFF_P_/CLK  early 237.1  late 276.8
+#   rx_clk0  g_lane[0].u_lane_rx.rows[8].word[39]$_DFF_P_/CLK  early 109.0  late 129.0
+#   rx_clk1  g_lane[1].u_lane_rx.rows[13].word[4]$_DFF_P_/CLK  early 107.1  late 126.6
+#   rx_clk2  g_lane[2].u_lane_rx.rows[4].word[56]$_DFF_P_/CLK  early 120.2  late 142.2
+#   rx_clk3  g_lane[3].u_lane_rx.rows[8].word[41]$_DFF_P_/CLK  early 110.2  late 129.4
+#   tx_clk  u_lane_tx.lanes[1].fifo.write_pointer_sync.second_stage[1]$_DFF_P_/CLK  early 73.1  late 85.3
 
 # Every clock at the shift rate
 create_clock -name core_clk -period 4000 [get_ports core_clk]
@@ -47,46 +47,46 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 # Every port at half the shift period, on the clock of its interface
-set_input_delay -clock core_clk -max 2263.3 [get_ports {fb_* scan_mode scan_en} -filter {direction == input}]
-set_input_delay -clock core_clk -min 227.3 [get_ports {fb_* scan_mode scan_en} -filter {direction == input}]
-set_output_delay -clock core_clk -max 1772.7 [get_ports {fb_* scan_mode scan_en} -filter {direction == output}]
-set_output_delay -clock core_clk -min -263.3 [get_ports {fb_* scan_mode scan_en} -filter {direction == output}]
-set_input_delay -clock rx_clk0 -max 2132.2 [get_ports rx_data0* -filter {direction == input}]
-set_input_delay -clock rx_clk0 -min 111.0 [get_ports rx_data0* -filter {direction == input}]
-set_input_delay -clock rx_clk1 -max 2139.5 [get_ports rx_data1* -filter {direction == input}]
-set_input_delay -clock rx_clk1 -min 118.6 [get_ports rx_data1* -filter {direction == input}]
-set_input_delay -clock rx_clk2 -max 2139.1 [get_ports rx_data2* -filter {direction == input}]
-set_input_delay -clock rx_clk2 -min 118.2 [get_ports rx_data2* -filter {direction == input}]
-set_input_delay -clock rx_clk3 -max 2129.5 [get_ports rx_data3* -filter {direction == input}]
-set_input_delay -clock rx_clk3 -min 108.7 [get_ports rx_data3* -filter {direction == input}]
-set_output_delay -clock tx_clk -max 1926.8 [get_ports tx_data* -filter {direction == output}]
-set_output_delay -clock tx_clk -min -85.7 [get_ports tx_data* -filter {direction == output}]
+set_input_delay -clock core_clk -max 2276.8 [get_ports {fb_* scan_mode scan_en} -filter {direction == input}]
+set_input_delay -clock core_clk -min 237.1 [get_ports {fb_* scan_mode scan_en} -filter {direction == input}]
+set_output_delay -clock core_clk -max 1762.9 [get_ports {fb_* scan_mode scan_en} -filter {direction == output}]
+set_output_delay -clock core_clk -min -276.8 [get_ports {fb_* scan_mode scan_en} -filter {direction == output}]
+set_input_delay -clock rx_clk0 -max 2129.0 [get_ports rx_data0* -filter {direction == input}]
+set_input_delay -clock rx_clk0 -min 109.0 [get_ports rx_data0* -filter {direction == input}]
+set_input_delay -clock rx_clk1 -max 2126.6 [get_ports rx_data1* -filter {direction == input}]
+set_input_delay -clock rx_clk1 -min 107.1 [get_ports rx_data1* -filter {direction == input}]
+set_input_delay -clock rx_clk2 -max 2142.2 [get_ports rx_data2* -filter {direction == input}]
+set_input_delay -clock rx_clk2 -min 120.2 [get_ports rx_data2* -filter {direction == input}]
+set_input_delay -clock rx_clk3 -max 2129.4 [get_ports rx_data3* -filter {direction == input}]
+set_input_delay -clock rx_clk3 -min 110.2 [get_ports rx_data3* -filter {direction == input}]
+set_output_delay -clock tx_clk -max 1926.9 [get_ports tx_data* -filter {direction == output}]
+set_output_delay -clock tx_clk -min -85.3 [get_ports tx_data* -filter {direction == output}]
 
 # Scan chains, each on its own clock
-set_input_delay -clock core_clk -max 2263.3 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42]}]
-set_input_delay -clock core_clk -min 227.3 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42]}]
-set_output_delay -clock core_clk -max 1772.7 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42]}]
-set_output_delay -clock core_clk -min -263.3 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42]}]
-set_input_delay -clock rx_clk0 -max 2132.2 [get_ports {scan_in[43]}]
-set_input_delay -clock rx_clk0 -min 111.0 [get_ports {scan_in[43]}]
-set_output_delay -clock rx_clk0 -max 1889.0 [get_ports {scan_out[43]}]
-set_output_delay -clock rx_clk0 -min -132.2 [get_ports {scan_out[43]}]
-set_input_delay -clock rx_clk1 -max 2139.5 [get_ports {scan_in[44]}]
-set_input_delay -clock rx_clk1 -min 118.6 [get_ports {scan_in[44]}]
-set_output_delay -clock rx_clk1 -max 1881.4 [get_ports {scan_out[44]}]
-set_output_delay -clock rx_clk1 -min -139.5 [get_ports {scan_out[44]}]
-set_input_delay -clock rx_clk2 -max 2139.1 [get_ports {scan_in[45]}]
-set_input_delay -clock rx_clk2 -min 118.2 [get_ports {scan_in[45]}]
-set_output_delay -clock rx_clk2 -max 1881.8 [get_ports {scan_out[45]}]
-set_output_delay -clock rx_clk2 -min -139.1 [get_ports {scan_out[45]}]
-set_input_delay -clock rx_clk3 -max 2129.5 [get_ports {scan_in[46]}]
-set_input_delay -clock rx_clk3 -min 108.7 [get_ports {scan_in[46]}]
-set_output_delay -clock rx_clk3 -max 1891.3 [get_ports {scan_out[46]}]
-set_output_delay -clock rx_clk3 -min -129.5 [get_ports {scan_out[46]}]
-set_input_delay -clock tx_clk -max 2085.7 [get_ports {scan_in[47]}]
-set_input_delay -clock tx_clk -min 73.2 [get_ports {scan_in[47]}]
-set_output_delay -clock tx_clk -max 1926.8 [get_ports {scan_out[47]}]
-set_output_delay -clock tx_clk -min -85.7 [get_ports {scan_out[47]}]
+set_input_delay -clock core_clk -max 2276.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42]}]
+set_input_delay -clock core_clk -min 237.1 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42]}]
+set_output_delay -clock core_clk -max 1762.9 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42]}]
+set_output_delay -clock core_clk -min -276.8 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42]}]
+set_input_delay -clock rx_clk0 -max 2129.0 [get_ports {scan_in[43]}]
+set_input_delay -clock rx_clk0 -min 109.0 [get_ports {scan_in[43]}]
+set_output_delay -clock rx_clk0 -max 1891.0 [get_ports {scan_out[43]}]
+set_output_delay -clock rx_clk0 -min -129.0 [get_ports {scan_out[43]}]
+set_input_delay -clock rx_clk1 -max 2126.6 [get_ports {scan_in[44]}]
+set_input_delay -clock rx_clk1 -min 107.1 [get_ports {scan_in[44]}]
+set_output_delay -clock rx_clk1 -max 1892.9 [get_ports {scan_out[44]}]
+set_output_delay -clock rx_clk1 -min -126.6 [get_ports {scan_out[44]}]
+set_input_delay -clock rx_clk2 -max 2142.2 [get_ports {scan_in[45]}]
+set_input_delay -clock rx_clk2 -min 120.2 [get_ports {scan_in[45]}]
+set_output_delay -clock rx_clk2 -max 1879.8 [get_ports {scan_out[45]}]
+set_output_delay -clock rx_clk2 -min -142.2 [get_ports {scan_out[45]}]
+set_input_delay -clock rx_clk3 -max 2129.4 [get_ports {scan_in[46]}]
+set_input_delay -clock rx_clk3 -min 110.2 [get_ports {scan_in[46]}]
+set_output_delay -clock rx_clk3 -max 1889.8 [get_ports {scan_out[46]}]
+set_output_delay -clock rx_clk3 -min -129.4 [get_ports {scan_out[46]}]
+set_input_delay -clock tx_clk -max 2085.3 [get_ports {scan_in[47]}]
+set_input_delay -clock tx_clk -min 73.1 [get_ports {scan_in[47]}]
+set_output_delay -clock tx_clk -max 1926.9 [get_ports {scan_out[47]}]
+set_output_delay -clock tx_clk -min -85.3 [get_ports {scan_out[47]}]
 
 # The six clocks are asynchronous. Each crossing is bounded at 600 ps from
 # launch to capture, with clock latency left out, and has no hold check.

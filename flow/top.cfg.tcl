@@ -219,6 +219,7 @@ set scan_hold_buffer BUFx2_ASAP7_75t_R
 set scan_hold_margin 5.0
 set scan_hold_port_margin 5.0
 set scan_hold_most 8
+set ss_setup_margin 5.0
 set eco_hold_margin 0
 set eco_setup_margin 5
 # Sign-off's slews came out up to 0.6% above the flow's (runs/r06), so the

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] top_session.tcl]
 source [file join $flow_dir report.tcl]
 source [file join $flow_dir eco.tcl]
 set ::clock_tree_built 1
-load_stage scan_hold
+load_stage setup_ss
 
 # Fill the empty sites
 filler_placement $fill_cells

@@ -17,7 +17,7 @@ HANDOFF_FILES := fwc_top.gds fwc_top.v fwc_bank.v \
 
 # The stages whose signatures tie the layouts to the commit
 HANDOFF_SIGNATURES := $(foreach stage,synth floorplan pdn scan place cts route eco final gds views,$(BANK)/$(stage).sig) \
-    $(foreach stage,synth floorplan pdn scan place cts grt route eco final,$(TOP)/$(stage).sig)
+    $(foreach stage,synth floorplan pdn scan place cts grt route eco scan_hold setup_ss final,$(TOP)/$(stage).sig)
 HANDOFF_INPUTS := constraints/fwc_top.func.sdc constraints/fwc_top.shift.sdc flow/top_views.tcl flow/top.cfg.tcl \
     flow/kit.tcl mk/handoff.mk mk/top.mk scripts/handoff_sdc.tcl scripts/handoff_ports.tcl scripts/handoff_gds.py \
     scripts/handoff_manifest.tcl

@@ -5,6 +5,7 @@
 # make route-top    detailed route
 # make eco-top      repair on the extracted routes, in place
 # make scan-hold-top  hold at the scan inputs, timed at FF alone
+# make setup-ss-top   setup at SS alone, against sign-off's port reference
 # make final-top    fill, final layout, netlist and parasitics
 # make gds-top      final.gds with the bank's layout merged
 # make views-top    hand-off views of the top
@@ -14,13 +15,14 @@ TOP_SHIFT_SDC := constraints/fwc_top.shift.sdc
 TOP_VIEWS := $(TOP)/views
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts-top grt-top route-top eco-top scan-hold-top final-top gds-top views-top routed
+.PHONY: cts-top grt-top route-top eco-top scan-hold-top setup-ss-top final-top gds-top views-top routed
 
 cts-top: $(TOP)/cts.odb
 grt-top: $(TOP)/grt.odb
 route-top: $(TOP)/route.odb
 eco-top: $(TOP)/eco.odb
 scan-hold-top: $(TOP)/scan_hold.odb
+setup-ss-top: $(TOP)/setup_ss.odb
 final-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 views-top: $(TOP_VIEWS)/fwc_top.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/fwc_top_$(corner).lib)
@@ -32,8 +34,9 @@ $(eval $(call stage_rules,top,cts,$(TOP)/place.odb,cts.odb,$(TOP_SDC),$(TOP_CORN
 $(eval $(call stage_rules,top,grt,$(TOP)/cts.odb,grt.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS)))
 $(eval $(call stage_rules,top,route,$(TOP)/grt.odb,route.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS) flow/eco.tcl))
 $(eval $(call stage_rules,top,eco,$(TOP)/route.odb,eco.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS) flow/eco.tcl))
-$(eval $(call stage_rules,top,scan_hold,$(TOP)/eco.odb,scan_hold.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS) flow/eco.tcl))
-$(eval $(call stage_rules,top,final,$(TOP)/scan_hold.odb,final.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS) flow/eco.tcl))
+$(eval $(call stage_rules,top,scan_hold,$(TOP)/eco.odb,scan_hold.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS) flow/eco.tcl flow/via_rc.tcl))
+$(eval $(call stage_rules,top,setup_ss,$(TOP)/scan_hold.odb,setup_ss.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS) flow/eco.tcl flow/via_rc.tcl))
+$(eval $(call stage_rules,top,final,$(TOP)/setup_ss.odb,final.odb,$(TOP_SDC),$(TOP_CORNER_INPUTS) flow/eco.tcl))
 # Written by the stage that writes final.odb. The empty recipe makes make
 # read their dates again after that stage, so that what they feed reruns.
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final_ss.spef $(TOP)/final_tt.spef $(TOP)/final_ff.spef: $(TOP)/final.odb ;

@@ -4,7 +4,7 @@ set check_name cell_classes
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 source [file join $project_dir scripts own_checks.tcl]
 
-set stages {place cts grt route eco final}
+set stages {place cts grt route eco scan_hold setup_ss final}
 set classes {synthesis clock design setup hold other}
 set hold_ends {scan data macro crossing other}
 

@@ -9,7 +9,7 @@
 # budget plus the clock arrival at the register nearest that mean, late
 # for an input's -max and an output's -min, early for the others (ps):
 #
-#   core_clk  u_flit_rx.buffers[9].rows[0].slots[39]$_DFF_P_/CLK  early 237.1  late 276.8
+#   core_clk  u_flit_rx.buffers[1].rows[6].slots[60]$_DFF_P_/CLK  early 236.1  late 277.8
 #   rx_clk0  g_lane[0].u_lane_rx.rows[8].word[39]$_DFF_P_/CLK  early 109.0  late 129.0
 #   rx_clk1  g_lane[1].u_lane_rx.rows[13].word[4]$_DFF_P_/CLK  early 107.1  late 126.6
 #   rx_clk2  g_lane[2].u_lane_rx.rows[4].word[56]$_DFF_P_/CLK  early 120.2  late 142.2
@@ -69,19 +69,19 @@ set_output_delay -clock tx_clk -max 400 [get_ports tx_data*]
 set_output_delay -clock tx_clk -min 0 [get_ports tx_data*]
 
 # Flash back end, against the mean core_clk arrival at the registers
-set_input_delay -clock core_clk -max 646.8 [get_ports {fb_cmd_ready fb_wr_ready fb_rd_valid fb_rd_data* fb_rd_slot* fb_rd_last}]
-set_input_delay -clock core_clk -min 237.1 [get_ports {fb_cmd_ready fb_wr_ready fb_rd_valid fb_rd_data* fb_rd_slot* fb_rd_last}]
-set_output_delay -clock core_clk -max 132.9 [get_ports {fb_cmd_valid fb_cmd_drain fb_cmd_page* fb_cmd_slot* fb_wr_valid fb_wr_data* fb_wr_last fb_rd_ready}]
-set_output_delay -clock core_clk -min -276.8 [get_ports {fb_cmd_valid fb_cmd_drain fb_cmd_page* fb_cmd_slot* fb_wr_valid fb_wr_data* fb_wr_last fb_rd_ready}]
+set_input_delay -clock core_clk -max 647.8 [get_ports {fb_cmd_ready fb_wr_ready fb_rd_valid fb_rd_data* fb_rd_slot* fb_rd_last}]
+set_input_delay -clock core_clk -min 236.1 [get_ports {fb_cmd_ready fb_wr_ready fb_rd_valid fb_rd_data* fb_rd_slot* fb_rd_last}]
+set_output_delay -clock core_clk -max 133.9 [get_ports {fb_cmd_valid fb_cmd_drain fb_cmd_page* fb_cmd_slot* fb_wr_valid fb_wr_data* fb_wr_last fb_rd_ready}]
+set_output_delay -clock core_clk -min -277.8 [get_ports {fb_cmd_valid fb_cmd_drain fb_cmd_page* fb_cmd_slot* fb_wr_valid fb_wr_data* fb_wr_last fb_rd_ready}]
 
 # Scan chains, by clock and budget
 # The chains do not shift in this mode, and shift mode times them at 2.0 ns.
 # A budget of 100 ps keeps their ports timed here without pulling the
 # bank's chain ends, at its south edge, across the die to the west edge.
-set_input_delay -clock core_clk -max 376.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42]}]
-set_input_delay -clock core_clk -min 237.1 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42]}]
-set_output_delay -clock core_clk -max -137.1 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42]}]
-set_output_delay -clock core_clk -min -276.8 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42]}]
+set_input_delay -clock core_clk -max 377.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42]}]
+set_input_delay -clock core_clk -min 236.1 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42]}]
+set_output_delay -clock core_clk -max -136.1 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42]}]
+set_output_delay -clock core_clk -min -277.8 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42]}]
 set_input_delay -clock rx_clk0 -max 229.0 [get_ports {scan_in[43]}]
 set_input_delay -clock rx_clk0 -min 109.0 [get_ports {scan_in[43]}]
 set_output_delay -clock rx_clk0 -max -9.0 [get_ports {scan_out[43]}]

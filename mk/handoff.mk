@@ -158,7 +158,7 @@ INTEGRATION_TABLES := doc/reports/integration
 
 integration-tables: handoff-check $(HANDOFF)/fwc_top.lef $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_CHECK)/delays_$(session).tsv) \
     $(TOP)/scan_chains.txt $(BANK)/scan_chains.txt scripts/handoff_tables.tcl
-	LEF_FILE=$(HANDOFF)/fwc_top.lef DELAYS_DIR=$(HANDOFF_CHECK) CLOCK_DIR=$(OWN_DIR)/results CHECK_DIR=$(HANDOFF_CHECK)/results \
+	LEF_FILE=$(HANDOFF)/fwc_top.lef DELAYS_DIR=$(HANDOFF_CHECK) CLOCK_DIR=$(OWN_SIGNOFF_SPEF) CHECK_DIR=$(HANDOFF_CHECK)/results \
 	CHAIN_FILES="$(BANK)/scan_chains.txt $(TOP)/scan_chains.txt" OUT_DIR=$(INTEGRATION_TABLES) \
 	LAYOUTS="the layouts in $(TOP) and $(BANK) of commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl flow constraints || echo ', with local changes')" \
 	$(TCL_RUN) scripts/handoff_tables.tcl

@@ -79,10 +79,7 @@ release-top: $(OWN_TOP_DIR)/final.def $(OWN_TOP_DIR)/final.gds $(OWN_BANK_DIR)/v
 # The flat checks run in one session for each mode and corner. The Gray
 # buses are judged in the functional mode only. Each flat check runs twice:
 # on the flow's parasitics, and on those that the whole sign-off runs
-# extracted, with keys tagged signoff_spef. Sign-off's extraction reads the
-# clock trunk's 0.16 um wires at the default width (see doc/signoff.rst),
-# so the items that this moves are listed in signoff/pending as the tool's,
-# and the run on the flow's parasitics stands in for them.
+# extracted, with keys tagged signoff_spef. Both must pass.
 OWN_SESSIONS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),flat_timing:$(mode):$(corner) clock_tree:$(mode):$(corner))) \
     $(foreach corner,$(OWN_CORNERS),gray_bus:func:$(corner))
 OWN_SIGNOFF_SPEF := $(OWN_DIR)/results/signoff_spef

@@ -189,10 +189,10 @@ run_check {
     lappend rows {total total}
     set file [open $table_file w]
     puts $file "# Cells of $top_dir by class and stage, fill and taps aside, written by scripts/cell_classes.tcl"
-    puts $file [format "%-24s%s%10s" class [join [lmap stage $stages {format %9s $stage}] ""] added]
+    puts $file [format "%-24s%s%10s" class [join [lmap stage $stages {format %10s $stage}] ""] added]
     foreach row $rows {
         lassign $row label key
-        set figures [lmap stage $stages {format %9d $count($stage,$key)}]
+        set figures [lmap stage $stages {format %10d $count($stage,$key)}]
         puts $file [format "%-24s%s%+10d" $label [join $figures ""] \
             [expr {$count(final,$key) - $count(place,$key)}]]
     }

@@ -206,12 +206,12 @@ set figures {}
 foreach corner $corners {
     foreach line [read_lines [file join $clock_dir clock_tree_func_$corner.txt]] {
         lassign [split $line \t] state key message
-        if {[regexp {^clock_tree/func/\w+/(\w+)/insertion$} $key -> clock]} {
+        if {[regexp {^clock_tree/(?:\w+/)?func/\w+/(\w+)/insertion$} $key -> clock]} {
             if {![regexp {^([\d.]+) ps at (\S+)} $message -> insertion register]} {
                 fail "no insertion delay in '$message'"
             }
             dict set figures $clock $corner insertion [list $insertion $state $register]
-        } elseif {[regexp {^clock_tree/func/\w+/(\w+)/skew$} $key -> clock]} {
+        } elseif {[regexp {^clock_tree/(?:\w+/)?func/\w+/(\w+)/skew$} $key -> clock]} {
             if {![regexp {^([\d.]+) ps .*earliest ([\d.]+) ps} $message -> skew earliest]} {
                 fail "no skew in '$message'"
             }
@@ -231,7 +231,7 @@ foreach clock [lsort -dictionary [dict keys $figures]] {
             "[expr {$insertion_state eq "pass" ? "met" : "missed"}] (380)" $skew "[expr {$skew_state eq "pass" ? "met" : "missed"}] (60)"]
     }
 }
-write_table clocks "Clock insertion and skew, flat, on the flow's parasitics" \
+write_table clocks "Clock insertion and skew, flat, on sign-off's parasitics" \
     [list Clock Corner "Earliest register (ps)" "Latest register (ps)" "Insertion limit (ps)" "Skew (ps)" "Skew limit (ps)"] $rows
 
 # Scan chains by clock, with their lengths

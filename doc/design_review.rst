@@ -436,6 +436,125 @@ each changed the flow. The runs named are in ``runs/``.
        0.032 um read 434.8 ps of insertion, so the tree stays as it is.
      - own checks of release 1.0 (runs/r09)
 
+Review of the clock distribution for release 1.1
+------------------------------------------------
+
+Release 1.0 drew core_clk's trunk and H-tree at 0.16 um, which sign-off's
+extraction reads at the layer's default width. These rows come from
+reading release 1.0 and from a review of the new distribution's plan
+(every wire at the default width, the tree balanced on global routes, the
+bank fed in kind), worked through with the plan's figures and the kit's
+Liberty files before the layout was built. Figures are at SS unless a
+corner is named, and come from run r10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The README of release 1.0 called the design signed off while the own
+       checks were open on sign-off's parasitics under three tool rows.
+     - medium
+     - The README says that a design counts as signed off only when both
+       the sign-off command and the own checks pass, and the release notes
+       of 1.0 say it was not.
+     - README
+   * - K2
+     - core_clk's figures rested on a 0.16 um rule that the two extractions
+       read three times apart (core_clk_h_clock 1397 against 4398 ohm).
+     - high
+     - Every clock wire keeps the layer's width under a rule that changes
+       the spacing only, at both levels.
+     - ``make clock-parasitics``: every top and bank clock net's resistance
+       within 3.5% between the two extractions (r10)
+   * - K3
+     - The three resistances of core_clk_h_clock in r09 included one with
+       guessed via resistances.
+     - low
+     - ``scripts/net_resistance.py`` works each trunk net out from the DEF
+       at the kit's layer and via resistances, beside both SPEF totals.
+     - ``make clock-parasitics`` (r10)
+   * - K4
+     - Skew on sign-off's parasitics grew from 62.4 ps at SS to 81.3 ps at
+       FF, because the bank's feed was cell delay (BUFx4 delay buffers)
+       and the top's path was largely wire.
+     - high
+     - The bank pin is fed by three BUFx24 stages on the same 0.032 um M6
+       and M7 wires as the trunk, and the feed's detour along the north
+       band, not delay cells, balances it.
+     - own clock checks on both extractions at SS, TT and FF (r10)
+   * - K5
+     - The bank's own tree takes about 165 ps from its pin to its
+       registers, nearly half of the 380 ps cap.
+     - medium
+     - None in this release: the bank's tree is the tree builder's, below a
+       spine of the default width. The bank's feed starts earlier instead,
+       and the insertion limit holds with 14 ps to spare on sign-off's
+       parasitics.
+     - clock budget of r10 (bank tree from its pin)
+   * - K6
+     - The scan input stage padded 2,286 endpoints to margins of 25 and
+       35 ps that came from the gap between the two extractions.
+     - medium
+     - The margin is the measured bound: the stage's estimate after padding
+       less sign-off's slack in shift mode at FF was at most 3.6 ps over
+       2,464 padded inputs (0.3 ps at the first flops behind the ports), so
+       both margins are 5 ps. No input falls short of it, so the stage adds
+       no buffer.
+     - scan hold stage log and own flat hold in shift mode at FF (r10)
+   * - K7
+     - ``make signoff`` ran neither the scan shift nor the four-state reset
+       bench, and CI ran the top's scan shift on the database before the
+       routed repair.
+     - medium
+     - ``make signoff-scripts`` writes the netlists of both final databases
+       and runs the scan shift at both levels and the four-state bench on
+       them, each an item of the verdict.
+     - own verdict of r10 (scan_shift and xcheck items)
+   * - K8
+     - With every wire at the default width, the top's registers alone
+       spread 60 ps (307.7 to 367.5 ps on the trial), because one tap drove
+       up to 32 branches over a 44 x 58 um cell and its far branches got
+       about 30 ps of wire. Balancing the bank to the registers' mean then
+       leaves no skew margin.
+     - high
+     - Each grid cell has three taps side by side, driving a third of its
+       branches each, and the ladders of the local cells reach two steps
+       lower, so early leaves can be slowed. The registers' spread fell to
+       50.4 ps.
+     - own clock checks (r10, attempts A2 to A4)
+   * - K9
+     - The balance estimates the clock wires with the kit's per-layer RC,
+       whose M6 capacitance is about 28% above the extracted value, so the
+       bank lands about 5 ps early.
+     - low
+     - The tree step balances on global routes, and the bank's mean is aimed
+       18 ps before the registers' there, the offset that both extractions
+       of two trial layouts measured.
+     - clock budget and own clock checks of r10
+   * - K10
+     - The expected insertion of about 370 ps misses the aim of 360 ps, with
+       about 4 ps more on sign-off's extraction.
+     - low
+     - None beyond K8: the limit of 380 ps holds (365.9 ps on sign-off's
+       parasitics); the aim of 360 ps is missed.
+     - own clock check on sign-off's parasitics (r10)
+   * - K11
+     - The flash port's input budgets count from the register nearest the
+       mean clock arrival. The flow's stages, with SS and FF loaded, picked
+       one 12 ps earlier at SS than sign-off does at SS alone, and
+       sign-off's top run found -5.4 ps of setup at u_flash_port.spare_page
+       from fb_cmd_ready.
+     - high
+     - A stage after the scan input stage times SS alone and repairs setup
+       to 5 ps by sizing (-8.0 to +5.3 ps).
+     - sign-off slack of the top (r10)
+
 Protocol model findings
 -----------------------
 

@@ -81,13 +81,12 @@ from the M1 rails through straps on M6, M7 and M8 up to these.
 
 .. include:: reports/integration/supply_pins.rst
 
-At the sign-off workload the top draws 165.9 mW, the bank included (whole
-sign-off of the top, run r08, layout of commit 57f6e25). The bank's own run
-gives 79.9 mW (whole sign-off of the bank, run r08, layout of commit
-199e2bc). The static drop limit of 2.5% is shared between the levels, 1.0%
+At the sign-off workload the top draws 165.4 mW, the bank included (whole
+sign-off of the top, run r10, layout of commit 4b6e24b). The bank's own run
+gives 80.0 mW (whole sign-off of the bank, run r10). The static drop limit of 2.5% is shared between the levels, 1.0%
 for the bank and 1.5% for the top, because their drops add.
 
-.. list-table:: Static drop (sign-off's ir check of each level, summed by the own check, run r08)
+.. list-table:: Static drop (sign-off's ir check of each level, summed by the own check, run r10)
    :header-rows: 1
 
    * - Rail
@@ -97,13 +96,13 @@ for the bank and 1.5% for the top, because their drops add.
      - Limit
    * - VDD
      - 0.684%
-     - 1.191%
-     - 1.875%
+     - 1.090%
+     - 1.774%
      - 2.5%, met
    * - VSS
      - 0.703%
-     - 1.371%
-     - 2.073%
+     - 1.072%
+     - 1.774%
      - 2.5%, met
 
 The drop is computed with the block's grid fed over its M9 straps, so your
@@ -141,15 +140,16 @@ The flash back end's budgets on core_clk assume the 380 ps insertion cap,
 so that the back end can meet them without adjusting its own tree. The
 table below gives the insertion and skew measured flat over both levels at
 each corner, from the clock pin to every register clock pin and SRAM clock
-pin, with late arrivals, on the flow's parasitics, which read the core_clk
-trunk's 0.16 um wires at their drawn width. Sign-off's extraction reads
-those wires at the default width of 0.032 um, and on its parasitics the
-same check gives 382.9 ps of insertion at SS and 62.4, 72.2 and 81.3 ps of
-skew at SS, TT and FF (see Open items). A timer of the chip top that reads
-the trunk the same way will see those figures. Each stand-alone SDC gives
-the block's mean register arrival in its header (290.0 ps early and
-336.1 ps late at SS on the layouts of commit 57f6e25, on the flow's
-parasitics).
+pin, with late arrivals, on the parasitics that sign-off extracted from
+the release layouts. Every clock wire is drawn at its layer's own width,
+which both extractions read alike: the resistance of every clock net in
+the hand-off SPEF files agrees with sign-off's within 3.6%, and the
+capacitance of the trunk, H-tree and tap nets within 5% on 71 of 74 nets,
+while on the short branch and leaf nets sign-off's extraction gives up
+to a third less capacitance. On the hand-off SPEF the same check reads 361.4 ps of
+insertion and 50.2 ps of skew at SS. Each stand-alone SDC gives the block's
+mean register arrival in its header (284.3 ps early and 336.4 ps late at
+SS).
 
 .. include:: reports/integration/clocks.rst
 
@@ -303,28 +303,20 @@ bus into a two-stage synchronizer: the write and read pointer of each
 lane's elastic buffer and of each lane's transmit FIFO, 16 buses in all.
 The Gray bus report lists each with its source and capture registers and
 its bit-to-bit spread and launch-to-capture delay at SS, TT and FF,
-against 200 ps and 600 ps. On the layouts of run r08 every bus meets both
-limits, with at most 41.6 ps of spread and 151.5 ps of delay at SS. The buses need nothing from outside the block.
+against 200 ps and 600 ps. On the layouts of run r10 every bus meets both
+limits, with at most 37.0 ps of spread and 157.3 ps of delay at SS. The buses need nothing from outside the block.
 
 Open items
 ----------
 
-Both levels end in SIGNOFF PASS in their whole sign-off runs (run r08),
-and the project's own checks pass on the flow's parasitics. On the
-parasitics that sign-off extracts, three own items are open, all from one
-cause: sign-off's extraction reads the 0.16 um wires of the core_clk trunk
-and H-tree at the default width of 0.032 um (about three times the
-resistance), while the GDS draws them 0.160 um wide.
+Both levels end in SIGNOFF PASS in their whole sign-off runs (run r10),
+and the project's own checks pass on the parasitics that sign-off extracts
+and on the flow's. Open:
 
-- core_clk insertion 382.9 ps at SS, over the 380 ps cap (357.6 ps on the
-  flow's parasitics).
-- core_clk skew 62.4 ps at SS, 72.2 ps at TT and 81.3 ps at FF, over
-  60 ps (43.5, 40.4 and 41.5 ps on the flow's); the bank's registers are
-  the earliest.
-- Flat hold at FF: -5.4 ps on 13 flash read data inputs, whose input
-  delays count from the mean register arrival (+7.3 ps on the flow's).
-  Sign-off's top run, which times the bank by its model, passes them.
+- The design's own core_clk aims of 360 ps and 50 ps are missed at SS by
+  5.9 and 0.2 ps on sign-off's parasitics; the limits of 380 and 60 ps hold
+  at every corner.
+- The capacitance of the short branch and leaf clock nets in the hand-off
+  SPEF is up to half again sign-off's (1.76 against 1.18 fF on the worst
+  leaf net); every clock net's resistance agrees within 3.6%.
 
-Hold at sign-off is thin at the top (+1.7 ps). The scan inputs are padded
-for hold at FF with margins set from the gap between the two extractions
-on two layouts, not from a measured bound.

@@ -437,27 +437,59 @@ Clock insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
 core_clk enters at the north-east corner and must reach every flop and macro
-clock pin of both levels within 380 ps, with 60 ps of skew. The bank's tree
-starts at its own clock pin, so its insertion adds to the top's trunk.
+clock pin of both levels within 380 ps, with 60 ps of skew, at every corner.
+Every wire of the tree is drawn at its layer's own width (0.032 um on M6 and
+M7), under rules that only widen the spacing, because sign-off's extraction
+reads a wider wire at that width. The design aims at 360 ps and 50 ps to
+keep margin.
+
+A BUFx16f root beside the pin drives two paths. The first is the trunk: it
+runs west along the north band and south to the centre of the top's
+registers (about 320 um, one BUFx24 repeater), then a 4 x 4 H-tree of BUFx24
+nodes over the region west of the bank. Each of its 16 cells holds four
+BUFx24 taps side by side, each driving a share of the cell's branches
+(BUFx24, ten loads at most), and the branches drive leaf buffers (20
+registers) and clock gate copies (24 registers). One tap for a whole dense
+cell gave its far branches 30 ps of wire at the default width. The second
+path feeds the bank's pin through three BUFx24 stages on the same wires,
+west along the north band past the pin and back. The detour sets the feed's
+delay, so that the bank's path is wire and buffers like the top's and tracks
+it across corners. The bank builds its own tree below a spine of the
+default width from its pin to its middle.
+
+The tree step balances the bank against the registers and sizes the local
+cells on global-route parasitics, which price each clock net by its layers.
+The budget below is the release layout's, on sign-off's parasitics at SS
+(``make clock-budget``, runs/r10).
 
 .. list-table::
    :header-rows: 1
 
    * - Part of the core_clk tree
-     - Budget (ps)
-   * - Root buffer and trunk from the corner pin to the bank's clock pin
-     - 150
-   * - Bank spine and leaves, to its flops and macros
-     - 160
-   * - Margin for the slow corner's spread and the wire estimate
-     - 70
-   * - Insertion delay
-     - 380
+     - Arrival at its output, median (most), ps
+   * - Root buffer
+     - 25.8
+   * - Trunk repeater
+     - 88.0
+   * - H-tree nodes (top, then the four quadrants)
+     - 213.2 (217.9)
+   * - Taps
+     - 266.3 (274.4)
+   * - Branches
+     - 306.9 (323.2)
+   * - Leaf buffers and clock gate copies
+     - 333.5 and 339.3 (357.4)
+   * - Top registers and SRAM clock pins
+     - 339.1 (365.9)
+   * - Bank feed, at the bank's pin
+     - 167.1
+   * - Bank tree from its pin
+     - 176.5 (193.8)
+   * - Bank registers and macros
+     - 343.5 (360.8)
 
-The top's own flops take their taps from the same trunk and are balanced to
-the bank's flops, so that the bank's port budgets see the 40 ps of skew they
-assume. Each rx_clkN and tx_clk drives only its lane logic at the south edge,
-well within 380 ps.
+Each rx_clkN and tx_clk drives only its lane logic at the south edge, well
+within 380 ps.
 
 Sizes and margins
 -----------------

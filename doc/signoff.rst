@@ -90,26 +90,24 @@ clocks and 5% OCV. Each runs in one session for each mode and corner, with
 the kit's Liberty of that corner. The SRAMs have a typical view only, so
 every figure that rests on their timing is an estimate.
 
-The two extractions agree within a few percent on wires of the default
-width, but not on the 0.16 um wires of the core_clk trunk and H-tree
-(non-default rule clock_trunk): sign-off's extraction reads them at the
-default width of 0.032 um. On the layouts of run r08, core_clk_h_clock
-reads 4398 ohm and 45.0 fF in sign-off's SPEF, against 1397 ohm and
-77.4 fF in the flow's, and 1906 ohm and 77.4 fF when the router's
-extractor reads the same DEF (it then guesses the via resistances, which
-explains the rest). The GDS holds the wire 0.160 um wide. On a trial
-layout with the rule's width set to 0.032 um, the net read 4083 ohm and
-41.0 fF in the flow's SPEF and 4105 ohm and 42.4 fF in sign-off's. Sign-off
-also sets its own via resistances (17.2 ohm a cut on V1 to V3, down to
-6.3 on V8 and V9), which the flow's extraction leaves out.
+The two extractions agree on wires at the layers' own width, and every
+clock wire is drawn at that width. Release 1.0 drew the core_clk trunk and
+H-tree at 0.16 um under a non-default rule, and sign-off's extraction read
+them at the default width of 0.032 um: core_clk_h_clock read 4398 ohm there
+against 1397 ohm in the flow's SPEF, while the GDS held the wire 0.160 um
+wide (runs/r09). The kit's extraction rules give each layer's resistance
+at the default width alone, which fits that reading. The clock nets' rules
+now change the spacing only, and on the release layouts every clock net's
+resistance agrees within 3.6% between the two extractions (1,229 nets at
+the top, 252 in the bank). The capacitance agrees within 5% on 71 of the
+74 trunk, H-tree, tap and bank feed nets (at worst +12% on the feed's
+first stage), but the branch and leaf nets read up to 17% and 33% less in
+sign-off's SPEF, and the bank's leaf nets up to 23% less
+(``make clock-parasitics``, runs/r10). On sign-off's parasitics the clock
+arrivals come out 4 to 11 ps later than on the flow's.
 
-So the run on sign-off's parasitics moves every clock path behind the
-trunk: on the r08 layouts it reads 382.9 ps of core_clk insertion at SS,
-62.4 to 81.3 ps of skew and -5.4 ps of flat hold at FF, where the flow's
-parasitics give 357.6 ps, 43.5 ps and +7.3 ps. Those items stand in
-signoff/pending as the tool's (rows starting with 'tool:'), and the run on
-the flow's parasitics stands in for them; every other item must pass in
-both runs.
+Each flat check runs on both extractions and must pass on both. The run on
+the flow's parasitics is kept as a correlation table in the run records.
 
 .. list-table::
    :header-rows: 1

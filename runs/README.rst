@@ -209,6 +209,39 @@ which r06 found and corrected. From r06 on, hold is the worse of SS and FF.
      - 0
      - 131,213
      - 76.7%
+   * - r10
+     - 1680862 (trials A0 to A5)
+     - fwc_top
+     - trials of the clock distribution on default-width wires, each through final (working copies, not committed); A5 before the SS setup stage
+     - +4.6
+     - 0.0
+     - +8.5
+     -
+     - 0
+     - 129,182
+     - 76.5%
+   * - r10
+     - d4fbdc4
+     - fwc_bank
+     - clock tree with the spine at the default width, route, ECO, final, GDS, views, sign-off
+     - +22.2
+     - 0.0
+     - +9.5 (FF)
+     -
+     - 0
+     - 20,801
+     - 70.8%
+   * - r10
+     - 4b6e24b
+     - fwc_top
+     - clock distribution on default-width wires, scan input stage at 5 ps, SS setup stage, final, GDS, views, sign-off
+     - +15.8
+     - 0.0
+     - +8.5 (FF)
+     - 48
+     - 0
+     - 129,182
+     - 76.5%
 
 Records
 -------
@@ -224,3 +257,4 @@ Records
    r07_port_buffers_grid_and_ram_clock
    r08_designed_clock_grid_and_scan_by_leaf
    r09_release_1_0
+   r10_clock_on_drawn_wires

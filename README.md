@@ -12,60 +12,52 @@ hardened once, and the top `fwc_top`. This build has four open pages
 
 ![Routed top level](doc/images/fwc_top_routed.png)
 
-The design is not signed off. The sign-off command's whole runs give
-SIGNOFF PASS at fwc_bank (27 checks) and at fwc_top (30 checks) on one
-layout set (run r08), but the project's own checks are open on the
-parasitics that sign-off extracts, under three `tool:` rows of
-`signoff/pending` (below), and the design counts as signed off only when
-both pass. The layouts are the bank of commit 199e2bc,
-unchanged since, and the top of commit 57f6e25, both rebuilt by `make`.
-Release 1.0 is commit cc8b931, tagged v1.0 (see Release 1.0 below).
-
-The project's own checks pass on the flow's parasitics. They also run on
-the parasitics that sign-off extracts, and there three items are open as
-the tool's (`tool:` rows in `signoff/pending`): core_clk insertion at SS
-(382.9 ps against 380), core_clk skew at every corner (62.4 to 81.3 ps
-against 60), and flat hold at FF (-5.4 ps on 13 flash read data inputs).
-All three come from one cause: sign-off's extraction reads the 0.16 um
-wires of the core_clk trunk and H-tree at the default width of 0.032 um,
-about three times their resistance, while the GDS draws them 0.160 um
-wide. See Open below.
+Release 1.1 is signed off at both levels on the layouts of run r10: the
+sign-off command's whole runs give SIGNOFF PASS at fwc_bank (27 checks)
+and at fwc_top (30 checks), and the project's own checks pass on the
+parasitics that sign-off extracts and on the flow's, with nothing open
+(`make signoff-scripts`, r10). The whole runs were started by hand with
+`--record`, which writes `runs/signoff.csv`, in the project's folder. Every
+core_clk wire is now drawn at its layer's own width, which both extractions
+read alike, so the release no longer rests on the 0.16 um trunk of
+release 1.0, which sign-off's extraction read at 0.032 um. Release 1.1 is
+tagged v1.1 (see Release 1.1 below).
 
 ## Targets and results
 
-Each figure names the run it comes from. The layouts are those of run r08:
-the bank of commit 199e2bc, unchanged since, and the top of commit 57f6e25,
-both rebuilt by `make`. The bank's whole sign-off ran on commit e97d3c8 and
-the top's on commit d9b5f60 (run r08). The own checks' figures come from
-`make signoff-scripts` on commit cc8b931 (v1.0), on those layouts, once on the flow's
-parasitics and once on those of the r08 whole runs; they are recorded in
-`runs/r09_release_1_0.rst`. A clean clone of v1.0 gave the same figures
-(run r09). The CI figures are from the clean-clone `make ci` run of v1.0,
-which passed all 22 steps in 21 minutes. Run records are in `runs/`, with
-their commits in `runs/README.rst`.
+Each figure names the run it comes from. The layouts are those of run r10,
+built by `make` from commit 4b6e24b (bank and top). The whole sign-off
+runs of both levels ran on those layouts (the bank's on commit e741239 and
+the top's on commit d2056da, which hold the same bank files), and the own
+checks' figures come from `make signoff-scripts` on the same layouts and on
+the parasitics of those whole runs; they are recorded in
+`runs/r10_clock_on_drawn_wires.rst`. The CI figures are from the
+clean-clone `make ci` run of commit 0e4bcc5, which passed all 22 steps in
+23 minutes. Run
+records are in `runs/`, with their commits in `runs/README.rst`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Link utilization, sustained workload | 100% | 100% (+test=workload; sign-off bench, r08) | met in simulation |
+| Link utilization, sustained workload | 100% | 100% (+test=workload; sign-off bench, r10) | met in simulation |
 | Read-hit latency to the transmit FIFOs | 11 core cycles | 10 cycles (RTL assertion in every run; a 9-cycle probe fails) | met in simulation |
 | Bank merge rate | one store every 2 cycles | RTL assertion, every run | met in simulation |
-| core_clk setup at placement | WNS no worse than -37 ps | top +34.2 ps, bank +31.8 ps (r07; placement unchanged in r08) | met |
-| Setup and hold, bank, routed | no negative slack | flow: SS setup +8.4 ps, FF hold +10.4 ps; sign-off: setup +7.9 ps, hold +10.9 ps (r08) | met |
-| Setup and hold, top, routed | no negative slack | flow after the scan input stage: SS setup +12.1 ps, FF hold +7.5 ps; sign-off +4.5 ps setup, +1.7 ps hold (whole run, r08). Flat over both levels (own check) on the flow's parasitics: worst +6.1 ps setup (func, SS) and +7.3 ps hold (FF); on sign-off's: +8.8 ps setup, -5.4 ps hold at FF on 13 flash read data inputs (r09) | met; flat hold on sign-off's parasitics open as the tool's, see Open |
-| core_clk insertion and skew, flat | 380 ps, 60 ps | on the flow's parasitics (own check, r09): 357.6 ps and 43.5 ps at SS, 282.8 / 40.4 ps at TT, 244.6 / 41.5 ps at FF. On sign-off's parasitics, which read the trunk's 0.16 um wires at 0.032 um: 382.9 / 62.4 ps at SS, 321.1 / 72.2 ps at TT, 290.8 / 81.3 ps at FF | met on the flow's parasitics; open as the tool's on sign-off's, see Open |
-| rx_clk and tx_clk insertion and skew | 380 ps, 60 ps | at most 184.6 ps insertion and 12.0 ps skew at SS on the flow's parasitics, 185.5 ps and 11.3 ps on sign-off's (own check, r09) | met |
-| Gray bus spread and delay | 200 ps, 600 ps | all 16 buses within limits at SS, TT and FF on both parasitics; worst 41.6 ps spread and 151.5 ps delay at SS on the flow's (`doc/reports/gray_bus_report.rst`), 41.1 ps and 151.7 ps on sign-off's (own check, r09) | met |
-| SLVT share | 28% or less | bank 6.0%, top 2.8%, flat 3.2% (own check, r08) | met |
-| Flat utilization | 62% at RTL freeze | 61.2% of the frozen outline with the placed levels (own check and CI, r08); 65.8% after routing | met at placement |
-| Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 0.68% VDD, 0.70% VSS; top 1.19% VDD, 1.37% VSS (sign-off, r08); summed 1.88% VDD, 2.07% VSS (own check, r08). 1.87% VDD at the top in r07 | met |
-| Router DRC | 0 | bank 0, top 0 (r08) | met |
-| Deck DRC (sign-off) | no marker outside the stock rules | no marker outside the stock rules at either level (whole runs, r08) | met |
-| Clock pin slew at TT | 60 ps (kit) | passes at both levels (sign-off clocks check, r08); 50.9 ps worst at the top in the flow's timing of commit 1c7eab8 | met |
-| Coverage | 90% of lines and branches | top 99.8% lines and 99.4% branches, bank 100% and 100% (whole runs, r08) | met |
-| Mutants | sign-off's bar (85%, 70% in control logic) | bank 29 of 30 and 20 of 20 in control logic (whole run, r08); top 30 of 30 and 20 of 20 (whole run, r08) | met |
-| Equivalence | proved | bank netlist proved in CI and by sign-off; top proved by sign-off's equiv check (whole run, r08) | met |
-| Cells added after placement, top | (none given) | 130,327 in the final layout against 110,365 placed, 6,759 of them hold buffers, 2,286 of those from the scan input stage (`make cell-classes`, r08); 151,646 and 29,917 in r07 | |
-| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF PASS, 27 checks (whole run of r08); top: SIGNOFF PASS, 30 checks passed (whole run of r08); the rebuilt check compares the committed hand-off views | met |
+| core_clk setup at placement | WNS no worse than -37 ps | top +30.5 ps, bank +31.8 ps (r10) | met |
+| Setup and hold, bank, routed | no negative slack | flow: SS setup +22.2 ps, FF hold +9.5 ps; sign-off: setup +17.8 ps, hold +9.6 ps (whole run, r10) | met |
+| Setup and hold, top, routed | no negative slack | flow after the SS setup stage: SS setup +15.8 ps, FF hold +8.5 ps; sign-off +7.9 ps setup, +8.8 ps hold (whole run, r10). Flat over both levels (own check): on sign-off's parasitics +7.6 ps setup (func, SS) and +8.8 ps hold (FF, both modes); on the flow's +5.7 ps and +9.0 ps (r10) | met |
+| core_clk insertion and skew, flat | 380 ps, 60 ps | on sign-off's parasitics (own check, r10): 365.9 ps and 50.2 ps at SS, 305.2 / 44.4 ps at TT, 275.2 / 44.2 ps at FF; on the flow's: 361.4 / 50.2, 300.6 / 44.2, 270.7 / 46.0 ps. The design's aim of 360 ps and 50 ps is missed at SS by 5.9 and 0.2 ps | met |
+| rx_clk and tx_clk insertion and skew | 380 ps, 60 ps | at most 185.8 ps insertion and 7.0 ps skew at SS on the flow's parasitics, 185.5 ps and 6.5 ps on sign-off's (own check, r10) | met |
+| Gray bus spread and delay | 200 ps, 600 ps | all 16 buses within limits at SS, TT and FF on both parasitics; worst 37.0 ps spread and 157.3 ps delay at SS on the flow's (`doc/reports/gray_bus_report.rst`), 37.2 ps and 156.2 ps on sign-off's (own check, r10) | met |
+| SLVT share | 28% or less | bank 6.0%, top 2.9%, flat 3.3% (own check, r10) | met |
+| Flat utilization | 62% at RTL freeze | 61.0% of the frozen outline with the placed levels (own check, r10); 65.7% after routing | met at placement |
+| Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 0.68% VDD, 0.70% VSS; top 1.09% VDD, 1.07% VSS (sign-off, r10); summed 1.77% VDD, 1.77% VSS (own check, r10) | met |
+| Router DRC | 0 | bank 0, top 0 (r10) | met |
+| Deck DRC (sign-off) | no marker outside the stock rules | no marker outside the stock rules at either level (whole runs, r10) | met |
+| Clock pin slew at TT | 60 ps (kit) | passes at both levels (sign-off clocks check, r10) | met |
+| Coverage | 90% of lines and branches | top 99.8% lines and 99.4% branches, bank 100% and 100% (whole runs, r10) | met |
+| Mutants | sign-off's bar (85%, 70% in control logic) | bank 29 of 30 and 20 of 20 in control logic; top 30 of 30 and 20 of 20 in control logic (whole runs, r10) | met |
+| Equivalence | proved | bank netlist proved in CI and by sign-off; top proved by sign-off's equiv check (whole runs, r10) | met |
+| Cells added after placement, top | (none given) | 129,182 in the final layout against 110,023 placed, 4,911 of them hold buffers and none from the scan input stage (`make cell-classes`, r10); 130,327, 6,759 and 2,286 in r08 | |
+| Sign-off | SIGNOFF PASS at both levels, own checks passing | bank: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 30 checks, the rebuilt check comparing the committed hand-off views (whole runs, r10); own checks PASSED on both extractions, with the scan shift at both levels and the four-state bench on the final netlists (r10) | met |
 
 ## RTL freeze
 
@@ -83,40 +75,32 @@ netlists are unchanged.
 Closed: the interface specification and plan, the protocol models, the full
 RTL at OPEN_PAGES = 4, the testbench and reference model, the constraints of
 both modes at both levels, the flow through routing, ECO, fill, GDS and
-hand-off views at both levels, a designed core_clk distribution, scan chains
-stitched by clock leaf with a scan shift simulation through every chain, the
-four-state reset simulation, the project's own sign-off scripts (`make
-signoff-scripts`, see `doc/signoff.rst`), the hand-off set with its wrapper
-check (`make handoff handoff-check`, see `doc/integration.rst`), the bank's
-equivalence with its RTL, coverage and mutants in CI, both levels' whole
-sign-off (SIGNOFF PASS, r08), the static drop, the Gray buses, the SLVT
-share, flat setup, RTL freeze, and release 1.0 (v1.0, checked from a clean
-clone in r09).
+hand-off views at both levels, a designed core_clk distribution on wires
+that both extractions read as drawn, scan chains stitched by clock leaf
+with a scan shift simulation through every chain, the four-state reset
+simulation on the RTL and on the final netlists, the project's own sign-off
+scripts (`make signoff-scripts`, see `doc/signoff.rst`), the hand-off set
+with its wrapper check (`make handoff handoff-check`, see
+`doc/integration.rst`), the bank's equivalence with its RTL, coverage and
+mutants, both levels' whole sign-off (SIGNOFF PASS, r10), the static drop,
+the Gray buses, the SLVT share, flat setup and hold on both extractions, RTL
+freeze, and releases 1.0 (v1.0) and 1.1 (v1.1). `signoff/pending` is empty.
 
 Open:
 
-- core_clk insertion and skew, and flat hold at FF, on sign-off's
-  parasitics (the three `tool:` rows of `signoff/pending`). Sign-off's
-  extraction reads the 0.16 um wires of the core_clk trunk and H-tree at
-  the default width of 0.032 um: core_clk_h_clock reads 4398 ohm and
-  45.0 fF there, against 1397 ohm and 77.4 fF in the flow's extraction and
-  1906 ohm and 77.4 fF when the router's extractor reads the same DEF, and
-  the GDS draws the wire 0.160 um wide. On a trial layout with the rule's
-  width set to 0.032 um the two extractions agreed within 4% (r09). On
-  sign-off's parasitics the top's registers, behind the trunk, arrive late
-  against the bank's: 382.9 ps of insertion at SS, skew 62.4, 72.2 and
-  81.3 ps at SS, TT and FF, and -5.4 ps of flat hold at FF on 13 flash
-  read data inputs. The same checks on the flow's parasitics stand in and
-  pass. Sign-off's own top run reads the trunk the same way and passes.
-  The trial layout with default-width trunk wires read 434.8 ps and
-  127.1 ps at SS on the flow's extraction, so narrowing the wires is no way out;
-  a trunk that both extractions read alike needs more repeaters and a
-  rebalanced bank branch.
-- Hold at sign-off is thin at the top (+1.7 ps, r08).
-- The scan input stage pads the shift links that cross clock leaves and
-  the first flops behind the scan_in ports with margins (25 and 35 ps) set
-  from the gap between the two extractions on two layouts (r08), not from
-  a measured bound.
+- The design's own aims for core_clk, 360 ps of insertion and 50 ps of skew,
+  are missed at SS on sign-off's parasitics (365.9 ps and 50.2 ps); the
+  specification's 380 ps and 60 ps hold at every corner. The bank's tree,
+  which the tree builder makes below its spine, takes 176.5 ps from its pin
+  at the median. The directions of a shorter trunk and of a designed tree
+  inside the bank were not tried (runs/r10).
+- The two extractions agree on every clock net's resistance within 3.6%,
+  but not on the capacitance of the short branch and leaf nets, which
+  sign-off's reads up to a third lower (17% on branches, 33% on leaves).
+  The trunk, H-tree, tap and bank feed nets agree within 5% but for three
+  (at worst +12%).
+- No clean clone of release 1.1 was taken through `make signoff`; the
+  whole runs and the own checks ran in the project's folder (r10).
 
 One bank mutant survives the bench, in the fill buffer's pairing search
 (`fwc_bank_fill.sv:126`). It changes the result only when one fetched beat
@@ -125,48 +109,72 @@ reaches it. A bank takes read hits at about one every four core cycles,
 bound by its four response credits, two to a read; the specification gives
 no read rate, and the link rate is met.
 
-Every open check item is in `signoff/pending` with its figure, and the design
-review's rows are in `doc/design_review.rst`.
+The design review's rows are in `doc/design_review.rst`, those of this
+release under its own heading.
+
+## Release 1.1
+
+Release 1.1 is tagged v1.1. It holds the same RTL,
+testbench and constraints as release 1.0, both levels laid out again, and
+the hand-off set that `make handoff` builds in build/handoff (the text
+views committed in `handoff/`). What changed since 1.0:
+
+- Every core_clk wire keeps its layer's width (0.032 um on M6 and M7) under
+  rules that change the spacing only, at both levels. The tree step balances
+  and sizes on global routes; the bank's pin is fed by three BUFx24 stages
+  on the trunk's wires with a detour along the north band, in place of
+  BUFx4 delay buffers; each H-tree cell has four taps.
+- The scan input stage pads to 5 ps, the measured bound, instead of 25 and
+  35 ps, and adds no buffer; a new stage times SS alone and repairs the
+  setup that sign-off's flash port reference at SS takes away.
+- `make signoff` runs the scan shift at both levels and the four-state
+  reset bench on the final netlists, and counts them in its verdict.
+- `make clock-parasitics` and `make clock-budget` report the clock nets in
+  both extractions and the tree's arrivals level by level.
+
+| Figure | Release 1.0 (r08 layouts, r09) | Release 1.1 (r10) |
+|---|---|---|
+| core_clk insertion at SS, sign-off's / flow's parasitics | 382.9 / 357.6 ps | 365.9 / 361.4 ps |
+| core_clk skew at SS, TT, FF, sign-off's parasitics | 62.4, 72.2, 81.3 ps | 50.2, 44.4, 44.2 ps |
+| Flat hold at FF, sign-off's parasitics | -5.4 ps | +8.8 ps |
+| Flat setup at SS, sign-off's parasitics | +8.8 ps | +7.6 ps |
+| core_clk_h_clock, flow's / sign-off's SPEF | 1397 / 4398 ohm | 4265 / 4295 ohm |
+| Top sign-off setup / hold | +4.5 / +1.7 ps | +7.9 / +8.8 ps |
+| Top cells, hold buffers, scan input buffers | 130,327, 6,759, 2,286 | 129,182, 4,911, 0 |
+| Top power (sign-off) | 165.9 mW | 165.4 mW |
+| Own checks on sign-off's parasitics | OPEN, 10 items under 3 tool rows | PASSED |
+
+The release was checked in the project's folder (run r10,
+`runs/r10_clock_on_drawn_wires.rst`) on the layouts that `make` builds from
+these files:
+
+- The sign-off command's whole runs, started by hand with `--record`:
+  fwc_bank SIGNOFF PASS (27 checks), fwc_top SIGNOFF PASS (30 checks, the
+  rebuilt check comparing the committed hand-off views).
+- `make signoff-scripts`: PASSED with nothing open, on both extractions,
+  with the scan shift at both levels and the four-state bench on the final
+  netlists.
+- `make handoff`: the 19 files of the hand-off set, with the committed text
+  views rebuilt from these layouts (`make handoff-views`), and `make
+  integration-tables` from a fresh `make handoff-check` (12 sessions
+  passed).
+
+- `make ci` (`.ci/run`) on a clean clone of commit 0e4bcc5, which differs
+  from the release only in documents: 22 of 22 steps passed.
+
+`make release` (the release bars at both levels) is recorded in the run
+record once it has run.
 
 ## Release 1.0
 
-Release 1.0 is commit cc8b931, tagged v1.0. It holds the RTL at
-OPEN_PAGES = 4 (one bank, 12 SRAM macros), the testbench, the constraints
-of both modes, the flow that rebuilds both layouts from these files, the
-sign-off configurations, and the hand-off set that `make handoff` builds
-in build/handoff: the top's GDS with the bank merged in, the netlists and
-SPEF of both levels at SS, TT and FF, stand-alone SDC files for each mode
-and corner, the abstract, the timing models at SS, TT and FF, and a
-manifest. The text views are committed in `handoff/`, and sign-off's
-rebuilt check compares them with fresh ones. `doc/integration.rst` gives
-the pin map, clocks, budgets, resets, scan chains, power grid and drop,
-and the Gray bus report.
-
-Not signed off: release 1.0 has SIGNOFF PASS at both levels in their
-whole runs (r08), and the own checks pass on the flow's parasitics, but
-they are open on sign-off's parasitics, where three items stand under
-`tool:` rows. Open besides: the thin hold margin at the top, and the scan
-input margins.
-
-The release was checked from a clean clone of v1.0 (run r09,
-`runs/r09_release_1_0.rst`), outside the project's usual folder, where the
-sign-off command's lock check has no locked files to compare and says
-N/A; in the project's folder it passes.
-
-- `make signoff`: fwc_bank SIGNOFF PASS (27 checks), fwc_top SIGNOFF PASS
-  (30 checks, the rebuilt check comparing the committed hand-off views, and
-  the record check within 2% of `runs/signoff.csv`), then the own checks:
-  OPEN, 10 items missed on sign-off's parasitics, each in a `tool:` row of
-  `signoff/pending`, none missed on the flow's. Every own result file
-  equals the one behind this README, and the top's figures equal run r08
-  (setup +4.5 ps, hold +1.7 ps, 165.9 mW).
-- `make release` (`signoff run ... --release` at each level): fwc_bank
-  SIGNOFF PASS (27 checks), fwc_top SIGNOFF PASS (30 checks).
-- `make handoff`: the 19 files of the hand-off set; the committed text
-  views are byte for byte the built ones, and the GDS differs from the one
-  behind this README only in the date fields of its library and structure
-  records.
-- `make ci` (`.ci/run`): 22 of 22 steps passed.
+Release 1.0 is commit cc8b931, tagged v1.0, on the layouts of run r08. It
+was not signed off: SIGNOFF PASS at both levels in their whole runs, and
+the own checks passed on the flow's parasitics, but they were open on
+sign-off's parasitics, where three items stood under `tool:` rows
+(sign-off's extraction read the trunk's 0.16 um wires at 0.032 um). The
+release was checked from a clean clone of v1.0 in run r09
+(`runs/r09_release_1_0.rst`): `make signoff`, `make release`, `make
+handoff` and `make ci` gave the figures recorded there.
 
 ## Using the repository
 
@@ -176,9 +184,10 @@ N/A; in the project's folder it passes.
 | `make flow` | Synthesis, floorplan, power grid, scan and placement, bank first |
 | `make routed` | Both levels through clock trees and detailed routing |
 | `make gds-top views-top` | Both levels through the ECO, fill, GDS and hand-off views (`mk/bank.mk`, `mk/top.mk` list each stage) |
-| `make signoff` | The sign-off command in full at both levels, then the own checks |
+| `make signoff` | The sign-off command in full at both levels, then the own checks, with the scan shift and four-state bench on the final netlists |
 | `make release` | The sign-off command with its release bars at both levels, in build/signoff_release |
 | `make signoff-scripts` | The own checks alone, on the built layouts |
+| `make clock-parasitics`, `make clock-budget` | Reports of the clock nets in both extractions and of core_clk's arrivals by level |
 | `make handoff` | The hand-off set in build/handoff, and `make handoff-check` its wrapper check |
 | `make cell-classes` | The top's cells by class and stage |
 | `make readme-picture` | The picture above, from the routed top |

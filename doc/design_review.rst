@@ -434,6 +434,7 @@ each changed the flow. The runs named are in ``runs/``.
        sign-off's stand in signoff/pending as the tool's, and the run on
        the flow's parasitics stands in for them. A trial with the trunk at
        0.032 um read 434.8 ps of insertion, so the tree stays as it is.
+       Release 1.1 replaced this fix (K2 and K4 below).
      - own checks of release 1.0 (runs/r09)
 
 Review of the clock distribution for release 1.1

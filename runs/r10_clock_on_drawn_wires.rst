@@ -143,8 +143,13 @@ layout (A1, A2), which is the aim offset of A3 on.
 
 A5 is the release layout, with one more stage (below). The directions of a
 shorter trunk centred on the sinks' weighted centre and of a designed tree
-inside the bank were not tried; the bank's tree is the tree builder's, 176.5
-ps from its pin at the median on sign-off's parasitics.
+inside the bank were not tried. The H-tree already spans the top's
+registers from their own extent (x 1 to 179 um, y 2 to 233 um), and a bank
+pin fed as a tap of the same depth would see the taps' 266 ps plus the
+bank's own 176.5 ps, about 440 ps at SS, so the bank's feed must leave the
+tree near the root. The bank's tree is still the tree builder's, 176.5 ps
+from its pin at the median on sign-off's parasitics, which a designed tree
+could cut.
 
 Release layout
 --------------
@@ -306,11 +311,40 @@ A clean clone of commit 0e4bcc5 (the flow and scripts of the release,
 without its documents) passed ``make ci`` (``.ci/run``, empty HOME), 22 of
 22 steps, in 23 minutes.
 
+A clean clone of the release commit (019c56f, tag v1.1) rebuilt both levels
+with ``make final-top gds-top views-top`` in 12 minutes. Its final DEF,
+netlists and SPEF files and the LEF and Liberty views of both levels equal
+those behind the whole runs byte for byte, and both GDS files equal them
+outside their date records, so the whole runs above hold for the layouts
+that the release builds. ``make signoff-fails`` on the release layouts:
+every faulty case failed as it must.
+
 The flat checks on sign-off's parasitics give +7.6 ps of setup at SS and
 +8.8 ps of hold at FF (both modes); on the flow's, +5.7 ps and +9.0 ps. The
 three ``tool:`` rows of release 1.0 are gone from signoff/pending, which is
 empty.
 
+
+Release bars
+------------
+
+``make release`` on the same layouts (commit 019c56f, tag v1.1, in the
+project's folder): fwc_bank SIGNOFF PASS, 28 checks with the record check.
+fwc_top SIGNOFF FAIL, 30 checks passed and gatesim failed:
+
+::
+
+    FAIL  gatesim      21 of 22 items passed, 4541 s
+          fail final/test=reset_min: fails from seed1, seed2, ones: no verdict after 20 minutes
+
+The same starts took 1117 to 1158 s of CPU in the whole run, under the
+20-minute time-out, and passed. In the release run a clean-clone rebuild of
+both levels (8 threads) and ``make signoff-fails`` ran beside it, and three
+starts ran out. The fourth, which ended, took 1165 s. So the final netlist's
+reset_min run sits within a minute of the time-out even on an idle machine.
+``signoff/fwc_top.toml`` now sets ``patience = 2``, which doubles every
+tool's time-out; that configuration was validated and has not yet been run
+in full.
 
 What was not done
 -----------------
@@ -321,3 +355,4 @@ What was not done
   extractions by up to a third.
 - No clean clone of the release commit was taken through ``make signoff``
   in this run; the whole runs above ran in the project's folder.
+- The release bars at fwc_top are to be run again with ``patience = 2``.

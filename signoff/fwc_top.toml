@@ -1,6 +1,10 @@
 # Fluorite-FWC top sign-off
 include = "signoff/fwc_top.limits.toml"
 design = "designs/fwc_top.json"
+# Each tool's time-out taken twice. The bench's reset_min run on the final
+# netlist took 18.6 to 19.3 minutes of its 20 in the whole run of r10, and
+# ran out in three of four starts in the release run beside other jobs.
+patience = 2
 
 # The bank's views, one Liberty file for each corner
 [vars]

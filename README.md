@@ -99,8 +99,12 @@ Open:
   sign-off's reads up to a third lower (17% on branches, 33% on leaves).
   The trunk, H-tree, tap and bank feed nets agree within 5% but for three
   (at worst +12%).
-- No clean clone of release 1.1 was taken through `make signoff`; the
-  whole runs and the own checks ran in the project's folder (r10).
+- The release bars failed at fwc_top on a simulation time-out (see Release
+  1.1); the run with `patience = 2` is still to be made.
+- No clean clone of release 1.1 was taken through `make signoff`. The
+  whole runs and the own checks ran in the project's folder (r10), on
+  layouts that a clean clone of v1.1 rebuilt byte for byte (the GDS files
+  outside their date records).
 
 One bank mutant survives the bench, in the fill buffer's pairing search
 (`fwc_bank_fill.sv:126`). It changes the result only when one fetched beat
@@ -162,8 +166,14 @@ these files:
 - `make ci` (`.ci/run`) on a clean clone of commit 0e4bcc5, which differs
   from the release only in documents: 22 of 22 steps passed.
 
-`make release` (the release bars at both levels) is recorded in the run
-record once it has run.
+- `make release` (the release bars), on the same layouts: fwc_bank
+  SIGNOFF PASS (28 checks, the record check among them); fwc_top SIGNOFF
+  FAIL, 30 checks passed and gatesim failed. Its reset_min run on the final
+  netlist gave no verdict within the 20-minute time-out from three of four
+  starts, with a clean-clone rebuild and the faulty-case checks running
+  beside it; in the whole run those four starts took 18.6 to 19.3 minutes
+  and passed. `signoff/fwc_top.toml` now sets `patience = 2`, which doubles
+  every tool's time-out, after v1.1 and without a run yet.
 
 ## Release 1.0
 

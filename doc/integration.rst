@@ -59,6 +59,11 @@ it. The netlists, parasitics and GDS stay in build/handoff only, since they
 are too large to keep in the repository (20 MB, 200 MB and 270 MB for the
 top).
 
+The GDS holds the date of its writing in its library and structure records,
+so its SHA-256 in the manifest differs from build to build. Two builds of
+the same commit compare equal outside those records (run r10's release
+check); compare a delivered GDS that way, not by its hash.
+
 Placement and pins
 ------------------
 

@@ -343,8 +343,54 @@ both levels (8 threads) and ``make signoff-fails`` ran beside it, and three
 starts ran out. The fourth, which ended, took 1165 s. So the final netlist's
 reset_min run sits within a minute of the time-out even on an idle machine.
 ``signoff/fwc_top.toml`` now sets ``patience = 2``, which doubles every
-tool's time-out; that configuration was validated and has not yet been run
-in full.
+tool's time-out; the release bars passed with it from a clean clone
+(below).
+
+Release check from a clean clone
+--------------------------------
+
+Commit 29b553f differs from tag v1.1 only in ``patience = 2`` in
+``signoff/fwc_top.toml`` and in this record. A clean clone of it, outside
+the project's folder and with an empty HOME, rebuilt both levels from the
+committed files and then ran ``make signoff`` and ``make release``. The
+sign-off command's lock check finds no locked files there and says N/A; in
+the project's folder it passes (the whole runs above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make signoff``: fwc_bank whole run
+     - SIGNOFF PASS, 27 checks, record 15 of 15 (setup +17.8 ps, hold
+       +9.6 ps, 80.0 mW, drop 0.70%)
+   * - ``make signoff``: fwc_top whole run
+     - SIGNOFF PASS, 30 checks, rebuilt 10 of 10 (the committed hand-off
+       views against fresh ones), record 16 of 16 (setup +7.9 ps, hold
+       +8.8 ps, drop 1.09%); gatesim 22 of 22
+   * - ``make signoff``: own checks
+     - PASSED, nothing open: flat_timing 156, clock_tree 144, gray_bus 193,
+       slvt 3, utilization 1, ir_drop 2, scan_shift 2 (4 bank chains, 48
+       top chains on the final netlists), xcheck 1. Every result file
+       equals the one behind the README
+   * - ``make release``: fwc_bank with ``--release``
+     - SIGNOFF PASS, 27 checks
+   * - ``make release``: fwc_top with ``--release``
+     - SIGNOFF PASS, 30 checks, rebuilt 10 of 10, levels 1 of 1, record
+       16 of 16; gatesim 22 of 22. The four reset_min starts on the final
+       netlist ran about 21 to 31 minutes each by their logs' times, eight
+       checks in parallel, inside the 40 minutes that ``patience = 2``
+       gives
+   * - ``make handoff``
+     - 19 files. The LEF, Liberty, SDC, netlist and SPEF files equal those
+       of the project's folder byte for byte, and ``make handoff-views``
+       leaves the committed views unchanged but for the manifest's commit
+       line and GDS hash; the GDS equals the project folder's outside the
+       date fields of its library and structure records
+
+Every figure of both whole runs' reports equals that of the whole runs in
+the project's folder; only the simulators' run times differ. ``make
+signoff`` took 2 h 20 min from the clone, the rebuild included.
 
 What was not done
 -----------------
@@ -353,6 +399,6 @@ What was not done
   were not tried (see Attempts).
 - The capacitance of the branch and leaf nets differs between the two
   extractions by up to a third.
-- No clean clone of the release commit was taken through ``make signoff``
-  in this run; the whole runs above ran in the project's folder.
-- The release bars at fwc_top are to be run again with ``patience = 2``.
+- The gate-level reset_min runs at fwc_top take up to about three
+  quarters of the doubled time-out (31 of 40 minutes) with eight checks in
+  parallel; on a more loaded machine they can run out again.

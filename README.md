@@ -17,11 +17,14 @@ sign-off command's whole runs give SIGNOFF PASS at fwc_bank (27 checks)
 and at fwc_top (30 checks), and the project's own checks pass on the
 parasitics that sign-off extracts and on the flow's, with nothing open
 (`make signoff-scripts`, r10). The whole runs were started by hand with
-`--record`, which writes `runs/signoff.csv`, in the project's folder. Every
+`--record`, which writes `runs/signoff.csv`, in the project's folder, and
+a clean clone of commit 29b553f gave the same with `make signoff` (both
+levels SIGNOFF PASS, own checks PASSED) and `make release` (both levels
+SIGNOFF PASS), every figure equal (r10). Every
 core_clk wire is now drawn at its layer's own width, which both extractions
 read alike, so the release no longer rests on the 0.16 um trunk of
 release 1.0, which sign-off's extraction read at 0.032 um. Release 1.1 is
-tagged v1.1 (see Release 1.1 below).
+commit 29b553f, tagged v1.1.1 (see Release 1.1 below).
 
 ## Targets and results
 
@@ -31,7 +34,9 @@ runs of both levels ran on those layouts (the bank's on commit e741239 and
 the top's on commit d2056da, which hold the same bank files), and the own
 checks' figures come from `make signoff-scripts` on the same layouts and on
 the parasitics of those whole runs; they are recorded in
-`runs/r10_clock_on_drawn_wires.rst`. The CI figures are from the
+`runs/r10_clock_on_drawn_wires.rst`. A clean clone of commit 29b553f
+rebuilt the same layouts and gave the same figures in `make signoff` and
+`make release` (r10). The CI figures are from the
 clean-clone `make ci` run of commit 0e4bcc5, which passed all 22 steps in
 23 minutes. Run
 records are in `runs/`, with their commits in `runs/README.rst`.
@@ -84,7 +89,9 @@ with its wrapper check (`make handoff handoff-check`, see
 `doc/integration.rst`), the bank's equivalence with its RTL, coverage and
 mutants, both levels' whole sign-off (SIGNOFF PASS, r10), the static drop,
 the Gray buses, the SLVT share, flat setup and hold on both extractions, RTL
-freeze, and releases 1.0 (v1.0) and 1.1 (v1.1). `signoff/pending` is empty.
+freeze, releases 1.0 (v1.0) and 1.1 (v1.1.1, commit 29b553f), and the
+clean-clone `make signoff` and `make release` of release 1.1.
+`signoff/pending` is empty.
 
 Open:
 
@@ -99,12 +106,14 @@ Open:
   sign-off's reads up to a third lower (17% on branches, 33% on leaves).
   The trunk, H-tree, tap and bank feed nets agree within 5% but for three
   (at worst +12%).
-- The release bars failed at fwc_top on a simulation time-out (see Release
-  1.1); the run with `patience = 2` is still to be made.
-- No clean clone of release 1.1 was taken through `make signoff`. The
-  whole runs and the own checks ran in the project's folder (r10), on
-  layouts that a clean clone of v1.1 rebuilt byte for byte (the GDS files
-  outside their date records).
+- The gate-level reset_min runs of fwc_top's sign-off take about 21 to 31
+  minutes each with eight checks in parallel. The default time-out of 20
+  minutes stopped them in the first release run; `patience = 2` (40
+  minutes) passed them from the clean clone, and a more loaded machine can
+  still run them out.
+- The GDS carries the date of writing in its library and structure
+  records, so its hash in the hand-off manifest changes with every build;
+  two builds compare equal outside those records (r10).
 
 One bank mutant survives the bench, in the fill buffer's pairing search
 (`fwc_bank_fill.sv:126`). It changes the result only when one fetched beat
@@ -118,7 +127,9 @@ release under its own heading.
 
 ## Release 1.1
 
-Release 1.1 is tagged v1.1. It holds the same RTL,
+Release 1.1 is commit 29b553f, tagged v1.1.1; tag v1.1 (commit 019c56f)
+holds the same files but for `patience = 2` in `signoff/fwc_top.toml` and
+the run record. It holds the same RTL,
 testbench and constraints as release 1.0, both levels laid out again, and
 the hand-off set that `make handoff` builds in build/handoff (the text
 views committed in `handoff/`). What changed since 1.0:
@@ -166,14 +177,24 @@ these files:
 - `make ci` (`.ci/run`) on a clean clone of commit 0e4bcc5, which differs
   from the release only in documents: 22 of 22 steps passed.
 
-- `make release` (the release bars), on the same layouts: fwc_bank
+- `make release` (the release bars) on v1.1, on the same layouts: fwc_bank
   SIGNOFF PASS (28 checks, the record check among them); fwc_top SIGNOFF
   FAIL, 30 checks passed and gatesim failed. Its reset_min run on the final
   netlist gave no verdict within the 20-minute time-out from three of four
   starts, with a clean-clone rebuild and the faulty-case checks running
   beside it; in the whole run those four starts took 18.6 to 19.3 minutes
-  and passed. `signoff/fwc_top.toml` now sets `patience = 2`, which doubles
-  every tool's time-out, after v1.1 and without a run yet.
+  and passed. `signoff/fwc_top.toml` then set `patience = 2`, which doubles
+  every tool's time-out (commit 29b553f).
+
+- A clean clone of commit 29b553f, with an empty HOME, rebuilt both levels
+  and ran `make signoff`: fwc_bank SIGNOFF PASS (27 checks), fwc_top
+  SIGNOFF PASS (30 checks, rebuilt 10 of 10, record 16 of 16), own checks
+  PASSED with nothing open; then `make release`: fwc_bank SIGNOFF PASS (27
+  checks), fwc_top SIGNOFF PASS (30 checks, gatesim 22 of 22); then `make
+  handoff`: 19 files, the committed views unchanged. Every figure equals
+  those of the project's folder. The lock check says N/A outside the
+  project's folder, where it passes. `make signoff` took 2 h 20 min, the
+  rebuild included (r10).
 
 ## Release 1.0
 

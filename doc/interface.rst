@@ -179,10 +179,12 @@ The lanes can arrive with up to four words of skew. The receiver aligns them
 on alignment markers and keeps two states.
 
 Search
-  Each lane discards words until a MARKER is at its head, and then holds it.
-  When all four lanes hold a MARKER, they are popped together and the link
-  is aligned. A lane that has held its MARKER while seven more words arrived
-  behind it drops it and goes on searching.
+  Each lane discards words, one per core_clk cycle, until a MARKER word is at
+  its head, and then holds it. When all four lanes hold a MARKER, they are
+  popped together and the link is aligned. A lane that has held its MARKER
+  while seven more words arrived behind it drops it and goes on searching. A
+  lane holds any MARKER word, also one in a corrupt beat or in flit data, so
+  the lanes can align on it, frame a false flit and need a later MARKER.
 
 Aligned
   Beats are taken from all four lanes together. At a flit boundary (the first
@@ -273,7 +275,8 @@ Trailer (slot 15):
      - Flit type: 8'h01 DATA, 8'h02 CONTROL, 8'h03 RESTART_ACK from the
        host; 8'h81 DATA, 8'h82 CONTROL, 8'h83 RESTART from the block
    * - 241
-     - Sequence number (DATA flits only)
+     - Sequence number in DATA flits. The block sends zero here in its other
+       flits
    * - 242
      - Acknowledge: the sequence number of the next DATA flit that the sender
        expects to receive
@@ -281,7 +284,8 @@ Trailer (slot 15):
      - Limit (block to host only): the host may send DATA flits whose
        sequence number lies before this value
    * - 244
-     - Restart number (RESTART and RESTART_ACK only)
+     - Restart number in RESTART and RESTART_ACK flits. The block sends zero
+       here in its other flits
    * - 245 to 251
      - Zero
    * - 252 to 255
@@ -317,9 +321,13 @@ When its last beat has arrived, the block checks it:
 A buffer is freed at once when its flit is dropped, and when the last request
 of an accepted flit has been dispatched. The limit that the block sends is
 the expected sequence number plus the number of buffers that do not hold an
-accepted flit. A host that keeps to the limit therefore never finds the
-buffers full, and a flit that was lost on the way costs no credit, because the
-host sends it again under the same number.
+accepted flit. A host that keeps to the limit never finds the buffers full
+with a new flit, and a flit that was lost on the way costs no credit, because
+the host sends it again under the same number. A flit that the host sends
+again after the block accepted it (its acknowledge not yet seen) takes a
+buffer that the limit does not count, so it, and the flit behind it, can be
+dropped for want of a buffer. Nothing is lost, because the host sends both
+again.
 
 Transmitting flits
 ~~~~~~~~~~~~~~~~~~
@@ -357,9 +365,9 @@ After a core reset the block clears its byte-valid masks, then sends a
 RESTART flit with restart number 0, acknowledge 0 and limit 10. It sends
 another, with the next restart number, every 2048 core cycles until it
 receives a RESTART_ACK that carries the number of the last RESTART sent.
-Until then it drops every other flit and changes neither its sequence numbers
-nor its limit. Then it expects DATA flit 0 and numbers its own DATA flits
-from 0.
+Until then it drops every other flit, sends no DATA or CONTROL flit, and
+changes neither its sequence numbers nor its limit. Then it expects DATA flit
+0 and numbers its own DATA flits from 0.
 
 A host that receives a RESTART abandons every outstanding request, sets its
 next DATA number and its expected number to 0, takes the limit from the
@@ -395,7 +403,8 @@ Stores
 
 A store writes the bytes of one line whose byte enables are set. It is posted:
 no response is sent. It is merged into the line's open page, which is opened
-if it is not. A store never waits for a fetch.
+if it is not. A store waits for a fetch only behind an earlier read of the
+same line that waits for it.
 
 Reads
 ~~~~~
@@ -411,8 +420,12 @@ read waits for its page to be fetched from flash. The block starts the fetch
 if none is running.
 
 A read that hits, with nothing else in the way, reaches the transmit FIFOs
-within 11 core cycles of the last word of its flit leaving alignment, and
-appears on tx_data0 to tx_data3 after the transmit FIFO crossing.
+within 11 core cycles of the last word of its flit leaving alignment. A flit
+is sent only when all eight of its beats are in every lane FIFO. When no
+other flit is being sent, its first beat appears on tx_data0 to tx_data3 at
+the fifth or sixth tx_clk rising edge after the core_clk rising edge that
+writes its last beat into the lane FIFOs, depending on the phase of the two
+clocks.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -427,10 +440,14 @@ Throughput
 The block accepts flits at the full link rate (one flit every eight beats)
 when the host keeps to the host timing above, for stores (three to a flit)
 with reads that hit mixed in, while pages are opened no faster than one every
-170 ns. That is the time a drain takes when the back end accepts a beat in most
-cycles, because drains go out one at a time. Two limits lie outside the block's
-merge path: a flit of fifteen reads takes fifteen core cycles to decode, and
-the transmit link carries at most three read responses a flit.
+170 ns. That is the time a drain takes when the back end accepts a beat in
+most cycles, because drains go out one at a time. A bank takes read hits more
+slowly than stores. The full rate holds when one flit in four carries two
+stores and five read hits to one bank in place of three stores, and five read
+hits in every third flit give about 99% of it. Read misses are not included.
+Two limits lie outside the block's merge path: a flit of fifteen reads takes
+fifteen core cycles to decode, and the transmit link carries at most three
+read responses a flit.
 
 Open pages and the flash port
 -----------------------------
@@ -447,9 +464,10 @@ at a time. A background drain starts while fewer than FREE_TARGET slots are
 free (a slot being drained is not free). With FREE_TARGET 0 a drain starts only
 when a request to a new page finds no free slot. It
 picks the least recently used page among those with no waiting read, no fetch
-running and no request queued or in flight. At the start of a drain the page
-is closed, so a later request to it opens a new slot, and the drain command is
-sent before that slot's fetch command.
+running and no request queued or in flight. A page is used when a read or
+store to it is dispatched. While a flush is pending, its pages go first. At
+the start of a drain the page is closed, so a later request to it opens a new
+slot, and the drain command is sent before that slot's fetch command.
 
 A page can be chosen for a drain once the last beat of its fetch has been
 passed to its bank. The bank starts the drain only when no fill line of that
@@ -530,18 +548,18 @@ saturate at all ones.
      - REPLAY_TIMEOUT
      - RW
      - 2048
-     - Bits 15:0, core cycles
+     - Bits 15:0, core cycles. The value must be at least 1
    * - 3
      - CONTROL_INTERVAL
      - RW
      - 1024
-     - Bits 15:0, core cycles
+     - Bits 15:0, core cycles. The value must be at least 1
    * - 4
      - FLUSH
      - RW
      - 0
-     - Write bit 0 = 1 to drain every page open at the write. Reads 1 until
-       those drains have been accepted by the back end
+     - Write bit 0 = 1 to drain every page open or being drained at the
+       write. Reads 1 until those drains have been accepted by the back end
    * - 5
      - STATUS
      - RO
@@ -553,12 +571,17 @@ saturate at all ones.
      - RO
      - 0
      - Bits 15:0 CRC errors, 31:16 sequence errors, 47:32 alignment losses,
-       63:48 flits dropped for want of a buffer
+       63:48 flits dropped for want of a buffer. A bad beat counts a loss only
+       while the link is aligned and between flits, so a burst of errors can
+       count fewer losses than bad beats
    * - 7
      - TX_REPLAYS
      - RO
      - 0
-     - Bits 15:0 replays started, 31:16 malformed slots
+     - Bits 15:0 replays started, 31:16 malformed slots. A replay is counted
+       at each expiry of the replay timer and at the end of each transmit
+       reset with DATA flits unacknowledged, so a REPLAY_TIMEOUT shorter than
+       a replay counts more replays than the link shows
    * - 8
      - SCRATCH
      - RW
@@ -596,13 +619,15 @@ Where requests meet
      - Executed in request order
    * - FLUSH and stores after it
      - The stores go to new or remaining open pages. FLUSH reads 0 once the
-       pages open at the write have been drained, whatever came after
+       pages open or being drained at the write have been drained, whatever
+       came after
    * - Drains of different slots
      - On fb_wr one after the other, in command order
    * - Fetches of different slots
      - Their beats may interleave on fb_rd
    * - A fetch and a drain in one bank
-     - Both proceed. Stores keep merging at one every two cycles
+     - Both proceed. Fill lines take the bank's operation slots ahead of
+       queued requests, and stores merge in the slots left
 
 Resets
 ------
@@ -638,9 +663,14 @@ and fb_rd_ready are 0 (for core_rst_n), and tx_data0 to tx_data3 carry IDLE
        flash back end abandons its commands. The block then clears its masks
        and restarts the link
 
-All resets together act as core_rst_n. The first cycle after a reset ends can
-carry a transfer on every port. The block accepts a request again only after
-the restart handshake.
+All resets together act as core_rst_n. A reset ends when its synchronized
+release reaches the logic of a domain, not when its pin rises. The first
+cycle after a reset ends can carry a transfer on every port. On rx_dataN that
+is the third full rx_clkN cycle after rx_rst_nN rises (or core_rst_n,
+whichever rises later), so the first word taken is the one sampled at the
+fourth rx_clkN rising edge after the rise. When the rise falls too close to
+an rx_clkN edge for the synchronizer to take it, that edge is one later. The
+block accepts a request again only after the restart handshake.
 
 Lane reset and a flit in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

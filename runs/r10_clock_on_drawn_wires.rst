@@ -1,5 +1,5 @@
 r10: core_clk on wires that both extractions read as drawn
-=========================================================
+==========================================================
 
 Release 1.0 drew the core_clk trunk, H-tree and tap nets at 0.16 um under a
 non-default rule, and sign-off's extraction read them at the default width
@@ -306,6 +306,19 @@ top on commit d2056da with the hand-off views of that layout), and then
        slvt 3, utilization 1, ir_drop 2, scan_shift 2 (4 bank chains, 48
        top chains on the final netlists), xcheck 1 (the four-state bench on
        both final netlists)
+
+The flat utilization and the summed static drop of these layouts, in the
+lines that ``scripts/flat_utilization.tcl`` and ``scripts/ir_drop_sum.tcl``
+print in this run:
+
+::
+
+    pass  utilization/flat                             61.0% of the top's core placed, with 1 bank (62% within 1 point); 65.7% routed
+    pass  ir_drop/VDD                                  1.774% (at most 2.5%): 0.684% in the bank and 1.090% in the top
+    pass  ir_drop/VSS                                  1.774% (at most 2.5%): 0.703% in the bank and 1.072% in the top
+
+``scripts/slvt_share.tcl`` gives an SLVT share of 6.0% in the bank, 2.9% in
+the top and 3.3% flat, against the limit of 28%.
 
 A clean clone of commit 0e4bcc5 (the flow and scripts of the release,
 without its documents) passed ``make ci`` (``.ci/run``, empty HOME), 22 of

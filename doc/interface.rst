@@ -352,8 +352,9 @@ live request, from the host's read until the host has taken its response.
 A CONTROL flit (no slots used) carries the acknowledge and limit alone. The
 block sends one when the values in its last trailer are out of date and have
 been for 16 core cycles, or when no flit has been sent for CONTROL_INTERVAL
-core cycles. It never starts a CONTROL flit while a read is pending, so a
-CONTROL flit never delays a read response. A read is pending from the cycle
+core cycles. While a read is pending, it starts a CONTROL flit only when no
+DATA flit can be built because eight are unacknowledged, so a CONTROL flit
+delays no read response. A read is pending from the cycle
 after the last word of its flit leaves alignment, through the flit's check,
 decode and dispatch, until its response reaches the flit builder or it is
 parked. CONTROL flits are not numbered and are not sent again.

@@ -573,11 +573,13 @@ module fwc_bank (
     bank_response_credits: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         response_credits <= 3'd4);
     // Read-hit latency: a read that finds the bank idle has its first beat in the
-    // output register, or parks, three or four cycles after its input register
+    // output register, or parks, three or four cycles after its input register.
+    // A read that finds no room for a parked read in the cycles where it can
+    // first issue waits by design, as the issue logic sees park_room.
     bank_read_latency: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         ($past(req_valid && req_op == 3'd1 && !head_valid && !operation_valid && !fill_valid && !fill_pick_valid
-               && fill_slot_busy == 4'd0 && !park_pick_valid && response_credits == 3'd4 && !stat_park_full
-               && stat_clear_done, 5) && $past(!fill_valid, 4))
+               && fill_slot_busy == 4'd0 && !park_pick_valid && response_credits == 3'd4
+               && stat_clear_done, 5) && $past(!fill_valid, 4) && $past(park_room, 4) && $past(park_room, 3))
         |-> (rsp_valid || stat_parked_read || $past(rsp_valid) || $past(stat_parked_read)));
     bank_requests_after_clear: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         (req_valid || fill_valid) |-> stat_clear_done);

@@ -142,9 +142,11 @@ module fwc_decode (
     assign last_pending = dec_valid & free_on_take;
     // Each step is formed as if a flit were there, and has_flit gates it last,
     // because it carries the check of a flit that has only just arrived.
+    // A malformed slot is counted only once the output is free, so that a
+    // configuration read held there still reads the count from before it.
     assign step_second = store_second & output_free;
     assign step_empty = ~store_second & (pick == 15'd0) & ~last_pending;
-    assign step_malformed = ~store_second & pick_malformed & ~last_pending;
+    assign step_malformed = ~store_second & pick_malformed & ~last_pending & output_free;
     assign step_request = ~store_second & (pick != 15'd0) & ~pick_malformed & output_free;
     assign step_finish = (step_second & (remaining == 15'd0)) | step_empty | (step_malformed & rest_empty) | (step_request & ~pick_store & rest_empty);
     assign do_second = has_flit & step_second;

@@ -58,6 +58,7 @@ module fwc_directory #(
     output reg  [5:0]             cfg_id,
     output reg  [7:0]             cfg_register,
     output reg  [63:0]            cfg_data,
+    input  wire                   config_hold,
     input  wire [3:0]             free_target,
     input  wire                   flush,
     output reg                    flush_busy,
@@ -184,7 +185,8 @@ module fwc_directory #(
     wire drain_start = drain_need & victim_ready & ~drain_active & ~store_open & cmd_free;
 
     // request dispatch
-    assign dec_ready = ~drain_start & (is_config | request_ready);
+    // Configuration accesses wait while a guarded replay holds the response RAM
+    assign dec_ready = ~drain_start & (is_config ? ~config_hold : request_ready);
 
     wire take = dec_valid & dec_ready;
     wire dispatch = take & ~is_config;

@@ -19,6 +19,7 @@ module fwc_regs #(
     output reg  [7:0]  cfg_rsp_register,
     output reg         cfg_rsp_status,
     output reg  [63:0] cfg_rsp_data,
+    input  wire        cfg_rsp_hold,
 
     // directory
     output wire [3:0]  free_target,
@@ -134,12 +135,14 @@ module fwc_regs #(
         endcase
     end
 
-    // register the read response
+    // register the read response, held while the tracker cannot write it
     always @(posedge core_clk) begin
         if (rst)
             cfg_rsp_valid <= 1'b0;
-        else
-            cfg_rsp_valid <= cfg_valid & ~cfg_write;
+        else if (cfg_valid & ~cfg_write)
+            cfg_rsp_valid <= 1'b1;
+        else if (!cfg_rsp_hold)
+            cfg_rsp_valid <= 1'b0;
     end
 
     always @(posedge core_clk) begin

@@ -36,6 +36,7 @@ module fwc_resp_tracker #(
     // Replay reads by ID
     input  wire          replay_read,
     input  wire [5:0]    replay_id,
+    input  wire          replay_guard,
     output wire          replay_grant,
     output reg           replay_data_valid,
     output wire [255:0]  replay_low,
@@ -217,7 +218,8 @@ module fwc_resp_tracker #(
     // Arbitrate the two RAMs: configuration writes, then reads, then bank beats
     // A replay read is granted a cycle after its request, once the entry is
     // known to be stored, to keep the ID lookup out of the arbitration.
-    assign config_write = cfg_rsp_valid;
+    // Hold writes while a guarded replay still reads the RAM
+    assign config_write = cfg_rsp_valid & ~replay_guard;
     assign replay_grant = replay_read & replay_stored & ~config_write;
     assign prefetch_read = pick_valid & ~config_write & ~replay_grant & ~out1_valid & ~prefetch_arrives;
     assign any_read = replay_grant | prefetch_read;
@@ -236,10 +238,10 @@ module fwc_resp_tracker #(
                 high_grant[(high_pointer + bank[1:0]) % 4] = 1'b1;
             end
         end
-        if (config_write | any_read) begin
+        if (config_write | any_read | replay_guard) begin
             low_grant = 4'd0;
         end
-        if (any_read) begin
+        if (any_read | replay_guard) begin
             high_grant = 4'd0;
         end
         low_data = 256'd0;

@@ -332,6 +332,8 @@ module fwc_top #(
     wire [15:0] cfg_replay_timeout;
     wire [15:0] cfg_control_interval;
     wire [6:0]  unacked_flits;
+    wire        replay_guard;
+    wire        replay_guard_late;
     wire        count_replay;
 
     // Directory
@@ -381,6 +383,7 @@ module fwc_top #(
         .cfg_id              (cfg_id),
         .cfg_register        (cfg_register),
         .cfg_data            (cfg_data),
+        .config_hold         (replay_guard),
         .free_target         (free_target),
         .flush               (flush),
         .flush_busy          (flush_busy),
@@ -403,6 +406,7 @@ module fwc_top #(
         .cfg_rsp_register     (cfg_rsp_register),
         .cfg_rsp_status       (cfg_rsp_status),
         .cfg_rsp_data         (cfg_rsp_data),
+        .cfg_rsp_hold         (replay_guard_late),
         .free_target          (free_target),
         .flush                (flush),
         .flush_busy           (flush_busy),
@@ -576,6 +580,7 @@ module fwc_top #(
         .offer_take        (offer_take),
         .replay_read       (replay_read),
         .replay_id         (replay_id),
+        .replay_guard      (replay_guard_late),
         .replay_grant      (replay_grant),
         .replay_data_valid (replay_data_valid),
         .replay_low        (replay_low),
@@ -621,6 +626,8 @@ module fwc_top #(
         .cfg_control_interval (cfg_control_interval),
         .count_replay         (count_replay),
         .unacked_flits        (unacked_flits),
+        .replay_guard         (replay_guard),
+        .replay_guard_late    (replay_guard_late),
         .write_room           (write_room),
         .tx_reset             (tx_reset),
         .write_valid          (write_valid),
@@ -658,45 +665,74 @@ module fwc_top #(
     // Read-hit latency. A read counts as uncontended when it is the only
     // request of its flit, no accepted flit waits for dispatch, no read is in
     // flight and no DATA flit is unacknowledged, no parked read is held, no
-    // request beat reaches a bank from 16 cycles before the flit's last beat
-    // until the read's own, no fill beat until the read's response, and no
-    // flit beat is written to the lane FIFOs from 8 cycles before that last
-    // beat until the cycle after it. Its first response beat must then be
-    // written into the lane FIFOs no later than cycle 10, taking the last beat
-    // leaving deskew as cycle 0. A CONTROL flit that starts after cycle 0 is
-    // not excused, so the check fails when one delays the read.
+    // request beat reaches a bank in the 16 cycles up to the flit's last beat,
+    // no fill beat arrives from 16 cycles before that beat until the read is
+    // answered, and no flit beat is written to the lane FIFOs from 8 cycles
+    // before that beat until the cycle after it. Taking the last beat
+    // leaving deskew as cycle 0, its response header must then be written
+    // into the lane FIFOs no later than cycle 10, however decode, dispatch
+    // and the bank share those cycles. A read that parks as a miss, and a
+    // flit that is dropped at its check, are not counted.
     // The limit test names the flit buffer count, and a wrong count leaves the
     // check vacuous, so it must follow the count in flit receive.
-    /* verilator lint_off TICKCOUNT */
+    reg        lone_read;
+    reg  [5:0] lone_id;
+    reg  [8:0] write_history;
+    reg [15:0] request_history;
+    reg [15:0] fill_history;
+    reg        latency_active;
+    reg  [3:0] latency_cycle;
+    reg  [5:0] latency_id;
+    reg        latency_met;
+    reg        latency_excused;
+    reg [31:0] latency_checked;
+
+    wire       lone_last = lone_read & (beat_data[7:0] == 8'h00) & (beat_data[135:128] == 8'h01);
+    wire       latency_start = checks_on & ~latency_active & beat_valid & beat_last & ~beat_first & lone_last
+                             & ~link_restart & ~dec_valid & ~read_pending
+                             & (rx_limit - rx_expected == 8'd10) & (unacked_flits == 7'd0) & (bank_parked == {BANKS*4{1'b0}})
+                             & ~write_valid & (write_history[7:0] == 8'd0)
+                             & ~(|req_valid) & (request_history == 16'd0)
+                             & ~(|fill_valid) & (fill_history == 16'd0);
+    wire       latency_header = write_valid & (write_data[15:0] == {2'b00, latency_id, 8'h81});
+    wire       latency_excuse = (|fill_valid) | (|parked_read) | link_restart
+                              | ((latency_cycle <= 4'd8) & (count_crc_error | count_seq_error))
+                              | ((latency_cycle == 4'd1) & write_valid & ~latency_header);
+
+    // Track the lone read of each flit from deskew to the lane FIFOs
+    always @(posedge core_clk) begin
+        write_history <= {write_history[7:0], write_valid};
+        request_history <= {request_history[14:0], |req_valid};
+        fill_history <= {fill_history[14:0], |fill_valid};
+        if (beat_valid) begin
+            if (beat_first) begin
+                lone_read <= (beat_data[7:0] == 8'h01) & (beat_data[135:128] == 8'h00);
+                lone_id <= beat_data[13:8];
+            end else begin
+                lone_read <= lone_read & (beat_data[7:0] == 8'h00) & (beat_data[135:128] == 8'h00);
+            end
+        end
+        if (core_reset_stage | packer_reset) begin
+            latency_active <= 1'b0;
+            latency_checked <= 32'd0;
+        end else if (latency_start) begin
+            latency_active <= 1'b1;
+            latency_cycle <= 4'd1;
+            latency_id <= lone_id;
+            latency_met <= 1'b0;
+            latency_excused <= 1'b0;
+        end else if (latency_active) begin
+            latency_cycle <= latency_cycle + 4'd1;
+            latency_met <= latency_met | latency_header;
+            latency_excused <= latency_excused | latency_excuse;
+            if (latency_cycle == 4'd10) begin
+                latency_active <= 1'b0;
+                latency_checked <= latency_checked + {31'd0, ~(latency_excused | latency_excuse)};
+            end
+        end
+    end
+
     read_hit_latency: assert property (@(posedge core_clk) disable iff (!checks_on || core_reset_stage !== 1'b0 || packer_reset !== 1'b0)
-        ($past(beat_valid && beat_last && !link_restart && !dec_valid && !read_pending, 10)
-         && $past(rx_limit - rx_expected == 8'd10 && unacked_flits == 7'd0 && bank_parked == {BANKS*4{1'b0}}, 10)
-         && $past(dec_valid && dec_ready && dec_op == 3'd1 && dec_buffer_last, 8)
-         && ($past(|(rsp_valid & ~rsp_half & ~rsp_from_fill), 2) || $past(|(rsp_valid & ~rsp_half & ~rsp_from_fill), 3)
-             || $past(|(rsp_valid & ~rsp_half & ~rsp_from_fill), 4) || $past(|(rsp_valid & ~rsp_half & ~rsp_from_fill), 5))
-         && !$past(write_valid, 9) && !$past(write_valid, 10)
-         && !$past(write_valid, 11) && !$past(write_valid, 12) && !$past(write_valid, 13) && !$past(write_valid, 14)
-         && !$past(write_valid, 15) && !$past(write_valid, 16) && !$past(write_valid, 17) && !$past(write_valid, 18)
-         && !$past(|req_valid, 9) && !$past(|req_valid, 10) && !$past(|req_valid, 11) && !$past(|req_valid, 12)
-         && !$past(|req_valid, 13) && !$past(|req_valid, 14) && !$past(|req_valid, 15) && !$past(|req_valid, 16)
-         && !$past(|req_valid, 17) && !$past(|req_valid, 18) && !$past(|req_valid, 19) && !$past(|req_valid, 20)
-         && !$past(|req_valid, 21) && !$past(|req_valid, 22) && !$past(|req_valid, 23) && !$past(|req_valid, 24)
-         && !$past(|req_valid, 25) && !$past(|req_valid, 26)
-         && !$past(|fill_valid, 2) && !$past(|fill_valid, 3) && !$past(|fill_valid, 4) && !$past(|fill_valid, 5)
-         && !$past(|fill_valid, 6) && !$past(|fill_valid, 7) && !$past(|fill_valid, 8) && !$past(|fill_valid, 9)
-         && !$past(|fill_valid, 10) && !$past(|fill_valid, 11) && !$past(|fill_valid, 12) && !$past(|fill_valid, 13)
-         && !$past(|fill_valid, 14) && !$past(|fill_valid, 15) && !$past(|fill_valid, 16) && !$past(|fill_valid, 17)
-         && !$past(|fill_valid, 18) && !$past(|fill_valid, 19) && !$past(|fill_valid, 20) && !$past(|fill_valid, 21)
-         && !$past(|fill_valid, 22) && !$past(|fill_valid, 23) && !$past(|fill_valid, 24) && !$past(|fill_valid, 25)
-         && !$past(|fill_valid, 26))
-        |->
-        ((write_valid && write_data[15:0] == {2'b00, $past(dec_id, 8), 8'h81})
-         || ($past(write_valid, 1) && $past(write_data[15:0], 1) == {2'b00, $past(dec_id, 8), 8'h81})
-         || ($past(write_valid, 2) && $past(write_data[15:0], 2) == {2'b00, $past(dec_id, 8), 8'h81})
-         || ($past(write_valid, 3) && $past(write_data[15:0], 3) == {2'b00, $past(dec_id, 8), 8'h81})
-         || ($past(write_valid, 4) && $past(write_data[15:0], 4) == {2'b00, $past(dec_id, 8), 8'h81})
-         || ($past(write_valid, 5) && $past(write_data[15:0], 5) == {2'b00, $past(dec_id, 8), 8'h81})
-         || ($past(write_valid, 6) && $past(write_data[15:0], 6) == {2'b00, $past(dec_id, 8), 8'h81})));
-    /* verilator lint_on TICKCOUNT */
+        (latency_active && latency_cycle == 4'd10) |-> (latency_met || latency_header || latency_excused || latency_excuse));
 
 endmodule

@@ -35,6 +35,8 @@ module fwc_tx_packer (
     input  wire [15:0]  cfg_control_interval,
     output reg          count_replay,
     output wire [6:0]   unacked_flits,
+    output reg          replay_guard,
+    output reg          replay_guard_late,
 
     // Lane FIFO write side
     input  wire         write_room,
@@ -95,7 +97,11 @@ module fwc_tx_packer (
     reg          restart_timed;
     reg          control_timed;
     wire         restart_due;
+    wire         replay_wanted;
     wire         replay_due;
+    wire         ack_pending;
+    wire         commit_data;
+    wire         replay_covered;
     wire         data_due;
     wire         control_due;
     wire         commit;
@@ -152,10 +158,17 @@ module fwc_tx_packer (
     // Choose the next flit: RESTART, replay, DATA, then CONTROL
     assign next_sequence = base + {4'd0, unacked};
     assign replay_sequence = base + {4'd0, unacked} - {4'd0, replay_remaining};
+    // A replay waits while an acknowledge is checked or applied, because its
+    // sequence number comes from base and unacked, which the acknowledge moves.
+    // Nothing else starts meanwhile, so that unacked holds still under it.
+    // With eight DATA flits unacknowledged no response can be sent, so a
+    // CONTROL flit may start with reads pending.
     assign restart_due = link_restart & masks_cleared & (~restart_sent | restart_timed);
-    assign replay_due = ~link_restart & (replay_remaining != 4'd0);
-    assign data_due = ~link_restart & offer_valid & (unacked < 4'd8);
-    assign control_due = ~link_restart & control_timed & ~read_pending & ~offer_valid;
+    assign replay_wanted = ~link_restart & (replay_remaining != 4'd0);
+    assign ack_pending = host_ack_valid | ack_progress;
+    assign replay_due = replay_wanted & ~ack_pending;
+    assign data_due = ~link_restart & ~replay_wanted & offer_valid & (unacked < 4'd8);
+    assign control_due = ~link_restart & ~replay_wanted & control_timed & ((~read_pending & ~offer_valid) | (unacked == 4'd8));
     assign commit = ~active & ~(out_valid & (out_index == 3'd7)) & write_room & ~tx_reset & (restart_due | replay_due | data_due | control_due);
 
     always @* begin
@@ -306,6 +319,7 @@ module fwc_tx_packer (
     end
 
     assign offer_take = emit & (kind == KIND_DATA) & header_any;
+    assign commit_data = commit & (start_kind == KIND_DATA);
 
     // Acknowledge and replay bookkeeping
     // An acknowledge is checked in one cycle and applied in the next; they
@@ -416,12 +430,13 @@ module fwc_tx_packer (
             if (ack_progress) begin
                 base <= base + ack_step;
             end
-            unacked <= unacked_after_ack + {3'd0, commit & (start_kind == KIND_DATA)};
+            unacked <= unacked_after_ack + {3'd0, commit_data};
 
-            // Replay on timeout and after a transmit reset
+            // Replay on timeout and after a transmit reset, from the oldest
+            // unacknowledged flit, counting one committed in this cycle
             count_replay <= 1'b0;
             if (replay_timeout | (tx_reset_done & (unacked != 4'd0))) begin
-                replay_remaining <= unacked_after_ack;
+                replay_remaining <= unacked_after_ack + {3'd0, commit_data};
                 replay_timer <= 16'd0;
                 count_replay <= 1'b1;
             end else begin
@@ -446,6 +461,29 @@ module fwc_tx_packer (
                 stale_timer <= 5'd0;
             end else if (stale_timer != 5'd16) begin
                 stale_timer <= stale_timer + 5'd1;
+            end
+        end
+    end
+
+    // Guard a replayed flit that an acknowledge covers while it is built.
+    // The host has its responses and may reuse their IDs, so configuration
+    // reads wait from the next cycle, and response RAM writes a cycle later,
+    // until the flit ends, to keep the data that the flit still has to read.
+    // The late copy lets a configuration read taken just before the guard
+    // wait in the registers without meeting the one behind it.
+    assign replay_covered = host_ack_valid & active & (flit_kind == KIND_REPLAY) & (ack_delta != 8'd0)
+                          & (ack_delta <= {4'd0, unacked}) & (ack_delta > flit_sequence - base);
+
+    always @(posedge core_clk) begin
+        if (rst) begin
+            replay_guard <= 1'b0;
+            replay_guard_late <= 1'b0;
+        end else begin
+            replay_guard_late <= replay_guard;
+            if (tx_reset | (emit & (beat_now == 3'd7))) begin
+                replay_guard <= 1'b0;
+            end else if (replay_covered) begin
+                replay_guard <= 1'b1;
             end
         end
     end
@@ -556,7 +594,9 @@ module fwc_tx_packer (
 
     // Check the flit rules
     control_waits_for_reads: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
-        (commit & (start_kind == KIND_CONTROL)) |-> ~read_pending);
+        (commit & (start_kind == KIND_CONTROL)) |-> (~read_pending | (unacked == 4'd8)));
+    replay_from_unacknowledged: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
+        (commit & (start_kind == KIND_REPLAY)) |-> (~ack_pending & (replay_sequence - base < {4'd0, unacked})));
     eight_unacknowledged: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)
         unacked <= 4'd8);
     first_beat_next_cycle: assert property (@(posedge core_clk) disable iff (!checks_on || rst !== 1'b0)

@@ -218,7 +218,9 @@ module fwc_resp_tracker #(
     // Arbitrate the two RAMs: configuration writes, then reads, then bank beats
     // A replay read is granted a cycle after its request, once the entry is
     // known to be stored, to keep the ID lookup out of the arbitration.
-    // Hold writes while a guarded replay still reads the RAM
+    // Hold new responses while a guarded replay still reads the RAM. A high
+    // beat at a queue head only completes a response whose low beat was
+    // written before the guard, which the replay may be waiting for.
     assign config_write = cfg_rsp_valid & ~replay_guard;
     assign replay_grant = replay_read & replay_stored & ~config_write;
     assign prefetch_read = pick_valid & ~config_write & ~replay_grant & ~out1_valid & ~prefetch_arrives;
@@ -241,7 +243,7 @@ module fwc_resp_tracker #(
         if (config_write | any_read | replay_guard) begin
             low_grant = 4'd0;
         end
-        if (any_read | replay_guard) begin
+        if (any_read) begin
             high_grant = 4'd0;
         end
         low_data = 256'd0;

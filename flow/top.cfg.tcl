@@ -219,7 +219,10 @@ set scan_hold_buffer BUFx2_ASAP7_75t_R
 set scan_hold_margin 5.0
 set scan_hold_port_margin 5.0
 set scan_hold_most 8
-set ss_setup_margin 5.0
+# The SS stage repairs to 10 ps because sign-off timed the flash port's
+# inputs 3.5 ps under the stage's own SS reading on the layout of run r11
+# (1.8 against 5.3 ps), and the flat check 4.7 ps under it (0.6 ps).
+set ss_setup_margin 10.0
 set eco_hold_margin 0
 set eco_setup_margin 5
 # Sign-off's slews came out up to 0.6% above the flow's (runs/r06), so the

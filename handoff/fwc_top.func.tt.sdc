@@ -9,12 +9,12 @@
 # budget plus the clock arrival at the register nearest that mean, late
 # for an input's -max and an output's -min, early for the others (ps):
 #
-#   core_clk  u_flit_rx.buffers[1].rows[6].slots[60]$_DFF_P_/CLK  early 236.1  late 277.8
-#   rx_clk0  g_lane[0].u_lane_rx.rows[8].word[39]$_DFF_P_/CLK  early 109.0  late 129.0
-#   rx_clk1  g_lane[1].u_lane_rx.rows[13].word[4]$_DFF_P_/CLK  early 107.1  late 126.6
-#   rx_clk2  g_lane[2].u_lane_rx.rows[4].word[56]$_DFF_P_/CLK  early 120.2  late 142.2
-#   rx_clk3  g_lane[3].u_lane_rx.rows[8].word[41]$_DFF_P_/CLK  early 110.2  late 129.4
-#   tx_clk  u_lane_tx.lanes[1].fifo.write_pointer_sync.second_stage[1]$_DFF_P_/CLK  early 73.1  late 85.3
+#   core_clk  u_flit_rx.buffers[0].rows[2].slots[38]$_DFF_P_/CLK  early 236.0  late 275.5
+#   rx_clk0  g_lane[0].u_lane_rx.rows[4].word[16]$_DFF_P_/CLK  early 112.2  late 131.7
+#   rx_clk1  g_lane[1].u_lane_rx.rows[7].word[43]$_DFF_P_/CLK  early 108.5  late 128.4
+#   rx_clk2  g_lane[2].u_lane_rx.rows[9].word[41]$_DFF_P_/CLK  early 104.6  late 123.3
+#   rx_clk3  g_lane[3].u_lane_rx.rows[2].word[28]$_DFF_P_/CLK  early 121.2  late 141.4
+#   tx_clk  u_lane_tx.lanes[2].fifo.read_gray[0]$_DFFE_PP_/CLK  early 83.2  late 96.8
 
 # Core clock
 create_clock -name core_clk -period 740.7 [get_ports core_clk]
@@ -69,39 +69,39 @@ set_output_delay -clock tx_clk -max 400 [get_ports tx_data*]
 set_output_delay -clock tx_clk -min 0 [get_ports tx_data*]
 
 # Flash back end, against the mean core_clk arrival at the registers
-set_input_delay -clock core_clk -max 647.8 [get_ports {fb_cmd_ready fb_wr_ready fb_rd_valid fb_rd_data* fb_rd_slot* fb_rd_last}]
-set_input_delay -clock core_clk -min 236.1 [get_ports {fb_cmd_ready fb_wr_ready fb_rd_valid fb_rd_data* fb_rd_slot* fb_rd_last}]
-set_output_delay -clock core_clk -max 133.9 [get_ports {fb_cmd_valid fb_cmd_drain fb_cmd_page* fb_cmd_slot* fb_wr_valid fb_wr_data* fb_wr_last fb_rd_ready}]
-set_output_delay -clock core_clk -min -277.8 [get_ports {fb_cmd_valid fb_cmd_drain fb_cmd_page* fb_cmd_slot* fb_wr_valid fb_wr_data* fb_wr_last fb_rd_ready}]
+set_input_delay -clock core_clk -max 645.5 [get_ports {fb_cmd_ready fb_wr_ready fb_rd_valid fb_rd_data* fb_rd_slot* fb_rd_last}]
+set_input_delay -clock core_clk -min 236.0 [get_ports {fb_cmd_ready fb_wr_ready fb_rd_valid fb_rd_data* fb_rd_slot* fb_rd_last}]
+set_output_delay -clock core_clk -max 134.0 [get_ports {fb_cmd_valid fb_cmd_drain fb_cmd_page* fb_cmd_slot* fb_wr_valid fb_wr_data* fb_wr_last fb_rd_ready}]
+set_output_delay -clock core_clk -min -275.5 [get_ports {fb_cmd_valid fb_cmd_drain fb_cmd_page* fb_cmd_slot* fb_wr_valid fb_wr_data* fb_wr_last fb_rd_ready}]
 
 # Scan chains, by clock and budget
 # The chains do not shift in this mode, and shift mode times them at 2.0 ns.
 # A budget of 100 ps keeps their ports timed here without pulling the
 # bank's chain ends, at its south edge, across the die to the west edge.
-set_input_delay -clock core_clk -max 377.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42]}]
-set_input_delay -clock core_clk -min 236.1 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42]}]
-set_output_delay -clock core_clk -max -136.1 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42]}]
-set_output_delay -clock core_clk -min -277.8 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42]}]
-set_input_delay -clock rx_clk0 -max 229.0 [get_ports {scan_in[43]}]
-set_input_delay -clock rx_clk0 -min 109.0 [get_ports {scan_in[43]}]
-set_output_delay -clock rx_clk0 -max -9.0 [get_ports {scan_out[43]}]
-set_output_delay -clock rx_clk0 -min -129.0 [get_ports {scan_out[43]}]
-set_input_delay -clock rx_clk1 -max 226.6 [get_ports {scan_in[44]}]
-set_input_delay -clock rx_clk1 -min 107.1 [get_ports {scan_in[44]}]
-set_output_delay -clock rx_clk1 -max -7.1 [get_ports {scan_out[44]}]
-set_output_delay -clock rx_clk1 -min -126.6 [get_ports {scan_out[44]}]
-set_input_delay -clock rx_clk2 -max 242.2 [get_ports {scan_in[45]}]
-set_input_delay -clock rx_clk2 -min 120.2 [get_ports {scan_in[45]}]
-set_output_delay -clock rx_clk2 -max -20.2 [get_ports {scan_out[45]}]
-set_output_delay -clock rx_clk2 -min -142.2 [get_ports {scan_out[45]}]
-set_input_delay -clock rx_clk3 -max 229.4 [get_ports {scan_in[46]}]
-set_input_delay -clock rx_clk3 -min 110.2 [get_ports {scan_in[46]}]
-set_output_delay -clock rx_clk3 -max -10.2 [get_ports {scan_out[46]}]
-set_output_delay -clock rx_clk3 -min -129.4 [get_ports {scan_out[46]}]
-set_input_delay -clock tx_clk -max 185.3 [get_ports {scan_in[47]}]
-set_input_delay -clock tx_clk -min 73.1 [get_ports {scan_in[47]}]
-set_output_delay -clock tx_clk -max 26.9 [get_ports {scan_out[47]}]
-set_output_delay -clock tx_clk -min -85.3 [get_ports {scan_out[47]}]
+set_input_delay -clock core_clk -max 375.5 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42]}]
+set_input_delay -clock core_clk -min 236.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42]}]
+set_output_delay -clock core_clk -max -136.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42]}]
+set_output_delay -clock core_clk -min -275.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42]}]
+set_input_delay -clock rx_clk0 -max 231.7 [get_ports {scan_in[43]}]
+set_input_delay -clock rx_clk0 -min 112.2 [get_ports {scan_in[43]}]
+set_output_delay -clock rx_clk0 -max -12.2 [get_ports {scan_out[43]}]
+set_output_delay -clock rx_clk0 -min -131.7 [get_ports {scan_out[43]}]
+set_input_delay -clock rx_clk1 -max 228.4 [get_ports {scan_in[44]}]
+set_input_delay -clock rx_clk1 -min 108.5 [get_ports {scan_in[44]}]
+set_output_delay -clock rx_clk1 -max -8.5 [get_ports {scan_out[44]}]
+set_output_delay -clock rx_clk1 -min -128.4 [get_ports {scan_out[44]}]
+set_input_delay -clock rx_clk2 -max 223.3 [get_ports {scan_in[45]}]
+set_input_delay -clock rx_clk2 -min 104.6 [get_ports {scan_in[45]}]
+set_output_delay -clock rx_clk2 -max -4.6 [get_ports {scan_out[45]}]
+set_output_delay -clock rx_clk2 -min -123.3 [get_ports {scan_out[45]}]
+set_input_delay -clock rx_clk3 -max 241.4 [get_ports {scan_in[46]}]
+set_input_delay -clock rx_clk3 -min 121.2 [get_ports {scan_in[46]}]
+set_output_delay -clock rx_clk3 -max -21.2 [get_ports {scan_out[46]}]
+set_output_delay -clock rx_clk3 -min -141.4 [get_ports {scan_out[46]}]
+set_input_delay -clock tx_clk -max 196.8 [get_ports {scan_in[47]}]
+set_input_delay -clock tx_clk -min 83.2 [get_ports {scan_in[47]}]
+set_output_delay -clock tx_clk -max 16.8 [get_ports {scan_out[47]}]
+set_output_delay -clock tx_clk -min -96.8 [get_ports {scan_out[47]}]
 
 # Crossings
 # The six clocks are asynchronous. Each crossing is bounded at 600 ps from

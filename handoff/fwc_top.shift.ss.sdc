@@ -9,12 +9,12 @@
 # budget plus the clock arrival at the register nearest that mean, late
 # for an input's -max and an output's -min, early for the others (ps):
 #
-#   core_clk  u_lane_tx.lanes[3].fifo.rows[15].word[29]$_DFF_P_/CLK  early 284.3  late 336.4
-#   rx_clk0  g_lane[0].u_lane_rx.rows[13].word[19]$_DFF_P_/CLK  early 141.7  late 167.6
-#   rx_clk1  g_lane[1].u_lane_rx.rows[7].word[3]$_DFF_P_/CLK  early 138.6  late 164.4
-#   rx_clk2  g_lane[2].u_lane_rx.rows[11].word[13]$_DFF_P_/CLK  early 154.8  late 184.0
-#   rx_clk3  g_lane[3].u_lane_rx.rows[1].word[59]$_DFF_P_/CLK  early 143.5  late 168.7
-#   tx_clk  u_lane_tx.lanes[2].fifo.read_select[22]$_DFFE_PP_/CLK  early 95.6  late 111.5
+#   core_clk  u_deskew.beat_crc_data[128]$_DFF_P_/CLK  early 284.4  late 333.1
+#   rx_clk0  g_lane[0].u_lane_rx.rows[2].word[48]$_DFF_P_/CLK  early 144.7  late 172.6
+#   rx_clk1  g_lane[1].u_lane_rx.rows[13].word[21]$_DFF_P_/CLK  early 140.0  late 166.9
+#   rx_clk2  g_lane[2].u_lane_rx.rows[2].word[19]$_DFF_P_/CLK  early 136.2  late 162.2
+#   rx_clk3  g_lane[3].u_lane_rx.rows[2].word[41]$_DFF_P_/CLK  early 156.9  late 184.0
+#   tx_clk  u_lane_tx.lanes[3].fifo.write_binary_tx[3]$_DFF_P_/CLK  early 106.7  late 124.4
 
 # Every clock at the shift rate
 create_clock -name core_clk -period 4000 [get_ports core_clk]
@@ -47,46 +47,46 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 # Every port at half the shift period, on the clock of its interface
-set_input_delay -clock core_clk -max 2336.4 [get_ports {fb_* scan_mode scan_en} -filter {direction == input}]
-set_input_delay -clock core_clk -min 284.3 [get_ports {fb_* scan_mode scan_en} -filter {direction == input}]
-set_output_delay -clock core_clk -max 1715.7 [get_ports {fb_* scan_mode scan_en} -filter {direction == output}]
-set_output_delay -clock core_clk -min -336.4 [get_ports {fb_* scan_mode scan_en} -filter {direction == output}]
-set_input_delay -clock rx_clk0 -max 2167.6 [get_ports rx_data0* -filter {direction == input}]
-set_input_delay -clock rx_clk0 -min 141.7 [get_ports rx_data0* -filter {direction == input}]
-set_input_delay -clock rx_clk1 -max 2164.4 [get_ports rx_data1* -filter {direction == input}]
-set_input_delay -clock rx_clk1 -min 138.6 [get_ports rx_data1* -filter {direction == input}]
-set_input_delay -clock rx_clk2 -max 2184.0 [get_ports rx_data2* -filter {direction == input}]
-set_input_delay -clock rx_clk2 -min 154.8 [get_ports rx_data2* -filter {direction == input}]
-set_input_delay -clock rx_clk3 -max 2168.7 [get_ports rx_data3* -filter {direction == input}]
-set_input_delay -clock rx_clk3 -min 143.5 [get_ports rx_data3* -filter {direction == input}]
-set_output_delay -clock tx_clk -max 1904.4 [get_ports tx_data* -filter {direction == output}]
-set_output_delay -clock tx_clk -min -111.5 [get_ports tx_data* -filter {direction == output}]
+set_input_delay -clock core_clk -max 2333.1 [get_ports {fb_* scan_mode scan_en} -filter {direction == input}]
+set_input_delay -clock core_clk -min 284.4 [get_ports {fb_* scan_mode scan_en} -filter {direction == input}]
+set_output_delay -clock core_clk -max 1715.6 [get_ports {fb_* scan_mode scan_en} -filter {direction == output}]
+set_output_delay -clock core_clk -min -333.1 [get_ports {fb_* scan_mode scan_en} -filter {direction == output}]
+set_input_delay -clock rx_clk0 -max 2172.6 [get_ports rx_data0* -filter {direction == input}]
+set_input_delay -clock rx_clk0 -min 144.7 [get_ports rx_data0* -filter {direction == input}]
+set_input_delay -clock rx_clk1 -max 2166.9 [get_ports rx_data1* -filter {direction == input}]
+set_input_delay -clock rx_clk1 -min 140.0 [get_ports rx_data1* -filter {direction == input}]
+set_input_delay -clock rx_clk2 -max 2162.2 [get_ports rx_data2* -filter {direction == input}]
+set_input_delay -clock rx_clk2 -min 136.2 [get_ports rx_data2* -filter {direction == input}]
+set_input_delay -clock rx_clk3 -max 2184.0 [get_ports rx_data3* -filter {direction == input}]
+set_input_delay -clock rx_clk3 -min 156.9 [get_ports rx_data3* -filter {direction == input}]
+set_output_delay -clock tx_clk -max 1893.3 [get_ports tx_data* -filter {direction == output}]
+set_output_delay -clock tx_clk -min -124.4 [get_ports tx_data* -filter {direction == output}]
 
 # Scan chains, each on its own clock
-set_input_delay -clock core_clk -max 2336.4 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42]}]
-set_input_delay -clock core_clk -min 284.3 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42]}]
-set_output_delay -clock core_clk -max 1715.7 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42]}]
-set_output_delay -clock core_clk -min -336.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42]}]
-set_input_delay -clock rx_clk0 -max 2167.6 [get_ports {scan_in[43]}]
-set_input_delay -clock rx_clk0 -min 141.7 [get_ports {scan_in[43]}]
-set_output_delay -clock rx_clk0 -max 1858.3 [get_ports {scan_out[43]}]
-set_output_delay -clock rx_clk0 -min -167.6 [get_ports {scan_out[43]}]
-set_input_delay -clock rx_clk1 -max 2164.4 [get_ports {scan_in[44]}]
-set_input_delay -clock rx_clk1 -min 138.6 [get_ports {scan_in[44]}]
-set_output_delay -clock rx_clk1 -max 1861.4 [get_ports {scan_out[44]}]
-set_output_delay -clock rx_clk1 -min -164.4 [get_ports {scan_out[44]}]
-set_input_delay -clock rx_clk2 -max 2184.0 [get_ports {scan_in[45]}]
-set_input_delay -clock rx_clk2 -min 154.8 [get_ports {scan_in[45]}]
-set_output_delay -clock rx_clk2 -max 1845.2 [get_ports {scan_out[45]}]
-set_output_delay -clock rx_clk2 -min -184.0 [get_ports {scan_out[45]}]
-set_input_delay -clock rx_clk3 -max 2168.7 [get_ports {scan_in[46]}]
-set_input_delay -clock rx_clk3 -min 143.5 [get_ports {scan_in[46]}]
-set_output_delay -clock rx_clk3 -max 1856.5 [get_ports {scan_out[46]}]
-set_output_delay -clock rx_clk3 -min -168.7 [get_ports {scan_out[46]}]
-set_input_delay -clock tx_clk -max 2111.5 [get_ports {scan_in[47]}]
-set_input_delay -clock tx_clk -min 95.6 [get_ports {scan_in[47]}]
-set_output_delay -clock tx_clk -max 1904.4 [get_ports {scan_out[47]}]
-set_output_delay -clock tx_clk -min -111.5 [get_ports {scan_out[47]}]
+set_input_delay -clock core_clk -max 2333.1 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42]}]
+set_input_delay -clock core_clk -min 284.4 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35] scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42]}]
+set_output_delay -clock core_clk -max 1715.6 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42]}]
+set_output_delay -clock core_clk -min -333.1 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] scan_out[42]}]
+set_input_delay -clock rx_clk0 -max 2172.6 [get_ports {scan_in[43]}]
+set_input_delay -clock rx_clk0 -min 144.7 [get_ports {scan_in[43]}]
+set_output_delay -clock rx_clk0 -max 1855.3 [get_ports {scan_out[43]}]
+set_output_delay -clock rx_clk0 -min -172.6 [get_ports {scan_out[43]}]
+set_input_delay -clock rx_clk1 -max 2166.9 [get_ports {scan_in[44]}]
+set_input_delay -clock rx_clk1 -min 140.0 [get_ports {scan_in[44]}]
+set_output_delay -clock rx_clk1 -max 1860.0 [get_ports {scan_out[44]}]
+set_output_delay -clock rx_clk1 -min -166.9 [get_ports {scan_out[44]}]
+set_input_delay -clock rx_clk2 -max 2162.2 [get_ports {scan_in[45]}]
+set_input_delay -clock rx_clk2 -min 136.2 [get_ports {scan_in[45]}]
+set_output_delay -clock rx_clk2 -max 1863.8 [get_ports {scan_out[45]}]
+set_output_delay -clock rx_clk2 -min -162.2 [get_ports {scan_out[45]}]
+set_input_delay -clock rx_clk3 -max 2184.0 [get_ports {scan_in[46]}]
+set_input_delay -clock rx_clk3 -min 156.9 [get_ports {scan_in[46]}]
+set_output_delay -clock rx_clk3 -max 1843.1 [get_ports {scan_out[46]}]
+set_output_delay -clock rx_clk3 -min -184.0 [get_ports {scan_out[46]}]
+set_input_delay -clock tx_clk -max 2124.4 [get_ports {scan_in[47]}]
+set_input_delay -clock tx_clk -min 106.7 [get_ports {scan_in[47]}]
+set_output_delay -clock tx_clk -max 1893.3 [get_ports {scan_out[47]}]
+set_output_delay -clock tx_clk -min -124.4 [get_ports {scan_out[47]}]
 
 # The six clocks are asynchronous. Each crossing is bounded at 600 ps from
 # launch to capture, with clock latency left out, and has no hold check.

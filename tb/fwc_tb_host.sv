@@ -51,6 +51,7 @@ module fwc_tb_host
   logic [7:0] frozen_ack = 8'd0;
   bit ack_resend = 0;
   int id_limit = 64;
+  bit id_lowest_first = 0;
   logic [63:0] random_state = 64'h0DDC_0FFE_E0DD_F00D;
 
   // Error injection
@@ -116,6 +117,9 @@ module fwc_tb_host
   longint watch_beat = -1;
   real watch_time [4] = '{-1.0, -1.0, -1.0, -1.0};
 
+  // Last falling edge of each lane clock, at which the lane drives its next word
+  real lane_edge [4] = '{-1.0, -1.0, -1.0, -1.0};
+
   // Traffic counts
   longint data_flit_beats [$];
   int data_flits_sent = 0;
@@ -175,8 +179,14 @@ module fwc_tb_host
   real last_interval_control = 0.0;
   real max_read_latency = 0.0;
   real ack_moves [$];
+  logic [7:0] ack_move_values [$];
+  real ack_move_written [$];
   real block_first_seen [256];
+  logic [7:0] block_next_seq = '0;
+  logic [1919:0] first_body [256];
+  real ack_cover_ns = 0.0;
   real replay_start [$];
+  logic [7:0] replay_first [$];
   int replay_timeout_cycles = 2048;
   bit tx_reset_seen = 0;
 
@@ -225,6 +235,9 @@ module fwc_tb_host
     ack_sent = 8'd0;
     ack_delivered = 8'd0;
     ack_moves.delete();
+    ack_move_values.delete();
+    ack_move_written.delete();
+    block_next_seq = 8'd0;
     expected_seq = 8'd0;
     lost_pending = 0;
     last_limit = 8'(FLIT_BUFFERS);
@@ -330,6 +343,12 @@ module fwc_tb_host
 
   function automatic int free_id();
     int id;
+    if (id_lowest_first) begin
+      for (int i = 0; i < id_limit; i++) begin
+        if (!id_live[i]) return i;
+      end
+      return -1;
+    end
     for (int i = 0; i < id_limit; i++) begin
       id = (id_pointer + i) % id_limit;
       if (!id_live[id]) begin
@@ -487,7 +506,13 @@ module fwc_tb_host
     // Only a flit that the block takes moves its view of the acknowledge
     if (!corrupt && !receiver_searching && ack_value() != ack_delivered) begin
       ack_moves.push_back($realtime + (7 + max_skew) * rx_period);
-      if (ack_moves.size() > 8) void'(ack_moves.pop_front());
+      ack_move_values.push_back(ack_value());
+      ack_move_written.push_back(flit_written(beats_made));
+      if (ack_moves.size() > 8) begin
+        void'(ack_moves.pop_front());
+        void'(ack_move_values.pop_front());
+        void'(ack_move_written.pop_front());
+      end
       ack_delivered = ack_value();
     end
 
@@ -538,6 +563,34 @@ module fwc_tb_host
     for (int k = 0; k < 4; k++) begin
       if (skew[k] > max_skew) max_skew = skew[k];
     end
+  endfunction
+
+  // Time at which a lane drives a beat, counted from its last falling edge
+  function automatic real beat_drive_time(input int lane, input longint index);
+    return lane_edge[lane] + real'(index + longint'(skew[lane]) - (lane_count[lane] - 1)) * rx_period;
+  endfunction
+
+  // Time at which the host chooses a beat, when the first lane drives it
+  function automatic real beat_choice_time(input longint index);
+    real earliest;
+    earliest = beat_drive_time(0, index);
+    for (int k = 1; k < 4; k++) begin
+      if (beat_drive_time(k, index) < earliest) earliest = beat_drive_time(k, index);
+    end
+    return earliest;
+  endfunction
+
+  // Write of a flit's last word into the last elastic buffer: each lane
+  // samples a word half a period after driving it and writes it a period later
+  function automatic real flit_written(input longint first_beat);
+    real latest;
+    latest = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      if (beat_drive_time(k, first_beat + 7) + 1.5 * rx_period > latest) begin
+        latest = beat_drive_time(k, first_beat + 7) + 1.5 * rx_period;
+      end
+    end
+    return latest;
   endfunction
 
   // Choose the next beat of the link
@@ -633,6 +686,7 @@ module fwc_tb_host
     longint index;
     index = lane_count[lane] - longint'(skew[lane]);
     lane_count[lane]++;
+    lane_edge[lane] = $realtime;
     if (index == watch_beat) watch_time[lane] = $realtime;
     if (index < 0) return IDLE_WORD;
     make_beats(index);
@@ -808,9 +862,6 @@ module fwc_tb_host
       if (8'(expected_seq - seq) > 8'(REPLAY_FLITS)) begin
         fail($sformatf("DATA flit %0d sent again, more than %0d behind %0d", seq, REPLAY_FLITS, expected_seq));
       end
-      if (received_valid[seq] && received_body[seq] != flit[1919:0]) begin
-        fail($sformatf("DATA flit %0d sent again with other responses", seq));
-      end
       if (received_valid[seq]) note_replay_headers(flit);
       ack_resend = 1;
     end else if (!lost_pending) begin
@@ -856,6 +907,75 @@ module fwc_tb_host
     return map;
   endfunction
 
+  // Slot of a response flit as the failure messages name it
+  function automatic string slot_name(input logic [1919:0] body, input int slot);
+    int header;
+    header = 0;
+    while (header < 15) begin
+      if (body[128*header +: 8] == SLOT_READ_RESPONSE && header <= 10) begin
+        if (slot == header) return $sformatf("read response ID %0d", body[128*header + 8 +: 8]);
+        if (slot < header + 5) return $sformatf("data of ID %0d", body[128*header + 8 +: 8]);
+        header += 5;
+      end else begin
+        if (slot == header) begin
+          case (body[128*header +: 8])
+            SLOT_EMPTY: return "empty";
+            SLOT_CONFIG_RESPONSE: return $sformatf("configuration response ID %0d", body[128*header + 8 +: 8]);
+            default: return $sformatf("type %02h", body[128*header +: 8]);
+          endcase
+        end
+        header += 1;
+      end
+    end
+    return "";
+  endfunction
+
+  // Every copy of a DATA flit carries the responses of its first sending,
+  // whether or not the host took that copy
+  function automatic void check_replay_contents(input logic [2047:0] flit);
+    logic [7:0] seq;
+    seq = flit_byte(flit, 241);
+    if (seq == block_next_seq) begin
+      first_body[seq] = flit[1919:0];
+      block_next_seq++;
+    end else if (seq_before(seq, block_next_seq) && 8'(block_next_seq - seq) <= 8'(REPLAY_FLITS)) begin
+      for (int slot = 0; slot < 15; slot++) begin
+        if (flit[128*slot +: 128] !== first_body[seq][128*slot +: 128]) begin
+          fail($sformatf("replay contents: DATA flit %0d sent again with slot %0d (%s) %h, first sent with %h (%s)",
+                         seq, slot, slot_name(flit[1919:0], slot), flit[128*slot +: 128],
+                         first_body[seq][128*slot +: 128], slot_name(first_body[seq], slot)));
+        end
+      end
+    end else begin
+      fail($sformatf("DATA flit %0d is neither the next new flit %0d nor one of the last %0d", seq, block_next_seq,
+                     REPLAY_FLITS));
+    end
+  endfunction
+
+  // A replay starts at the oldest flit that the block can know to be
+  // unacknowledged: never after the host's last acknowledge, and never at a
+  // flit that an acknowledge had covered for longer than ack_cover_ns when the
+  // replay's first beat left the block
+  function automatic void check_replay_first(input logic [7:0] seq, input real start);
+    logic [7:0] covered;
+    bit known;
+    if (seq_before(ack_sent, seq)) begin
+      fail($sformatf("replay start: DATA flit %0d sent again first, but the host acknowledges only up to %0d, so %0d was left out",
+                     seq, ack_sent, ack_sent));
+    end
+    known = 0;
+    foreach (ack_move_written[i]) begin
+      if (ack_move_written[i] + ack_cover_ns < start) begin
+        covered = ack_move_values[i];
+        known = 1;
+      end
+    end
+    if (check_replay_timing && !tx_reset_seen && known && seq_before(seq, covered)) begin
+      fail($sformatf("replay start: DATA flit %0d sent again first, though acknowledge %0d had reached the block more than %0.1f ns earlier",
+                     seq, covered, ack_cover_ns));
+    end
+  endfunction
+
   function automatic void take_flit(input logic [2047:0] flit, input real start, input real finish);
     logic [7:0] kind;
     int bit_index;
@@ -878,6 +998,8 @@ module fwc_tb_host
       if (last_data_valid && !seq_before(last_data_seq, flit_byte(flit, 241))) begin
         go_back_count++;
         replay_start.push_back(start);
+        replay_first.push_back(flit_byte(flit, 241));
+        check_replay_first(flit_byte(flit, 241), start);
 
         // An acknowledge that reached the block less than 50 ns before the
         // replay's first beat may have come after the replay was decided.
@@ -902,6 +1024,7 @@ module fwc_tb_host
       end else begin
         block_first_seen[flit_byte(flit, 241)] = start;
       end
+      check_replay_contents(flit);
       tx_reset_seen = 0;
       last_data_seq = flit_byte(flit, 241);
       last_data_valid = 1;

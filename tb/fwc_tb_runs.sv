@@ -269,9 +269,53 @@ module fwc_tb_runs;
     end
   endtask
 
+  // Flit timing at the ports
+
+  // Core edge at which a host flit's last beat leaves alignment: the fifth
+  // after the write of its last word, as the interface specification gives
+  // for a lane reset and a flit in flight. An edge in the same picosecond
+  // as the write samples the old value, so it does not count.
+  localparam real SAME_EDGE_NS = 0.002;
+
+  function automatic real deskew_edge(input longint first_beat);
+    return core_edge_after(fwc_tb.host.flit_written(first_beat) + SAME_EDGE_NS) + 4 * fwc_tb.core_period;
+  endfunction
+
+  function automatic longint core_edge_number(input real edge_time);
+    return longint'(edge_time / fwc_tb.core_period - 0.5);
+  endfunction
+
+  function automatic real tx_edge_after(input real moment);
+    real edge_time;
+    edge_time = fwc_tb.tx_phase + ($floor((moment - fwc_tb.tx_phase) / fwc_tb.tx_period - 0.5) + 1.5) * fwc_tb.tx_period;
+    if (edge_time <= moment) edge_time += fwc_tb.tx_period;
+    return edge_time;
+  endfunction
+
+  // Start the queued flit at a chosen beat, with new DATA flits held before
+  // and after it
+  task automatic start_flit_at(input longint beat);
+    if (fwc_tb.host.beat_choice_time(beat - 1) <= $realtime) fail($sformatf("beat %0d planned too late", beat));
+    #(fwc_tb.host.beat_choice_time(beat - 1) - $realtime + 0.01);
+    fwc_tb.host.hold_new_data = 0;
+    #(fwc_tb.host.beat_choice_time(beat) - $realtime + 0.01);
+    fwc_tb.host.hold_new_data = 1;
+    if (fwc_tb.host.data_flit_beats.size() == 0 || fwc_tb.host.data_flit_beats[$] != beat) begin
+      fail($sformatf("flit planned at beat %0d did not start there", beat));
+    end
+  endtask
+
   // Run set-up ahead of the first reset release
   task automatic configure();
     read_latency_bound = 25 * fwc_tb.core_period + fwc_tb.rx_period + 6 * fwc_tb.tx_period;
+
+    // An acknowledge takes effect as its flit is checked, at most two core
+    // cycles after the flit's last beat leaves alignment, the fifth core_clk
+    // edge after the write of its last word. A replay committed just before
+    // may wait behind what the lane FIFOs hold, and is built with a read of
+    // the response RAM for every response it carries before it crosses to
+    // tx_clk. Five flit times cover both.
+    fwc_tb.host.ack_cover_ns = 7 * fwc_tb.core_period + 40 * fwc_tb.tx_period;
     case (fwc_tb.test_name)
       "link": begin
         if (fwc_tb.ppm > 0.0) fwc_tb.host.set_skew(4, 0, 2, 1);
@@ -985,8 +1029,74 @@ module fwc_tb_runs;
     fwc_tb.host.freeze_ack = 0;
     wait_settled();
     expect_register(REGISTER_TX_REPLAYS, 64'(fwc_tb.host.go_back_count), 64'hFFFF_FFFF_FFFF_FFFF);
+    replay_race();
     fwc_tb.host.config_write(REGISTER_REPLAY_TIMEOUT, 64'd2048);
     flush_and_compare("config");
+  endtask
+
+  // Two flits whose last beats leave alignment a given number of core cycles
+  // apart, the second at an even core edge, so that the bank's two-cycle
+  // issue meets every read of the sweep in the same phase
+  task automatic plan_flit_pair(input int cycles, output longint first, output longint second);
+    longint lead;
+    real target;
+    lead = fwc_tb.host.beats_made + 16;
+    for (first = lead; first < lead + 64; first++) begin
+      target = deskew_edge(first) + cycles * fwc_tb.core_period;
+      if (core_edge_number(target) % 2 != 0) continue;
+      for (second = first + longint'(cycles * fwc_tb.core_period / fwc_tb.rx_period) - 3;
+           second <= first + longint'(cycles * fwc_tb.core_period / fwc_tb.rx_period) + 3; second++) begin
+        if (core_edge_number(deskew_edge(second)) == core_edge_number(target)) return;
+      end
+    end
+    fail($sformatf("no two flit starts %0d core cycles apart", cycles));
+  endtask
+
+  // The host loses the DATA flit of a configuration response and keeps
+  // acknowledging it, and a read hit follows at a core-cycle step per round,
+  // so that in one round its DATA flit is committed in the cycle in which
+  // the replay timer reaches REPLAY_TIMEOUT
+  localparam int RACE_STEPS = 12;
+  localparam int RACE_FIRST_CYCLES = 294;
+
+  task automatic replay_race();
+    logic [27:0] page;
+    longint first;
+    longint second;
+    logic [7:0] lost;
+    int config_tag;
+    int read_tag;
+    int replays_before;
+    $display("config: a read hit's DATA flit committed as the replay timer expires, REPLAY_TIMEOUT 300");
+    page = new_page();
+    fwc_tb.host.store(address_of(page, 0), 64'hFFFF_FFFF_FFFF_FFFF, random_line());
+    for (int step = 0; step < RACE_STEPS; step++) begin
+      wait_settled();
+      lost = fwc_tb.host.expected_seq;
+      fwc_tb.host.hold_new_data = 1;
+      plan_flit_pair(RACE_FIRST_CYCLES + step, first, second);
+      fwc_tb.host.drop_block_types = 1 << 1;
+      fwc_tb.host.drop_block_with_response = 1;
+      fwc_tb.host.drop_block_count = 1;
+      config_tag = new_tag();
+      fwc_tb.host.config_read(REGISTER_SCRATCH, config_tag);
+      fwc_tb.host.flit_break();
+      start_flit_at(first);
+      read_tag = new_tag();
+      fwc_tb.host.read(address_of(page, 0), read_tag);
+      fwc_tb.host.flit_break();
+      replays_before = fwc_tb.host.replay_first.size();
+      start_flit_at(second);
+      fwc_tb.host.hold_new_data = 0;
+      wait_tag(config_tag);
+      wait_tag(read_tag);
+      if (fwc_tb.host.replay_first.size() == replays_before) fail("no replay of the lost DATA flit");
+      $display("  step %2d: read hit's flit %0d core cycles behind the configuration read's, DATA flit %0d lost, replay from %0d",
+               step, RACE_FIRST_CYCLES + step, lost, fwc_tb.host.replay_first[replays_before]);
+    end
+    fwc_tb.host.drop_block_with_response = 0;
+    wait_settled();
+    $display("check ok: every replay started at the lost DATA flit");
   endtask
 
   // Link errors
@@ -1553,6 +1663,84 @@ module fwc_tb_runs;
     end
   endtask
 
+  // Random traffic with short replay and CONTROL intervals, so that the
+  // block replays almost all the time, and every ID used again as soon as
+  // its response is in. Reads go to lines stored whole, so that a response
+  // comes back within a flit time, while the host's flit that acknowledges
+  // the one before may still be on its way.
+  localparam int STORM_ROUNDS = 6;
+  localparam real STORM_ROUND_NS = 1500.0;
+  localparam int STORM_PAGES = 3;
+
+  bit storm_on = 0;
+
+  task automatic storm_source(input logic [27:0] pages [STORM_PAGES]);
+    int choice;
+    while (storm_on) begin
+      if (fwc_tb.host.requests.size() > 8) begin
+        #2.0;
+        continue;
+      end
+      choice = random_below(100);
+      if (choice < 55) begin
+        fwc_tb.host.read(address_of(pages[random_below(STORM_PAGES)], random_below(16)), -1);
+      end else if (choice < 80) begin
+        fwc_tb.host.store(address_of(pages[random_below(STORM_PAGES)], random_below(16)), random64(), random_line());
+      end else if (choice < 90) begin
+        fwc_tb.host.config_read(REGISTER_SCRATCH, -1);
+      end else if (choice < 95) begin
+        fwc_tb.host.config_write(REGISTER_SCRATCH, random64());
+      end else begin
+        fwc_tb.host.flit_break();
+      end
+    end
+  endtask
+
+  task automatic replay_storm();
+    logic [27:0] pages [STORM_PAGES];
+    int timeout;
+    int interval;
+    int replays_before;
+    $display("replay: random traffic with REPLAY_TIMEOUT 1 to 40 and CONTROL_INTERVAL 1 to 20, IDs reused at once");
+    for (int p = 0; p < STORM_PAGES; p++) begin
+      pages[p] = new_page();
+      for (int l = 0; l < 16; l++) fwc_tb.host.store(address_of(pages[p], l), 64'hFFFF_FFFF_FFFF_FFFF, random_line());
+    end
+    wait_quiet();
+    fwc_tb.host.check_replay_timing = 1;
+    fwc_tb.host.id_lowest_first = 1;
+    fwc_tb.host.id_limit = 4;
+    for (int round = 0; round < STORM_ROUNDS; round++) begin
+      timeout = 1 + random_below(40);
+      interval = 1 + random_below(20);
+      fwc_tb.host.check_control_interval = 0;
+      fwc_tb.host.config_write(REGISTER_REPLAY_TIMEOUT, 64'(timeout));
+      fwc_tb.host.config_write(REGISTER_CONTROL_INTERVAL, 64'(interval));
+      wait_settled();
+      fwc_tb.host.check_control_interval = 1;
+      replays_before = fwc_tb.host.go_back_count;
+      storm_on = 1;
+      fork
+        storm_source(pages);
+      join_none
+      #(STORM_ROUND_NS);
+      storm_on = 0;
+      wait_quiet();
+      $display("  round %0d: REPLAY_TIMEOUT %0d, CONTROL_INTERVAL %0d, %0d replays, %0d responses checked", round,
+               timeout, interval, fwc_tb.host.go_back_count - replays_before, fwc_tb.host.responses_checked);
+    end
+    fwc_tb.host.check_control_interval = 0;
+    fwc_tb.host.check_replay_timing = 0;
+    fwc_tb.host.config_write(REGISTER_REPLAY_TIMEOUT, 64'd400);
+    fwc_tb.host.config_write(REGISTER_CONTROL_INTERVAL, 64'd1024);
+    wait_settled();
+    #200.0;
+    fwc_tb.host.check_control_interval = 1;
+    fwc_tb.host.id_lowest_first = 0;
+    fwc_tb.host.id_limit = 64;
+    $display("check ok: every replayed DATA flit repeated its first responses and started where the acknowledges allowed");
+  endtask
+
   task automatic run_replay();
     int restarts;
     int flits_before;
@@ -1583,6 +1771,7 @@ module fwc_tb_runs;
     $display("  %0d responses checked with six IDs", fwc_tb.host.responses_checked);
     $display("check S2 ok: lost response flits replayed, one live request per ID");
     replay_layouts();
+    replay_storm();
 
     $display("replay: corrupted RESTART and RESTART_ACK flits");
     fwc_tb.host.check_control_interval = 0;

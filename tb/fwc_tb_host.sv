@@ -75,13 +75,16 @@ module fwc_tb_host
   real id_sent [64];
   logic [39:0] id_address [64];
   int id_snapshot [64][3];
+  longint id_beat [64];
   int id_pointer = 0;
   int live_count = 0;
 
   // Results of tagged requests
   logic [63:0] tag_value [int];
   real tag_latency [int];
+  real tag_arrival [int];
   int tag_snapshot [int][3];
+  longint tag_beat [int];
 
   // Transmit side
   logic [7:0] next_seq = '0;
@@ -413,6 +416,7 @@ module fwc_tb_host
         id_snapshot[id][0] = model_crc;
         id_snapshot[id][1] = model_seq;
         id_snapshot[id][2] = model_malformed;
+        id_beat[id] = beats_made;
         if (request.kind == REQUEST_READ) begin
           body[128*slot +: 8] = SLOT_READ;
           body[128*slot + 16 +: 40] = {request.address[39:6], 6'(random64())};
@@ -776,6 +780,8 @@ module fwc_tb_host
         if (id_tag[id] >= 0) begin
           tag_value[id_tag[id]] = data[63:0];
           tag_latency[id_tag[id]] = start - id_sent[id];
+          tag_beat[id_tag[id]] = id_beat[id];
+          tag_arrival[id_tag[id]] = start;
         end
         if (start - id_sent[id] > max_read_latency) max_read_latency = start - id_sent[id];
         id_live[id] = 0;
@@ -805,6 +811,7 @@ module fwc_tb_host
         if (id_tag[id] >= 0) begin
           tag_value[id_tag[id]] = data[63:0];
           tag_latency[id_tag[id]] = start - id_sent[id];
+          tag_beat[id_tag[id]] = id_beat[id];
           for (int i = 0; i < 3; i++) tag_snapshot[id_tag[id]][i] = id_snapshot[id][i];
         end
         id_live[id] = 0;

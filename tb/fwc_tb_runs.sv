@@ -9,7 +9,6 @@ module fwc_tb_runs;
   int next_tag = 0;
   logic [27:0] page_base = '0;
   int next_page = 0;
-  real read_latency_bound = 0.0;
 
   // Background traffic
   bit traffic_on = 0;
@@ -307,7 +306,6 @@ module fwc_tb_runs;
 
   // Run set-up ahead of the first reset release
   task automatic configure();
-    read_latency_bound = 25 * fwc_tb.core_period + fwc_tb.rx_period + 6 * fwc_tb.tx_period;
 
     // An acknowledge takes effect as its flit is checked, at most two core
     // cycles after the flit's last beat leaves alignment, the fifth core_clk
@@ -450,13 +448,70 @@ module fwc_tb_runs;
 
   // Reads
 
+  // Read-hit deadline at the host's pins. The response's first beat is
+  // written into the lane FIFOs within 11 core cycles of the flit's last
+  // beat leaving alignment (interface specification, Reads). The packer
+  // writes beats 1 to 6 in the next six cycles and the last beat two cycles
+  // after beat 6, once its CRC is registered (fwc_tx_packer.sv:483-493 and
+  // :544-545), so the last beat follows the first by 8 core cycles. Its
+  // Gray write pointer is sampled at the first tx_clk edge after the write
+  // and passes two synchronizer stages and the binary register
+  // (fwc_tx_fifo.sv:41-48, :90-105), the lanes see a whole flit
+  // (fwc_lane_tx.sv:96) and register that at the fourth edge
+  // (fwc_lane_tx.sv:112-118), and the first beat leaves on tx_data at the
+  // fifth (fwc_lane_tx.sv:110, :131-134, :145-148).
+  localparam int READ_HIT_CYCLES = 11;
+  localparam int REST_OF_FLIT_CYCLES = 8;
+  localparam int CROSSING_TX_EDGES = 5;
+
+  real worst_read_cycles = 0.0;
+  real worst_read_bound = 0.0;
+  int worst_read_low = 0;
+  int worst_read_high = 0;
+
+  function automatic real read_hit_deadline(input int tag);
+    real written;
+    written = deskew_edge(fwc_tb.host.tag_beat[tag]) + (READ_HIT_CYCLES + REST_OF_FLIT_CYCLES) * fwc_tb.core_period;
+    return tx_edge_after(written + SAME_EDGE_NS) + (CROSSING_TX_EDGES - 1) * fwc_tb.tx_period;
+  endfunction
+
+  // Judge a read hit against its deadline, and keep the worst in core cycles
+  // from the edge at which its flit left alignment
+  task automatic check_read_hit(input int tag, input string label);
+    real left;
+    real arrival;
+    real deadline;
+    real cycles;
+    int low;
+    int high;
+    left = deskew_edge(fwc_tb.host.tag_beat[tag]);
+    arrival = fwc_tb.host.tag_arrival[tag];
+    deadline = read_hit_deadline(tag);
+    cycles = (arrival - left) / fwc_tb.core_period;
+
+    // Core cycle of the first beat's write, from the crossing read backwards
+    low = int'($ceil((arrival - CROSSING_TX_EDGES * fwc_tb.tx_period - left) / fwc_tb.core_period)) - REST_OF_FLIT_CYCLES;
+    high = int'($ceil((arrival - (CROSSING_TX_EDGES - 1) * fwc_tb.tx_period - left) / fwc_tb.core_period)) - 1 -
+           REST_OF_FLIT_CYCLES;
+    $display("  %s: first beat %0.2f core cycles after its flit left alignment, deadline %0.2f, in the lane FIFOs at cycle %0d to %0d",
+             label, cycles, (deadline - left) / fwc_tb.core_period, low, high);
+    if (cycles > worst_read_cycles) begin
+      worst_read_cycles = cycles;
+      worst_read_bound = (deadline - left) / fwc_tb.core_period;
+      worst_read_low = low;
+      worst_read_high = high;
+    end
+    if (arrival > deadline + 0.001) begin
+      fail($sformatf("read-hit latency: %s reached tx_data %0.2f ns after its flit left alignment, deadline %0.2f ns",
+                     label, arrival - left, deadline - left));
+    end
+  endtask
+
   localparam int D4_STEPS = 60;
   localparam real D4_LEAD_NS = 34.0;
 
   task automatic run_latency();
     int tag;
-    real latency;
-    real worst;
     logic [27:0] page;
     int controls;
     int adjacent;
@@ -465,7 +520,6 @@ module fwc_tb_runs;
     real released;
     real control_seen;
     page = new_page();
-    worst = 0.0;
     $display("latency: uncontended read hits, alone and behind flits that leave credit pending");
     fwc_tb.host.store(address_of(page, 1), 64'hFFFF_FFFF_FFFF_FFFF, random_line());
     for (int i = 0; i < 4; i++) begin
@@ -496,15 +550,8 @@ module fwc_tb_runs;
       fwc_tb.host.read(address_of(page, 1), tag);
       fwc_tb.host.flit_break();
       wait_tag(tag);
-      latency = fwc_tb.host.tag_latency[tag];
-      $display("  read hit %0d: %0.2f ns from the last word of its flit to the first beat of the response", variant,
-               latency);
-      if (latency > worst) worst = latency;
-      if (latency > read_latency_bound) begin
-        fail($sformatf("read hit took %0.2f ns at the ports, more than %0.2f ns", latency, read_latency_bound));
-      end
+      check_read_hit(tag, $sformatf("read hit %0d", variant));
     end
-    $display("read hit latency at the ports: %0.2f ns worst, bound %0.2f ns", worst, read_latency_bound);
     $display("check R4 ok: an uncontended read hit is not held behind a CONTROL flit");
     $display("check S6 ok: a credit pending when the read arrived did not delay its response");
 
@@ -540,23 +587,19 @@ module fwc_tb_runs;
         #0.25;
         if ($realtime - released > 2000.0) fail($sformatf("no response for tag %0d", tag));
       end
-      latency = fwc_tb.host.tag_latency[tag];
       if (control_seen >= 0.0) adjacent++;
-      $display("  step %2d: read released %0.2f ns after a CONTROL flit, the next CONTROL %0.2f ns after it, latency %0.2f ns",
-               step, released - previous, control_seen < 0.0 ? -1.0 : control_seen - released, latency);
-      if (latency > worst) worst = latency;
-      if (latency > read_latency_bound) begin
-        fail($sformatf("read hit released %0.1f ns before the CONTROL flit was due took %0.2f ns, more than %0.2f ns",
-                       D4_LEAD_NS - 0.5 * step, latency, read_latency_bound));
-      end
+      $display("  step %2d: read released %0.2f ns after a CONTROL flit, the next CONTROL %0.2f ns after it", step,
+               released - previous, control_seen < 0.0 ? -1.0 : control_seen - released);
+      check_read_hit(tag, $sformatf("D4 step %0d", step));
     end
     fwc_tb.host.check_control_interval = 0;
     fwc_tb.host.config_write(REGISTER_CONTROL_INTERVAL, 64'd1024);
     wait_settled();
     #200.0;
     fwc_tb.host.check_control_interval = 1;
-    $display("  %0d read hits, %0d with a CONTROL flit between release and response, worst %0.2f ns",
-             D4_STEPS, adjacent, worst);
+    $display("  %0d read hits, %0d with a CONTROL flit between release and response", D4_STEPS, adjacent);
+    $display("read-hit latency: worst %0.2f core cycles from the flit leaving alignment to tx_data, deadline %0.2f; in the lane FIFOs at cycle %0d to %0d, specification %0d",
+             worst_read_cycles, worst_read_bound, worst_read_low, worst_read_high, READ_HIT_CYCLES);
     $display("check D4 ok: no read hit waited behind a CONTROL flit that fell due as it arrived");
     read_mix_rate();
     flush_and_compare("latency");

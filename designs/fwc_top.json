@@ -115,7 +115,8 @@
       "+test=resets",
       "+test=reset_min",
       "+test=link +ppm=300",
-      "+test=link +ppm=-300"
+      "+test=link +ppm=-300",
+      "+test=credit"
     ],
     "timescale": "1ns/1ps"
   },

@@ -70,6 +70,7 @@ module fwc_tb_flash
   int commands_taken = 0;
   int drain_commands = 0;
   logic [27:0] last_drain_page = '0;
+  real last_drain_end = -1.0;
   int fetches_of_page [logic [27:0]];
   bit check_enable = 0;
   bit trace = 0;
@@ -286,6 +287,7 @@ module fwc_tb_flash
         drain_beats_taken++;
         if (drain_beat_count == 144) begin
           drains_ready = 1;
+          last_drain_end = $realtime;
           if (trace) $display("%0.3f flash has the last drain beat", $realtime);
         end
       end

@@ -146,6 +146,7 @@ module fwc_tb_host
   logic [1919:0] received_body [256];
   bit received_valid [256];
   logic [7:0] last_limit = '0;
+  real last_limit_change = 0.0;
   logic [7:0] last_ack = '0;
   int rx_idle_run = 0;
   int marker_run = 0;
@@ -749,6 +750,7 @@ module fwc_tb_host
     if (limit != last_limit) begin
       limit_value.push_back(limit);
       limit_time.push_back(now + turnaround_ns - rx_period);
+      last_limit_change = now;
     end
     last_ack = ack;
     last_limit = limit;

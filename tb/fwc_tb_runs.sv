@@ -361,6 +361,7 @@ module fwc_tb_runs;
       "resets": run_resets();
       "reset_min": run_reset_min();
       "replay": run_replay();
+      "credit": run_credit();
       default: fail($sformatf("unknown test %s", fwc_tb.test_name));
     endcase
   endtask
@@ -1336,6 +1337,126 @@ module fwc_tb_runs;
     #2000.0;
     traffic_stop();
     flush_and_compare("crc_errors");
+  endtask
+
+  // Credit returned with every buffer free and eight DATA flits unacknowledged
+
+  // The drain's last beat frees the slot that the waiting store takes, and
+  // the store and the reads behind it are dispatched within DISPATCH_CYCLES,
+  // which frees the flit buffers. The trailer values are then out of date,
+  // so a CONTROL flit must start 16 core cycles later (one more is allowed
+  // for the timer's compare), take 9 core cycles to build and 5 tx_clk
+  // cycles to cross, and bring its trailer 8 beats after its first, behind
+  // at most one flit already on the lanes.
+  localparam int DISPATCH_CYCLES = 16;
+
+  task automatic run_credit();
+    logic [27:0] hits;
+    logic [27:0] misses;
+    logic [27:0] pages [2];
+    int tags [$];
+    int sent_before;
+    int flits_before;
+    logic [7:0] stalled_limit;
+    real freed;
+    real bound;
+    real start;
+    fwc_tb.host.check_ack_latency = 0;
+
+    // With no CONTROL flit to carry its acknowledge, the host would resend
+    // flits that the block took, and these would be dropped for want of a buffer
+    fwc_tb.host.replay_wait_ns = 20000.0;
+    fwc_tb.host.config_write(REGISTER_CONTROL, 64'h0);
+    fwc_tb.host.config_write(REGISTER_REPLAY_TIMEOUT, 64'hFFFF);
+    wait_settled();
+
+    $display("credit: reads of unwritten lines wait for held fetch data, a store to a fifth page for the back end");
+    hits = new_page();
+    misses = new_page();
+    for (int l = 0; l < 4; l++) fwc_tb.host.store(address_of(hits, l), 64'hFFFF_FFFF_FFFF_FFFF, random_line());
+    wait_quiet();
+    fwc_tb.flash.rd_valid_percent = 0;
+    for (int l = 0; l < 8; l++) fwc_tb.host.read(address_of(misses, 8 * l), -1);
+    start = $realtime;
+    while (fwc_tb.flash.fetches_started == 0 || fwc_tb.flash.stream_active[0] == 0) begin
+      #1.0;
+      if ($realtime - start > 2000.0) fail("no fetch for the unwritten lines");
+    end
+    for (int p = 0; p < 2; p++) begin
+      pages[p] = new_page();
+      fwc_tb.host.store(address_of(pages[p], 0), 64'h0000_FFFF_0000_0000, random_line());
+    end
+    fwc_tb.host.store(address_of(hits, 4), 64'hFFFF_FFFF_FFFF_FFFF, random_line());
+    while (fwc_tb.host.requests.size() > 0 || fwc_tb.host.next_seq != fwc_tb.host.oldest_seq) #1.0;
+    #100.0;
+
+    // The store finds every slot open and its drain waits at the command port
+    fwc_tb.flash.cmd_ready_percent = 0;
+    sent_before = fwc_tb.host.new_flits_sent;
+    fwc_tb.host.store(address_of(new_page(), 0), random64(), random_line());
+    fwc_tb.host.flit_break();
+    for (int i = 0; i < 12; i++) begin
+      tags.push_back(new_tag());
+      fwc_tb.host.read(address_of(hits, i % 4), tags[$]);
+      fwc_tb.host.flit_break();
+    end
+    start = $realtime;
+    while (fwc_tb.host.new_flits_sent - sent_before < FLIT_BUFFERS || fwc_tb.host.current_beat != 0) begin
+      #1.0;
+      if ($realtime - start > 2000.0) fail("the host did not fill the flit buffers");
+    end
+    #200.0;
+    if (fwc_tb.host.new_flits_sent - sent_before != FLIT_BUFFERS) begin
+      fail($sformatf("%0d flits sent with the waiting store, the limit allows %0d", fwc_tb.host.new_flits_sent -
+                     sent_before, FLIT_BUFFERS));
+    end
+    $display("  the store's flit and %0d of read hits sent, the limit leaves the host no credit", FLIT_BUFFERS - 1);
+
+    // The fetch answers the waiting reads, each line 16 beats after the last
+    flits_before = fwc_tb.host.block_data_flits;
+    fwc_tb.flash.rd_valid_percent = 100;
+    start = $realtime;
+    while (fwc_tb.host.block_data_flits - flits_before < REPLAY_FLITS) begin
+      #1.0;
+      if ($realtime - start > 3000.0) begin
+        fail($sformatf("%0d DATA flits for the waiting reads, not %0d", fwc_tb.host.block_data_flits - flits_before,
+                       REPLAY_FLITS));
+      end
+    end
+    #200.0;
+    $display("  %0d DATA flits unacknowledged, the host holds acknowledge %0d with no buffer for a CONTROL flit",
+             fwc_tb.host.block_data_flits - flits_before, fwc_tb.host.expected_seq);
+
+    // The back end takes commands again, the drain ends and every buffer is freed
+    stalled_limit = fwc_tb.host.last_limit;
+    freed = fwc_tb.flash.last_drain_end;
+    fwc_tb.flash.cmd_ready_percent = 100;
+    fwc_tb.flash.wr_ready_percent = 100;
+    start = $realtime;
+    while (fwc_tb.flash.last_drain_end == freed) begin
+      #0.25;
+      if ($realtime - start > 2000.0) fail("the drain for the fifth page did not end");
+    end
+    freed = fwc_tb.flash.last_drain_end;
+    bound = freed + (DISPATCH_CYCLES + 16 + 1 + 9) * fwc_tb.core_period + (CROSSING_TX_EDGES + 8 + 8) * fwc_tb.tx_period;
+    while (fwc_tb.host.last_limit == stalled_limit) begin
+      #0.25;
+      if ($realtime > bound) begin
+        fail($sformatf("CONTROL rule: limit %0d still at the host %0.1f ns after the drain that frees the flit buffers ended, bound %0.1f ns",
+                       stalled_limit, $realtime - freed, bound - freed));
+      end
+    end
+    $display("  limit %0d reached the host %0.1f ns after the drain ended, bound %0.1f ns", fwc_tb.host.last_limit,
+             fwc_tb.host.last_limit_change - freed, bound - freed);
+    foreach (tags[i]) wait_tag(tags[i]);
+    wait_quiet();
+    fwc_tb.flash.cmd_ready_percent = 80;
+    fwc_tb.flash.wr_ready_percent = 85;
+    fwc_tb.flash.rd_valid_percent = 80;
+    fwc_tb.host.config_write(REGISTER_CONTROL, 64'h1);
+    fwc_tb.host.config_write(REGISTER_REPLAY_TIMEOUT, 64'd2048);
+    $display("check ok: the new limit reached the host in a CONTROL flit with eight DATA flits unacknowledged");
+    flush_and_compare("credit");
   endtask
 
   // Link at a ppm limit with full skew

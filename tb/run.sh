@@ -17,6 +17,7 @@ runs=(
   "fwc_tb +test=reset_min"
   "fwc_tb +test=link +ppm=300"
   "fwc_tb +test=link +ppm=-300"
+  "fwc_tb +test=credit"
   "fwc_bank_tb +test=parked"
 )
 period="+period_ns=0.7407"

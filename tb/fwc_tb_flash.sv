@@ -30,6 +30,7 @@ module fwc_tb_flash
   int cmd_ready_percent = 80;
   int wr_ready_percent = 85;
   int rd_valid_percent = 80;
+  bit hold_last_drain_beat = 0;
 
   // Fixed order of fetch streams, repeated while it is set, so that a test can
   // place the halves of one line from several slots in the fill buffer together
@@ -324,7 +325,8 @@ module fwc_tb_flash
       reset_seen = 0;
     end else begin
       fb_cmd_ready <= (command_drain.size() < queue_depth) && chance(cmd_ready_percent);
-      fb_wr_ready <= (drain_page.size() > 0) && (drains_ready == 0) && chance(wr_ready_percent);
+      fb_wr_ready <= (drain_page.size() > 0) && (drains_ready == 0) && chance(wr_ready_percent) &&
+                     !(hold_last_drain_beat && drain_beat_count == 143);
       if (fetch_taken) begin
         fb_rd_valid <= 0;
       end

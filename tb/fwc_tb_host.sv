@@ -134,7 +134,7 @@ module fwc_tb_host
   logic [7:0] model_expected = '0;
   int model_crc = 0;
   int model_seq = 0;
-  int model_malformed = 0;
+  int request_malformed = 0;
   int crc_run = 0;
 
   // Receive side
@@ -416,7 +416,7 @@ module fwc_tb_host
         id_sent[id] = -1.0;
         id_snapshot[id][0] = model_crc;
         id_snapshot[id][1] = model_seq;
-        id_snapshot[id][2] = model_malformed;
+        id_snapshot[id][2] = request_malformed;
         id_beat[id] = beats_made;
         if (request.kind == REQUEST_READ) begin
           body[128*slot +: 8] = SLOT_READ;
@@ -460,6 +460,7 @@ module fwc_tb_host
         fill_junk(body, 16*slot, 16*slot + 15);
         body[128*slot +: 8] = request.value[7:0];
         malformed += 1;
+        request_malformed += 1;
         slot += 1;
       end else if (request.kind == REQUEST_LATE_STORE) begin
         if (slot > request.slot) break;
@@ -475,6 +476,7 @@ module fwc_tb_host
           body[128*s +: 8] = SLOT_READ;
         end
         malformed += 15 - slot;
+        request_malformed += 15 - slot;
         slot = 15;
       end
       void'(requests.pop_front());
@@ -531,7 +533,6 @@ module fwc_tb_host
       if (kind == HOST_DATA) begin
         if (seq == model_expected) begin
           model_expected++;
-          model_malformed += malformed;
         end else begin
           model_seq++;
         end

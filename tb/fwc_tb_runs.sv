@@ -1290,6 +1290,8 @@ module fwc_tb_runs;
       if (int'(value[15:0]) != fwc_tb.host.go_back_count - go_back_base) fail("replay count with no flit lost");
     end
 
+    malformed_behind_drain();
+
     $display("crc_errors: block flits corrupted on the way to the host");
     fwc_tb.host.drop_block_types = 1 << 1;
     fwc_tb.host.drop_block_with_response = 1;
@@ -1337,6 +1339,87 @@ module fwc_tb_runs;
     #2000.0;
     traffic_stop();
     flush_and_compare("crc_errors");
+  endtask
+
+  // A flit of a read, a configuration read of TX_REPLAYS and a malformed
+  // slot, while a background drain waits for the one before it to end. The
+  // back end takes that drain's last beat one core cycle later in each
+  // round, so that in one round the next drain starts while the
+  // configuration read waits in decode.
+  localparam int DRAIN_STEPS = 12;
+  localparam int DRAIN_FIRST_CYCLES = -5;
+
+  task automatic malformed_behind_drain();
+    logic [27:0] page;
+    logic [63:0] value;
+    longint beat;
+    real release_edge;
+    int base_tag;
+    int read_tag;
+    int config_tag;
+    int counted;
+    int predicted;
+    int offset;
+    real start;
+    $display("crc_errors: a malformed slot behind a configuration read held by a drain start");
+    base_tag = new_tag();
+    fwc_tb.host.config_read(REGISTER_TX_REPLAYS, base_tag);
+    wait_tag(base_tag);
+    fwc_tb.flash.wr_ready_percent = 100;
+    for (int step = 0; step < DRAIN_STEPS; step++) begin
+      offset = DRAIN_FIRST_CYCLES + step;
+
+      // Two idle victims, then the read's page
+      wait_quiet();
+      for (int p = 0; p < 2; p++) fwc_tb.host.store(address_of(new_page(), 0), 64'h0000_0000_FFFF_0000, random_line());
+      page = new_page();
+      fwc_tb.host.store(address_of(page, 0), 64'hFFFF_FFFF_FFFF_FFFF, random_line());
+      wait_quiet();
+
+      // Keep three slots free, so that the second drain waits for the first
+      fwc_tb.flash.hold_last_drain_beat = 1;
+      fwc_tb.host.config_write(REGISTER_CONTROL, 64'h3);
+      start = $realtime;
+      while (fwc_tb.flash.drain_beat_count != 143) begin
+        #1.0;
+        if ($realtime - start > 2000.0) fail("no background drain for FREE_TARGET 3");
+      end
+      wait_quiet();
+
+      fwc_tb.host.hold_new_data = 1;
+      read_tag = new_tag();
+      config_tag = new_tag();
+      fwc_tb.host.read(address_of(page, 0), read_tag);
+      fwc_tb.host.config_read(REGISTER_TX_REPLAYS, config_tag);
+      fwc_tb.host.unknown_slot(8'h3C);
+      fwc_tb.host.flit_break();
+      beat = fwc_tb.host.beats_made + 4;
+      release_edge = deskew_edge(beat) + offset * fwc_tb.core_period;
+      start_flit_at(beat);
+      fwc_tb.host.hold_new_data = 0;
+
+      // Let the back end take the last beat at the release edge
+      #(release_edge - 0.75 * fwc_tb.core_period - $realtime);
+      fwc_tb.flash.hold_last_drain_beat = 0;
+      wait_tag(config_tag);
+      wait_tag(read_tag);
+      value = fwc_tb.host.tag_value[config_tag] - fwc_tb.host.tag_value[base_tag];
+      counted = int'(value[31:16]);
+      predicted = fwc_tb.host.tag_snapshot[config_tag][2] - fwc_tb.host.tag_snapshot[base_tag][2];
+      $display("  step %2d: drain's last beat taken %0d cycles after the flit left alignment, TX_REPLAYS shows %0d malformed slots, %0d before it",
+               step, offset, counted, predicted);
+      if (counted != predicted) begin
+        fail($sformatf("malformed slot order: TX_REPLAYS read %0d malformed slots, %0d came before it in request order",
+                       counted, predicted));
+      end
+      fwc_tb.host.config_write(REGISTER_CONTROL, 64'h1);
+      fwc_tb.host.config_write(REGISTER_FLUSH, 64'h1);
+      do begin
+        read_register(REGISTER_FLUSH, value);
+      end while (value[0]);
+    end
+    fwc_tb.flash.wr_ready_percent = 85;
+    $display("check ok: configuration reads counted only the malformed slots ahead of them");
   endtask
 
   // Credit returned with every buffer free and eight DATA flits unacknowledged

@@ -5,7 +5,9 @@
 module fwc_bank_tb;
 
   localparam logic [2:0] OP_READ = 3'd1;
-  localparam int READS = 16;
+  localparam logic [2:0] OP_STORE = 3'd2;
+  localparam int READS = 25;
+  localparam int FIRST_READS = 16;
 
   logic core_clk = 1'b0;
   logic rst = 1'b1;
@@ -112,6 +114,7 @@ module fwc_bank_tb;
   logic [5:0] read_line [READS];
   logic [511:0] read_fill [READS];
   bit read_parked [READS];
+  bit read_hit [READS];
   bit read_answered [READS];
   int parked_count = 0;
   int parks_seen = 0;
@@ -121,17 +124,18 @@ module fwc_bank_tb;
   int queue_credits = 8;
   int fill_credits = 4;
 
-  // Park pulses name the slot of the read just sent
-  int last_read = -1;
+  // Missing reads park in the order they were sent
+  int park_order [$];
 
   always @(posedge core_clk) begin
+    int index;
     if (!rst && stat_parked_read === 1'b1) begin
-      if (last_read < 0 || read_parked[last_read]) fail("park reported with no read waiting to park");
-      if (stat_miss_slot !== read_slot[last_read]) begin
-        fail($sformatf("read %0d parked with slot %0d, sent to slot %0d", last_read, stat_miss_slot,
-                       read_slot[last_read]));
+      if (park_order.size() == 0) fail("park reported with no read waiting to park");
+      index = park_order.pop_front();
+      if (stat_miss_slot !== read_slot[index]) begin
+        fail($sformatf("read %0d parked with slot %0d, sent to slot %0d", index, stat_miss_slot, read_slot[index]));
       end
-      read_parked[last_read] = 1;
+      read_parked[index] = 1;
       parked_count++;
       parks_seen++;
     end
@@ -146,8 +150,11 @@ module fwc_bank_tb;
       int index;
       index = int'(rsp_id);
       rsp_credit <= 1'b1;
-      if (index >= READS || !read_parked[index] || read_answered[index]) fail($sformatf("response for ID %0d", index));
-      if (rsp_from_fill !== 1'b1) fail($sformatf("parked read %0d answered without rsp_from_fill", index));
+      if (index >= READS || !(read_parked[index] || read_hit[index]) || read_answered[index]) begin
+        fail($sformatf("response for ID %0d", index));
+      end
+      if (read_hit[index] && rsp_from_fill !== 1'b0) fail($sformatf("read hit %0d answered with rsp_from_fill", index));
+      if (!read_hit[index] && rsp_from_fill !== 1'b1) fail($sformatf("parked read %0d answered without rsp_from_fill", index));
       if (rsp_half !== second_half_due) fail($sformatf("response half %0d out of order", rsp_half));
       if (rsp_data !== read_fill[index][256*rsp_half +: 256]) begin
         fail($sformatf("read %0d half %0d returned %h, expected %h", index, rsp_half, rsp_data,
@@ -156,7 +163,7 @@ module fwc_bank_tb;
       second_half_due = !second_half_due;
       if (rsp_half) begin
         read_answered[index] = 1;
-        parked_count--;
+        if (!read_hit[index]) parked_count--;
         answers_seen++;
       end
     end
@@ -176,7 +183,7 @@ module fwc_bank_tb;
     while (queue_credits == 0) cycles(1);
     @(negedge core_clk);
     queue_credits--;
-    last_read = index;
+    if (!read_hit[index]) park_order.push_back(index);
     req_valid = 1'b1;
     req_op = OP_READ;
     req_id = 6'(index);
@@ -228,13 +235,13 @@ module fwc_bank_tb;
   task automatic run_parked();
     int capacity;
     int held;
-    bit full_seen [READS];
-    logic [3:0] parked_seen [READS];
+    bit full_seen [FIRST_READS];
+    logic [3:0] parked_seen [FIRST_READS];
     capacity = -1;
     held = -1;
 
     $display("parked: missing reads sent one at a time until one is held");
-    for (int i = 0; i < READS; i++) begin
+    for (int i = 0; i < FIRST_READS; i++) begin
       send_read(i);
       cycles(16);
       if (!read_parked[i]) begin
@@ -250,7 +257,7 @@ module fwc_bank_tb;
       $display("  read %0d parked in slot %0d, stat_parked %b, stat_park_full %b", i, read_slot[i], stat_parked,
                stat_park_full);
     end
-    if (held < 0) fail($sformatf("all %0d missing reads parked, none was held", READS));
+    if (held < 0) fail($sformatf("all %0d missing reads parked, none was held", FIRST_READS));
     if (capacity < 1) fail("the first missing read was held with the table empty");
     $display("  read %0d held at the queue head with %0d reads parked", held, capacity);
 
@@ -279,6 +286,86 @@ module fwc_bank_tb;
     end
     $display("check ok: stat_parked and stat_park_full followed %0d parked reads, table of %0d entries",
              held + 1, capacity);
+    hit_behind_full_table(capacity);
+  endtask
+
+  task automatic send_store(input int index);
+    while (queue_credits == 0) cycles(1);
+    @(negedge core_clk);
+    queue_credits--;
+    for (int half = 0; half < 2; half++) begin
+      req_valid = 1'b1;
+      req_op = OP_STORE;
+      req_slot = read_slot[index];
+      req_line = read_line[index];
+      req_half = half[0];
+      req_byte_enable = 32'hFFFF_FFFF;
+      req_data = read_fill[index][256*half +: 256];
+      @(negedge core_clk);
+    end
+    req_valid = 1'b0;
+    req_half = 1'b0;
+  endtask
+
+  // A read hit that finds the bank idle in the cycle after the table's last
+  // entry was taken waits for a fill to free an entry, and is then answered
+  // from the line as stored
+  task automatic hit_behind_full_table(input int capacity);
+    int hit;
+    int first;
+    int answers_before;
+    int parks_target;
+    first = FIRST_READS;
+    hit = FIRST_READS + capacity;
+    if (hit >= READS) fail($sformatf("table of %0d entries, the bench keeps %0d reads", capacity, READS - FIRST_READS));
+    $display("parked: a read hit arriving in the cycle after the table's last entry was taken");
+
+    // Lines 5k+1 were never filled above, so these reads miss
+    for (int i = first; i <= hit; i++) begin
+      read_slot[i] = 2'(i % 4);
+      read_line[i] = 6'(5 * (i - first) + 1);
+    end
+    read_line[hit] = 6'd50;
+    read_hit[hit] = 1;
+    send_store(hit);
+    cycles(16);
+
+    // Send the missing reads back to back and the hit as the last one parks
+    parks_target = parks_seen + capacity;
+    for (int i = first; i < hit; i++) begin
+      send_read(i);
+    end
+    while (!(stat_parked_read === 1'b1 && parks_seen + 1 == parks_target)) begin
+      @(negedge core_clk);
+      if (parks_seen >= parks_target) fail("missed the last park of the table");
+    end
+    queue_credits--;
+    req_valid = 1'b1;
+    req_op = OP_READ;
+    req_id = 6'(hit);
+    req_slot = read_slot[hit];
+    req_line = read_line[hit];
+    answers_before = answers_seen;
+    @(negedge core_clk);
+    req_valid = 1'b0;
+    cycles(16);
+    expect_status(capacity, "table full, read hit sent");
+
+    // A fill frees an entry, and the read is answered from the stored line by then
+    send_fill(first);
+    cycles(16);
+    if (!read_answered[first]) fail($sformatf("read %0d not answered after its line was filled", first));
+    if (!read_answered[hit]) fail("read hit not answered once a fill had freed a parked-read entry");
+    for (int i = first + 1; i < hit; i++) begin
+      send_fill(i);
+      cycles(16);
+      if (!read_answered[i]) fail($sformatf("read %0d not answered after its line was filled", i));
+    end
+    expect_status(capacity, "every read answered");
+    if (answers_seen - answers_before != capacity + 1) begin
+      fail($sformatf("%0d answers for %0d parked reads and a hit", answers_seen - answers_before, capacity));
+    end
+    $display("check ok: the read hit sent as the table filled returned the stored line");
   endtask
 
   always #(core_period / 2.0) core_clk = ~core_clk;
@@ -292,6 +379,7 @@ module fwc_bank_tb;
       read_line[i] = 6'(5 * i + 3);
       for (int w = 0; w < 16; w++) read_fill[i][32*w +: 32] = $urandom();
       read_parked[i] = 0;
+      read_hit[i] = 0;
       read_answered[i] = 0;
     end
 

@@ -424,9 +424,9 @@ A read that hits, with nothing else in the way, reaches the transmit FIFOs
 within 11 core cycles of the last word of its flit leaving alignment. A flit
 is sent only when all eight of its beats are in every lane FIFO. When no
 other flit is being sent, its first beat appears on tx_data0 to tx_data3 at
-the fifth or sixth tx_clk rising edge after the core_clk rising edge that
-writes its last beat into the lane FIFOs, depending on the phase of the two
-clocks.
+the fifth tx_clk rising edge after the core_clk rising edge that writes
+its last beat into the lane FIFOs, or at the sixth when that write falls
+inside the setup time of the first synchronizer stage before a tx_clk edge.
 
 Configuration
 ~~~~~~~~~~~~~

@@ -556,6 +556,74 @@ corner is named, and come from run r10.
        to 5 ps by sizing (-8.0 to +5.3 ps).
      - sign-off slack of the top (r10)
 
+Findings at the ports after release 1.1
+---------------------------------------
+
+These cases were found by driving release 1.1 at its ports and by reading
+its checks. Each changed the RTL or a check, and the top was laid out again
+in run r11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The host loses DATA flit 56, and the packer commits flit 57 in the
+       cycle in which the replay timer expires. The replay starts at 57, and
+       56 is sent again only after another REPLAY_TIMEOUT.
+     - high
+     - The replay counts the flit committed in its own cycle, at a timeout
+       and at the end of a transmit reset.
+     - replay
+   * - P2
+     - A replay commits while an acknowledge of the flit is checked or
+       applied, or an acknowledge covers a replayed flit while it is built.
+       The host has reused a response's ID, and the replay reads the new
+       read's data from the response RAM.
+     - high
+     - Replays wait while an acknowledge is checked or applied. While a
+       replayed flit that an acknowledge covers is built, configuration
+       accesses wait in the directory and new responses wait before the
+       response RAM, until the flit ends.
+     - replay
+   * - P3
+     - Eight DATA flits are unacknowledged, the host has no buffer for a
+       CONTROL flit, and reads stay pending because their responses cannot
+       be sent. No flit leaves the block until REPLAY_TIMEOUT.
+     - high
+     - A CONTROL flit may start with reads pending while eight DATA flits
+       are unacknowledged, when it delays no response.
+     - credit
+   * - P4
+     - A configuration read of TX_REPLAYS waits in decode's output register
+       while a drain starts, and the malformed slot behind it is counted
+       first.
+     - medium
+     - Decode counts a malformed slot only once its output is free.
+     - config
+   * - P5
+     - The eighth parked read fills a bank's table, and a read hit arrives a
+       cycle later. It waits for room, as designed, and bank_read_latency
+       fires because stat_park_full is registered a cycle late.
+     - low
+     - The assertion excuses a read that finds no park room where it can
+       first issue.
+     - parked (bank testbench)
+   * - P6
+     - read_hit_latency held a read to its bound only if it was dispatched in
+       cycle 2 and answered by the bank in cycles 5 to 8, so a late step
+       excused it.
+     - medium
+     - The check is anchored on the flit leaving deskew and the uncontended
+       state alone. A probe that delays bank responses by two cycles fails
+       it.
+     - latency
+
 Protocol model findings
 -----------------------
 

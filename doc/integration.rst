@@ -86,12 +86,12 @@ from the M1 rails through straps on M6, M7 and M8 up to these.
 
 .. include:: reports/integration/supply_pins.rst
 
-At the sign-off workload the top draws 165.4 mW, the bank included (whole
-sign-off of the top, run r10, layout of commit 4b6e24b). The bank's own run
-gives 80.0 mW (whole sign-off of the bank, run r10). The static drop limit of 2.5% is shared between the levels, 1.0%
+At the sign-off workload the top draws 165.9 mW, the bank included (whole
+sign-off of the top, run r11, layout of commit efe6017). The bank's own run
+gives 80.0 mW (whole sign-off of the bank, run r11). The static drop limit of 2.5% is shared between the levels, 1.0%
 for the bank and 1.5% for the top, because their drops add.
 
-.. list-table:: Static drop (sign-off's ir check of each level, summed by the own check, run r10)
+.. list-table:: Static drop (sign-off's ir check of each level, summed by the own check, run r11)
    :header-rows: 1
 
    * - Rail
@@ -101,13 +101,13 @@ for the bank and 1.5% for the top, because their drops add.
      - Limit
    * - VDD
      - 0.684%
-     - 1.090%
-     - 1.774%
+     - 1.105%
+     - 1.789%
      - 2.5%, met
    * - VSS
      - 0.703%
-     - 1.072%
-     - 1.774%
+     - 0.972%
+     - 1.675%
      - 2.5%, met
 
 The drop is computed with the block's grid fed over its M9 straps, so your
@@ -151,10 +151,10 @@ which both extractions read alike: the resistance of every clock net in
 the hand-off SPEF files agrees with sign-off's within 3.6%, and the
 capacitance of the trunk, H-tree and tap nets within 5% on 71 of 74 nets,
 while on the short branch and leaf nets sign-off's extraction gives up
-to a third less capacitance. On the hand-off SPEF the same check reads 361.4 ps of
-insertion and 50.2 ps of skew at SS. Each stand-alone SDC gives the block's
-mean register arrival in its header (284.3 ps early and 336.4 ps late at
-SS).
+to a third less capacitance (run r10). On the hand-off SPEF the same check
+reads 356.4 ps of insertion and 51.8 ps of skew at SS (run r11). Each
+stand-alone SDC gives the block's mean register arrival in its header
+(284.4 ps early and 333.1 ps late at SS).
 
 .. include:: reports/integration/clocks.rst
 
@@ -308,19 +308,19 @@ bus into a two-stage synchronizer: the write and read pointer of each
 lane's elastic buffer and of each lane's transmit FIFO, 16 buses in all.
 The Gray bus report lists each with its source and capture registers and
 its bit-to-bit spread and launch-to-capture delay at SS, TT and FF,
-against 200 ps and 600 ps. On the layouts of run r10 every bus meets both
-limits, with at most 37.0 ps of spread and 157.3 ps of delay at SS. The buses need nothing from outside the block.
+against 200 ps and 600 ps. On the layouts of run r11 every bus meets both
+limits, with at most 48.0 ps of spread and 157.9 ps of delay at SS. The buses need nothing from outside the block.
 
 Open items
 ----------
 
-Both levels end in SIGNOFF PASS in their whole sign-off runs (run r10),
+Both levels end in SIGNOFF PASS in their whole sign-off runs (run r11),
 and the project's own checks pass on the parasitics that sign-off extracts
 and on the flow's. Open:
 
-- The design's own core_clk aims of 360 ps and 50 ps are missed at SS by
-  5.9 and 0.2 ps on sign-off's parasitics; the limits of 380 and 60 ps hold
-  at every corner.
+- The design's own core_clk skew aim of 50 ps is missed at SS by 2.3 ps on
+  sign-off's parasitics (52.3 ps, with 359.2 ps of insertion, inside the
+  aim of 360 ps); the limits of 380 and 60 ps hold at every corner.
 - The capacitance of the short branch and leaf clock nets in the hand-off
   SPEF is up to half again sign-off's (1.76 against 1.18 fF on the worst
   leaf net); every clock net's resistance agrees within 3.6%.

@@ -242,6 +242,28 @@ which r06 found and corrected. From r06 on, hold is the worse of SS and FF.
      - 0
      - 129,182
      - 76.5%
+   * - r11
+     - 1dbfa77 (A0)
+     - fwc_top
+     - repaired RTL, synthesis through final, sign-off slack alone (+1.8 ps)
+     - +8.2
+     - 0.0
+     - +9.2
+     - 12
+     - 0
+     - 130,231
+     - not kept
+   * - r11
+     - efe6017 (A1)
+     - fwc_top
+     - tracker change and SS stage at 10 ps, synthesis through final, GDS, views, sign-off
+     - +8.1
+     - 0.0
+     - +7.8
+     - 29
+     - 0
+     - 129,178
+     - 76.6%
 
 Records
 -------
@@ -258,3 +280,4 @@ Records
    r08_designed_clock_grid_and_scan_by_leaf
    r09_release_1_0
    r10_clock_on_drawn_wires
+   r11_replay_and_control_repairs

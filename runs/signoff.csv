@@ -13,16 +13,16 @@ fwc_bank,synth_cells,14885
 fwc_bank,timed_endpoints,28954
 fwc_bank,wire_length_um,535738
 fwc_top,bench_link_utilization_pct,100
-fwc_top,cell_area_um2,26169.9
+fwc_top,cell_area_um2,26226.2
 fwc_top,core_area_um2,70405.7
 fwc_top,die_area_um2,71566.5
 fwc_top,excepted_endpoints,2466
 fwc_top,exceptions,24
-fwc_top,hold_slack_ns,0.008789
+fwc_top,hold_slack_ns,0.006711
 fwc_top,max_delays_ns,0.6
 fwc_top,period_ns,0.7407
-fwc_top,power_mw,165.41
-fwc_top,setup_slack_ns,0.007905
-fwc_top,synth_cells,99056
-fwc_top,timed_endpoints,180556
-fwc_top,wire_length_um,1.36033e+06
+fwc_top,power_mw,165.857
+fwc_top,setup_slack_ns,0.01151
+fwc_top,synth_cells,99268
+fwc_top,timed_endpoints,180564
+fwc_top,wire_length_um,1.38697e+06

@@ -12,57 +12,57 @@ hardened once, and the top `fwc_top`. This build has four open pages
 
 ![Routed top level](doc/images/fwc_top_routed.png)
 
-Release 1.1 is signed off at both levels on the layouts of run r10: the
-sign-off command's whole runs give SIGNOFF PASS at fwc_bank (27 checks)
-and at fwc_top (30 checks), and the project's own checks pass on the
+The design is signed off at both levels on the layouts of run r11: the
+sign-off command's whole runs give SIGNOFF PASS at fwc_bank (27 checks) and
+at fwc_top (30 checks), and the project's own checks pass on the
 parasitics that sign-off extracts and on the flow's, with nothing open
-(`make signoff-scripts`, r10). The whole runs were started by hand with
-`--record`, which writes `runs/signoff.csv`, in the project's folder, and
-a clean clone of commit 29b553f gave the same with `make signoff` (both
-levels SIGNOFF PASS, own checks PASSED) and `make release` (both levels
-SIGNOFF PASS), every figure equal (r10). Every
-core_clk wire is now drawn at its layer's own width, which both extractions
-read alike, so the release no longer rests on the 0.16 um trunk of
-release 1.0, which sign-off's extraction read at 0.032 um. Release 1.1 is
-commit 29b553f, tagged v1.1.1 (see Release 1.1 below).
+(`make signoff-scripts`, r11). The whole runs were started by hand with
+`--record`, which writes `runs/signoff.csv`. Run r11 laid the top out again
+from RTL that mends five faults found at the block's ports after release
+1.1: a replay that left out the oldest unacknowledged DATA flit, a replay
+that carried another read's data, a link that stood still until
+REPLAY_TIMEOUT with every flit buffer free, a configuration read that
+counted a malformed slot behind it, and a bank assertion that fired on legal
+input. The read-hit latency check was also restated so that a late step
+fails it (`runs/r11_replay_and_control_repairs.rst`, design review rows P1
+to P6). Release 1.1 is commit 29b553f, tagged v1.1.1, with the earlier RTL
+and the layouts of run r10 (see Release 1.1 below).
 
 ## Targets and results
 
-Each figure names the run it comes from. The layouts are those of run r10,
-built by `make` from commit 4b6e24b (bank and top). The whole sign-off
-runs of both levels ran on those layouts (the bank's on commit e741239 and
-the top's on commit d2056da, which hold the same bank files), and the own
-checks' figures come from `make signoff-scripts` on the same layouts and on
-the parasitics of those whole runs; they are recorded in
-`runs/r10_clock_on_drawn_wires.rst`. A clean clone of commit 29b553f
-rebuilt the same layouts and gave the same figures in `make signoff` and
-`make release` (r10). The CI figures are from the
-clean-clone `make ci` run of commit 0e4bcc5, which passed all 22 steps in
-23 minutes. Run
-records are in `runs/`, with their commits in `runs/README.rst`.
+Each figure names the run it comes from. The layouts are those of run r11,
+built by `make`: the top from commit efe6017, and the bank as in run r10,
+since its netlist is unchanged. The whole sign-off runs started by hand
+with `--record` ran on those layouts (the bank's on commit 22817ea, the
+top's on commit e6df596 with the hand-off views of that layout), and the
+own checks' figures come from `make signoff-scripts` on the same layouts
+and on the parasitics of those whole runs; they are recorded in
+`runs/r11_replay_and_control_repairs.rst`. The CI figures are from the
+clean-clone `make ci` run of commit e6df596 (22 of 22 steps passed in 34 minutes, beside the top's whole sign-off run). Run records are in
+`runs/`, with their commits in `runs/README.rst`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Link utilization, sustained workload | 100% | 100% (+test=workload; sign-off bench, r10) | met in simulation |
-| Read-hit latency to the transmit FIFOs | 11 core cycles | 10 cycles (RTL assertion in every run; a 9-cycle probe fails) | met in simulation |
+| Link utilization, sustained workload | 100% | 100% (+test=workload; sign-off bench, r11) | met in simulation |
+| Read-hit latency to the transmit FIFOs | 11 core cycles | 11 cycles from the core_clk edge at which the flit's last beat leaves alignment to the edge that writes the response's first beat into the lane FIFOs, with no cycle to spare (RTL assertion read_hit_latency in every run, 42 uncontended reads judged in +test=latency; the same run's deadline at tx_data, worst 25.69 of 25.69 core cycles, r11) | met in simulation |
 | Bank merge rate | one store every 2 cycles | RTL assertion, every run | met in simulation |
-| core_clk setup at placement | WNS no worse than -37 ps | top +30.5 ps, bank +31.8 ps (r10) | met |
-| Setup and hold, bank, routed | no negative slack | flow: SS setup +22.2 ps, FF hold +9.5 ps; sign-off: setup +17.8 ps, hold +9.6 ps (whole run, r10) | met |
-| Setup and hold, top, routed | no negative slack | flow after the SS setup stage: SS setup +15.8 ps, FF hold +8.5 ps; sign-off +7.9 ps setup, +8.8 ps hold (whole run, r10). Flat over both levels (own check): on sign-off's parasitics +7.6 ps setup (func, SS) and +8.8 ps hold (FF, both modes); on the flow's +5.7 ps and +9.0 ps (r10) | met |
-| core_clk insertion and skew, flat | 380 ps, 60 ps | on sign-off's parasitics (own check, r10): 365.9 ps and 50.2 ps at SS, 305.2 / 44.4 ps at TT, 275.2 / 44.2 ps at FF; on the flow's: 361.4 / 50.2, 300.6 / 44.2, 270.7 / 46.0 ps. The design's aim of 360 ps and 50 ps is missed at SS by 5.9 and 0.2 ps | met |
-| rx_clk and tx_clk insertion and skew | 380 ps, 60 ps | at most 185.8 ps insertion and 7.0 ps skew at SS on the flow's parasitics, 185.5 ps and 6.5 ps on sign-off's (own check, r10) | met |
-| Gray bus spread and delay | 200 ps, 600 ps | all 16 buses within limits at SS, TT and FF on both parasitics; worst 37.0 ps spread and 157.3 ps delay at SS on the flow's (`doc/reports/gray_bus_report.rst`), 37.2 ps and 156.2 ps on sign-off's (own check, r10) | met |
-| SLVT share | 28% or less | bank 6.0%, top 2.9%, flat 3.3% (own check, r10) | met |
-| Flat utilization | 62% at RTL freeze | 61.0% of the frozen outline with the placed levels (own check, r10); 65.7% after routing | met at placement |
-| Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 0.68% VDD, 0.70% VSS; top 1.09% VDD, 1.07% VSS (sign-off, r10); summed 1.77% VDD, 1.77% VSS (own check, r10) | met |
-| Router DRC | 0 | bank 0, top 0 (r10) | met |
-| Deck DRC (sign-off) | no marker outside the stock rules | no marker outside the stock rules at either level (whole runs, r10) | met |
-| Clock pin slew at TT | 60 ps (kit) | passes at both levels (sign-off clocks check, r10) | met |
-| Coverage | 90% of lines and branches | top 99.8% lines and 99.4% branches, bank 100% and 100% (whole runs, r10) | met |
-| Mutants | sign-off's bar (85%, 70% in control logic) | bank 29 of 30 and 20 of 20 in control logic; top 30 of 30 and 20 of 20 in control logic (whole runs, r10) | met |
-| Equivalence | proved | bank netlist proved in CI and by sign-off; top proved by sign-off's equiv check (whole runs, r10) | met |
-| Cells added after placement, top | (none given) | 129,182 in the final layout against 110,023 placed, 4,911 of them hold buffers and none from the scan input stage (`make cell-classes`, r10); 130,327, 6,759 and 2,286 in r08 | |
-| Sign-off | SIGNOFF PASS at both levels, own checks passing | bank: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 30 checks, the rebuilt check comparing the committed hand-off views (whole runs, r10); own checks PASSED on both extractions, with the scan shift at both levels and the four-state bench on the final netlists (r10) | met |
+| core_clk setup at placement | WNS no worse than -37 ps | top +26.3 ps (r11), bank +31.8 ps (r10) | met |
+| Setup and hold, bank, routed | no negative slack | flow: SS setup +22.2 ps, FF hold +9.5 ps; sign-off: setup +17.8 ps, hold +9.6 ps (whole run, r11) | met |
+| Setup and hold, top, routed | no negative slack | flow, final: SS setup +8.1 ps, hold +7.8 ps; sign-off +11.5 ps setup, +6.7 ps hold (whole run, r11). Flat over both levels (own check): on sign-off's parasitics +8.3 ps setup (func, SS) and +6.8 ps hold (FF, both modes); on the flow's +6.7 ps and +7.8 ps (r11) | met |
+| core_clk insertion and skew, flat | 380 ps, 60 ps | on sign-off's parasitics (own check, r11): 359.2 ps and 52.3 ps at SS, 299.6 / 45.9 ps at TT, 270.9 / 46.2 ps at FF; on the flow's: 356.4 / 51.8, 296.8 / 45.4, 267.9 / 48.3 ps. The design's aim of 50 ps of skew is missed at SS by 2.3 ps; its aim of 360 ps of insertion is met | met |
+| rx_clk and tx_clk insertion and skew | 380 ps, 60 ps | at most 186.1 ps insertion and 10.4 ps skew at SS on the flow's parasitics, 186.9 ps and 8.2 ps on sign-off's (own check, r11) | met |
+| Gray bus spread and delay | 200 ps, 600 ps | all 16 buses within limits at SS, TT and FF on both parasitics; worst 48.0 ps spread and 157.9 ps delay at SS on the flow's (`doc/reports/gray_bus_report.rst`), 48.6 ps and 156.0 ps on sign-off's (own check, r11) | met |
+| SLVT share | 28% or less | bank 6.0%, top 2.9%, flat 3.3% (own check, r11) | met |
+| Flat utilization | 62% at RTL freeze | 61.1% of the frozen outline with the placed levels (own check, r11); 65.7% after routing | met at placement |
+| Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 0.68% VDD, 0.70% VSS; top 1.11% VDD, 0.97% VSS (sign-off, r11); summed 1.79% VDD, 1.68% VSS (own check, r11) | met |
+| Router DRC | 0 | bank 0, top 0 (r11) | met |
+| Deck DRC (sign-off) | no marker outside the stock rules | no marker outside the stock rules at either level (whole runs, r11) | met |
+| Clock pin slew at TT | 60 ps (kit) | passes at both levels, at most 41.2 ps at the top (sign-off clocks check, r11) | met |
+| Coverage | 90% of lines and branches | top 99.8% lines and 99.4% branches, bank 100% and 100% (whole runs, r11) | met |
+| Mutants | sign-off's bar (85%, 70% in control logic) | bank 29 of 30 and 20 of 20 in control logic; top 30 of 30 and 20 of 20 in control logic (whole runs, r11) | met |
+| Equivalence | proved | bank netlist proved in CI and by sign-off; top proved by sign-off's equiv check (whole runs, r11) | met |
+| Cells added after placement, top | (none given) | 129,178 in the final layout against 110,582 placed, 4,655 of them hold buffers and none from the scan input stage (`make cell-classes`, r11); 129,182, 4,911 and 0 in r10 | |
+| Sign-off | SIGNOFF PASS at both levels, own checks passing | bank: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 30 checks, the rebuilt check comparing the committed hand-off views, gatesim 24 of 24 (whole runs, r11); own checks PASSED on both extractions, with the scan shift at both levels and the four-state bench on the final netlists (r11) | met |
 
 ## RTL freeze
 
@@ -70,10 +70,13 @@ The RTL is frozen at commit 3561cf5, with the top's outline fixed at
 304.7 x 234.9 um (71,566 um2, 1.30:1), where the placed cells of both levels
 and the 12 macros fill 62% of the core. `doc/plan.rst` gives the derivation.
 After the freeze, an RTL change needs a reason from a report, a review row or
-a failing test. One change followed: commit 57e0dc1 (with 4064d6a) holds the
+a failing test. Two changes followed. Commit 57e0dc1 (with 4064d6a) holds the
 RTL assertions until the first reset, because the netlist simulations from a
-random start fired them at time 0. Synthesis removes that flag, so the
-netlists are unchanged.
+random start fired them at time 0; synthesis removes that flag, so the
+netlists are unchanged. Commits 1dbfa77 and 742d818 mend the faults of
+design review rows P1 to P6, each for a testbench check that fails on the
+RTL before them (run r11). The bank's netlist is unchanged by them, the
+top's synthesis gives 99,346 cells, and the outline stays.
 
 ## Closed and open
 
@@ -87,33 +90,52 @@ simulation on the RTL and on the final netlists, the project's own sign-off
 scripts (`make signoff-scripts`, see `doc/signoff.rst`), the hand-off set
 with its wrapper check (`make handoff handoff-check`, see
 `doc/integration.rst`), the bank's equivalence with its RTL, coverage and
-mutants, both levels' whole sign-off (SIGNOFF PASS, r10), the static drop,
+mutants, both levels' whole sign-off (SIGNOFF PASS, r11), the static drop,
 the Gray buses, the SLVT share, flat setup and hold on both extractions, RTL
-freeze, releases 1.0 (v1.0) and 1.1 (v1.1.1, commit 29b553f), and the
-clean-clone `make signoff` and `make release` of release 1.1.
-`signoff/pending` is empty.
+freeze, releases 1.0 (v1.0) and 1.1 (v1.1.1, commit 29b553f), the
+clean-clone `make signoff` and `make release` of release 1.1, and the
+repairs of run r11 (replay start and contents, CONTROL flits with eight DATA
+flits unacknowledged, the order of malformed slots and configuration reads,
+and the bank and top read latency checks), each with a testbench check that
+fails on the RTL before it. `signoff/pending` is empty.
 
 Open:
 
-- The design's own aims for core_clk, 360 ps of insertion and 50 ps of skew,
-  are missed at SS on sign-off's parasitics (365.9 ps and 50.2 ps); the
-  specification's 380 ps and 60 ps hold at every corner. The bank's tree,
-  which the tree builder makes below its spine, takes 176.5 ps from its pin
-  at the median. The directions of a shorter trunk and of a designed tree
-  inside the bank were not tried (runs/r10).
+- The design's own aim for core_clk skew, 50 ps, is missed at SS on
+  sign-off's parasitics (52.3 ps, r11), while its aim of 360 ps of
+  insertion is met (359.2 ps); the specification's 380 ps and 60 ps hold
+  at every corner. The bank's tree, which the tree builder makes below its
+  spine, takes 176.5 ps from its pin at the median (r10). The directions of
+  a shorter trunk and of a designed tree inside the bank were not tried.
 - The two extractions agree on every clock net's resistance within 3.6%,
   but not on the capacitance of the short branch and leaf nets, which
-  sign-off's reads up to a third lower (17% on branches, 33% on leaves).
-  The trunk, H-tree, tap and bank feed nets agree within 5% but for three
-  (at worst +12%).
+  sign-off's reads up to a third lower (35% at worst on a leaf net of the
+  top, `make clock-parasitics`, r11).
 - The gate-level reset_min runs of fwc_top's sign-off take about 21 to 31
-  minutes each with eight checks in parallel. The default time-out of 20
-  minutes stopped them in the first release run; `patience = 2` (40
-  minutes) passed them from the clean clone, and a more loaded machine can
-  still run them out.
+  minutes each with eight checks in parallel (r10). The default time-out of
+  20 minutes stopped them in the first release run of release 1.1;
+  `patience = 2` (40 minutes) passed them in every whole run since, r11's
+  among them, and a more loaded machine can still run them out.
 - The GDS carries the date of writing in its library and structure
   records, so its hash in the hand-off manifest changes with every build;
   two builds compare equal outside those records (r10).
+- The read-hit latency meets the specification's 11 core cycles with no
+  cycle to spare: the response's first beat is written into the lane FIFOs
+  at the eleventh core_clk edge after the flit's last beat leaves
+  alignment (r11).
+- The latency run's deadline at tx_data cannot tell a write at the
+  eleventh core_clk edge from one at the twelfth for about a quarter of the
+  reads, where no tx_clk edge falls between them; the RTL check
+  read_hit_latency judges every uncontended read to the cycle. The
+  deadline counts the fifth tx_clk edge of the transmit crossing, because a
+  simulation without cell delays never reaches the sixth that the interface
+  specification allows inside the synchronizer's setup time.
+- The replay run's check that no replay starts at an acknowledged flit
+  allows 45.2 ns from the acknowledge and cannot see a race of one cycle;
+  the check that every replayed flit repeats its first sending covers that
+  case (r11).
+- The sign-off bench list holds 12 runs, the most that the sign-off
+  command accepts, so a further run must be folded into an existing one.
 
 One bank mutant survives the bench, in the fill buffer's pairing search
 (`fwc_bank_fill.sv:126`). It changes the result only when one fetched beat
@@ -122,12 +144,12 @@ reaches it. A bank takes read hits at about one every four core cycles,
 bound by its four response credits, two to a read; the specification gives
 no read rate, and the link rate is met.
 
-The design review's rows are in `doc/design_review.rst`, those of this
-release under its own heading.
+The design review's rows are in `doc/design_review.rst`, those of release
+1.1 and of run r11 under their own headings.
 
 ## Release 1.1
 
-Release 1.1 is commit 29b553f, tagged v1.1.1; tag v1.1 (commit 019c56f)
+Release 1.1 predates the repairs of run r11. It is commit 29b553f, tagged v1.1.1; tag v1.1 (commit 019c56f)
 holds the same files but for `patience = 2` in `signoff/fwc_top.toml` and
 the run record. It holds the same RTL,
 testbench and constraints as release 1.0, both levels laid out again, and

@@ -444,8 +444,9 @@ with reads that hit mixed in, while pages are opened no faster than one every
 170 ns. That is the time a drain takes when the back end accepts a beat in
 most cycles, because drains go out one at a time. A bank takes read hits more
 slowly than stores. The full rate holds when one flit in four carries two
-stores and five read hits to one bank in place of three stores, and five read
-hits in every third flit give about 99% of it. Read misses are not included.
+stores and five read hits to one bank in place of three stores. No rate is
+given for a larger share of read hits to one bank, and read misses are not
+included.
 Two limits lie outside the block's merge path: a flit of fifteen reads takes
 fifteen core cycles to decode, and the transmit link carries at most three
 read responses a flit.

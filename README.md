@@ -140,9 +140,7 @@ Open:
 One bank mutant survives the bench, in the fill buffer's pairing search
 (`fwc_bank_fill.sv:126`). It changes the result only when one fetched beat
 arrives twice, which the flash back end's rules exclude, so no legal input
-reaches it. A bank takes read hits at about one every four core cycles,
-bound by its four response credits, two to a read; the specification gives
-no read rate, and the link rate is met.
+reaches it.
 
 The design review's rows are in `doc/design_review.rst`, those of release
 1.1 and of run r11 under their own headings.

@@ -421,12 +421,21 @@ read waits for its page to be fetched from flash. The block starts the fetch
 if none is running.
 
 A read that hits, with nothing else in the way, reaches the transmit FIFOs
-within 11 core cycles of the last word of its flit leaving alignment. A flit
-is sent only when all eight of its beats are in every lane FIFO. When no
-other flit is being sent, its first beat appears on tx_data0 to tx_data3 at
-the fifth tx_clk rising edge after the core_clk rising edge that writes
-its last beat into the lane FIFOs, or at the sixth when that write falls
-inside the setup time of the first synchronizer stage before a tx_clk edge.
+within 11 core cycles of the last word of its flit leaving alignment: the
+core_clk rising edge that writes the first beat of its response flit into the
+lane FIFOs is at most the eleventh after the one at which that word leaves.
+The first seven beats of a new flit are written at consecutive core_clk
+rising edges, unless one waits for the second half of a response's data from
+a bank, and the last beat, which carries the CRC, two edges after the
+seventh. For a read that hits with nothing else in the way no beat waits, so
+the last beat of its response flit is written 8 core cycles after the first.
+A flit sent again by a replay takes longer, since each response that it
+repeats is read again from the response RAM. A flit is sent only when all
+eight of its beats are in every lane FIFO. When no other flit is being sent,
+its first beat appears on tx_data0 to tx_data3 at the fifth tx_clk rising
+edge after the core_clk rising edge that writes its last beat into the lane
+FIFOs, or at the sixth when that write falls inside the setup time of the
+first synchronizer stage before a tx_clk edge.
 
 Configuration
 ~~~~~~~~~~~~~

@@ -148,8 +148,8 @@ on commit e6df596 with the hand-off views of that layout), and then
      - Result
    * - fwc_bank whole run (``-j 4 --record``), 36 minutes
      - SIGNOFF PASS, 27 checks (setup +17.8 ps, hold +9.6 ps, 80.0 mW,
-       drop 0.70%, coverage 100% of lines and branches, mutants 29 of 30
-       and 20 of 20 in control logic, gatesim 24 of 24)
+       drop 0.68% VDD and 0.70% VSS, coverage 100% of lines and branches,
+       mutants 29 of 30 and 20 of 20 in control logic, gatesim 24 of 24)
    * - fwc_top whole run (``-j 8 --record``), 105 minutes
      - SIGNOFF PASS, 30 checks, rebuilt 10 of 10 (setup +11.5 ps at
        fb_wr_ready to u_flash_port.fb_wr_data[171], hold +6.7 ps at FF,
@@ -162,26 +162,98 @@ on commit e6df596 with the hand-off views of that layout), and then
        the final netlists) and xcheck (the four-state bench on both final
        netlists)
 
-The own checks' figures, in the lines that the scripts print:
+The own checks' figures that the README cites, in the lines that the
+scripts printed in that ``make signoff-scripts`` run (``signoff_spef`` marks
+sign-off's parasitics, the rest are the flow's). Flat setup and hold:
 
 ::
 
     pass  flat_timing/signoff_spef/func/ss/core_clk/setup WNS 8.3 ps, TNS 0.0 ps over 0 endpoints
-    pass  flat_timing/func/ss/core_clk/setup           WNS 6.7 ps, TNS 0.0 ps over 0 endpoints
     pass  flat_timing/signoff_spef/func/ff/core_clk/hold WNS 6.8 ps, TNS 0.0 ps over 0 endpoints
+    pass  flat_timing/signoff_spef/shift/ff/core_clk/hold WNS 6.8 ps, TNS 0.0 ps over 0 endpoints
+    pass  flat_timing/func/ss/core_clk/setup           WNS 6.7 ps, TNS 0.0 ps over 0 endpoints
+    pass  flat_timing/func/ff/core_clk/hold            WNS 7.8 ps, TNS 0.0 ps over 0 endpoints
+    pass  flat_timing/shift/ff/core_clk/hold           WNS 7.8 ps, TNS 0.0 ps over 0 endpoints
+
+core_clk insertion and skew, flat, at each corner:
+
+::
+
     pass  clock_tree/signoff_spef/func/ss/core_clk/insertion 359.2 ps at u_flit_rx.buffers[2].rows[5].slots[28]$_DFF_P_/CLK (at most 380), 44200 sinks, 14 of them macro pins
     pass  clock_tree/signoff_spef/func/ss/core_clk/skew 52.3 ps (at most 60), earliest 306.9 ps at u_tracker.queues[0].slots[2].present.fields[64]$_DFF_P_/CLK
+    pass  clock_tree/signoff_spef/func/tt/core_clk/insertion 299.6 ps at u_flit_rx.buffers[2].rows[3].slots[2]$_DFF_P_/CLK (at most 380), 44200 sinks, 14 of them macro pins
+    pass  clock_tree/signoff_spef/func/tt/core_clk/skew 45.9 ps (at most 60), earliest 253.7 ps at u_tracker.out1_low[203]$_DFFE_PP_/CLK
+    pass  clock_tree/signoff_spef/func/ff/core_clk/insertion 270.9 ps at u_flit_rx.buffers[1].rows[3].slots[141]$_DFF_P_/CLK (at most 380), 44200 sinks, 14 of them macro pins
+    pass  clock_tree/signoff_spef/func/ff/core_clk/skew 46.2 ps (at most 60), earliest 224.6 ps at u_packer.descriptors[80]$_DFFE_PP_/CLK
+    pass  clock_tree/func/ss/core_clk/insertion        356.4 ps at u_flit_rx.buffers[2].rows[5].slots[28]$_DFF_P_/CLK (at most 380), 44200 sinks, 14 of them macro pins
+    pass  clock_tree/func/ss/core_clk/skew             51.8 ps (at most 60), earliest 304.6 ps at u_tracker.queues[0].slots[2].present.fields[64]$_DFF_P_/CLK
+    pass  clock_tree/func/tt/core_clk/insertion        296.8 ps at u_flit_rx.buffers[1].rows[3].slots[141]$_DFF_P_/CLK (at most 380), 44200 sinks, 14 of them macro pins
+    pass  clock_tree/func/tt/core_clk/skew             45.4 ps (at most 60), earliest 251.3 ps at u_tracker.out1_low[203]$_DFFE_PP_/CLK
+    pass  clock_tree/func/ff/core_clk/insertion        267.9 ps at u_flit_rx.buffers[1].rows[3].slots[141]$_DFF_P_/CLK (at most 380), 44200 sinks, 14 of them macro pins
+    pass  clock_tree/func/ff/core_clk/skew             48.3 ps (at most 60), earliest 219.6 ps at g_bank[0].u_bank/fill.beat[3].data[219]$_DFF_P_/CLK
+
+rx_clk and tx_clk insertion and skew at SS; of the 120 such lines of the
+run, at every corner and in both modes, none is higher than these:
+
+::
+
+    pass  clock_tree/signoff_spef/func/ss/rx_clk0/insertion 177.3 ps at g_lane[0].u_lane_rx.rows[3].word[13]$_DFF_P_/CLK (at most 380), 1112 sinks, 0 of them macro pins
+    pass  clock_tree/signoff_spef/func/ss/rx_clk0/skew 6.4 ps (at most 60), earliest 170.9 ps at g_lane[0].u_lane_rx.write_gray[4]$_DFFE_PP_/CLK
+    pass  clock_tree/signoff_spef/func/ss/rx_clk1/insertion 170.3 ps at g_lane[1].u_lane_rx.rows[9].word[2]$_DFF_P_/CLK (at most 380), 1112 sinks, 0 of them macro pins
+    pass  clock_tree/signoff_spef/func/ss/rx_clk1/skew 8.2 ps (at most 60), earliest 162.0 ps at g_lane[1].u_lane_rx.rx_reset_sync.second_stage$_DFF_PP1_/CLK
+    pass  clock_tree/signoff_spef/func/ss/rx_clk2/insertion 165.2 ps at g_lane[2].u_lane_rx.capture_word[50]$_DFF_P_/CLK (at most 380), 1112 sinks, 0 of them macro pins
+    pass  clock_tree/signoff_spef/func/ss/rx_clk2/skew 4.5 ps (at most 60), earliest 160.7 ps at g_lane[2].u_lane_rx.rows[3].word[22]$_DFF_P_/CLK
+    pass  clock_tree/signoff_spef/func/ss/rx_clk3/insertion 186.9 ps at g_lane[3].u_lane_rx.rows[9].word[6]$_DFF_P_/CLK (at most 380), 1112 sinks, 0 of them macro pins
+    pass  clock_tree/signoff_spef/func/ss/rx_clk3/skew 5.4 ps (at most 60), earliest 181.5 ps at g_lane[3].u_lane_rx.rows[15].word[12]$_DFF_P_/CLK
+    pass  clock_tree/signoff_spef/func/ss/tx_clk/insertion 126.9 ps at u_lane_tx.tx_reset_sync.first_stage$_DFF_PP1_/CLK (at most 380), 501 sinks, 0 of them macro pins
+    pass  clock_tree/signoff_spef/func/ss/tx_clk/skew  4.0 ps (at most 60), earliest 122.9 ps at u_lane_tx.lanes[1].fifo.write_pointer_sync.first_stage[3]$_DFF_P_/CLK
+    pass  clock_tree/func/ss/rx_clk0/insertion         174.9 ps at g_lane[0].u_lane_rx.rows[3].word[13]$_DFF_P_/CLK (at most 380), 1112 sinks, 0 of them macro pins
+    pass  clock_tree/func/ss/rx_clk0/skew              6.4 ps (at most 60), earliest 168.5 ps at g_lane[0].u_lane_rx.write_gray[4]$_DFFE_PP_/CLK
+    pass  clock_tree/func/ss/rx_clk1/insertion         168.4 ps at g_lane[1].u_lane_rx.rows[9].word[2]$_DFF_P_/CLK (at most 380), 1112 sinks, 0 of them macro pins
+    pass  clock_tree/func/ss/rx_clk1/skew              10.4 ps (at most 60), earliest 158.1 ps at g_lane[1].u_lane_rx.rx_reset_sync.second_stage$_DFF_PP1_/CLK
+    pass  clock_tree/func/ss/rx_clk2/insertion         164.1 ps at g_lane[2].u_lane_rx.capture_word[42]$_DFF_P_/CLK (at most 380), 1112 sinks, 0 of them macro pins
+    pass  clock_tree/func/ss/rx_clk2/skew              4.7 ps (at most 60), earliest 159.3 ps at g_lane[2].u_lane_rx.rows[6].word[54]$_DFF_P_/CLK
+    pass  clock_tree/func/ss/rx_clk3/insertion         186.1 ps at g_lane[3].u_lane_rx.rows[9].word[13]$_DFF_P_/CLK (at most 380), 1112 sinks, 0 of them macro pins
+    pass  clock_tree/func/ss/rx_clk3/skew              5.3 ps (at most 60), earliest 180.8 ps at g_lane[3].u_lane_rx.rows[15].word[12]$_DFF_P_/CLK
+    pass  clock_tree/func/ss/tx_clk/insertion          126.1 ps at u_lane_tx.tx_words[165]$_DFF_P_/CLK (at most 380), 501 sinks, 0 of them macro pins
+    pass  clock_tree/func/ss/tx_clk/skew               3.6 ps (at most 60), earliest 122.6 ps at u_lane_tx.lanes[1].fifo.write_pointer_sync.first_stage[3]$_DFF_P_/CLK
+
+The widest Gray bus on sign-off's parasitics at SS (the flow's figures
+are in ``doc/reports/gray_bus_report.rst``), and the SLVT share,
+utilization and summed drop:
+
+::
+
+    pass  gray_bus/signoff_spef/ss/g_lane[2].u_lane_rx.read_pointer_sync/spread 48.6 ps (at most 200), core_clk to rx_clk2
+    pass  gray_bus/signoff_spef/ss/g_lane[2].u_lane_rx.read_pointer_sync/delay 156.0 ps (at most 600) on bit 4
+    pass  slvt/bank                                    6.0% SLVT (at most 28%), 1254 of 20801 logic cells, 2191 LVT, 17356 RVT
+    pass  slvt/top                                     2.9% SLVT (at most 28%), 3728 of 129178 logic cells, 26092 LVT, 99358 RVT
     pass  slvt/flat                                    3.3% SLVT (at most 28%), 4982 of 149979 logic cells with 1 bank
     pass  utilization/flat                             61.1% of the top's core placed, with 1 bank (62% within 1 point); 65.7% routed
     pass  ir_drop/VDD                                  1.789% (at most 2.5%): 0.684% in the bank and 1.105% in the top
     pass  ir_drop/VSS                                  1.675% (at most 2.5%): 0.703% in the bank and 0.972% in the top
 
+The clock pin slew at TT, as items of the clocks check in the two whole
+runs' reports (``build/signoff/NAME/report.json``):
+
+::
+
+    fwc_top   clocks  slew/func/TT  pass  41.155 ps (at most 60), u_flit_rx.buffers[5].rows[3].slots[226]$_DFF_P_/CLK; 0 of 43381 pins over
+    fwc_bank  clocks  slew/func/TT  pass  36.408 ps (at most 60), write_data[312]$_DFF_P_/CLK; 0 of 5754 pins over
+
+The shift mode's items read the same. The top's cells by class, from the
+``make cell-classes`` run on the final layout:
+
+::
+
+    final  129178 cells: synthesis 97743, clock 3315, design 12908, setup 10557, hold 4655, other 0
+
+No cell was added by the scan input stage (``scan_hold``, 129,178 cells
+before and after it).
+
 core_clk's insertion now meets the design's aim of 360 ps on sign-off's
-parasitics, and its skew misses the aim of 50 ps by 2.3 ps at SS. The Gray
-buses stay within 48.6 ps of spread and 157.9 ps of delay. ``make
-handoff-check`` passed its 12 sessions on the new views, and ``make
-cell-classes`` counts 129,178 cells in the final top, 4,655 of them hold
-buffers.
+parasitics, and its skew misses the aim of 50 ps by 2.3 ps at SS. ``make
+handoff-check`` passed its 12 sessions on the new views.
 
 A clean clone of commit e6df596 passed ``make ci`` (``.ci/run``, empty
 HOME), 22 of 22 steps, in 34 minutes beside the top's whole run. No

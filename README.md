@@ -43,11 +43,11 @@ clean-clone `make ci` run of commit e6df596 (22 of 22 steps passed in 34 minutes
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Link utilization, sustained workload | 100% | 100% (+test=workload; sign-off bench, r11) | met in simulation |
+| Link utilization, sustained workload | 100% | 100% (+test=workload in sign-off's bench check, whole run r11, `runs/signoff.csv`) | met in simulation |
 | Read-hit latency to the transmit FIFOs | 11 core cycles | 11 cycles from the core_clk edge at which the flit's last beat leaves alignment to the edge that writes the response's first beat into the lane FIFOs, with no cycle to spare (RTL assertion read_hit_latency in every run, 42 uncontended reads judged in +test=latency; the same run's deadline at tx_data, worst 25.69 of 25.69 core cycles, r11) | met in simulation |
 | Bank merge rate | one store every 2 cycles | RTL assertion, every run | met in simulation |
 | core_clk setup at placement | WNS no worse than -37 ps | top +26.3 ps (r11), bank +31.8 ps (r10) | met |
-| Setup and hold, bank, routed | no negative slack | flow: SS setup +22.2 ps, FF hold +9.5 ps; sign-off: setup +17.8 ps, hold +9.6 ps (whole run, r11) | met |
+| Setup and hold, bank, routed | no negative slack | flow: SS setup +22.2 ps, FF hold +9.5 ps (r10, whose bank layout r11 keeps); sign-off: setup +17.8 ps, hold +9.6 ps (whole run, r11) | met |
 | Setup and hold, top, routed | no negative slack | flow, final: SS setup +8.1 ps, hold +7.8 ps; sign-off +11.5 ps setup, +6.7 ps hold (whole run, r11). Flat over both levels (own check): on sign-off's parasitics +8.3 ps setup (func, SS) and +6.8 ps hold (FF, both modes); on the flow's +6.7 ps and +7.8 ps (r11) | met |
 | core_clk insertion and skew, flat | 380 ps, 60 ps | on sign-off's parasitics (own check, r11): 359.2 ps and 52.3 ps at SS, 299.6 / 45.9 ps at TT, 270.9 / 46.2 ps at FF; on the flow's: 356.4 / 51.8, 296.8 / 45.4, 267.9 / 48.3 ps. The design's aim of 50 ps of skew is missed at SS by 2.3 ps; its aim of 360 ps of insertion is met | met |
 | rx_clk and tx_clk insertion and skew | 380 ps, 60 ps | at most 186.1 ps insertion and 10.4 ps skew at SS on the flow's parasitics, 186.9 ps and 8.2 ps on sign-off's (own check, r11) | met |
@@ -55,9 +55,9 @@ clean-clone `make ci` run of commit e6df596 (22 of 22 steps passed in 34 minutes
 | SLVT share | 28% or less | bank 6.0%, top 2.9%, flat 3.3% (own check, r11) | met |
 | Flat utilization | 62% at RTL freeze | 61.1% of the frozen outline with the placed levels (own check, r11); 65.7% after routing | met at placement |
 | Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 0.68% VDD, 0.70% VSS; top 1.11% VDD, 0.97% VSS (sign-off, r11); summed 1.79% VDD, 1.68% VSS (own check, r11) | met |
-| Router DRC | 0 | bank 0, top 0 (r11) | met |
+| Router DRC | 0 | bank 0 (r10, the same layout), top 0 (r11) | met |
 | Deck DRC (sign-off) | no marker outside the stock rules | no marker outside the stock rules at either level (whole runs, r11) | met |
-| Clock pin slew at TT | 60 ps (kit) | passes at both levels, at most 41.2 ps at the top (sign-off clocks check, r11) | met |
+| Clock pin slew at TT | 60 ps (kit) | passes at both levels: 41.2 ps at the top, 36.4 ps in the bank (sign-off clocks check, whole runs, r11) | met |
 | Coverage | 90% of lines and branches | top 99.8% lines and 99.4% branches, bank 100% and 100% (whole runs, r11) | met |
 | Mutants | sign-off's bar (85%, 70% in control logic) | bank 29 of 30 and 20 of 20 in control logic; top 30 of 30 and 20 of 20 in control logic (whole runs, r11) | met |
 | Equivalence | proved | bank netlist proved in CI and by sign-off; top proved by sign-off's equiv check (whole runs, r11) | met |

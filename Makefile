@@ -58,10 +58,10 @@ endef
 
 # Synthesis of one level: $(1) level, $(2) design, $(3) SDC, $(4) block views
 define synthesis_rules
-$(FLOW_DIR)/$(1)/synth.sig: $(SYNTH_FILES) $(3) tools/synth.tcl flow/kit.tcl flow/$(1).cfg.tcl $(4) FORCE
+$(FLOW_DIR)/$(1)/synth.sig: $(SYNTH_FILES) $(3) tools/synth.tcl flow/kit.tcl flow/$(1).cfg.tcl flow/cell_report.tcl $(4) FORCE
 	$$(signature)
 
-$(FLOW_DIR)/$(1)/synth.v: $(FLOW_DIR)/$(1)/synth.sig flow/cell_report.tcl
+$(FLOW_DIR)/$(1)/synth.v: $(FLOW_DIR)/$(1)/synth.sig
 	@echo "Synthesizing $(2)"
 	LEVEL=$(1) RTL_FILES="$(SYNTH_FILES)" SDC_FILE=$(3) BUILD_DIR=$(FLOW_DIR)/$(1) THREADS=$$(THREADS) \
 	$(SYNTH_RUN) 2>&1 | tee $(FLOW_DIR)/$(1)/synth.log

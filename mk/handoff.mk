@@ -32,10 +32,13 @@ $(HANDOFF)/fwc_top.manifest: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/h
 	SIGNATURES="$(HANDOFF_SIGNATURES)" INPUTS="$(HANDOFF_INPUTS)" $(TCL_RUN) scripts/handoff_manifest.tcl $@
 
 # The top's GDS, once it is seen to hold the bank's layout
-$(HANDOFF)/fwc_top.gds: $(TOP)/final.gds scripts/handoff_gds.py
+$(HANDOFF_CHECK)/gds.sig: $(TOP)/final.gds scripts/handoff_gds.py FORCE
+	$(signature)
+
+$(HANDOFF)/fwc_top.gds: $(HANDOFF_CHECK)/gds.sig
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/handoff_gds.py $< fwc_top fwc_bank 10000
-	cp $< $@
+	$(PYTHON_EXE) scripts/handoff_gds.py $(TOP)/final.gds fwc_top fwc_bank 10000
+	cp $(TOP)/final.gds $@
 
 # Netlists and parasitics of both levels
 $(HANDOFF)/fwc_top.v: $(TOP)/final.v
@@ -66,9 +69,12 @@ $(HANDOFF)/fwc_top_%.lib: $(TOP)/views/fwc_top_%.lib
 
 # Stand-alone constraints, one for each mode and corner, with their budgets
 # and the port slacks under the project's SDC beside them
-$(HANDOFF)/fwc_top.%.sdc $(HANDOFF_CHECK)/delays_%.tsv $(HANDOFF_CHECK)/ports_%.tsv: $(TOP)/final.odb $(TOP)/final_ss.spef $(TOP)/final_tt.spef $(TOP)/final_ff.spef \
+$(HANDOFF_CHECK)/sdc_%.sig: $(TOP)/final.odb $(TOP)/final_ss.spef $(TOP)/final_tt.spef $(TOP)/final_ff.spef \
     constraints/fwc_top.func.sdc constraints/fwc_top.shift.sdc scripts/handoff_sdc.tcl flow/top.cfg.tcl flow/kit.tcl $(BANK_VIEWS) \
-    $(BANK)/views/fwc_bank_tt.lib $(BANK)/views/fwc_bank_ff.lib
+    $(BANK)/views/fwc_bank_tt.lib $(BANK)/views/fwc_bank_ff.lib FORCE
+	$(signature)
+
+$(HANDOFF)/fwc_top.%.sdc $(HANDOFF_CHECK)/delays_%.tsv $(HANDOFF_CHECK)/ports_%.tsv: $(HANDOFF_CHECK)/sdc_%.sig
 	@mkdir -p $(HANDOFF) $(HANDOFF_CHECK)
 	@echo "Writing the stand-alone constraints fwc_top.$*.sdc"
 	BUILD_DIR=$(TOP) SDC_FILE=constraints/fwc_top.$(word 1,$(subst ., ,$*)).sdc MODE=$(word 1,$(subst ., ,$*)) \

@@ -49,7 +49,10 @@ TOP_GDS_ARGS := --tech $(KIT_DIR)/KLayout/asap7.lyt \
     $(foreach macro,fakeram7_64x256 fakeregfile_128x64,--lef $(KIT_DIR)/lef/$(macro).lef --allow-empty $(macro)) \
     --lef $(filter %.lef,$(BANK_VIEWS)) --gds $(BANK)/final.gds
 
-$(TOP)/final.gds: $(TOP)/final.def $(BANK)/final.gds scripts/merge_gds.py
+$(TOP)/gds.sig: $(TOP)/final.def $(BANK)/final.gds $(filter %.lef,$(BANK_VIEWS)) scripts/merge_gds.py FORCE
+	$(signature)
+
+$(TOP)/final.gds: $(TOP)/gds.sig
 	@echo "Writing the GDS of the top"
 	$(GDS_MERGE_RUN) --def $(TOP)/final.def $(TOP_GDS_ARGS) --out $@ 2>&1 | tee $(TOP)/gds.log
 
@@ -59,8 +62,11 @@ $(TOP_VIEWS)/fwc_top.func.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(TOP_VIEWS)/fwc_top_%.lib: $(TOP)/final.odb $(TOP_VIEWS)/fwc_top.func.sdc flow/top_views.tcl flow/top.cfg.tcl \
-    $(BANK_VIEWS) $(BANK)/views/fwc_bank_%.lib
+$(TOP)/views_%.sig: $(TOP)/final.odb $(TOP)/final_%.spef $(TOP_VIEWS)/fwc_top.func.sdc flow/top_views.tcl flow/top.cfg.tcl flow/kit.tcl \
+    $(BANK_VIEWS) $(BANK)/views/fwc_bank_%.lib FORCE
+	$(signature)
+
+$(TOP_VIEWS)/fwc_top_%.lib: $(TOP)/views_%.sig
 	@echo "Writing the $* timing view of the top"
 	LEVEL=top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_VIEWS)/fwc_top.func.sdc CORNER=$* \
 	$(PNR_RUN) flow/top_views.tcl 2>&1 | tee $(TOP)/views_$*.log

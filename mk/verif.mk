@@ -30,16 +30,22 @@ netlist-top: $(VERIF_DIR)/top/layout.v
 VERIF_BANK_DB ?= $(BANK)/final.odb
 VERIF_TOP_DB ?= $(TOP)/route.odb
 
+$(VERIF_DIR)/bank/netlist.sig: $(VERIF_BANK_DB) scripts/write_netlist.tcl FORCE
+	$(signature)
+
 $(VERIF_DIR)/bank/layout.v: THREADS = $(VERIF_THREADS)
-$(VERIF_DIR)/bank/layout.v: $(VERIF_BANK_DB) scripts/write_netlist.tcl
+$(VERIF_DIR)/bank/layout.v: $(VERIF_DIR)/bank/netlist.sig
 	@mkdir -p $(@D)
-	LEVEL=bank SDC_FILE=$(BANK_SDC) BUILD_DIR=$(BANK) LAYOUT_DB=$< NETLIST_FILE=$@ CHAINS_FILE=$(@D)/chains.txt \
+	LEVEL=bank SDC_FILE=$(BANK_SDC) BUILD_DIR=$(BANK) LAYOUT_DB=$(VERIF_BANK_DB) NETLIST_FILE=$@ CHAINS_FILE=$(@D)/chains.txt \
 	$(PNR_RUN) scripts/write_netlist.tcl 2>&1 | tee $(@D)/netlist.log
 
+$(VERIF_DIR)/top/netlist.sig: $(VERIF_TOP_DB) scripts/write_netlist.tcl $(VERIF_DIR)/bank/layout.v FORCE
+	$(signature)
+
 $(VERIF_DIR)/top/layout.v: THREADS = $(VERIF_THREADS)
-$(VERIF_DIR)/top/layout.v: $(VERIF_TOP_DB) scripts/write_netlist.tcl $(VERIF_DIR)/bank/layout.v
+$(VERIF_DIR)/top/layout.v: $(VERIF_DIR)/top/netlist.sig
 	@mkdir -p $(@D)
-	LEVEL=top SDC_FILE=$(TOP_SDC) BUILD_DIR=$(TOP) LAYOUT_DB=$< NETLIST_FILE=$@ CHAINS_FILE=$(@D)/chains.txt \
+	LEVEL=top SDC_FILE=$(TOP_SDC) BUILD_DIR=$(TOP) LAYOUT_DB=$(VERIF_TOP_DB) NETLIST_FILE=$@ CHAINS_FILE=$(@D)/chains.txt \
 	BLOCK_CHAINS=$(VERIF_DIR)/bank/chains.txt $(PNR_RUN) scripts/write_netlist.tcl 2>&1 | tee $(@D)/netlist.log
 
 # Cell models for each Vt. The kit gives RVT models only, and the other

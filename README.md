@@ -246,7 +246,10 @@ handoff` and `make ci` gave the figures recorded there.
 | `tb/run.sh verilator` | Every testbench run |
 
 `make ci` is what `.ci/run` calls. Results go to `build/`, which you can
-make a link to a cache folder.
+make a link to a cache folder. Each flow step writes a signature of its
+inputs' content beside its result (`build/flow/LEVEL/STAGE.sig`) and reruns
+only when that signature changes, so a new checkout, or a touched file, does
+not rerun a step whose inputs read the same.
 
 The project needs the `signoff` command, which is the sign-off, and the
 tools listed in `tools/README.rst`, which also says which tool runs each

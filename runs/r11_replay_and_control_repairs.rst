@@ -256,8 +256,38 @@ parasitics, and its skew misses the aim of 50 ps by 2.3 ps at SS. ``make
 handoff-check`` passed its 12 sessions on the new views.
 
 A clean clone of commit e6df596 passed ``make ci`` (``.ci/run``, empty
-HOME), 22 of 22 steps, in 34 minutes beside the top's whole run. No
-``make release`` was run on these layouts.
+HOME), 22 of 22 steps, in 34 minutes beside the top's whole run.
+
+``make release`` (the release bars, each level in build/signoff_release)
+ran later on the same layouts, from commit 8e26813, whose flow inputs
+differ from the whole runs' only in make's rerun rules; make reran no
+layout stage before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - fwc_bank release run (``-j 4``), 36 minutes
+     - SIGNOFF PASS, 28 checks (record 15 of 15; mutants 27 of 30 and 20
+       of 20 in control logic)
+   * - fwc_top release run (``-j 8``), 94 minutes
+     - SIGNOFF PASS, 31 checks (rebuilt 10 of 10, gatesim 24 of 24,
+       mutants 30 of 30 and 20 of 20, levels 1 of 1, record 16 of 16)
+
+At a release only a design's own bench counts for mutants, and the bank's
+is the top bench. Its three survivors, as the release run's report gives
+them:
+
+::
+
+    survivor 2 (all): rtl/fwc_bank_park.sv:137: bit 5 of a constant inverted in 'valid == 8'hff', in the logic of parked_reads.stat_park_full (Yosys's $eq, pin B, bit 5 of 8)
+    survivor 3 (all): rtl/fwc_bank_fill.sv:126: 'if (low_ready[low_entry]' stuck at 0 as the condition of '&& entry_line[low_entry] == entry_line[high_entry]) begin', in the logic of fill.partner_index
+    survivor 12 (all): rtl/fwc_bank_park.sv:79: bit 1 of 'entry_slot[entry]' stuck at 0, in the logic of parked_reads.slot_parked (Yosys's $memrd_v2, pin DATA, bit 1 of 2)
+
+Survivors 2 and 12 are caught by the bank bench's parked run, which counts
+in the whole run (29 of 30) and not at a release; survivor 3 no legal input
+reaches (README).
 
 What was not run
 ----------------

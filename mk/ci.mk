@@ -16,10 +16,11 @@
 # make ci-scan-shift-*       scan shift through every chain of each placed level, and on a broken chain
 # make ci-equiv-*            equivalence of each placed level with its RTL, and of a changed gate
 # make ci-xcheck*            four-state reset run of the top, and of a register without reset
+# make ci-bench-fails        the bench on the RTL with one fault each, which must fail
 
 CI_DIR := build/ci
 CI_THREADS := 8
-VERIF_STEPS := scan-shift-bank scan-shift-top scan-shift-fails equiv-bank equiv-fails xcheck xcheck-fails
+VERIF_STEPS := scan-shift-bank scan-shift-top scan-shift-fails equiv-bank equiv-fails xcheck xcheck-fails bench-fails
 CI_STEPS := function-start bench-bank bench-top flow route-top route-fails early-bank early-top floorplan-bank \
     floorplan-top floorplan-fails $(VERIF_STEPS) function-wait
 

@@ -10,6 +10,7 @@
 # make xcheck                four-state reset simulation of the top RTL
 # make xcheck-netlist        the same on the netlists of both levels
 # make xcheck-fails          the same with a register left without reset, which must fail
+# make bench-fails           the bench on copies of the RTL with one fault each, which must fail
 # make function-bank         sign-off coverage and mutants of the bank
 # make function-top          sign-off coverage and mutants of the top
 
@@ -134,6 +135,36 @@ xcheck-fails:
 	fi
 	@grep -m 3 'is unknown\|XCHECK FAIL' $(VERIF_DIR)/xcheck/unreset.log
 	@grep -q 'fb_cmd_valid is unknown' $(VERIF_DIR)/xcheck/unreset.log
+
+# The bench on a copy of the RTL changed by tests/cases/fault_NAME.sed, built
+# in a folder of its own. Each fault must fail the named run, in the step
+# whose heading is given, with the named check.
+BENCH_FAULTS := cmd_ready flit_start
+BENCH_FAULT_DIR := $(VERIF_DIR)/bench_faults
+bench_fault_run_cmd_ready := reads
+bench_fault_step_cmd_ready := reads: four misses on new pages while the back end takes no command
+bench_fault_check_cmd_ready := was never fetched
+bench_fault_run_flit_start := crc_errors
+bench_fault_step_flit_start := crc_errors: boundary beats with a first byte
+bench_fault_check_flit_start := \(CRC error count\|alignment loss count\)
+
+bench-fails: $(addprefix bench-fault-,$(BENCH_FAULTS))
+.PHONY: bench-fails $(addprefix bench-fault-,$(BENCH_FAULTS))
+
+$(addprefix bench-fault-,$(BENCH_FAULTS)): bench-fault-%: tests/cases/fault_%.sed
+	@rm -rf $(BENCH_FAULT_DIR)/$* && mkdir -p $(BENCH_FAULT_DIR)/$*/rtl
+	@for file in $(TOP_RTL); do sed -f $< $$file > $(BENCH_FAULT_DIR)/$*/rtl/$$(basename $$file); done
+	@test "$$(diff -r rtl $(BENCH_FAULT_DIR)/$*/rtl | grep -c '^>')" = 1 || { echo "$< does not change exactly one line"; exit 1; }
+	@diff -r rtl $(BENCH_FAULT_DIR)/$*/rtl | grep '^[<>]' || true
+	@echo "Running $(bench_fault_run_$*) on the RTL with this fault"
+	@if BENCH_RTL_DIR=$(BENCH_FAULT_DIR)/$*/rtl BENCH_BUILD_DIR=$(BENCH_FAULT_DIR)/$*/tb \
+	    tb/run.sh verilator $(bench_fault_run_$*) > $(BENCH_FAULT_DIR)/$*/run.log 2>&1; then \
+	    echo "The bench passed the fault of $<"; exit 1; \
+	fi
+	@grep -m 1 'BENCH FAIL' $(BENCH_FAULT_DIR)/$*/tb/logs/test=$(bench_fault_run_$*).log
+	@sed -n '/^$(bench_fault_step_$*)/,$$p' $(BENCH_FAULT_DIR)/$*/tb/logs/test=$(bench_fault_run_$*).log \
+	    | grep -q 'BENCH FAIL.*$(bench_fault_check_$*)' || { echo "The run did not fail in its step with its check"; exit 1; }
+	@echo "The fault of $< failed $(bench_fault_run_$*) in its step"
 
 # Coverage and mutants of each level, each run with its own folder
 function-bank:

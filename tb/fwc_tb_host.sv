@@ -61,6 +61,11 @@ module fwc_tb_host
   int drop_block_types = 0;
   bit drop_block_with_response = 0;
 
+  // Beats to send at the next flit boundaries in place of an IDLE beat or a
+  // flit, each followed by a MARKER beat so that the receiver aligns again
+  logic [255:0] boundary_beats [$];
+  int boundary_beats_sent = 0;
+
   // Requests waiting for a flit
   request_t requests [$];
 
@@ -632,6 +637,17 @@ module fwc_tb_host
       idle_beats = 0;
       receiver_searching = 0;
       return {4{MARKER_WORD}};
+    end
+    if (boundary_beats.size() > 0 && link_up && !receiver_searching) begin
+      // The receiver loses alignment on it, discards it while it searches,
+      // and aligns on the MARKER that follows
+      beat = boundary_beats.pop_front();
+      boundary_beats_sent++;
+      force_marker_beats = 1;
+      receiver_searching = 1;
+      idle_beats = 0;
+      if (trace) $display("%0.3f host sends boundary beat %h", $realtime, beat);
+      return beat;
     end
     if (restart_ack_pending) begin
       restart_ack_pending = 0;

@@ -670,6 +670,7 @@ module fwc_tb_runs;
     int fetches;
     real start;
     int lines [4];
+    int commands_before;
     for (int i = 0; i < 12; i++) pages[i] = new_page();
     lines = '{0, 17, 40, 63};
 
@@ -792,6 +793,47 @@ module fwc_tb_runs;
     fwc_tb.host.config_write(REGISTER_CONTROL, 64'h1);
     $display("check ok: a high half whose low half went alone was not paired with another slot's low half");
     flush_and_compare("four fetches");
+
+    // With every slot free, four misses on new pages in one flit ask for
+    // four fetches at once while the back end takes no command. The flash
+    // port holds two commands (fb_cmd and one spare), and must refuse the
+    // others until the back end takes them, so that each page is fetched
+    // once and every read is answered.
+    $display("reads: four misses on new pages while the back end takes no command");
+    fwc_tb.flash.cmd_ready_percent = 0;
+    commands_before = fwc_tb.flash.commands_taken;
+    fwc_tb.host.flit_break();
+    for (int p = 0; p < 4; p++) begin
+      pages[p] = new_page();
+      fwc_tb.host.read(address_of(pages[p], 7 + 9 * p), -1);
+    end
+    fwc_tb.host.flit_break();
+    start = $realtime;
+    while (fwc_tb.host.requests.size() > 0 || fwc_tb.host.current_beat != 0) begin
+      #1.0;
+      if ($realtime - start > 2000.0) fail("the four reads were not sent");
+    end
+    #300.0;
+    if (fwc_tb.flash.commands_taken != commands_before) fail("the back end took a command while it refused them");
+    fwc_tb.flash.cmd_ready_percent = 100;
+    start = $realtime;
+    for (int p = 0; p < 4; p++) begin
+      while (fwc_tb.flash.fetch_count(pages[p]) == 0) begin
+        #1.0;
+        if ($realtime - start > 2000.0) begin
+          fail($sformatf("page %h, the read miss %0d of 4, was never fetched: its command was lost while the back end held the command port",
+                         pages[p], p + 1));
+        end
+      end
+    end
+    wait_quiet();
+    for (int p = 0; p < 4; p++) begin
+      fetches = fwc_tb.flash.fetch_count(pages[p]);
+      if (fetches != 1) fail($sformatf("page %h fetched %0d times, not once", pages[p], fetches));
+    end
+    fwc_tb.flash.cmd_ready_percent = 80;
+    $display("check ok: four fetches offered with the back end holding the command port were each taken once");
+    flush_and_compare("held commands");
   endtask
 
   // Drains
@@ -1335,10 +1377,85 @@ module fwc_tb_runs;
     wait_quiet();
     check_rx_errors(rx_base, 0, 1);
 
+    boundary_beats(page);
+
     traffic(6, 60, 5);
     #2000.0;
     traffic_stop();
     flush_and_compare("crc_errors");
+  endtask
+
+  // Beats at a flit boundary whose first byte is 8'hFE or 8'hFF but that are
+  // not IDLE or MARKER on every lane. Each must lose alignment (interface
+  // specification, Alignment) and be counted once in RX_ERRORS. No lane
+  // carries a MARKER word in them, since a lane holds any MARKER word while
+  // it searches, and the host sends a MARKER beat behind each, so no flit is
+  // lost and the CRC and sequence counts stay exact.
+  function automatic logic [63:0] random_word_ending(input logic [7:0] first);
+    logic [63:0] word;
+    do begin
+      word = random64();
+      word[7:0] = first;
+    end while (word == IDLE_WORD || word == MARKER_WORD);
+    return word;
+  endfunction
+
+  function automatic logic [63:0] random_lane_word();
+    logic [63:0] word;
+    do begin
+      word = random64();
+    end while (word == IDLE_WORD || word == MARKER_WORD);
+    return word;
+  endfunction
+
+  task automatic boundary_beats(input logic [27:0] page);
+    logic [255:0] beats [$];
+    int base_tag;
+    int sent_before;
+    real start;
+    $display("crc_errors: boundary beats with a first byte of 8'hFE or 8'hFF, neither IDLE nor MARKER on every lane");
+    wait_quiet();
+    base_tag = new_tag();
+    fwc_tb.host.config_read(REGISTER_RX_ERRORS, base_tag);
+    wait_tag(base_tag);
+    wait_quiet();
+
+    // Lane 0 first byte 8'hFE, other lanes IDLE or data
+    beats.push_back({IDLE_WORD, IDLE_WORD, IDLE_WORD, random_word_ending(8'hFE)});
+    beats.push_back({random_lane_word(), random_lane_word(), random_lane_word(), random_word_ending(8'hFE)});
+    beats.push_back({IDLE_WORD, random_lane_word(), IDLE_WORD, 64'h0000_0000_0000_00FE});
+    // Lane 0 first byte 8'hFF: a lane 0 word that is not IDLE, or IDLE on lane 0 alone
+    beats.push_back({IDLE_WORD, IDLE_WORD, IDLE_WORD, random_word_ending(8'hFF)});
+    beats.push_back({IDLE_WORD, IDLE_WORD, random_lane_word(), IDLE_WORD});
+    beats.push_back({random_lane_word(), random_lane_word(), random_lane_word(), IDLE_WORD});
+
+    sent_before = fwc_tb.host.boundary_beats_sent;
+    foreach (beats[i]) begin
+      // Odd beats follow a flit's eighth beat, even ones an IDLE or MARKER beat
+      if (i % 2 == 1) begin
+        fwc_tb.host.hold_new_data = 1;
+        fwc_tb.host.read(address_of(page, i), -1);
+        fwc_tb.host.store(address_of(page, 20 + i), random64(), random_line());
+        fwc_tb.host.flit_break();
+        fwc_tb.host.hold_new_data = 0;
+        start = $realtime;
+        while (fwc_tb.host.current_beat != 1) begin
+          #0.25;
+          if ($realtime - start > 2000.0) fail("no flit ahead of a boundary beat");
+        end
+      end
+      fwc_tb.host.boundary_beats.push_back(beats[i]);
+      start = $realtime;
+      while (fwc_tb.host.boundary_beats_sent - sent_before != i + 1) begin
+        #1.0;
+        if ($realtime - start > 2000.0) fail("boundary beat not sent");
+      end
+      fwc_tb.host.read(address_of(page, 30 + i), -1);
+      wait_quiet();
+    end
+    check_rx_errors(base_tag, 1, beats.size());
+    $display("check ok: %0d boundary beats that are neither IDLE, MARKER nor a flit start each lost alignment once",
+             beats.size());
   endtask
 
   // A flit of a read, a configuration read of TX_REPLAYS and a malformed

@@ -40,8 +40,10 @@ fi
 declare -A bench
 bench[fwc_tb]="tb/fwc_tb_pkg.sv tb/fwc_ref_model.sv tb/fwc_tb_flash.sv tb/fwc_tb_host.sv tb/fwc_tb_runs.sv tb/fwc_tb.sv"
 bench[fwc_bank_tb]="tb/fwc_bank_tb.sv"
-design=($(ls rtl/*.sv) $(ls rtl/macros/*.v))
-build=build/tb/$simulator
+# BENCH_RTL_DIR and BENCH_BUILD_DIR let a check build the bench on a changed
+# copy of the RTL, in a folder of its own
+design=($(ls "${BENCH_RTL_DIR:-rtl}"/*.sv) $(ls rtl/macros/*.v))
+build=${BENCH_BUILD_DIR:-build/tb/$simulator}
 mkdir -p "$build/logs"
 tops=$(for entry in "${runs[@]}"; do echo "${entry%% *}"; done | sort -u)
 

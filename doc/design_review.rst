@@ -624,6 +624,45 @@ in run r11.
        it.
      - latency
 
+Bench gaps after run r11
+------------------------
+
+Each case below is a one-line change of the RTL of run r11 that every bench
+run passed. The RTL stays as it is; the bench gained a step that fails on
+the change, and ``make bench-fails`` in CI builds the bench on each changed
+copy and requires that failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - fwc_flash_port's cmd_ready stays 1 while its spare entry is full
+       (``&`` for ``|`` in its next value). A third command offered while
+       the back end holds fb_cmd_ready low overwrites the spare, and that
+       page is never fetched. Random back pressure never held the port with
+       three commands waiting.
+     - medium
+     - The reads run ends with four misses on new pages in one flit while
+       the back end takes no command; each page must be fetched once and
+       every read answered.
+     - reads, bench-fails
+   * - B2
+     - fwc_deskew compares seven bits of the first byte with 8'hFE, which
+       never match, so a boundary beat whose lane 0 word ends in 8'hFE
+       starts a flit instead of losing alignment. The host never sent a
+       boundary beat that is neither IDLE, MARKER nor a flit.
+     - medium
+     - The crc_errors run ends with six such beats, after flits and after
+       IDLE or MARKER beats, each followed by a MARKER beat; RX_ERRORS must
+       count six alignment losses and no CRC or sequence error.
+     - crc_errors, bench-fails
+
 Protocol model findings
 -----------------------
 

@@ -281,3 +281,8 @@ Records
    r09_release_1_0
    r10_clock_on_drawn_wires
    r11_replay_and_control_repairs
+   r12_bench_faults
+
+Run r12 laid nothing out: it rebuilt the r11 layouts from an empty cache,
+which gave the same hand-off views, and signed them off again on the bench
+of commit e104472 (commit 68df9a4), so it has no row above.

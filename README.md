@@ -13,11 +13,16 @@ hardened once, and the top `fwc_top`. This build has four open pages
 ![Routed top level](doc/images/fwc_top_routed.png)
 
 The design is signed off at both levels on the layouts of run r11: the
-sign-off command's whole runs give SIGNOFF PASS at fwc_bank (27 checks) and
-at fwc_top (30 checks), and the project's own checks pass on the
-parasitics that sign-off extracts and on the flow's, with nothing open
-(`make signoff-scripts`, r11). The whole runs were started by hand with
-`--record`, which writes `runs/signoff.csv`. Run r11 laid the top out again
+sign-off command's whole runs of run r12, on the testbench of commit
+e104472, give SIGNOFF PASS at fwc_bank (27 checks) and at fwc_top (30
+checks), and the project's own checks pass on the parasitics that sign-off
+extracts and on the flow's, with nothing open (`make signoff-scripts`,
+r12). The whole runs were started by hand with `--record`, which writes
+`runs/signoff.csv`. Run r12 added a bench step for each of two one-line
+RTL changes that every run passed (a flash port that takes a third command
+while its back end holds two, and a flit start test that never matches
+8'hFE), and a CI step that requires both to fail; no RTL or layout changed
+(`runs/r12_bench_faults.rst`, design review rows B1 and B2). Run r11 laid the top out again
 from RTL that mends five faults found at the block's ports after release
 1.1: a replay that left out the oldest unacknowledged DATA flit, a replay
 that carried another read's data, a link that stood still until
@@ -32,37 +37,41 @@ and the layouts of run r10 (see Release 1.1 below).
 
 Each figure names the run it comes from. The layouts are those of run r11,
 built by `make`: the top from commit efe6017, and the bank as in run r10,
-since its netlist is unchanged. The whole sign-off runs started by hand
-with `--record` ran on those layouts (the bank's on commit 22817ea, the
-top's on commit e6df596 with the hand-off views of that layout), and the
+since its netlist is unchanged; run r12 rebuilt both from an empty cache
+into the same hand-off views. The whole sign-off runs started by hand with
+`--record` ran on those layouts in r11 (the bank's on commit 22817ea, the
+top's on commit e6df596) and again in r12 on commit 68df9a4, with the
+hand-off views of that layout; every figure of the two is the same. The
 own checks' figures come from `make signoff-scripts` on the same layouts
 and on the parasitics of those whole runs; they are recorded in
-`runs/r11_replay_and_control_repairs.rst`. The CI figures are from the
-clean-clone `make ci` run of commit e6df596 (22 of 22 steps passed in 34 minutes, beside the top's whole sign-off run). Run records are in
-`runs/`, with their commits in `runs/README.rst`.
+`runs/r11_replay_and_control_repairs.rst`, and r12's run printed each of
+those lines again. The CI figures are from the clean-clone `make ci` run
+of commit 68df9a4 (23 of 23 steps passed in 26 minutes, beside the whole
+sign-off runs, r12). Run records are in `runs/`, with their commits in
+`runs/README.rst`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Link utilization, sustained workload | 100% | 100% (+test=workload in sign-off's bench check, whole run r11, `runs/signoff.csv`) | met in simulation |
+| Link utilization, sustained workload | 100% | 100% (+test=workload in sign-off's bench check, whole runs r11 and r12, `runs/signoff.csv`) | met in simulation |
 | Read-hit latency to the transmit FIFOs | 11 core cycles | 11 cycles from the core_clk edge at which the flit's last beat leaves alignment to the edge that writes the response's first beat into the lane FIFOs, with no cycle to spare (RTL assertion read_hit_latency in every run, 42 uncontended reads judged in +test=latency; the same run's deadline at tx_data, worst 25.69 of 25.69 core cycles, r11) | met in simulation |
 | Bank merge rate | one store every 2 cycles | RTL assertion, every run | met in simulation |
 | core_clk setup at placement | WNS no worse than -37 ps | top +26.3 ps (r11), bank +31.8 ps (r10) | met |
-| Setup and hold, bank, routed | no negative slack | flow: SS setup +22.2 ps, FF hold +9.5 ps (r10, whose bank layout r11 keeps); sign-off: setup +17.8 ps, hold +9.6 ps (whole run, r11) | met |
-| Setup and hold, top, routed | no negative slack | flow, final: SS setup +8.1 ps, hold +7.8 ps; sign-off +11.5 ps setup, +6.7 ps hold (whole run, r11). Flat over both levels (own check): on sign-off's parasitics +8.3 ps setup (func, SS) and +6.8 ps hold (FF, both modes); on the flow's +6.7 ps and +7.8 ps (r11) | met |
+| Setup and hold, bank, routed | no negative slack | flow: SS setup +22.2 ps, FF hold +9.5 ps (r10, whose bank layout r11 keeps); sign-off: setup +17.8 ps, hold +9.6 ps (whole runs, r11 and r12) | met |
+| Setup and hold, top, routed | no negative slack | flow, final: SS setup +8.1 ps, hold +7.8 ps; sign-off +11.5 ps setup, +6.7 ps hold (whole runs, r11 and r12). Flat over both levels (own check): on sign-off's parasitics +8.3 ps setup (func, SS) and +6.8 ps hold (FF, both modes); on the flow's +6.7 ps and +7.8 ps (r11) | met |
 | core_clk insertion and skew, flat | 380 ps, 60 ps | on sign-off's parasitics (own check, r11): 359.2 ps and 52.3 ps at SS, 299.6 / 45.9 ps at TT, 270.9 / 46.2 ps at FF; on the flow's: 356.4 / 51.8, 296.8 / 45.4, 267.9 / 48.3 ps. The design's aim of 50 ps of skew is missed at SS by 2.3 ps; its aim of 360 ps of insertion is met | met |
 | rx_clk and tx_clk insertion and skew | 380 ps, 60 ps | at most 186.1 ps insertion and 10.4 ps skew at SS on the flow's parasitics, 186.9 ps and 8.2 ps on sign-off's (own check, r11) | met |
 | Gray bus spread and delay | 200 ps, 600 ps | all 16 buses within limits at SS, TT and FF on both parasitics; worst 48.0 ps spread and 157.9 ps delay at SS on the flow's (`doc/reports/gray_bus_report.rst`), 48.6 ps and 156.0 ps on sign-off's (own check, r11) | met |
 | SLVT share | 28% or less | bank 6.0%, top 2.9%, flat 3.3% (own check, r11) | met |
 | Flat utilization | 62% at RTL freeze | 61.1% of the frozen outline with the placed levels (own check, r11); 65.7% after routing | met at placement |
-| Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 0.68% VDD, 0.70% VSS; top 1.11% VDD, 0.97% VSS (sign-off, r11); summed 1.79% VDD, 1.68% VSS (own check, r11) | met |
+| Static IR drop | 2.5% summed (1.0% bank, 1.5% top) | bank 0.68% VDD, 0.70% VSS; top 1.11% VDD, 0.97% VSS (sign-off, r11 and r12); summed 1.79% VDD, 1.68% VSS (own check, r11) | met |
 | Router DRC | 0 | bank 0 (r10, the same layout), top 0 (r11) | met |
-| Deck DRC (sign-off) | no marker outside the stock rules | no marker outside the stock rules at either level (whole runs, r11) | met |
-| Clock pin slew at TT | 60 ps (kit) | passes at both levels: 41.2 ps at the top, 36.4 ps in the bank (sign-off clocks check, whole runs, r11) | met |
-| Coverage | 90% of lines and branches | top 99.8% lines and 99.4% branches, bank 100% and 100% (whole runs, r11) | met |
-| Mutants | sign-off's bar (85%, 70% in control logic) | bank 29 of 30 and 20 of 20 in control logic; top 30 of 30 and 20 of 20 in control logic (whole runs, r11) | met |
-| Equivalence | proved | bank netlist proved in CI and by sign-off; top proved by sign-off's equiv check (whole runs, r11) | met |
+| Deck DRC (sign-off) | no marker outside the stock rules | no marker outside the stock rules at either level (whole runs, r11 and r12) | met |
+| Clock pin slew at TT | 60 ps (kit) | passes at both levels: 41.2 ps at the top, 36.4 ps in the bank (sign-off clocks check, whole runs, r11 and r12) | met |
+| Coverage | 90% of lines and branches | top 99.8% lines and 99.4% branches, bank 100% and 100% (whole runs, r11 and r12) | met |
+| Mutants | sign-off's bar (85%, 70% in control logic) | bank 29 of 30 and 20 of 20 in control logic; top 30 of 30 and 20 of 20 in control logic (whole runs, r11 and r12, the bench of r12 with its two new steps) | met |
+| Equivalence | proved | bank netlist proved equal to the RTL in CI and by sign-off; top final netlist proved equal to the synthesised one by sign-off's equiv check. Sign-off's rtl check at the top proves 43,254 of 43,382 registers equal to the RTL; the 128 CRC state bits of the flit receiver rest on 64 random runs of 20,000 cycles with no difference (whole run, r12) | met for the netlists; the top's match with the RTL is not a full proof |
 | Cells added after placement, top | (none given) | 129,178 in the final layout against 110,582 placed, 4,655 of them hold buffers and none from the scan input stage (`make cell-classes`, r11); 129,182, 4,911 and 0 in r10 | |
-| Sign-off | SIGNOFF PASS at both levels, own checks passing | bank: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 30 checks, the rebuilt check comparing the committed hand-off views, gatesim 24 of 24 (whole runs, r11); own checks PASSED on both extractions, with the scan shift at both levels and the four-state bench on the final netlists (r11) | met |
+| Sign-off | SIGNOFF PASS at both levels, own checks passing | bank: SIGNOFF PASS, 27 checks; top: SIGNOFF PASS, 30 checks, the rebuilt check comparing the committed hand-off views, gatesim 24 of 24 (whole runs, r11 and r12); own checks PASSED on both extractions, with the scan shift at both levels and the four-state bench on the final netlists (r11 and r12) | met |
 
 ## RTL freeze
 
@@ -98,7 +107,10 @@ clean-clone `make signoff` and `make release` of release 1.1, and the
 repairs of run r11 (replay start and contents, CONTROL flits with eight DATA
 flits unacknowledged, the order of malformed slots and configuration reads,
 and the bank and top read latency checks), each with a testbench check that
-fails on the RTL before it. `signoff/pending` is empty.
+fails on the RTL before it, and the bench steps of run r12 (four fetches
+offered while the back end takes no command, and boundary beats that are
+neither IDLE, MARKER nor a flit), each failing on a one-line change of the
+RTL in `make bench-fails`. `signoff/pending` is empty.
 
 Open:
 
@@ -136,7 +148,13 @@ Open:
   the check that every replayed flit repeats its first sending covers that
   case (r11).
 - The sign-off bench list holds 12 runs, the most that the sign-off
-  command accepts, so a further run must be folded into an existing one.
+  command accepts, so a further run must be folded into an existing one;
+  the two steps of r12 were added to the reads and crc_errors runs.
+- Sign-off's rtl check does not fully prove the top's final netlist equal
+  to its RTL: the next states of the 128 CRC state registers of the flit
+  receiver (`u_flit_rx.crc_state`) rest on 64 random runs of 20,000
+  cycles, which found no difference (whole run, r12). The equiv check
+  proves the final netlist equal to the synthesised one at every register.
 - At a release only a design's own bench counts for mutants. The bank's is
   the top bench, which catches 27 of the bank's 30 (the bar is 26): beside
   the unreachable mutant below, two parked-table mutants
@@ -238,7 +256,7 @@ handoff` and `make ci` gave the figures recorded there.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench, coverage and mutants at both levels through sign-off, the flow at full size through detailed routing at both levels, the route, floorplan, SLVT and utilization checks, the early sign-off runs, scan shift, the bank's equivalence and four-state reset checks, and each check's failing case |
+| `make ci` | The test command: the bench, coverage and mutants at both levels through sign-off, the flow at full size through detailed routing at both levels, the route, floorplan, SLVT and utilization checks, the early sign-off runs, scan shift, the bank's equivalence and four-state reset checks, the bench on two faulty copies of the RTL (`make bench-fails`), and each check's failing case |
 | `make flow` | Synthesis, floorplan, power grid, scan and placement, bank first |
 | `make routed` | Both levels through clock trees and detailed routing |
 | `make gds-top views-top` | Both levels through the ECO, fill, GDS and hand-off views (`mk/bank.mk`, `mk/top.mk` list each stage) |

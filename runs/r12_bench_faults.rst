@@ -82,6 +82,27 @@ other, on commit 68df9a4 (the bench of e104472 and its results table):
        beside the bank's whole run and the start of the top's
      - 23 of 23 steps passed in 26 minutes, ``bench-fails`` among them
 
+``make release`` (the release bars, each level in build/signoff_release)
+then ran on the same layouts while the checkout moved from commit 68df9a4
+to 5150d21, which differ in documents only; make reran no layout stage
+before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - fwc_bank release run (``-j 4``), about 37 minutes
+     - SIGNOFF PASS, 28 checks (record 15 of 15; mutants 27 of 30 by the
+       top bench alone, the same three survivors as in r11, and 20 of 20
+       in control logic)
+   * - fwc_top release run (``-j 8``), about 74 minutes
+     - SIGNOFF PASS, 31 checks (rebuilt 10 of 10, gatesim 24 of 24,
+       mutants 30 of 30 and 20 of 20, levels 1 of 1, record 16 of 16)
+
+A second clean-clone ``make ci`` of commit 5150d21, beside the bank's
+release run, passed 23 of 23 steps in 29 minutes.
+
 Each figure of the whole runs equals r11's, and ``runs/signoff.csv`` was
 written again unchanged. The top's rtl check, which compares the final
 netlist with the RTL, proves 43,254 of its 43,382 registers' next states;

@@ -99,8 +99,8 @@ simulation on the RTL and on the final netlists, the project's own sign-off
 scripts (`make signoff-scripts`, see `doc/signoff.rst`), the hand-off set
 with its wrapper check (`make handoff handoff-check`, see
 `doc/integration.rst`), the bank's equivalence with its RTL, coverage and
-mutants, both levels' whole sign-off (SIGNOFF PASS, r11) and their release
-bars (`make release`, SIGNOFF PASS at both levels, r11), the static drop,
+mutants, both levels' whole sign-off (SIGNOFF PASS, r11 and r12) and their
+release bars (`make release`, SIGNOFF PASS at both levels, r11 and r12), the static drop,
 the Gray buses, the SLVT share, flat setup and hold on both extractions, RTL
 freeze, releases 1.0 (v1.0) and 1.1 (v1.1.1, commit 29b553f), the
 clean-clone `make signoff` and `make release` of release 1.1, and the
@@ -160,7 +160,7 @@ Open:
   the unreachable mutant below, two parked-table mutants
   (`fwc_bank_park.sv:137` and `:79`) are caught only by the bank bench's
   parked run, which counts in the whole run (29 of 30) but not at a
-  release (`make release`, r11).
+  release (`make release`, r11 and r12).
 
 One bank mutant survives the bench, in the fill buffer's pairing search
 (`fwc_bank_fill.sv:126`). It changes the result only when one fetched beat
